@@ -1,0 +1,989 @@
+Interfaces and registers
+========================
+
+This chapter gives what is seen at every port of ``dfs_top`` and of its two
+partitions, the register map, and the outcome wherever two requests meet on
+one address or resource. Cycle numbers are ``core_clk`` cycles unless a ring
+cycle is named. A figure marked *fixed* is checked exactly by the testbench; a
+figure marked *bound* is checked as a limit.
+
+Conventions
+-----------
+
+All ``core_clk`` ports are sampled and driven on the rising edge. A
+valid-ready transfer takes place in a cycle in which both are high. Once
+``valid`` is high it stays high, with its data unchanged, until the transfer.
+Vectors carrying one field per lane put lane ``n`` in the ``n``-th field from
+bit 0 upwards. All arithmetic on counts saturates unless wrapping is stated.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0625 GHz in ``func``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core-domain reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 200 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring-domain reset, active low
+   * - ``fe_valid``
+     - in
+     - 8
+     - core
+     - one sample on lane ``n`` in this cycle
+   * - ``fe_i``, ``fe_q``
+     - in
+     - 96 each
+     - core
+     - signed 12-bit I and Q, lane ``n`` in bits ``12n+11:12n``
+   * - ``fe_retune_done``
+     - in
+     - 1
+     - core
+     - one-cycle pulse: the front end has reached the position last requested
+   * - ``fe_agc_hold``
+     - out
+     - 8
+     - core
+     - lane ``n`` has an open pulse (freeze the gain)
+   * - ``fe_retune_valid``
+     - out
+     - 1
+     - core
+     - one-cycle pulse: retune to ``fe_retune_position``
+   * - ``fe_retune_position``
+     - out
+     - 7
+     - core
+     - dwell plan position, valid with ``fe_retune_valid``
+   * - ``tx_blank``
+     - in
+     - 3
+     - core
+     - radio ``r`` is transmitting
+   * - ``rpt_valid``, ``rpt_data``, ``rpt_ready``
+     - out, out, in
+     - 1, 64, 1
+     - core
+     - report words, valid-ready
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 48
+     - ring
+     - ring packet arriving
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 48
+     - ring
+     - ring packet leaving
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in ``func``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 52 each
+     - core, ring
+     - scan chains (see the scan section of the plan)
+
+Front end
+~~~~~~~~~
+
+The front end delivers each lane at 40 Msps, so ``fe_valid[n]`` rises about
+once every 26.6 cycles. The block requires at least 4 cycles between two
+valid samples of one lane; closer samples give undefined results. Lanes are
+independent and may be valid in the same cycle.
+
+Sample power is ``p = i*i + q*q`` (24 bits, unsigned). The timestamp of a
+sample is the value of the 32-bit cycle counter for the cycle in which the
+sample was at the west pins. The counter wraps; its value at the end of a
+reset is not specified, so only differences between timestamps are
+meaningful outside the block.
+
+``fe_agc_hold[n]`` is high while lane ``n`` has an open pulse. It rises 6
+cycles after the sample that opens the pulse was at the pins (*fixed*,
+``agc_latency_cycles``: a sample at the pins in cycle ``c`` gives the new
+level at the pins in cycle ``c+6``), and it falls 6 cycles after the sample
+that closes the pulse, or 6 cycles after the event that closes it by force
+(maximum width, blanking, retune).
+
+Retune handshake
+~~~~~~~~~~~~~~~~
+
+``fe_retune_valid`` is a one-cycle pulse with the new position. The front end
+answers with a one-cycle ``fe_retune_done`` pulse when its receiver has
+switched; the block accepts the answer at any delay of 1 cycle or more. A
+``fe_retune_done`` with no outstanding retune is ignored. The block never
+issues a second retune before the first is done.
+
+Samples are attributed as follows, per lane. A sample at the pins before the
+cycle in which ``fe_retune_valid`` is at the pins belongs to the outgoing
+slot. From that cycle on, samples are ignored for detection and for the noise
+floor until ``fe_retune_done`` has been seen and then ``SETTLE`` further valid
+samples have been ignored. The next valid sample belongs to the incoming slot.
+
+TX blanking
+~~~~~~~~~~~
+
+``tx_blank[r]`` is masked by ``TOP_CTRL.blank_mask[r]`` and the three are
+ORed. A sample is blanked if the masked blanking was high at the north pins
+in the same cycle as the sample was at the west pins (the top delays both by
+the same number of registers). A blanked sample is neither detected nor fed
+to the noise floor, and does not advance a pulse's width.
+
+Reports
+~~~~~~~
+
+``rpt_data`` carries one 64-bit report word per transfer. Bits 63:62 are the
+type and bits 61:59 the source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - source
+     - meaning
+   * - ``01``
+     - slice index 0 to 3
+     - pulse event, one per detected pulse (unless dropped, see below)
+   * - ``10``
+     - 4
+     - detection
+   * - ``00``, ``11``
+     -
+     - never sent
+
+Pulse event word (also the event stored in the queue, where bits 63:59 are
+zero):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 58:27
+     - ``ts``
+     - timestamp of the first sample of the pulse
+   * - 26:15
+     - ``width``
+     - number of unblanked samples in the pulse, 1 to ``MAX_WIDTH``
+   * - 14:9
+     - ``peak``
+     - peak power as ``{e, m}``: ``e`` (5 bits) is the position of the
+       leading one of the largest ``p`` in the pulse and ``m`` the bit below
+       it (0 if ``e`` is 0)
+   * - 8:4
+     - ``chirp``
+     - signed, ``sat5(f_last - f_first)``, see slice detection
+   * - 3
+     - ``truncated``
+     - the pulse was closed by blanking or by a retune, not by its trailing
+       edge
+   * - 2:0
+     - ``slot``
+     - slice-local channel slot of the lane when the pulse opened
+
+Detection word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 58:54
+     - channel
+   * - 53:52
+     - template
+   * - 51:36
+     - confidence after the update
+   * - 35:4
+     - timestamp of the update (not checked exactly)
+   * - 3:0
+     - zero
+
+Pulse events are sent in the order each slice detects them. Report words from
+different sources are interleaved by round-robin arbitration in the order
+slice 0, 1, 2, 3, classifier, starting after the source last granted. The
+order between sources is otherwise free, and only the order within one source
+is specified.
+
+A stalled report port never stops detection or binning. Every pulse is queued
+and binned whether or not ``rpt_ready`` is high. Each slice keeps a report
+buffer of 4 events; when it is full, a new event's whole report is dropped and
+the slice's ``EVT_DROP`` counter is incremented. No detection report is ever
+dropped: the classifier waits for the merge to accept it and holds its
+matching until then.
+
+Register ring
+~~~~~~~~~~~~~
+
+The block is one node on the SoC's register ring. Each ``ring_clk`` cycle
+with ``ring_in_valid`` high carries one packet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47
+     - ``resp``: 0 request, 1 response
+   * - 46
+     - ``write``
+   * - 45
+     - ``error`` (responses only; 0 in requests)
+   * - 44:42
+     - ``node``: the node addressed, 2 for this block
+   * - 41:32
+     - ``addr``: 32-bit word address in the block
+   * - 31:0
+     - ``data``: write data, or read data in a response
+
+A packet that is a response, or a request for another node, leaves on
+``ring_out`` 2 ring cycles after it arrived, unchanged. A request for node 2
+is consumed. If no request of this node is in progress, it starts a register
+access and its response (``resp = 1``, same ``write``, ``node`` and
+``addr``; read data or the write data echoed) is sent in the first ring
+cycle after the access in which no packet is passing through. If an access is
+in progress, the new request is turned into an error response in place, 2
+ring cycles later. The response to a request has ``error = 1`` when the
+address maps to no register, when the core domain is in reset or not yet
+initialized (see resets), or when the core domain was reset during the
+access. A write with an error has no effect.
+
+Register accesses enter the core domain through a four-phase request and
+acknowledge handshake; request, address and data are held stable from before
+the request rises until the acknowledge is seen. In the core domain they
+travel the configuration chain (top, ``u_slice0``, ``u_slice1``,
+``u_classifier``, ``u_slice2``, ``u_slice3``, top); only one access is in the
+chain at a time.
+
+Partition ports
+---------------
+
+Every partition input and output is registered inside the partition next to
+its pin. The reset ``core_rst_n`` of a partition is synchronous and active
+low, driven from registers in the top.
+
+``dfs_slice``
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1, 1
+     - clock, synchronous reset
+   * - ``slice_index``
+     - in
+     - 2
+     - tied at the top; selects the register region
+   * - ``smp_valid``
+     - in
+     - 2
+     - sample valid, lanes ``2s`` and ``2s+1``
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 24 each
+     - samples, lane 0 of the slice in bits 11:0
+   * - ``smp_retune_start``
+     - in
+     - 1
+     - ``fe_retune_valid`` was at the pins in the cycle of these samples
+   * - ``smp_retune_done``
+     - in
+     - 1
+     - ``fe_retune_done`` was at the pins in the cycle of these samples
+   * - ``ts_value``
+     - in
+     - 32
+     - timestamp of the samples of this cycle
+   * - ``txb_blank``
+     - in
+     - 1
+     - masked TX blanking, aligned with the samples of this cycle
+   * - ``dwell_valid``, ``dwell_slot``
+     - in
+     - 1, 6
+     - incoming slots of the two lanes (lane 0 in bits 2:0)
+   * - ``agc_hold``
+     - out
+     - 2
+     - open pulse per lane
+   * - ``hist_req_valid``, ``hist_req_slot``, ``hist_req_clear``
+     - in
+     - 1, 3, 1
+     - histogram readout request (one-cycle pulse)
+   * - ``hist_req_ready``
+     - out
+     - 1
+     - a request would be taken now
+   * - ``hist_rsp_valid``, ``hist_rsp_data``, ``hist_rsp_last``
+     - out
+     - 1, 64, 1
+     - readout beats; bin ``4k+b`` in bits ``16b+15:16b`` of beat ``k``
+   * - ``evt_valid``, ``evt_data``, ``evt_ready``
+     - out, out, in
+     - 1, 16, 1
+     - pulse-event report beats, 4 a report, bits 15:0 first
+   * - ``cfg_in_*``, ``cfg_out_*``
+     - in, out
+     - see below
+     - configuration chain
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 10, 10
+     - scan; outputs tied low in the RTL
+
+``dfs_classifier``
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1, 1
+     - clock, synchronous reset
+   * - ``histN_req_valid``, ``histN_req_slot``, ``histN_req_clear``
+     - out
+     - 1, 3, 1
+     - request to slice ``N`` (N = 0 to 3)
+   * - ``histN_req_ready``
+     - in
+     - 1
+     - from slice ``N``
+   * - ``histN_rsp_valid``, ``histN_rsp_data``, ``histN_rsp_last``
+     - in
+     - 1, 64, 1
+     - beats from slice ``N``
+   * - ``dwell_valid``, ``dwell_slot``
+     - out
+     - 1, 24
+     - slots for lanes 0 to 7 (lane ``n`` in bits ``3n+2:3n``)
+   * - ``retune_valid``, ``retune_position``
+     - out
+     - 1, 7
+     - retune request, to the west edge
+   * - ``retune_done``
+     - in
+     - 1
+     - ``fe_retune_done`` as captured at the west edge
+   * - ``ts_value``
+     - in
+     - 32
+     - timestamp
+   * - ``det_valid``, ``det_data``, ``det_ready``
+     - out, out, in
+     - 1, 64, 1
+     - detection reports, type and source bits zero
+   * - ``cfg_in_*``, ``cfg_out_*``
+     - in, out
+     - see below
+     - configuration chain
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - scan
+
+``dwell_valid`` is driven in the same cycle as ``retune_valid``. A slice takes
+``dwell_slot`` as the incoming slots of its lanes and applies them at its next
+``smp_retune_start``; the top's register delays make ``dwell_valid`` arrive no
+later than the marker.
+
+Configuration chain
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``cfg_*_valid``
+     - 1
+     - one-cycle pulse carrying the access
+   * - ``cfg_*_write``
+     - 1
+     - write
+   * - ``cfg_*_addr``
+     - 10
+     - word address
+   * - ``cfg_*_wdata``
+     - 32
+     - write data
+   * - ``cfg_*_rdata``
+     - 32
+     - read data, set by the node that took the access
+   * - ``cfg_*_hit``
+     - 1
+     - set by the node that took the access
+
+A node forwards an access that is not its own 2 cycles after it arrived
+(input and output register). It holds its own access until done, performs
+it, sets ``hit`` and ``rdata`` (``rdata`` is the write data for a write), and
+forwards it. An access that returns to the top with ``hit = 0`` gets an error
+response.
+
+Histogram link
+~~~~~~~~~~~~~~
+
+The classifier raises ``histN_req_valid`` for one cycle only when it has seen
+``histN_req_ready`` high and has no readout of that slice outstanding. The
+slice drops ``hist_req_ready`` from the cycle after it takes a request until
+its last beat has left, and while it initializes after a reset. A request
+while ``hist_req_ready`` is low is ignored.
+
+At a request the slice stops moving events from the queue into binning, lets
+every bank apply every increment already in the dispatch entries and merge
+registers, then reads. The 64 beats follow with no gap (*fixed*,
+``readout_cycles`` = 64, first beat to last inclusive), ``hist_rsp_last`` with
+the 64th. With ``hist_req_clear`` each bin reads its count and is left at
+zero. Binning resumes after the last read. The readout is a snapshot of every
+event binned before the request and of none after it.
+
+Pulse-event reports on ``evt_``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A report is 4 beats, bits 15:0 of the event first. Beats of one report are
+contiguous in order but may be separated by cycles with ``evt_valid`` low.
+
+Register map
+------------
+
+Word addresses are 10 bits. Bits 9:7 select the region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``addr[9:7]``
+     - region
+   * - 0
+     - top
+   * - 1 to 4
+     - slice 0 to 3 (the slice compares with ``1 + slice_index``)
+   * - 5
+     - classifier
+   * - 6, 7
+     - dwell plan SRAM window (classifier)
+
+Unlisted addresses in a region give an error response. Read-only registers
+ignore writes unless a clear on write is stated. Fields not listed read 0.
+
+Top (region 0)
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x44465331
+     - block identifier
+   * - 0x01
+     - ``TOP_CTRL``
+     - RW
+     - 0x7
+     - [2:0] ``blank_mask``
+   * - 0x02
+     - ``SCRATCH``
+     - RW
+     - 0
+     - [31:0]
+
+Slice (regions 1 to 4, offset ``addr[6:0]``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``SLICE_ID``
+     - RO
+     - 0x51
+     - [7:0] 0x51, [9:8] ``slice_index``, [20:16] ``LOOKBACK_DEPTH``
+   * - 0x01
+     - ``DET_CTRL``
+     - RW
+     - 0x632
+     - [3:0] ``trail_shift``, [7:4] ``lead_shift``, [11:8] ``floor_shift``
+   * - 0x02
+     - ``FLOOR_MIN``
+     - RW
+     - 16
+     - [23:0] smallest floor
+   * - 0x03
+     - ``MAX_WIDTH``
+     - RW
+     - 4000
+     - [11:0] samples, at least 2
+   * - 0x04
+     - ``SETTLE``
+     - RW
+     - 40
+     - [11:0] samples ignored after ``fe_retune_done``
+   * - 0x05
+     - ``FLOOR_INIT``
+     - RW
+     - 64
+     - [23:0] floor of every slot after reset
+   * - 0x06
+     - ``BIN_BASE``
+     - RW
+     - 0
+     - [31:0] interval of bin 0 in cycles
+   * - 0x07
+     - ``BIN_SHIFT``
+     - RW
+     - 14
+     - [4:0] bin width is ``2^BIN_SHIFT`` cycles
+   * - 0x08
+     - ``EVT_DROP``
+     - RO, write clears
+     - 0
+     - [15:0] pulse-event reports dropped
+   * - 0x09
+     - ``BIN_LOST``
+     - RO, write clears
+     - 0
+     - [15:0] events queued but not binned (binning backlog full)
+   * - 0x0A
+     - ``PERF_BIN_LAT``
+     - RO, write clears
+     - 0
+     - [15:0] largest binning latency seen
+   * - 0x0B
+     - ``PERF_BIN_DRAIN``
+     - RO, write clears
+     - 0
+     - [15:0] largest drain time seen
+   * - 0x0C
+     - ``PERF_ACCEPT``
+     - RO, write clears
+     - 0
+     - [15:0] largest accept interval seen while backlogged
+   * - 0x0D
+     - ``PERF_RD_START``
+     - RO, write clears
+     - 0
+     - [15:0] request-to-first-beat delay of the last readout
+   * - 0x0E
+     - ``PERF_RD_CYCLES``
+     - RO, write clears
+     - 0
+     - [15:0] first beat to last beat of the last readout, inclusive
+   * - 0x0F
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] initialized, [1] readout in progress, [2] binning backlog
+       not empty
+   * - 0x10
+     - ``HIST_ADDR``
+     - RW
+     - 0
+     - [7:0] bin, [10:8] slot
+   * - 0x11
+     - ``HIST_DATA``
+     - RO
+     -
+     - [15:0] count of the bin that ``HIST_ADDR`` names
+   * - 0x18 + 8l + s
+     - ``FLOOR``
+     - RO
+     - ``FLOOR_INIT``
+     - [23:0] floor of lane ``l`` (0, 1) for slot ``s``: the saved value,
+       or the live floor for the lane's live slot
+   * - 0x30 + s, s = 0 to 7
+     - ``QCOUNT``
+     - RO
+     - 0
+     - [5:0] unexpired entries of slot ``s``, [12:8] its write pointer
+
+At the reset value of ``DET_CTRL`` a leading edge needs ``p`` above 8 times
+the floor and the trailing edge comes when ``p`` falls below 4 times the
+floor.
+
+The ``PERF_*`` registers are measured by the slice itself and are the source of
+the testbench's figures ``bin_latency_cycles`` (``PERF_BIN_LAT``),
+``bin_drain_cycles`` (``PERF_BIN_DRAIN``), ``accept_interval_cycles``
+(``PERF_ACCEPT``), ``readout_start_cycles`` (``PERF_RD_START``) and
+``readout_cycles`` (``PERF_RD_CYCLES``, also measured at the top as the span
+of matched report traffic where available).
+
+Classifier (region 5, offset ``addr[6:0]``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``CLS_CTRL``
+     - RW
+     - 0
+     - [0] ``sched_enable``, [1] ``clear_on_read``
+   * - 0x01
+     - ``NUM_POS``
+     - RW
+     - 1
+     - [7:0] positions in the plan, 1 to 128
+   * - 0x02
+     - ``DWELL_CYCLES``
+     - RW
+     - 0x10000
+     - [31:0] dwell length after ``fe_retune_done``
+   * - 0x03
+     - ``SERVE``
+     - RW
+     - 256
+     - [15:0] deficit removed per lane serving a channel
+   * - 0x04
+     - ``DECAY_SHIFT``
+     - RW
+     - 2
+     - [3:0] missed dwells per halving of a confidence
+   * - 0x05
+     - ``CONF_THRESHOLD``
+     - RW
+     - 100
+     - [15:0]
+   * - 0x06
+     - ``HARM_MIN``
+     - RW
+     - 2
+     - [15:0] smallest count that marks a harmonic bin
+   * - 0x07
+     - ``MANUAL``
+     - WO
+     -
+     - write: [7] 1 = retune to position [6:0] now, when the scheduler is
+       off and no retune or readout is in progress; [8] 1 = read and match
+       the current position's histograms now (same conditions)
+   * - 0x08 + 4t, t = 0 to 3
+     - ``TMPL_RANGE``
+     - RW
+     - 0
+     - [7:0] ``pri_lo``, [15:8] ``pri_hi``, [16] ``need_harmonic``
+   * - 0x09 + 4t
+     - ``TMPL_MIN``
+     - RW
+     - 0xFFFF
+     - [15:0] smallest peak count
+   * - 0x0A + 4t
+     - ``TMPL_WEIGHT``
+     - RW
+     - 0
+     - [15:0] confidence added on a match
+   * - 0x20 + c, c = 0 to 31
+     - ``SHARE``
+     - RW
+     - 0
+     - [7:0] deficit added to channel ``c`` every dwell
+   * - 0x40
+     - ``CUR_POS``
+     - RO
+     - 0
+     - [6:0] position of the current dwell, [8] a dwell is active
+   * - 0x41
+     - ``DWELL_COUNT``
+     - RO
+     - 0
+     - [15:0] dwells completed
+   * - 0x42
+     - ``DET_COUNT``
+     - RO, write clears
+     - 0
+     - [15:0] detection reports sent
+   * - 0x43
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] initialized, [1] busy (retune, dwell or matching in progress)
+   * - 0x48
+     - ``STAT_ADDR``
+     - RW
+     - 0
+     - [6:0] statistics entry ``{channel, template}``
+   * - 0x49
+     - ``STAT_LO``
+     - RO
+     -
+     - bits 31:0 of that entry (confidence in [15:0], last dwell in [31:16])
+   * - 0x4A
+     - ``STAT_HI``
+     - RO
+     -
+     - bits 63:32 (timestamp of the last update)
+   * - 0x50 + c, c = 0 to 31
+     - ``DEFICIT``
+     - RO
+     - 0
+     - [15:0] coverage deficit of channel ``c``
+
+Dwell plan window (regions 6 and 7): word ``addr[7:0]`` is half ``addr[0]``
+(0 low, 1 high) of plan entry ``addr[7:1]``. A write of the low half is held
+in a register; a write of the high half writes the whole entry with the held
+low half. Reads return the stored half. Entry format: lane ``n`` (0 to 7) in
+bits ``8n+7:8n``, channel in the top 5 bits and slot in the low 3 bits.
+
+Slice behaviour
+---------------
+
+Detection
+~~~~~~~~~
+
+Each lane has a live floor ``F`` (24 bits). On each valid, unblanked,
+non-ignored sample, with ``p`` its power and ``L = max(F, FLOOR_MIN) <<
+lead_shift``, ``T = max(F, FLOOR_MIN) << trail_shift`` (computed before the
+sample's own floor update, saturating at 2^24-1):
+
+* idle: if ``p > L`` a pulse opens with this sample (width 1). Otherwise the
+  floor is updated.
+* open: if ``p < T`` the pulse closes with this sample, which is not part of
+  it; the event is queued and the floor is updated with this sample. Else the
+  sample joins the pulse; if the width then equals ``MAX_WIDTH`` the pulse is
+  ended by force: no event is queued, the lane enters wait-low and the hold
+  drops.
+* wait-low: the floor is updated with every sample; when ``p < T`` the lane
+  returns to idle. No pulse opens in wait-low.
+
+The floor update is ``F = F + ((p - F) >>> floor_shift)`` on the 25-bit signed
+difference, arithmetic shift. The frequency estimate of a sample is
+``f = clamp(c >>> max(e - 3, 0), -16, 15)`` with ``c = q*i' - i*q'`` against the
+lane's previous valid sample ``(i', q')`` (blanked and ignored samples count as
+previous samples too; after reset ``(i', q') = (0, 0)``), and ``e`` the leading
+one position of ``p`` (0 for ``p`` = 0). The first and last samples of the pulse
+give ``f_first`` and ``f_last`` (equal for width 1).
+
+A blanked valid sample while a pulse is open closes it as a truncated event
+with the width so far. A ``smp_retune_start`` while a pulse is open closes it
+the same way, as an event of the outgoing slot. At every ``smp_retune_start``
+the lane's floor is saved for the outgoing slot and the lane's saved floor of
+the incoming slot becomes live. Floors are kept per lane and slot, because
+each lane has its own receiver gain. A lane in
+wait-low goes to idle at a retune.
+
+Queue and binning
+~~~~~~~~~~~~~~~~~
+
+Events are written into the queue SRAM at ``{slot, write pointer}`` and the
+slot's unexpired count rises by 1 up to 32. Events are binned in the order
+they were queued. The look-back registers of a lane hold its slot's newest
+``LOOKBACK_DEPTH`` binned timestamps with valid bits. Before a lane's first
+event of a slot other than the one its registers hold, the registers are
+cleared and reloaded with that slot's newest ``min(count, LOOKBACK_DEPTH)``
+binned entries. Binning an event forms ``d = ts_new - ts_old`` (mod 2^32)
+against every valid entry; an interval with ``BIN_BASE <= d`` and
+``(d - BIN_BASE) >> BIN_SHIFT < 256`` increments bin ``(d - BIN_BASE) >>
+BIN_SHIFT`` of the event's slot by one (16-bit saturating). The event then
+becomes the newest entry.
+
+An entry expires when its age exceeds ``BIN_BASE + (256 << BIN_SHIFT) - 1``
+cycles. Expired entries lose their valid bit in the look-back registers and
+leave the slot's count in the queue within 2^20 cycles of expiring, so an
+entry is never compared after the 32-bit timestamp has wrapped past it.
+
+Cycle figures
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - meaning
+   * - ``agc_latency_cycles``
+     - 10 (the design gives 6)
+     - west pins to west pins
+   * - ``bin_latency_cycles``
+     - ``LOOKBACK_DEPTH``
+     - an event leaving the queue until all its increments are in the
+       dispatch entries or banks
+   * - ``accept_interval_cycles``
+     - ``LOOKBACK_DEPTH / 2``
+     - between events taken into binning while a backlog waits, intervals
+       spread evenly over the banks
+   * - ``readout_cycles``
+     - 64
+     - first beat to last
+   * - ``readout_start_cycles``
+     - none
+     - request at the slice pin to first beat
+   * - ``bin_drain_cycles``
+     - none
+     - an event taken into the dispatch until its last increment is applied
+
+Resets
+------
+
+The two resets are independent. A reset of one domain alone leaves the other
+running.
+
+``core_rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer and two distribution stages. Its minimum length is 8
+``core_clk`` cycles and 3 ``ring_clk`` cycles (20 ns), so that the ring side
+has seen it. After release, every histogram bank and the statistics SRAM are
+written to zero, which ends at most ``INIT_CYCLES`` = 300 cycles after the
+first rising ``core_clk`` edge with ``core_rst_n`` high. From that cycle on
+samples are detected, register accesses to core registers are answered, and
+reports can be sent. Before it, samples are ignored, ``fe_agc_hold``,
+``fe_retune_valid`` and ``rpt_valid`` are low, and core register accesses get
+error responses.
+
+``ring_rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer. Its minimum length is 3 ``ring_clk`` cycles. The first ring
+packet that is taken arrives at the fourth rising ``ring_clk`` edge after
+release; earlier packets are lost. A ring reset during an access ends the
+handshake: the core side completes or drops the access and returns to idle
+before the ring side can start a new one; no response is sent for it.
+
+A core reset during an access sends an error response for it. A register
+write that has reached the core chain before the core reset may or may not
+take effect (the register is reset anyway).
+
+Classifier behaviour
+--------------------
+
+Dwell scheduling
+~~~~~~~~~~~~~~~~
+
+Channels are numbered 0 to 31. Plan entry ``p`` gives each lane ``n`` a channel
+``ch(p, n)`` and a slot ``slot(p, n)``. A slot must not be live on both lanes of
+one slice at once. While ``sched_enable`` is 1 and the classifier is
+initialized, it repeats the following dwell.
+
+1. Choose the position ``p`` in ``0 .. NUM_POS-1`` with the largest score,
+   the sum over the 8 lanes of ``DEFICIT[ch(p, n)]`` (a channel on two lanes
+   counts twice). Ties go to the lowest ``p``.
+2. Add ``SHARE[c]`` to every ``DEFICIT[c]`` (saturating at 65535), then, for
+   lanes 0 to 7 in order, subtract ``SERVE`` from ``DEFICIT[ch(p, n)]``
+   (stopping at 0).
+3. Issue the retune: ``retune_valid`` with ``p``, ``dwell_valid`` with the 8
+   slots. ``CUR_POS`` becomes ``p``.
+4. Wait for ``retune_done``, then for ``DWELL_CYCLES`` cycles.
+5. Read the histograms of the 8 lanes, each slice's lane 0 slot and then its
+   lane 1 slot, the four slices in parallel, clearing them if
+   ``clear_on_read`` is 1, and match them (below).
+6. Add 1 to ``DWELL_COUNT``.
+
+Clearing ``sched_enable`` lets the current dwell finish. With the scheduler
+off, ``MANUAL`` can issue step 3 for a given position, or steps 5 and 6 for
+the current position. The sequence of positions depends only on the plan,
+``SHARE`` and ``SERVE``, not on timing.
+
+Matching
+~~~~~~~~
+
+For the histogram ``H[0..255]`` of lane ``n`` with channel ``c``, the peak is
+the bin ``k`` with the largest count (the lowest ``k`` on a tie), of count
+``H[k]``. Template ``t`` matches when ``pri_lo <= k <= pri_hi``, ``H[k] >=
+TMPL_MIN``, and, if ``need_harmonic`` is set, ``k < 128`` and ``H[2k] >=
+HARM_MIN``.
+
+After the 8 readouts of a dwell, the lanes are processed in order 0 to 7, and
+within a lane templates 0 to 3. For statistics entry ``{c, t}`` holding
+confidence ``C`` and last dwell ``D0``: with ``g = DWELL_COUNT - D0`` (16
+bits, wrapping) and ``m = max(g, 1) - 1`` missed dwells, the decayed value is
+``C >> min(m >> DECAY_SHIFT, 16)``. The new confidence is the decayed value
+plus ``TMPL_WEIGHT`` (saturating) on a match, or the decayed value otherwise.
+The entry is written with the new confidence, ``DWELL_COUNT`` and the
+timestamp. A detection report is sent when the decayed value is below
+``CONF_THRESHOLD`` and the new one is not. Detection reports of a dwell are
+sent in the order of processing.
+
+After a core reset the statistics SRAM is zeroed. The dwell plan SRAM is not:
+software writes it before setting ``sched_enable``.
+
+Resources shared by two requesters
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requesters
+     - outcome
+   * - one histogram word
+     - two increments in consecutive cycles
+     - both counted, merged in the registers beside the bank
+   * - histogram banks
+     - readout against increments in flight
+     - increments already taken into binning are applied first; later events
+       wait in the queue
+   * - histogram banks
+     - ``HIST_DATA`` read against binning or readout
+     - the register read waits until the bank is idle
+   * - look-back registers
+     - retune against queued events of the outgoing slot
+     - queued events keep the slot they were detected in and are binned
+       against that slot's history; the incoming slot is reloaded only
+       before its own first event
+   * - open pulse
+     - retune or blanking
+     - closed as a truncated event of the slot it opened in
+   * - queue SRAM
+     - event write, binning read, reload read, expiry sweep
+     - order is free; every event is written within 8 cycles of its close
+   * - statistics SRAM
+     - matching against ``STAT_*`` read
+     - the register read waits for the matching step
+   * - dwell plan SRAM
+     - scheduler read against a register access
+     - the register access waits; a write lands before the next dwell's
+       position choice only if it completes before that choice starts
+   * - report port
+     - 5 sources
+     - round-robin, see reports
+   * - any core register
+     - access against a core reset
+     - error response; the register takes its reset value
+   * - ring handshake
+     - a ring reset during an access
+     - no response; the core side returns to idle
