@@ -573,12 +573,12 @@ Slice (regions 1 to 4, offset ``addr[6:0]``)
      - ``BIN_BASE``
      - RW
      - 0
-     - [31:0] interval of bin 0 in cycles
+     - [23:0] interval of bin 0 in cycles
    * - 0x07
      - ``BIN_SHIFT``
      - RW
      - 14
-     - [4:0] bin width is ``2^BIN_SHIFT`` cycles
+     - [3:0] bin width is ``2^BIN_SHIFT`` cycles
    * - 0x08
      - ``EVT_DROP``
      - RO, write clears
@@ -826,7 +826,7 @@ BIN_SHIFT`` of the event's slot by one (16-bit saturating). The event then
 becomes the newest entry.
 
 An entry expires when its age exceeds ``BIN_BASE + (256 << BIN_SHIFT) - 1``
-cycles. Expired entries lose their valid bit in the look-back registers and
+cycles, which is below 2^25 for every register setting. Expired entries lose their valid bit in the look-back registers and
 leave the slot's count in the queue within 2^20 cycles of expiring, so an
 entry is never compared after the 32-bit timestamp has wrapped past it.
 

@@ -113,6 +113,46 @@ all ``bank_idle``, then reads 32 words per bank over 64 cycles (even beats
 read, odd beats write zero when clearing) and sends beat ``k`` with bins
 ``4k`` to ``4k+3``. It measures ``PERF_RD_START`` and ``PERF_RD_CYCLES``.
 
+Pipeline status and measurements
+--------------------------------
+
+``slice_lookback`` gives ``lb_busy`` while any item is inside its pipeline;
+``slice_readout`` starts reading only when ``lb_busy`` is low, the dispatch is
+empty and every bank is idle. ``slice_regs`` gives ``expire_age[31:0]``,
+``BIN_BASE + (256 << BIN_SHIFT) - 1``, registered, to the queue and the
+look-back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured in
+     - definition
+   * - ``PERF_BIN_LAT``
+     - ``slice_lookback``
+     - cycles from an event's transfer on ``bin_`` to its transfer on ``lb_``,
+       plus one
+   * - ``PERF_BIN_DRAIN``
+     - ``slice_dispatch``
+     - cycles from an event's transfer on ``lb_`` until its last increment is
+       taken by a bank, plus one
+   * - ``PERF_ACCEPT``
+     - ``slice_event_queue``
+     - cycles between two event transfers on ``bin_`` when an event waited in
+       the queue during the whole interval
+   * - ``PERF_RD_START``, ``PERF_RD_CYCLES``
+     - ``slice_readout``
+     - see the register map
+
+Each unit keeps the largest value (the last one for the readout figures) and
+clears it on a one-cycle ``perf_clear`` pulse from ``slice_regs``.
+``slice_event_queue`` gives one-cycle pulses ``evt_drop`` and ``bin_lost``,
+which ``slice_regs`` counts.
+
+The ``HIST_DATA`` read uses ``dbg_req`` (held until ``dbg_ack``),
+``dbg_slot[2:0]``, ``dbg_bin[7:0]``, and returns ``dbg_ack`` (one cycle) with
+``dbg_data[15:0]``. ``dfs_slice`` routes it to bank ``dbg_bin[1:0]``.
+
 Registers
 ---------
 
