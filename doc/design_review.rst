@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each finding below was
+shown by a failing case. The specification carries every fix, and the last
+column names the testbench run or flow run that shows the case. Testbench runs
+are named by their plusargs (``test=NAME``) in the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-01
+     - high
+     - A fixed PRI of 8 bins sends all 16 intervals of a pulse to bins 8, 16,
+       ..., 128, all in bank 0 and in 16 different words. Bank 0 needs 32
+       port cycles, so binning takes about 37 cycles against 16 and the next
+       pulse waits 32 instead of 8.
+     - The dispatch holds the binned intervals of up to two events as part
+       of the histogram state. An event counts as binned once all its
+       increments are held there, and the banks drain between events.
+     - ``test=binning`` (fixed-PRI trains at 8, 8.1 and 16 bins, figures
+       ``bin_latency_cycles`` and ``bin_drain_cycles``); depths 8 and 24 by
+       the depth target of the testbench makefile
+   * - DR-02
+     - medium
+     - At a depth of 10 the banks get 3, 3, 2 and 2 increments, so the accept
+       interval is 6 against the bound of 5.
+     - ``LOOKBACK_DEPTH`` takes multiples of 4 only, from 8 to 24.
+     - locked goals on ``bench_max_bin_latency_cycles`` and
+       ``bench_accept_interval_cycles`` from ``test=workload``
+   * - DR-03
+     - medium
+     - Two slices report a pulse in their slot 1 with equal fields, and the
+       words differ only in timestamp. A register write meant for one slice
+       is decoded by all four, since the slice is one hardened block.
+     - Report words carry a type field and the source slice, filled by the
+       merge from its input port. Each slice decodes its region by the
+       ``slice_index`` pins tied at the top.
+     - ``test=reports`` (simultaneous pulses on two slices), ``test=regs``
+       (a write to one slice alone)
+   * - DR-04
+     - low
+     - The last beat of a readout leaves 67 cycles after the request plus the
+       drain, which a 64-cycle bound on the whole exchange cannot meet.
+     - ``readout_cycles`` counts from the first beat to the last. The delay
+       from request to first beat is a figure of its own,
+       ``readout_start_cycles``.
+     - ``test=workload`` figures
+   * - DR-05
+     - high
+     - The timestamp wraps every 4.04 s. A pulse on a quiet slot 2^32 +
+       300,000 cycles after a stored one gives a 282 us interval, a valid
+       PRI bin.
+     - Look-back entries expire once older than the largest binnable
+       interval, both in the look-back registers and in the queue's
+       per-slot count of unexpired entries (second review, case 1).
+     - ``test=binning`` (history older than the limit, at a short limit
+       set by ``BIN_SHIFT``); the wrap itself is not simulated
+   * - DR-06
+     - medium
+     - With clear-on-read, an increment that read word m before the clear
+       writes the old value plus one after it, so counts are reported twice.
+     - At a request the dispatch stops, the banks apply every pending
+       increment, and only then does the first read start.
+     - ``test=binning`` (readout requested while increments are in flight,
+       with and without clear)
+   * - DR-07
+     - high
+     - No SRAM is cleared at reset. The first readout returns power-up
+       counts, and an unknown bin address makes the kit model of the bank
+       SRAM write unknowns into all its words.
+     - After a core reset the banks and the statistics SRAM are written to
+       zero, and the queue counts and look-back valid bits are cleared.
+       Ports behind them accept a transfer once this is done.
+     - ``test=reset_core`` (random start state, an access in the first
+       cycle after initialization), four-state reset simulation
+   * - DR-08
+     - high
+     - With a readout in cycles 0 to 63 and pulses ending at cycles 5 and 58,
+       look-back registers that follow the queue bin the first pulse against
+       itself and the second. If they follow binning, a retune at cycle 30
+       bins slot A's pulses against slot B's history.
+     - Look-back registers are updated as events leave the queue and are
+       tagged with their slot. The incoming slot is reloaded only before its
+       own first event. A pulse open at a retune closes as an event of the
+       outgoing slot.
+     - ``test=binning`` (retune during a readout), ``test=detect`` (pulse
+       straddling the retune)
+   * - DR-09
+     - high
+     - One floor per lane, updated only outside pulses: at a position with
+       20 dB more gain, or under a continuous interferer, no trailing edge
+       comes and the lane is blind for the whole dwell.
+     - Floors are kept per lane and slot and restored at retune. Detection
+       waits for a settling time after the retune. A pulse longer than
+       ``MAX_WIDTH`` is ended with no event so the floor can follow.
+     - ``test=detect`` (level step at retune, continuous carrier)
+   * - DR-10
+     - none
+     - Clock insertion delay from a root at the middle of the south edge was
+       counted against the 301 ps left for the west outputs.
+     - Not a fault: port budgets count from the mean clock arrival at the
+       port registers. The west-strip registers get one balanced branch so
+       that they stay within 30 ps of their mean.
+     - sign-off ``clocks`` and ``sdc`` checks of ``dfs_top``
+   * - DR-11
+     - medium
+     - Strips 18 um tall in all would have to carry about 289 wires in the
+       south and 181 in the north, leaving nothing for cells, the clock trunk
+       or straps.
+     - South strip 14 um, north strip 9 um, die 364 x 182 um, to be
+       confirmed at the first global route of the top.
+     - top global-route congestion report and picture in runs/
+   * - DR-12
+     - medium
+     - Five hold buffers on each of a slice's 242 SRAM inputs are 1,210 cells,
+       5.3% of the slice, against the ECO revision's limit of 4% changed
+       cells.
+     - SRAM hold is closed in the base revision, with 5 ps of hold margin and
+       slew repaired to about 85 ps, and a trial ECO counts its changes on
+       the first routed database.
+     - trial ECO run record per level (not yet run)
+   * - DR-13
+     - low
+     - Two bank SRAMs stacked are 84 um tall, more than the 79.5 um north
+       half of a 159 um slice.
+     - Bank columns run from the north edge down, and the queue SRAM stands
+       against the south edge.
+     - the floorplan check run in CI (macro places, orientation, keep-outs)
+
+Second review
+-------------
+
+A second reading of the plan found five more cases. All five were settled in
+the specification before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-14
+     - high
+     - A slot holds 16 pulses 1 ms apart and then stays quiet for the 4.04 s
+       of a timestamp wrap. A reload from the queue restores the old
+       timestamps, which now look 1 ms old, and one noise pulse bins a
+       regular comb.
+     - Each slot keeps a count of unexpired entries in the queue, lowered by
+       a sweep within 2^20 cycles of an entry's expiry. A reload restores
+       only that many. ``BIN_BASE`` and ``BIN_SHIFT`` are sized so that the
+       expiry age stays below 2^25 cycles.
+     - ``test=binning`` (expiry of live and saved entries at a short limit)
+   * - DR-15
+     - high
+     - The front end takes 50 us to retune. A marker at
+       ``fe_retune_done`` credits the samples of the switch, and any pulse on
+       the new channel, to the outgoing slot, and saves a floor that
+       followed them.
+     - Pulses are closed and the floor saved at the retune request. Samples
+       are ignored from the request until ``SETTLE`` samples after
+       ``fe_retune_done``.
+     - ``test=detect`` (slow ``fe_retune_done`` with pulses during the
+       switch)
+   * - DR-16
+     - high
+     - The noise level steps above the threshold. Each pulse is ended at
+       ``MAX_WIDTH`` and a new one opens on the next sample, so evenly spaced
+       events bin like a fixed-PRI radar while the floor hardly moves.
+     - A forced end queues no event. The lane then feeds every sample to the
+       floor and opens no pulse until the power falls below the trailing
+       threshold.
+     - ``test=detect`` (noise step, no events, floor read back)
+   * - DR-17
+     - medium
+     - The host holds ``rpt_ready`` low for 1 ms. Whether a slice then stops
+       binning or loses reports was not stated.
+     - Every pulse is queued and binned regardless of the report port. A
+       slice with a full report buffer drops that event's whole report and
+       counts it in ``EVT_DROP``. Detection reports are never dropped.
+     - ``test=reports`` (long stall, histograms and ``EVT_DROP`` checked)
+   * - DR-18
+     - medium
+     - A pulse is open when TX blanking starts. Its end and width were not
+       defined, so the width could read 2 ms or 0.5 us.
+     - Blanking closes an open pulse at the last unblanked sample as a
+       truncated event, with the width counted so far.
+     - ``test=detect`` (blanking in mid-pulse)
