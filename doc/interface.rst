@@ -142,7 +142,10 @@ Samples are attributed as follows, per lane. A sample at the pins before the
 cycle in which ``fe_retune_valid`` is at the pins belongs to the outgoing
 slot. From that cycle on, samples are ignored for detection and for the noise
 floor until ``fe_retune_done`` has been seen and then ``SETTLE`` further valid
-samples have been ignored. The next valid sample belongs to the incoming slot.
+samples have been ignored. A sample in the same cycle as ``fe_retune_done``
+at the pins is ignored and is not counted. The next valid sample belongs to
+the incoming slot. After a core reset lane 0 of every slice is on slot 0 and
+lane 1 on slot 1, each detecting from the first sample after initialization.
 
 TX blanking
 ~~~~~~~~~~~
@@ -189,7 +192,7 @@ zero):
      - timestamp of the first sample of the pulse
    * - 26:15
      - ``width``
-     - number of unblanked samples in the pulse, 1 to ``MAX_WIDTH``
+     - number of unblanked samples in the pulse, 1 to ``MAX_WIDTH - 1``
    * - 14:9
      - ``peak``
      - peak power as ``{e, m}``: ``e`` (5 bits) is the position of the
@@ -224,7 +227,8 @@ Detection word:
    * - 3:0
      - zero
 
-Pulse events are sent in the order each slice detects them. Report words from
+Pulse events are sent in the order each slice detects them. Two events that
+close in the same cycle in one slice may be sent in either order. Report words from
 different sources are interleaved by round-robin arbitration in the order
 slice 0, 1, 2, 3, classifier, starting after the source last granted. The
 order between sources is otherwise free, and only the order within one source
@@ -735,7 +739,7 @@ Classifier (region 5, offset ``addr[6:0]``)
      - ``DWELL_COUNT``
      - RO
      - 0
-     - [15:0] dwells completed
+     - [15:0] dwells completed, wrapping
    * - 0x42
      - ``DET_COUNT``
      - RO, write clears
@@ -819,14 +823,19 @@ they were queued. The look-back registers of a lane hold its slot's newest
 ``LOOKBACK_DEPTH`` binned timestamps with valid bits. Before a lane's first
 event of a slot other than the one its registers hold, the registers are
 cleared and reloaded with that slot's newest ``min(count, LOOKBACK_DEPTH)``
-binned entries. Binning an event forms ``d = ts_new - ts_old`` (mod 2^32)
+binned entries. When a lane bins an event of slot ``S`` while the other
+lane's registers are tagged ``S``, the other lane's tag is dropped, so that
+its next event reloads. Binning an event forms ``d = ts_new - ts_old`` (mod 2^32)
 against every valid entry; an interval with ``BIN_BASE <= d`` and
 ``(d - BIN_BASE) >> BIN_SHIFT < 256`` increments bin ``(d - BIN_BASE) >>
 BIN_SHIFT`` of the event's slot by one (16-bit saturating). The event then
 becomes the newest entry.
 
 An entry expires when its age exceeds ``BIN_BASE + (256 << BIN_SHIFT) - 1``
-cycles, which is below 2^25 for every register setting. Expired entries lose their valid bit in the look-back registers and
+cycles, which is below 2^25 for every register setting. Whether an interval
+within ``W`` cycles of that age is binned is not specified, where ``W`` is the
+time the event waited between its close and its binning; every other
+interval is binned exactly by the rule above. Expired entries lose their valid bit in the look-back registers and
 leave the slot's count in the queue within 2^20 cycles of expiring, so an
 entry is never compared after the 32-bit timestamp has wrapped past it.
 
