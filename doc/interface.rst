@@ -572,7 +572,8 @@ Slice (regions 1 to 4, offset ``addr[6:0]``)
      - ``FLOOR_INIT``
      - RW
      - 64
-     - [23:0] floor of every slot after reset
+     - [23:0] floor of a slot that its lane has not left since reset; a
+       later write applies to every such slot
    * - 0x06
      - ``BIN_BASE``
      - RW

@@ -138,8 +138,10 @@ look-back.
        taken by a bank, plus one
    * - ``PERF_ACCEPT``
      - ``slice_event_queue``
-     - cycles between two event transfers on ``bin_`` when an event waited in
-       the queue during the whole interval
+     - cycles between two event transfers on ``bin_`` when the second event
+       was already waiting at the first transfer, counted only over intervals
+       with no readout hold and no clear or load item, so that it measures
+       the steady binning rate
    * - ``PERF_RD_START``, ``PERF_RD_CYCLES``
      - ``slice_readout``
      - see the register map
