@@ -106,7 +106,7 @@ Top-level ports
      - in, out
      - 52 each
      - core, ring
-     - scan chains (see the scan section of the plan)
+     - scan chains (see *Design plan*, Test)
 
 Front end
 ~~~~~~~~~
@@ -877,8 +877,8 @@ The two resets are independent. A reset of one domain alone leaves the other
 running.
 
 ``core_rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer and two distribution stages. Its minimum length is 8
-``core_clk`` cycles and 3 ``ring_clk`` cycles (20 ns), so that the ring side
+synchronizer and two distribution stages. Its minimum length is 20 ns, which
+covers 8 ``core_clk`` cycles and 3 ``ring_clk`` cycles, so that the ring side
 has seen it. After release, every histogram bank and the statistics SRAM are
 written to zero, which ends at most ``INIT_CYCLES`` = 300 cycles after the
 first rising ``core_clk`` edge with ``core_rst_n`` high. From that cycle on

@@ -1,0 +1,288 @@
+Integration notes
+=================
+
+``dfs_top`` is delivered as a hard block with its own clock trees, reset
+synchronizers, register ring node and scan chains. Its edges face its
+partners: the west edge the agile receive path, the north edge the report
+sink and the radios' TX-blanking outputs, the east edge the register ring,
+and the south edge clock, reset and test. The outline and the exact pin
+positions are in the hand-off LEF. Port and register behaviour is specified
+in *Interfaces and registers*, and the figures behind the budgets below are
+derived in *Design plan*.
+
+Instantiation
+-------------
+
+``dfs_top`` has no parameters. Every port must be connected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - clock
+     - pin layer
+   * - west
+     - ``fe_valid[7:0]``, ``fe_i[95:0]``, ``fe_q[95:0]``,
+       ``fe_retune_done`` in, ``fe_agc_hold[7:0]``, ``fe_retune_valid``,
+       ``fe_retune_position[6:0]`` out
+     - ``core_clk``
+     - M4
+   * - north
+     - ``tx_blank[2:0]``, ``rpt_ready`` in, ``rpt_valid``,
+       ``rpt_data[63:0]`` out
+     - ``core_clk``
+     - M5
+   * - east
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+       ``ring_in_data[47:0]`` in, ``ring_out_valid``,
+       ``ring_out_data[47:0]`` out
+     - ``ring_clk``
+     - M4
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[51:0]`` in,
+       ``scan_out[51:0]`` out
+     - ``core_clk``, ``ring_clk`` for chain 51
+     - M5
+
+Lane ``n`` of the front end is in bits ``12n+11:12n`` of ``fe_i`` and
+``fe_q``, and in bit ``n`` of ``fe_valid`` and ``fe_agc_hold``. Slice ``s``
+serves lanes ``2s`` and ``2s+1``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - enters
+   * - ``core_clk``
+     - 1.0625 GHz (941 ps)
+     - 100 MHz
+     - middle of the south edge
+   * - ``ring_clk``
+     - 200 MHz
+     - 100 MHz
+     - east edge
+
+The two clocks are asynchronous to each other, and both must run whenever
+either domain is used. The block synchronizes everything that crosses
+between them, and the SoC needs no timing exception for paths inside the
+block.
+
+``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted at any
+time, without regard to the clocks. The block releases each through a
+synchronizer in its domain. Either reset may be applied alone, and the other
+domain keeps running. After a core reset the block initializes its SRAMs, and
+core register accesses get error responses until that ends. The minimum reset
+lengths and the state after each reset are given in *Interfaces and
+registers*, Resets.
+
+Port timing
+-----------
+
+The SoC's share of each cycle at the block's edges is listed below, as
+input and output delays from the mean clock arrival at the block's port
+registers. The minimum delays are 0 against the same reference. Inputs are
+characterized as driven by a ``BUFx2_ASAP7_75t_R`` and outputs as loaded by
+4 fF. The transition limit on data nets is 120 ps (90 ps in the ECO
+revision).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - west edge, ``fe_*``
+     - ``core_clk``
+     - 612 ps
+     - 612 ps
+   * - north edge, ``tx_blank``, ``rpt_ready``
+     - ``core_clk``
+     - 470 ps
+     -
+   * - north edge, ``rpt_valid``, ``rpt_data``
+     - ``core_clk``
+     -
+     - 376 ps
+   * - east edge, ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 2.25 ns
+     - 2.25 ns
+   * - ``scan_in``, ``scan_out``, chains 0 to 50
+     - ``core_clk``
+     - 60% of the period
+     - 60% of the period
+   * - ``scan_in[51]``, ``scan_out[51]``
+     - ``ring_clk``
+     - 60% of the period
+     - 60% of the period
+   * - ``scan_en``
+     - ``core_clk``
+     - 0
+     -
+
+``scan_en`` must settle many cycles before a capture edge, because its whole
+period is spent on its tree inside the block. The reset inputs are
+asynchronous, and the block bounds only their internal wires.
+
+The front-end budget is large because the agile path registers nothing on its
+way across the die. The west-edge registers of the block sit next to their
+pins with no logic between, and they are clocked from one balanced branch, so
+the block uses only the remaining 329 ps.
+
+Register ring
+-------------
+
+The block is node 2 on the SoC's register ring, fixed in the RTL. Packets for
+other nodes and responses pass through in 2 ring cycles, unchanged. The node
+serves one access at a time, and a second request to node 2 while an access
+is in progress comes back at once as an error response. Software must wait
+for each response before the next request to this node. Error responses also
+come back for unmapped addresses and for core registers while the core
+domain is in reset or initializing. The packet format and the register map
+are in *Interfaces and registers*, Register ring and Register map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word addresses
+     - region
+   * - 0x000 to 0x07F
+     - top (``ID``, ``TOP_CTRL``, ``SCRATCH``)
+   * - 0x080 to 0x27F
+     - slices 0 to 3, 0x80 words each
+   * - 0x280 to 0x2FF
+     - classifier
+   * - 0x300 to 0x3FF
+     - dwell plan, two words for each of 128 entries
+
+Front end
+---------
+
+Samples arrive on each lane at 40 Msps, one every 26.6 cycles on average, and
+two valid samples of one lane must be at least 4 cycles apart. The lanes are
+independent. ``fe_agc_hold[n]`` is high while lane ``n`` has an open pulse,
+and the front end freezes that lane's gain while it is high. It follows the
+samples with a fixed delay of 6 cycles from pin to pin.
+
+The retune handshake expects the following of the front end:
+
+* ``fe_retune_valid`` is high for one cycle with the new
+  ``fe_retune_position``. The position is an index into the dwell plan that
+  software loads, and the front end's own tuning table must use the same
+  positions.
+* The front end answers every retune with exactly one ``fe_retune_done``
+  pulse of one cycle, when its receiver has switched, at any delay of one
+  cycle or more. The block never issues a second retune before the answer.
+* The scheduler waits for the answer without a time-out, so a lost
+  ``fe_retune_done`` stops the dwell sequence. An answer with no retune
+  outstanding is ignored.
+* Samples should keep arriving through the switch. From the retune until
+  ``SETTLE`` valid samples after ``fe_retune_done`` they are ignored for
+  detection and for the noise floor.
+
+``tx_blank[r]`` is high while radio ``r`` transmits. The block takes it in
+the same cycle as the samples at the west pins and masks it with
+``TOP_CTRL.blank_mask``, which enables all three radios after reset. Blanked
+samples are neither detected nor fed to the noise floor.
+
+Report port
+-----------
+
+``rpt_valid``, ``rpt_data`` and ``rpt_ready`` form a 64-bit valid-ready port.
+Each word carries its type (pulse event or detection) and its source (slice
+0 to 3 or the classifier) in its top bits. Sources are interleaved round
+robin, and the order is kept within each source. The merge takes at most one
+pulse event every 4 cycles from each slice and sends at most one word per
+cycle.
+
+A stalled report port never stops detection or binning, and the histograms
+and detections do not depend on it. Each slice buffers 4 pulse events. When
+its buffer is full, a new event's report is dropped whole and counted in that
+slice's ``EVT_DROP``. Detection reports are never dropped. The classifier
+holds its matching until the merge has taken a waiting detection, so a long
+stall delays the dwell sequence.
+
+Software after reset
+--------------------
+
+Every core reset returns all registers to their reset values, and the dwell
+plan must then be loaded again. At reset values no template can raise a
+confidence and the scheduler is off. After every core reset, software must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - registers
+   * - wait for initialization
+     - read ``ID`` until the response has no error and reads 0x44465331
+   * - set the blanking mask, if some radio must not blank the receiver
+     - ``TOP_CTRL``
+   * - set detection and binning in each slice, where the reset values do
+       not suit
+     - ``DET_CTRL``, ``FLOOR_MIN``, ``MAX_WIDTH``, ``SETTLE``, ``BIN_BASE``,
+       ``BIN_SHIFT``
+   * - load the dwell plan, the low word of each entry before its high word
+     - words ``0x300 + 2p`` and ``0x301 + 2p`` for positions ``p`` below
+       ``NUM_POS``
+   * - set the schedule
+     - ``NUM_POS``, ``DWELL_CYCLES``, ``SERVE``, ``SHARE`` of each channel
+       to be covered, ``DECAY_SHIFT``
+   * - set the templates and detection threshold
+     - ``TMPL_RANGE``, ``TMPL_MIN`` and ``TMPL_WEIGHT`` of each template in
+       use, ``CONF_THRESHOLD``, ``HARM_MIN``
+   * - enable the scheduler
+     - ``CLS_CTRL.sched_enable``, with ``clear_on_read`` set to match each
+       dwell on its own pulses
+
+The two lanes of one slice must never be given the same slot in one plan
+entry. With all ``SHARE`` registers at their reset value of 0, all positions
+score alike and the scheduler stays on position 0.
+
+A ring reset alone leaves the core registers as they are. An access that was
+in progress gets no response and must be sent again.
+
+Scan
+----
+
+Scan uses ``scan_en``, ``scan_in[51:0]`` and ``scan_out[51:0]``. In ``shift``
+the tester holds ``scan_en`` high and runs both clocks at 100 MHz. Capture is
+at speed on ``core_clk`` with ``scan_en`` low and timed as ``func``. Chains 0
+to 50 are clocked by ``core_clk`` and chain 51 by ``ring_clk``, and no chain
+crosses between the clocks, so all 52 shift together. Both resets must be
+held high throughout, because the reset synchronizers' flops are not on a
+chain. The chain lengths and the chain of each partition are listed in
+*Design plan*, Test.
+
+Hand-off views
+--------------
+
+Each revision (base and ECO) is handed over with its sign-off result and
+the following views of ``dfs_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the full layout with the partitions merged
+   * - LEF
+     - outline, signal pins on M4 (west and east) and M5 (north and south),
+       supply pins on M9, obstructions up to M9
+   * - Liberty
+     - timing at the slow (SS, 0.63 V, 100 C) and fast (FF) corners in
+       ``func``
+   * - Verilog
+     - gate-level netlist of the top and of each partition
+   * - SPEF
+     - extracted parasitics of the top and of each partition
+   * - SDC
+     - the ``func`` and ``shift`` constraints as signed off

@@ -1,0 +1,755 @@
+Design plan
+===========
+
+Gentian-DFS is the zero-wait DFS background radar detector of a tri-band
+Wi-Fi 7 access-point SoC. The agile receive path outside the block steps a
+160 MHz capture across the 5 GHz DFS channels and delivers eight 20 MHz lanes
+of complex 12-bit samples at 40 Msps. Four pulse-analysis slices find pulses
+on two lanes each, time-stamp them and bin the intervals to earlier pulses
+into per-channel PRI histograms. The classifier-scheduler reads the
+histograms, matches them to radar-type templates, reports detections and
+chooses the next dwell position. The block is built in ASAP7 with
+OpenROAD-flow-scripts for a core clock of 1.0625 GHz (941 ps).
+
+Port and register behaviour is specified in *Interfaces and registers*, and
+the interfaces between the slice's units in *Slice units*.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - estimate
+     - first synthesis
+     - SRAMs
+   * - top
+     - ``dfs_top``
+     - one
+     - 9,000 cells of its own
+     - 4,284 cells (partitions as black boxes, before scan insertion)
+     - none
+   * - slice
+     - ``dfs_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 23,000 cells
+     - 39,487 cells
+     - one 256x64, four 256x32
+   * - classifier-scheduler
+     - ``dfs_classifier``
+     - ``u_classifier``
+     - 20,000 cells
+     - 26,044 cells
+     - two 128x64
+
+The slice is hardened once and placed four times. Slice ``s`` serves lanes
+``2s`` and ``2s+1``. The partitions are instantiated with no parameter
+override, so the RTL defaults are the built values.
+
+The sizing parameter is ``LOOKBACK_DEPTH`` (D below) of ``dfs_slice``. It sets
+the number of look-back timestamps per live lane, the interval subtractors and
+bin mappers, and the width of the dispatch buffers. D takes the multiples of
+4 from 8 to 24, for the reason given under cycle budgets, and is built at 16.
+After the first synthesis D is set to the value that brings the slice nearest
+23,000 cells. At D = 16 the slice came out at 39,487 cells, 72% above its
+estimate, and the whole block at about 188,000 cells against 121,000. The
+slice has not yet been synthesized at another depth, so D stays at 16 until it
+has, and the outlines below follow the measured area.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 941 ps (1.0625 GHz)
+     - everything except the ring side of the register ring node
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 5.0 ns (200 MHz)
+     - ring side of ``dfs_ring_node``, asynchronous to ``core_clk``
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
+``scan_en`` is held at 1 by case analysis and all chains shift. At-speed
+capture is timed by ``func``. Setup uncertainty is 28 ps and hold uncertainty
+5 ps on both clocks (10 ps in the ECO revision). Setup is signed off at SS
+(0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and nets.
+
+Each path between the two clocks ends at a two-stage ``dfs_sync`` or at
+fields held stable across the register handshake. These paths are bounded by
+one core period with the clock latency ignored, and their hold is not
+checked, because the held fields are sampled only after a synchronized
+request or acknowledge.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously. Each is
+released through a ``dfs_reset_sync`` in its domain in the top, which
+holds the only flops with an asynchronous clear. The synchronized core reset
+passes two distribution registers in the south strip and one register inside
+each partition, and is then used synchronously everywhere, because ASAP7 has
+no scan flop with an asynchronous reset. The synchronized ring reset passes
+one register before the ring node.
+
+After a core reset each histogram bank writes zero to its 256 words, the
+four banks of a slice in parallel, and the classifier zeroes its 128
+statistics entries, while the queue's per-slot counts and the look-back valid
+bits are cleared in flops. No power-up content is therefore ever read. The
+slices finish 261 cycles after the reset pin is released (5 register stages
+and the 256-word walk), well within ``INIT_CYCLES``. The dwell plan SRAM is
+not cleared. Software loads it over the register ring, and the
+scheduler starts only when software enables it.
+
+A reset of one domain leaves the other running. The minimum lengths, the
+state after each reset and the first cycle in which each port accepts a
+transfer are given in *Interfaces and registers*, Resets.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - kit macro
+     - size (um)
+     - per level
+     - use
+     - power for IR analysis
+   * - ``dfs_sram_256x64``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - one per slice
+     - event queue, 32 events of 64 bits for each of 8 slots
+     - 2.5 mW
+   * - ``dfs_sram_256x32``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - four per slice
+     - histogram banks
+     - 1.5 mW
+   * - ``dfs_sram_128x64``
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - two in the classifier
+     - channel statistics, dwell plan
+     - 1.5 mW
+
+All 22 are single-port with a registered read. Read data is valid in the cycle
+after an address with ``ce`` high and is undefined in other cycles, so each
+user takes it in exactly that cycle. All pins are on the macro's west edge on
+M4. The testbench uses the project's own models of the three macros, because
+the kit model of ``fakeram7_128x64`` is an empty stub and the other two OR a
+write into the old word.
+
+SRAM timing
+~~~~~~~~~~~
+
+The kit Liberty of the macros is typical only (0.7 V, 25 C). Sign-off
+derates it by 10%, and this plan takes the SRAM figures 10% worse than the
+Liberty values. All SRAM timing figures are therefore estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - Liberty
+     - planned
+     - left of the 941 ps period
+   * - clock to read data
+     - 218 ps
+     - 240 ps
+     - 941 - 28 - 240 = 673 ps for the logic and wire after the SRAM and
+       the setup of the capturing flop
+   * - setup of an input
+     - 50 ps
+     - 55 ps
+     - 941 - 28 - 55 = 858 ps for the launching flop, the logic and the
+       wire before the SRAM
+   * - hold of an input
+     - 50 ps
+     - 55 ps
+     - 60 ps of early-corner delay needed on each input path, with the
+       5 ps uncertainty
+
+The RTL keeps both sides short. Address and write data come from registers
+through a source select, and read data goes to a register through at most
+a 16-bit saturating increment (bank), a beat select (readout) or a buffer
+select (queue). The hold figure is the harder one. A launching flop's
+clock-to-output covers only part of the 60 ps at the fast corner, so each
+SRAM input needs hold buffers, about five per input. A slice has 242 SRAM
+inputs (42 on each bank and 74 on the queue), which sets the ECO margins
+below.
+
+Units and pipeline
+------------------
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - place
+     - function
+   * - ``dfs_lane_capture``
+     - west strip
+     - registers the front-end inputs and outputs at the pins. The retune
+       marker to the slices is taken from the ``fe_retune_valid`` output
+       register, so it travels with the samples that were at the pins in
+       the same cycle.
+   * - ``dfs_timestamp``
+     - south strip
+     - 32-bit count of ``core_clk`` cycles with one output register, the
+       same delay as the samples
+   * - TX blanking register
+     - north strip
+     - masked OR of ``tx_blank``, one register, broadcast to the slices
+   * - ``dfs_report_merge``
+     - north strip, above the classifier
+     - assembles each slice's 4-beat events, holds one detection report,
+       arbitrates round robin into a 4-entry FIFO and drives the registered
+       report port
+   * - ``dfs_ring_node``
+     - east strip
+     - ring packet handling in the ``ring_clk`` domain, a four-phase
+       handshake into the core domain, the top's registers and the start and
+       end of the configuration chain
+   * - ``dfs_reset_sync`` and reset distribution
+     - south strip
+     - one synchronizer per domain, two core distribution registers
+
+Slice detection
+~~~~~~~~~~~~~~~
+
+Cycle 0 is the cycle in which a sample is at the west pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register
+     - contents
+   * - 1
+     - lane capture (top)
+     - samples, retune markers, timestamp and blanking registers of the top
+   * - 2
+     - slice input register
+     - samples, markers, timestamp, blanking
+   * - 3
+     - products
+     - ``i*i``, ``q*q`` and the two cross products against the previous
+       sample (12x12 multiplies)
+   * - 4
+     - pulse state
+     - power sum, compare with the lead and trail thresholds, open, join,
+       close and width, and the AGC hold
+   * - 5
+     - floor and peak, slice output register
+     - floor update, peak power, ``agc_hold`` pins
+   * - 6
+     - thresholds, frequency, west output register
+     - new thresholds from the floor, first and last frequency, event word,
+       ``fe_agc_hold`` pins
+
+The floor updated by a sample reaches the thresholds 3 cycles later, in time
+for the next sample of the lane, which comes at least 4 cycles later. The
+event word is written into the queue SRAM at the end of cycle 6, or one cycle
+later when both lanes close a pulse in the same cycle.
+
+Slice binning
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - unit
+     - register
+   * - backlog
+     - ``slice_event_queue``
+     - 8 closed events waiting for binning (lane, slot, timestamp, queue
+       pointer)
+   * - bin item
+     - ``slice_event_queue``
+     - the ``bin_`` stream register: an event, a reload entry or a clear
+   * - subtract
+     - ``slice_lookback``
+     - D offsets of the new timestamp, less ``BIN_BASE``, against the
+       lane's entries
+   * - map
+     - ``slice_lookback``
+     - scale by ``BIN_SHIFT`` and range check, the ``lb_`` register
+   * - dispatch
+     - ``slice_dispatch``
+     - two event buffers of D bins, one request stream per bank
+   * - bank request
+     - ``slice_hist_bank``
+     - one request register per bank
+   * - read and merge
+     - ``slice_hist_bank``
+     - SRAM read, saturating increment in the merge register, write-back
+
+The look-back subtractors also serve expiry. In each cycle without an event
+they compare the expiry limit with all entries of one lane, the two lanes in
+turn.
+
+Classifier-scheduler
+~~~~~~~~~~~~~~~~~~~~
+
+Four link receivers stream the histograms through a pairwise maximum, a
+maximum per beat and a running peak, watching only bin ``2k`` of the current
+peak ``k`` for the harmonic test. The template compare follows the last beat.
+The confidence unit walks the 32 statistics entries of a dwell (8 lanes by 4
+templates) one at a time through read, decay, update, compare and write, and
+holds while a detection report waits for the merge. The scheduler scores
+every plan position through a 7-stage pipeline, with each 32-way deficit
+lookup split into two 16-way selects and a 2-way select. The deficit update
+of a dwell takes 40 steps of 5 cycles, and each step writes back before the
+next one reads, so a channel on two lanes sees its own earlier subtraction.
+
+Cycle budgets
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - built
+   * - ``agc_latency_cycles``
+     - 10
+     - 6
+   * - ``bin_latency_cycles``
+     - D
+     - 3, for any D and any spread of intervals
+   * - ``accept_interval_cycles``, intervals spread evenly over the banks
+     - D / 2
+     - 2 x ceil(D/4), equal to D / 2 for the allowed D
+   * - ``readout_cycles``
+     - 64
+     - 64
+   * - ``readout_start_cycles``
+     - none
+     - 5 plus the drain of pending increments
+   * - ``bin_drain_cycles``
+     - none
+     - 2 per increment to a new word in the busiest bank, up to about 4D
+
+**AGC hold.** The hold crosses six registers from pin to pin: lane capture,
+the slice input register, the products, the pulse state, the slice output
+register and the west output register. That leaves 4 of the 10 cycles
+unused.
+
+**Binning latency.** An event counts as binned once all its increments are
+held in a dispatch buffer or a bank. The look-back takes an event only when
+a dispatch buffer is free for it and for the events ahead of it, so the
+event never waits at the dispatch. Its transfer on ``bin_``, the subtract
+register and the map register bring it into a dispatch buffer 3 cycles
+later, whatever D is and however its intervals fall. The queue's read of
+the backlog adds one cycle ahead of that, which the figure does not count.
+
+**Accept interval.** A bank spends two port cycles on an increment to a new
+word (a read, then the write-back of the word it replaces) and one cycle on
+an increment merged into the word it holds. With the D intervals of each
+event spread evenly, each bank receives D/4 increments and drains them in
+2 x D/4 cycles. The second dispatch buffer lets the look-back deliver the next
+event while the older one drains, and its 3-cycle pipeline is shorter than
+the drain, so events are accepted every 2 x ceil(D/4) cycles. This equals the
+bound D/2 only when D is a multiple of 4. At D = 10 the banks would receive
+3, 3, 2 and 2 increments and the interval would be 6 against 5, which is why
+D takes only the values 8, 12, 16, 20 and 24.
+
+A fixed PRI can send all intervals of an event to one bank. The event is
+still binned in 3 cycles, and only its drain grows, to 2D cycles alone and
+up to about 4D when both buffers hold intervals for the same bank.
+
+**Readout.** With binning idle, a request is at the slice pin in cycle ``r``,
+in the pin register in ``r+1``, waits one cycle for the drain check, reads
+the first bank word in ``r+3`` and gives the first beat at the slice pin in
+``r+5``. Any pending increments are drained first, which adds up to about 4D
+cycles. Each bank word serves two beats, the low halves in one cycle and the
+high halves in the next, so the 64 beats follow with no gap and the last is
+at the pin in ``r+68`` when binning was idle. The classifier's pin registers
+add one cycle each way.
+
+The testbench prints these figures with ``lookback_depth`` and checks the
+bounded ones against the locked goals, at the built depth and in the binning
+runs at D = 8 and D = 24.
+
+Floorplan
+---------
+
+Partition outlines
+~~~~~~~~~~~~~~~~~~
+
+Each partition is 159 um tall and starts at 54% utilization, counted as
+standard cells and macros over the core. The core keeps a 1.08 um margin on
+each side, so it is 580 rows of 0.27 um (156.6 um) tall, and its width is
+rounded up to 0.432 um, a common multiple of the site and the M5 pitch. The
+estimate uses an average placed cell of 0.14 um2, scan flops included. The
+measured cell area is the sum of the synthesized cells' LEF footprints after
+the scan flops are put in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - cells
+     - cell area (um2)
+     - SRAM area (um2)
+     - core at 54% (um2)
+     - outline (um)
+   * - slice, estimate
+     - 23,000
+     - 3,220
+     - 2,106.7
+     - 9,864
+     - 65.2 x 159
+   * - classifier, estimate
+     - 20,000
+     - 2,800
+     - 722.3
+     - 6,523
+     - 44.1 x 159
+   * - slice, first synthesis
+     - 39,487
+     - 5,264.8
+     - 2,106.7
+     - 13,651
+     - 89.4 x 159
+   * - classifier, first synthesis
+     - 26,044
+     - 3,205.2
+     - 722.3
+     - 7,273
+     - 48.8 x 159
+
+The SRAM areas are four 8.36 x 42.0 um banks and one 16.72 x 42.0 um queue
+per slice, and two 16.72 x 21.6 um macros in the classifier. The measured
+average cell is 0.133 um2 in the slice and 0.123 um2 in the classifier. The
+flow computes each outline from the synthesized netlist in the same way at
+every run, so these figures are replaced by the flow's report at each
+synthesis.
+
+Top die and strips
+~~~~~~~~~~~~~~~~~~
+
+The five partitions stand in a row in the order ``u_slice0``, ``u_slice1``,
+``u_classifier``, ``u_slice2``, ``u_slice3`` from west to east, so that the
+four histogram links converge on the classifier from both sides. Channels
+between partitions are 7 um, under the 12 um limit. Strips of top logic run
+along the edges: lane capture on the west, report merge and the TX blanking
+register on the north above the classifier, the ring node on the east, and
+the timestamp, reset synchronizers and configuration chain on the south.
+
+Partitions block M1 to M6, and M7 is the only top layer over them. M7 runs
+north-south, so all east-west top nets run in the north or south strip.
+Over the strips' cell rows only M4 (48 nm pitch) and M6 (64 nm pitch) run
+east-west, which gives 20.8 + 15.6 = 36.5 tracks per um, or about 27 usable
+tracks per um at the platform's global-route adjustment of 0.25. The strips
+are sized for their wires rather than their logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - south strip, west of ``u_slice0``'s pins
+     - wires
+   * - samples, 8 lanes of valid and 12-bit I and Q
+     - 200
+   * - retune markers to the slices
+     - 2
+   * - timestamp
+     - 32
+   * - AGC holds
+     - 8
+   * - retune request to the west strip (valid and position)
+     - 8
+   * - configuration chain into ``u_slice0`` (valid, write, address, write
+       data)
+     - 44
+   * - TX blanking, reset, scan enable
+     - 3
+   * - total
+     - 297
+
+The south strip therefore needs 297 / 27 = 11.0 um of tracks. At 14 um it
+keeps about 3 um for the clock trunk and the straps. The sample count falls
+by 50 past each slice. The north strip carries, on each side of the
+classifier, two histogram links of 72 wires (request valid, slot and clear,
+ready, response valid, 64 data bits and last) and two event ports of 18
+wires, 180 wires or 6.7 um, and is 9 um. Both widths are confirmed at the
+first global route of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - first synthesis
+   * - slice and classifier width
+     - 65.2 and 44.1 um
+     - 89.4 and 48.8 um
+   * - row with four 7 um channels
+     - 333.0 um
+     - 434.5 um
+   * - die
+     - 364 x 182 um
+     - 450 x 225 um
+   * - west and east margins
+     - 15.5 um
+     - 7.7 um
+   * - north strip
+     - 9 um
+     - 52 um
+
+The die is 14 + 159 + 9 = 182 um tall and twice that wide (364 um), which
+holds the estimated row with a 15.5 um margin on each side. When the row
+does not fit, the flow widens the die in 2 um steps and keeps it 2:1, so the
+measured outlines give 450 x 225 um with most of the added height in an
+almost empty north strip. Taller partitions use the area better (at 180 um
+the die would be 406 x 203 um), but they change all partition outlines and
+the top's M9 source grid. The partition height is decided at the first
+top-level floorplan from the measured sizes. With the wider row the longest
+histogram link grows from about 115 um to about 155 um between pin groups,
+and the sample wires to ``u_slice3`` from about 300 um to about 400 um.
+
+Inside the partitions
+~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has its sample, AGC, timestamp, register, clock and scan pins on
+the middle of its south edge, and its link and event pins on the middle of
+its north edge, so a mirrored copy keeps them in place. ``u_slice2`` and
+``u_slice3`` are mirrored (MY). Data flows from south to north. The four bank
+SRAMs stand in two columns of two from the north edge down, against the west
+edge (mirrored, pins facing east) and the east edge (pins facing west), with
+the dispatch and merge logic between them. Two banks stacked are 84 um,
+more than the 79.5 um north half of a slice, so the columns reach below the
+middle. The queue SRAM stands against the south edge, pins facing east, and
+the detectors take the band between. The classifier's SRAMs stand against
+its east edge around mid height, pins facing west, with its link pins on the
+north edge and its retune, dwell, timestamp and register pins on the south
+edge. Macro and pin placement find their objects by query.
+
+Port budgets
+------------
+
+Top edges
+~~~~~~~~~
+
+The SoC's budgets at the block's edges are listed in *Integration notes*,
+Port timing. They count from the mean clock arrival at the port registers,
+so insertion delay does not consume them, but sign-off holds those registers
+within 30 ps of their mean.
+
+The west edge is the tight one. The front end registers nothing on its way
+across the die and takes 612 ps of each cycle, which leaves 941 - 612 =
+329 ps inside. Of that, 28 ps is setup uncertainty and up to 30 ps is the
+spread of the port registers around their mean, so about 270 ps remain. On an
+input it must hold the wire from the pin, any buffer and the setup of the
+capture flop. On an output it must hold the flop's clock-to-output, any
+buffer and the wire to the pin. Each west port therefore has its register in
+the west strip within a few micrometres of its pin and no logic between, and
+the west strip's registers are clocked from one balanced branch.
+
+The north edge leaves 941 - 376 = 565 ps inside for the report outputs and
+941 - 470 = 471 ps for ``rpt_ready`` and ``tx_blank``, enough for the report
+FIFO's pop logic behind ``rpt_ready``. The east edge leaves 5.0 - 2.25 =
+2.75 ns of the ring period on each side of the ring node's port registers.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Every partition input and output is registered inside the partition next to
+its pin, so a path between levels is one flop-to-flop hop. The ready inputs
+of the report ports (``evt_ready``, ``det_ready``) drive only the enables of
+the registers behind their pin, because a registered ready would be seen a
+cycle late. Each partition is constrained with 60% of the period
+outside on every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - inside a partition, pin to register or register to pin
+     - 0.4 x 941 - 28 = 348 ps
+   * - top register to a partition pin, or a partition pin to a top register
+     - 941 - 28 - 348 = 565 ps
+   * - partition pin to partition pin across the top
+     - 941 - 28 - 2 x 348 = 216 ps
+
+The 216 ps of a partition-to-partition hop hold the top wire and the
+difference in clock arrival between the two partitions. The histogram links
+and the configuration chain are such hops, and the links are the longest.
+The sample wires to the slices are top-to-partition paths and have 565 ps.
+The scan ports of the top take the same 60% in both modes.
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the south edge. A top-level trunk along
+the south strip feeds each partition's clock pin and the strips' registers,
+balanced against each partition's insertion delay from its timing view. The
+port registers of an edge are kept on one balanced branch so that they stay
+within 30 ps of their mean. Each partition builds its own tree, and the SRAM
+clock pins are on the register tree rather than a separate macro tree.
+``ring_clk`` enters on the east edge beside the ring node and clocks only its
+ring side.
+
+Clock gates are used only through ``dfs_clock_gate`` (an ICG with ``SE`` on
+``scan_en``) and only where a wide register bank loads on an enable, such as
+the look-back entries, the dispatch buffers, the queue's backlog and report
+entries, the saved floors, the deficit table and the register tables.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - IR-drop share
+     - SRAM power
+   * - slice
+     - M1 and M2 rails, M5 and M6 straps at 5.4 um, supply pins on M6, M5
+       straps at 2.7 um over the SRAMs' M4 supply bars
+     - 1%
+     - 4 x 1.5 + 2.5 = 8.5 mW
+   * - classifier
+     - as the slice
+     - 1%
+     - 2 x 1.5 = 3.0 mW
+   * - top
+     - M1 and M2 rails in the strips and channels, M7 straps at 10.8 um, M8
+       at 20 um and M9 at 25 um over the whole die, M7 vias down to the
+       partitions' M6 pins
+     - 2%
+     - carries all 37 mW of the 22 SRAMs
+
+The static IR-drop limit is 3% per rail from the source to any cell. A cell
+in a partition sees the drop of the top's grid down to the partition's pins
+plus the drop of the partition grid, so the two add. The top carries
+the current of all five partitions over the longer distances, and gets 2%.
+Each partition gets 1% for its dense local grid. The top is fed at source
+points on M9 on a 50 um grid for each rail, which follows the die when its
+size changes. Only the SRAM power is known so far. The logic power needs the
+activity of the testbench's sustained workload and has not been measured.
+
+Test
+----
+
+The design has full scan with mux-D flops (SDFH) and integrated clock gates
+behind ``dfs_clock_gate``. Flops are replaced by scan flops after synthesis
+and the chains are stitched after global placement, in stripes across the
+partition. Each chain stays in one clock domain and one level and ends on
+that level's scan ports, so no lockup latch is needed at a partition
+boundary. No chain ends on a synchronizer's first stage. Chains are balanced
+at no more than about 600 flops. The four reset synchronizer flops have an
+asynchronous clear and are not on a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - top scan ports
+     - scan flops, first synthesis
+     - flops per chain
+   * - each slice
+     - 10
+     - 0 to 9 (``u_slice0``), 10 to 19, 20 to 29, 30 to 39 (``u_slice3``)
+     - 5,144
+     - 515
+   * - classifier
+     - 8
+     - 40 to 47
+     - 2,903
+     - 363
+   * - top, ``core_clk``
+     - 3
+     - 48 to 50
+     - about 1,040
+     - about 350
+   * - top, ``ring_clk``
+     - 1
+     - 51
+     - about 185
+     - about 185
+
+The top's figures come from a synthesis with the partitions as black boxes,
+before scan insertion.
+
+Margins for the ECO revision
+----------------------------
+
+The ECO revision raises the hold uncertainty from 5 to 10 ps and lowers the
+transition limit from 120 to 90 ps. It may add or resize at most 4% of a
+level's cells and move at most 2%, with clock trees, macros and pins fixed.
+The base revision is built so that the ECO finds little to do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - base target
+   * - hold
+     - met at 10 ps uncertainty in the ECO
+     - repaired with 5 ps of margin over the 5 ps uncertainty, at SS and FF
+   * - transition on data nets
+     - 120 ps, 90 ps in the ECO
+     - repaired to about 85 ps
+   * - SLVT cells per level
+     - 28%
+     - about 20% (14.6% in the slice and 16.1% in the classifier at
+       synthesis)
+   * - hold buffers per level
+     - 8% of cell area
+     - about 6%
+   * - placement density
+     - none
+     - near 60% in the dispatch logic, beside the bank SRAM pins and in the
+       north strip near the classifier
+
+The SRAM hold must be closed in the base revision. Five hold buffers on each
+of a slice's 242 SRAM inputs are 1,210 cells. Against the 23,000-cell estimate
+that is 5.3% of the slice, more than the 920 cells (4%) that the ECO may
+change before any slew repair. Against the measured 39,487 cells it is 3.1%,
+still most of the 1,579 cells (4%) that the ECO may change. The lower density
+in the dispatch logic, beside the bank pins and in the north strip leaves
+space for the buffers that the ECO inserts where the four links converge and
+where the increments meet the banks. A trial ECO is run on the first routed
+database of each level, and its cells added, resized and moved are counted
+against the 4% and 2% limits before freeze.
+
+Open figures
+------------
+
+The following figures are estimates or first results and are replaced when
+measured:
+
+* the classifier's and the top's cell counts, which come from a first
+  synthesis, and the choice of D against the slice's size
+* the partition height and the top die, decided at the first top-level
+  floorplan
+* the strip widths, confirmed at the first global route of the top
+* the SRAM timing figures, which rest on a typical-only Liberty view
+* the partitions' clock insertion delays, the top's clock balance and the
+  port-register skew, known after clock tree synthesis
+* the logic power and the static IR drop, which need the workload activity
+  and a routed grid
+* the SLVT share, the hold-buffer area and the placement density after
+  layout, and the trial ECO's cell counts
