@@ -370,7 +370,7 @@ class SliceModel:
     """One dfs_slice: two lane detectors, queue, look-back, histograms, report buffer."""
 
     def __init__(self, index=0, config=None, lookback_depth=16, ts_offset=0,
-                 initial_slots=(0, 0), auto_bin=True, binning_margin=4096):
+                 initial_slots=(0, 1), auto_bin=True, binning_margin=4096):
         self.index = index
         self.config = config if config is not None else SliceConfig()
         self.depth = check_lookback_depth(lookback_depth)

@@ -1,4 +1,6 @@
-module slice_detect (
+module slice_detect #(
+  parameter logic [2:0] RESET_SLOT = 3'd0
+) (
   input  logic             core_clk,
   input  logic             core_rst_n,
   input  logic             scan_en,
@@ -149,7 +151,7 @@ module slice_detect (
       settle_left <= '0;
       pulse_open  <= 1'b0;
       wait_low    <= 1'b0;
-      cur_slot    <= '0;
+      cur_slot    <= RESET_SLOT;
     end else begin
       if (retune_b) begin
         mode     <= MODE_WAIT_DONE;

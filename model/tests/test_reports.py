@@ -87,7 +87,7 @@ def test_same_cycle_events_may_swap():
     model.sample(0, 0, 100, 0)
     model.sample(2, 1, 100, 0)
     events = model.retune_start(20, (1, 2))
-    assert [(item.lane, item.slot, item.close_cycle) for item in events] == [(0, 0, 20), (1, 0, 20)]
+    assert [(item.lane, item.slot, item.close_cycle) for item in events] == [(0, 0, 20), (1, 1, 20)]
     swapped = [events[1].report_word(0), events[0].report_word(0)]
     assert pulse_order_matches(swapped, events, 0)
     assert not pulse_order_matches(swapped[:1], events, 0)
