@@ -1,0 +1,27 @@
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.941
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.005, 0.028]
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram7_128x64 = 1.5

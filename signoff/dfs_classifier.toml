@@ -1,0 +1,36 @@
+include = "signoff/dfs_classifier.limits.toml"
+design = "designs/dfs_classifier.json"
+
+[files]
+synth = "build/dfs_classifier/results/asap7/dfs_classifier/base/1_2_yosys.v"
+odb = "build/dfs_classifier/results/asap7/dfs_classifier/base/6_final.odb"
+gds = "build/dfs_classifier/results/asap7/dfs_classifier/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dfs_classifier_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dfs_classifier_shift.sdc"]
+
+[timing]
+max_slew_ns = 0.120
+
+# partition pins, 60% of the period outside
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after synthesis and the chains are stitched after global placement, so the scan outputs are tied low in the RTL"

@@ -1,0 +1,40 @@
+include = "signoff/dfs_slice.limits.toml"
+design = "designs/dfs_slice.json"
+
+[files]
+synth = "build/dfs_slice/results/asap7/dfs_slice/base/1_2_yosys.v"
+odb = "build/dfs_slice/results/asap7/dfs_slice/base/6_final.odb"
+gds = "build/dfs_slice/results/asap7/dfs_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dfs_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dfs_slice_shift.sdc"]
+
+[timing]
+max_slew_ns = 0.120
+
+# partition pins, 60% of the period outside
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after synthesis and the chains are stitched after global placement, so the scan outputs are tied low in the RTL"

@@ -1,0 +1,144 @@
+include = "signoff/dfs_top.limits.toml"
+design = "designs/dfs_top.json"
+
+# partition views, from each partition's own flow
+[vars]
+slice_views = "build/dfs_slice/results/asap7/dfs_slice/base"
+classifier_views = "build/dfs_classifier/results/asap7/dfs_classifier/base"
+
+[files]
+synth = "build/dfs_top/results/asap7/dfs_top/base/1_2_yosys.v"
+odb = "build/dfs_top/results/asap7/dfs_top/base/6_final.odb"
+gds = "build/dfs_top/results/asap7/dfs_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dfs_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dfs_top_shift.sdc"]
+
+[timing]
+max_slew_ns = 0.120
+
+# functional pins keep their SoC budgets while the tester shifts
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [0.0, 0.612]
+output_ns = [0.0, 0.612]
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = "tx_blank*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.25]
+
+# scan pins take the partition budget in both modes
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+# hardened partitions
+[[macro]]
+name = "dfs_slice"
+lef = "$slice_views/dfs_slice.lef"
+gds = "build/dfs_slice/results/asap7/dfs_slice/base/6_final.gds"
+lib = { slow = "$slice_views/dfs_slice_slow.lib", typical = "$slice_views/dfs_slice_typ.lib", fast = "$slice_views/dfs_slice_fast.lib" }
+
+[[macro]]
+name = "dfs_classifier"
+lef = "$classifier_views/dfs_classifier.lef"
+gds = "build/dfs_classifier/results/asap7/dfs_classifier/base/6_final.gds"
+lib = { slow = "$classifier_views/dfs_classifier_slow.lib", typical = "$classifier_views/dfs_classifier_typ.lib", fast = "$classifier_views/dfs_classifier_fast.lib" }
+
+# SRAMs inside the partitions
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after synthesis and the chains are stitched after global placement, so the scan outputs are tied low in the RTL"
+
+# clock domain crossings
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "ring_rst_n", "core_rst_distributed_n", "u_ring_node.*"]
+reason = "with scan_en held high every flop takes its scan input, and each chain stays in one clock domain, so no functional crossing is live while shifting"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each released through the dfs_reset_sync of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_q"]
+reason = "access request from the ring side, two-stage dfs_sync in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.busy_q", "u_ring_node.ack_q", "core_rst_distributed_n"]
+reason = "core busy, acknowledge and reset state, two-stage dfs_sync in the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write_q", "u_ring_node.request_addr_q", "u_ring_node.request_wdata_q"]
+reason = "request fields held by the ring side while the request is high, taken by the core when the synchronized request starts an access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_error_q", "u_ring_node.core_rdata_q"]
+reason = "response held by the core side while the acknowledge is high, taken by the ring side when the synchronized acknowledge completes the access"
+
+[power]
+# one feed point for each bump, on the M9 straps of a 364 x 182 um die
+sources.VDD = [
+  ["M9", 8.28, 10.0], ["M9", 8.28, 60.0], ["M9", 8.28, 110.0], ["M9", 8.28, 160.0],
+  ["M9", 58.28, 10.0], ["M9", 58.28, 60.0], ["M9", 58.28, 110.0], ["M9", 58.28, 160.0],
+  ["M9", 108.28, 10.0], ["M9", 108.28, 60.0], ["M9", 108.28, 110.0], ["M9", 108.28, 160.0],
+  ["M9", 158.28, 10.0], ["M9", 158.28, 60.0], ["M9", 158.28, 110.0], ["M9", 158.28, 160.0],
+  ["M9", 208.28, 10.0], ["M9", 208.28, 60.0], ["M9", 208.28, 110.0], ["M9", 208.28, 160.0],
+  ["M9", 258.28, 10.0], ["M9", 258.28, 60.0], ["M9", 258.28, 110.0], ["M9", 258.28, 160.0],
+  ["M9", 308.28, 10.0], ["M9", 308.28, 60.0], ["M9", 308.28, 110.0], ["M9", 308.28, 160.0],
+  ["M9", 358.28, 10.0], ["M9", 358.28, 60.0], ["M9", 358.28, 110.0], ["M9", 358.28, 160.0],
+]
+sources.VSS = [
+  ["M9", 30.08, 10.0], ["M9", 30.08, 60.0], ["M9", 30.08, 110.0], ["M9", 30.08, 160.0],
+  ["M9", 80.08, 10.0], ["M9", 80.08, 60.0], ["M9", 80.08, 110.0], ["M9", 80.08, 160.0],
+  ["M9", 130.08, 10.0], ["M9", 130.08, 60.0], ["M9", 130.08, 110.0], ["M9", 130.08, 160.0],
+  ["M9", 180.08, 10.0], ["M9", 180.08, 60.0], ["M9", 180.08, 110.0], ["M9", 180.08, 160.0],
+  ["M9", 230.08, 10.0], ["M9", 230.08, 60.0], ["M9", 230.08, 110.0], ["M9", 230.08, 160.0],
+  ["M9", 280.08, 10.0], ["M9", 280.08, 60.0], ["M9", 280.08, 110.0], ["M9", 280.08, 160.0],
+  ["M9", 330.08, 10.0], ["M9", 330.08, 60.0], ["M9", 330.08, 110.0], ["M9", 330.08, 160.0],
+]
