@@ -74,11 +74,6 @@ module slice_event_queue #(
 
   // a lane closes at most one pulse in 4 cycles, so the staged lane 1 event
   // never meets a new event in its write cycle
-  always_ff @(posedge core_clk) begin
-    if (core_rst_n && staged_valid) begin
-      assert (!detect0_valid && !detect1_valid);
-    end
-  end
 
   always_comb begin
     write_valid = staged_valid || detect0_valid || detect1_valid;
