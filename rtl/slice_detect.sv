@@ -42,41 +42,70 @@ module slice_detect #(
     return (|wide[38:24]) ? 24'hFFFFFF : wide[23:0];
   endfunction
 
-  function automatic logic [4:0] leading_one(input logic [23:0] value);
-    logic [4:0] position;
-    position = 5'd0;
+  function automatic logic [5:0] power_code(input logic [23:0] value);
+    logic [5:0] code;
+    code = 6'd0;
     for (int b = 1; b < 24; b++) begin
       if (value[b]) begin
-        position = 5'(b);
+        code = {5'(b), value[b - 1]};
       end
     end
-    return position;
+    return code;
   endfunction
 
-  // products
+  // saturate when a bit above the five kept ones differs from the sign
+  function automatic logic shift_overflow(input logic [23:0] value, input logic [4:0] amount);
+    logic overflow;
+    overflow = 1'b0;
+    for (int b = 4; b < 23; b++) begin
+      if (5'(b - 4) >= amount && value[b] != value[23]) begin
+        overflow = 1'b1;
+      end
+    end
+    return overflow;
+  endfunction
 
-  logic signed [11:0] in_i;
-  logic signed [11:0] in_q;
-  logic signed [11:0] prev_i;
-  logic signed [11:0] prev_q;
-  logic signed [23:0] square_i;
-  logic signed [23:0] square_q;
-  logic signed [23:0] cross_qi;
-  logic signed [23:0] cross_iq;
+  // signed radix-4 booth product plus a signed addend. each row has its sign
+  // bit inverted, so the start value holds -2^13 for every row at its weight
+  // and -2^11 for the addend.
+  function automatic logic [23:0] booth_product(input logic [11:0] multiplicand,
+                                                input logic [11:0] multiplier,
+                                                input logic [11:0] addend);
+    logic [12:0] recoded;
+    logic [2:0]  digit;
+    logic [13:0] magnitude;
+    logic [13:0] row;
+    logic [23:0] total;
+    recoded = {multiplier, 1'b0};
+    total   = 24'({~addend[11], addend[10:0]}) - 24'd2048 - 24'(32'd1365 << 13);
+    for (int r = 0; r < 6; r++) begin
+      digit     = recoded[2 * r +: 3];
+      magnitude = (digit[1] ^ digit[0]) ? {{2{multiplicand[11]}}, multiplicand}
+                : (digit == 3'b100 || digit == 3'b011) ? {multiplicand[11], multiplicand, 1'b0}
+                : 14'd0;
+      row       = magnitude ^ {14{digit[2]}};
+      total     = total + (24'({~row[13], row[12:0]}) << (2 * r)) + (24'(digit[2]) << (2 * r));
+    end
+    return total;
+  endfunction
+
+  // sample registers
+
   logic               valid_b;
   logic               blank_b;
   logic               retune_b;
   logic               done_b;
   logic [31:0]        ts_b;
   logic [2:0]         next_slot_b;
-
-  assign in_i = sample_i;
-  assign in_q = sample_q;
+  logic               last_clk;
+  logic signed [11:0] last_i;
+  logic signed [11:0] last_q;
+  logic               prev_clk;
+  logic signed [11:0] prev_i;
+  logic signed [11:0] prev_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      prev_i   <= '0;
-      prev_q   <= '0;
       valid_b  <= 1'b0;
       retune_b <= 1'b0;
       done_b   <= 1'b0;
@@ -84,39 +113,95 @@ module slice_detect #(
       valid_b  <= sample_valid;
       retune_b <= retune_start;
       done_b   <= retune_done;
-      if (sample_valid) begin
-        prev_i <= in_i;
-        prev_q <= in_q;
-      end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    square_i    <= in_i * in_i;
-    square_q    <= in_q * in_q;
-    cross_qi    <= in_q * prev_i;
-    cross_iq    <= in_i * prev_q;
     blank_b     <= sample_blank;
     ts_b        <= sample_ts;
     next_slot_b <= next_slot;
   end
 
+  dfs_clock_gate u_last_gate (
+    .clk       (core_clk),
+    .enable    (sample_valid),
+    .scan_en   (scan_en),
+    .gated_clk (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    last_i <= sample_i;
+    last_q <= sample_q;
+  end
+
+  dfs_clock_gate u_prev_gate (
+    .clk       (core_clk),
+    .enable    (valid_b || !core_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (prev_clk)
+  );
+
+  always_ff @(posedge prev_clk) begin
+    if (!core_rst_n) begin
+      prev_i <= '0;
+      prev_q <= '0;
+    end else begin
+      prev_i <= last_i;
+      prev_q <= last_q;
+    end
+  end
+
+  // shared multipliers
+
+  // the multipliers form i*i and q*q in the cycle of a sample and q*i' and
+  // i*~q' + i = -i*q' in the next cycle. this relies on samples of a lane
+  // being at least four cycles apart.
+  logic signed [11:0] first_left;
+  logic signed [11:0] first_right;
+  logic signed [11:0] second_left;
+  logic signed [11:0] second_right;
+  logic signed [11:0] correction;
+  logic signed [23:0] first_product;
+  logic signed [23:0] second_product;
+
+  assign first_left   = valid_b ? last_q : sample_i;
+  assign first_right  = valid_b ? prev_i : sample_i;
+  assign second_left  = valid_b ? last_i : sample_q;
+  assign second_right = valid_b ? ~prev_q : sample_q;
+  assign correction   = valid_b ? last_i : 12'sd0;
+
+  always_ff @(posedge core_clk) begin
+    first_product  <= booth_product(first_left, first_right, 12'd0);
+    second_product <= booth_product(second_left, second_right, correction);
+  end
+
+  // power one cycle after the sample, cross product one cycle later
+  logic [23:0] product_sum;
+
+  assign product_sum = first_product + second_product;
+
   // power, edges and state
 
-  logic [23:0]        power_b;
-  logic signed [24:0] cross_b;
-  logic signed [24:0] floor_diff_b;
   logic [23:0]        floor_live;
-  logic [23:0]        lead_threshold;
-  logic [23:0]        trail_threshold;
+  logic [23:0]        threshold;
+  logic [23:0]        power;
   logic               above_lead;
   logic               below_trail;
+  logic signed [24:0] floor_diff_c;
+  logic [4:0]         exponent_c;
+  logic               mantissa_c;
 
-  assign power_b      = 24'(square_i) + 24'(square_q);
-  assign cross_b      = 25'(cross_qi) - 25'(cross_iq);
-  assign floor_diff_b = {1'b0, power_b} - {1'b0, floor_live};
-  assign above_lead   = power_b > lead_threshold;
-  assign below_trail  = power_b < trail_threshold;
+  assign power       = product_sum;
+  assign above_lead  = power > threshold;
+  assign below_trail = power < threshold;
+
+  always_ff @(posedge core_clk) begin
+    floor_diff_c <= {1'b0, power} - {1'b0, floor_live};
+  end
+
+  always_ff @(posedge core_clk) begin
+    {exponent_c, mantissa_c} <= power_code(power);
+  end
 
   mode_t       mode;
   logic [11:0] settle_left;
@@ -184,28 +269,54 @@ module slice_detect #(
     end
   end
 
+  // thresholds
+
+  // a sample is compared with one threshold only, the lead threshold while
+  // idle and the trail threshold while open or in wait-low
+  logic [23:0] floor_base;
+  logic [3:0]  threshold_shift;
+
+  assign floor_base      = (floor_live < floor_min) ? floor_min : floor_live;
+  assign threshold_shift = (pulse_open || wait_low) ? trail_shift : lead_shift;
+
+  always_ff @(posedge core_clk) begin
+    threshold <= shift_saturate(floor_base, threshold_shift);
+  end
+
   always_ff @(posedge core_clk) begin
     if (open_now) begin
-      width      <= 12'd1;
-      first_ts   <= ts_b;
-      pulse_slot <= cur_slot;
+      width <= 12'd1;
     end else if (join_now) begin
       width <= width_next;
     end
   end
 
+  logic start_clk;
+
+  dfs_clock_gate u_start_gate (
+    .clk       (core_clk),
+    .enable    (open_now),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    first_ts   <= ts_b;
+    pulse_slot <= cur_slot;
+  end
+
   assign agc_hold = pulse_open;
 
-  // floor, peak and leading one
+  // stage c flags
 
-  logic [23:0]        power_c;
-  logic signed [24:0] cross_c;
-  logic signed [24:0] floor_diff_c;
+  logic signed [23:0] cross_c;
   logic               update_c;
   logic               open_c;
   logic               join_c;
   logic               close_c;
   logic               cut_c;
+
+  assign cross_c = product_sum;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -222,23 +333,20 @@ module slice_detect #(
   end
 
   always_ff @(posedge core_clk) begin
-    power_c      <= power_b;
-    cross_c      <= cross_b;
-    floor_diff_c <= floor_diff_b;
-    cut_c        <= close_cut;
+    cut_c <= close_cut;
   end
 
-  logic signed [24:0] floor_wide;
-  logic [23:0]        floor_step;
-  logic [23:0]        floor_next;
-  logic [23:0]        floor_restore;
-  logic [7:0][23:0]   floor_saved;
-  logic [7:0]         floor_saved_valid;
+  // floor
 
-  assign floor_wide    = {1'b0, floor_live};
-  assign floor_step    = 24'(floor_wide + (floor_diff_c >>> floor_shift));
+  logic [23:0]      floor_step;
+  logic [23:0]      floor_next;
+  logic [23:0]      floor_restore;
+  logic [7:0][23:0] floor_saved;
+  logic [7:0]       floor_saved_valid;
+
+  assign floor_step    = 24'($signed({1'b0, floor_live}) + (floor_diff_c >>> floor_shift));
   assign floor_next    = update_c ? floor_step : floor_live;
-  assign floor_restore = floor_saved_valid[next_slot_b] ? floor_saved[next_slot_b] : floor_init;
+  assign floor_restore = floor_rd[next_slot_b];
 
   // a retune saves and restores one stage ahead of the floor update of the
   // sample before it, so the saved value is taken from floor_next
@@ -283,96 +391,77 @@ module slice_detect #(
                        : floor_init;
   end
 
-  logic floor_below_min;
+  // peak and frequency
 
-  assign floor_below_min = floor_live < floor_min;
-
-  always_ff @(posedge core_clk) begin
-    lead_threshold  <= floor_below_min ? shift_saturate(floor_min, lead_shift) : shift_saturate(floor_live, lead_shift);
-    trail_threshold <= floor_below_min ? shift_saturate(floor_min, trail_shift) : shift_saturate(floor_live, trail_shift);
-  end
-
-  logic [23:0] peak_power;
-  logic [4:0]  exponent_d;
-  logic signed [24:0] cross_d;
-  logic        open_d;
-  logic        join_d;
-  logic        close_d;
-  logic        cut_d;
+  // the peak is held as the {e, m} code of the event word. the code does not
+  // decrease with the power, so the largest code is the code of the peak.
+  logic [5:0] peak;
 
   always_ff @(posedge core_clk) begin
-    if (open_c || (join_c && power_c > peak_power)) begin
-      peak_power <= power_c;
+    if (open_c || (join_c && {exponent_c, mantissa_c} > peak)) begin
+      peak <= {exponent_c, mantissa_c};
     end
   end
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      open_d  <= 1'b0;
-      join_d  <= 1'b0;
-      close_d <= 1'b0;
-    end else begin
-      open_d  <= open_c;
-      join_d  <= join_c;
-      close_d <= close_c;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    exponent_d <= leading_one(power_c);
-    cross_d    <= cross_c;
-    cut_d      <= cut_c;
-  end
-
-  // frequency estimate
 
   logic [4:0]         cross_shift;
-  logic signed [24:0] cross_scaled;
+  logic               cross_overflow;
   logic signed [4:0]  frequency;
   logic signed [4:0]  frequency_first;
   logic signed [4:0]  frequency_last;
 
-  assign cross_shift  = (exponent_d > 5'd3) ? exponent_d - 5'd3 : 5'd0;
-  assign cross_scaled = cross_d >>> cross_shift;
-  assign frequency    = (cross_scaled > 25'sd15) ? 5'sd15
-                      : (cross_scaled < -25'sd16) ? -5'sd16
-                      : cross_scaled[4:0];
+  assign cross_shift  = (exponent_c > 5'd3) ? exponent_c - 5'd3 : 5'd0;
+
+  assign cross_overflow = shift_overflow(cross_c, cross_shift);
+
+  assign frequency = !cross_overflow ? 5'({cross_c[23], cross_c} >> cross_shift)
+                   : cross_c[23] ? -5'sd16
+                   : 5'sd15;
 
   always_ff @(posedge core_clk) begin
-    if (open_d) begin
+    if (open_c) begin
       frequency_first <= frequency;
     end
-    if (open_d || join_d) begin
+    if (open_c || join_c) begin
       frequency_last <= frequency;
     end
   end
 
   // event word
 
+  logic       close_d;
+  logic       cut_d;
+  logic       event_clk;
   logic signed [5:0] chirp_wide;
   logic signed [4:0] chirp;
-  logic [4:0]        peak_exponent;
-  logic              peak_mantissa;
-
-  assign chirp_wide    = 6'(frequency_last) - 6'(frequency_first);
-  assign chirp         = (chirp_wide > 6'sd15) ? 5'sd15
-                       : (chirp_wide < -6'sd16) ? -5'sd16
-                       : chirp_wide[4:0];
-  assign peak_exponent = leading_one(peak_power);
-  assign peak_mantissa = (peak_exponent == 5'd0) ? 1'b0 : peak_power[peak_exponent - 5'd1];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      close_d   <= 1'b0;
       evt_valid <= 1'b0;
     end else begin
+      close_d   <= close_c;
       evt_valid <= close_d;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (close_d) begin
-      evt_word <= {5'd0, first_ts, width, peak_exponent, peak_mantissa, chirp, cut_d, pulse_slot};
-    end
+    cut_d <= cut_c;
+  end
+
+  assign chirp_wide = 6'(frequency_last) - 6'(frequency_first);
+  assign chirp      = (chirp_wide > 6'sd15) ? 5'sd15
+                    : (chirp_wide < -6'sd16) ? -5'sd16
+                    : chirp_wide[4:0];
+
+  dfs_clock_gate u_event_gate (
+    .clk       (core_clk),
+    .enable    (close_d),
+    .scan_en   (scan_en),
+    .gated_clk (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    evt_word <= {5'd0, first_ts, width, peak, chirp, cut_d, pulse_slot};
   end
 
 endmodule
