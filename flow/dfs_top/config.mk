@@ -1,0 +1,53 @@
+export DESIGN_NAME = dfs_top
+export DESIGN_NICKNAME = dfs_top
+export PLATFORM = asap7
+
+DFS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+DFS_TOP_FLOW := $(DFS_ROOT)/flow/dfs_top
+DFS_SCRIPTS := $(DFS_ROOT)/flow/scripts
+DFS_BUILD ?= $(DFS_ROOT)/build/dfs_top
+DFS_VIEWS ?= $(DFS_BUILD)/views
+export DFS_ROOT DFS_TOP_FLOW DFS_SCRIPTS DFS_BUILD DFS_VIEWS
+
+# the partitions enter synthesis as port-only stubs, written from their RTL by stubs.py
+export VERILOG_FILES := $(shell python3 $(DFS_SCRIPTS)/rtl_files.py dfs_top $(DFS_BUILD)/stubs $(DFS_ROOT)/rtl)
+export SDC_FILE ?= $(DFS_ROOT)/constraints/dfs_top.sdc
+
+# partitions as hardened blocks
+DFS_PARTITIONS = dfs_slice dfs_classifier
+export ADDITIONAL_LEFS = $(foreach p,$(DFS_PARTITIONS),$(DFS_VIEWS)/$(p).lef)
+export ADDITIONAL_LIBS = $(foreach p,$(DFS_PARTITIONS),$(DFS_VIEWS)/$(p)_slow.lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach p,$(DFS_PARTITIONS),$(DFS_VIEWS)/$(p)_fast.lib)
+export LAYER_PARASITICS_FILE = $(DFS_TOP_FLOW)/parasitics.tcl
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export POST_SYNTH_TCL = $(DFS_SCRIPTS)/scan_swap.tcl
+
+# floorplan
+-include $(DFS_BUILD)/die_area.mk
+export FOOTPRINT_TCL = $(DFS_TOP_FLOW)/floorplan.tcl
+# the partitions are placed by the floorplan script, so the macro placer only checks the area left
+export MACRO_PLACE_HALO = 1 1
+export POST_MACRO_PLACE_TCL = $(DFS_TOP_FLOW)/blockages.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(DFS_TOP_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+# The routability mode reads the partitions' M1 to M6 obstructions as congestion
+# (62% of the tiles overflowed at 6% utilization) and inflates the top cells
+# until the placer diverges, so the strips are judged at global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(DFS_TOP_FLOW)/scan_enable_hold.tcl
+export PRE_RESIZE_TCL = $(DFS_TOP_FLOW)/scan_enable_release.tcl
+export SKIP_LAST_GASP = 1

@@ -1,0 +1,1 @@
+unset_dont_touch [get_nets scan_en]
