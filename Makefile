@@ -1,0 +1,237 @@
+LEVEL ?= dfs_slice
+CONFIG ?= flow/$(LEVEL)/config.mk
+BUILD ?= build/$(LEVEL)
+RTL_DIRS ?= rtl
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+CORES_dfs_slice = 8
+CORES_dfs_classifier = 4
+CORES ?= $(or $(CORES_$(LEVEL)),4)
+
+# DFFHQx4 has no scan twin, and the platform resets this list, so it is set here
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+SDC ?= constraints/$(LEVEL).sdc
+RTL = $(shell python3 flow/scripts/rtl_files.py $(LEVEL) $(RTL_DIRS))
+MACROS = $(shell sed -n 's/^DFS_MACROS *= *//p' $(CONFIG))
+FAST_MACRO_LIBS = $(foreach m,$(MACROS),$(BUILD)/lib/$(m)_fast.lib)
+RESULTS = $(BUILD)/results/asap7/$(LEVEL)/base
+LOGS = $(BUILD)/logs/asap7/$(LEVEL)/base
+REPORTS = $(BUILD)/reports
+
+ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(BUILD)) DFS_BUILD=$(abspath $(BUILD)) \
+	DFS_RTL_DIRS="$(abspath $(RTL_DIRS))" SDC_FILE=$(abspath $(SDC)) NUM_CORES=$(CORES) \
+	DONT_USE_CELLS='$(DONT_USE)'
+ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts)/
+
+STAGE = python3 flow/scripts/stage.py
+COMMON = $(CONFIG) flow/common flow/scripts/parasitics.tcl
+VALUES = "$(DONT_USE)" $(LEVEL)
+
+.PHONY: all synth floorplan place cts route final ci-place check-floorplan clean \
+	run-synth run-floorplan run-place run-cts run-route run-final run-ci-place
+
+all: place
+
+# synthesis
+synth: $(SDC) $(FAST_MACRO_LIBS)
+	$(STAGE) --name $(LEVEL)/synth --stamp $(BUILD)/synth.stamp \
+		--inputs $(RTL) $(SDC) $(wildcard constraints/$(LEVEL)_*.sdc) $(COMMON) flow/scripts/scan_swap.tcl \
+		--outputs $(BUILD)/synth.odb --values $(VALUES) -- $(MAKE) --no-print-directory run-synth
+
+run-synth:
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	mkdir -p $(REPORTS)
+	cp $(RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	cp $(RESULTS)/1_synth.odb $(BUILD)/synth.odb
+	cp $(BUILD)/reports/asap7/$(LEVEL)/base/synth_stat.txt $(REPORTS)/synth_stat.txt
+	test -f $(REPORTS)/first_synth_stat.txt || cp $(REPORTS)/synth_stat.txt $(REPORTS)/first_synth_stat.txt
+	python3 flow/scripts/cell_mix.py $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_cells.txt
+
+# floorplan, macros, pins, taps and grid
+floorplan: synth
+	$(STAGE) --name $(LEVEL)/floorplan --stamp $(BUILD)/floorplan.stamp \
+		--inputs $(BUILD)/synth.odb $(COMMON) flow/scripts/die_area.tcl flow/scripts/pins.tcl \
+		flow/scripts/macros.tcl flow/scripts/pdn.tcl \
+		--outputs $(BUILD)/floorplan.odb --values $(VALUES) -- $(MAKE) --no-print-directory run-floorplan
+
+run-floorplan:
+	$(ORFS_RUN)die_area.tcl RUN_LOG_NAME_STEM=die_area
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.odb
+
+# placement with timing at the slow corner
+place: floorplan
+	$(STAGE) --name $(LEVEL)/place --stamp $(BUILD)/place.stamp \
+		--inputs $(BUILD)/floorplan.odb $(COMMON) flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl \
+		--outputs $(BUILD)/place.odb --values $(VALUES) -- $(MAKE) --no-print-directory run-place
+
+run-place:
+	$(ORFS) do-place
+	cp $(RESULTS)/3_place.odb $(BUILD)/place.odb
+	cp $(RESULTS)/3_place.sdc $(BUILD)/place.sdc
+	$(ORFS_RUN)place_report.tcl RUN_LOG_NAME_STEM=place_report
+	QT_QPA_PLATFORM=offscreen $(ORFS_RUN)place_image.tcl RUN_LOG_NAME_STEM=place_image OR_ARGS=-gui
+	magick $(REPORTS)/place_full.png -resize x640 -colors 8 -strip $(REPORTS)/place.png
+	rm $(REPORTS)/place_full.png
+
+cts: place
+	$(STAGE) --name $(LEVEL)/cts --stamp $(BUILD)/cts.stamp \
+		--inputs $(BUILD)/place.odb $(COMMON) \
+		--outputs $(BUILD)/cts.odb --values $(VALUES) -- $(MAKE) --no-print-directory run-cts
+
+run-cts:
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb
+
+route: cts
+	$(STAGE) --name $(LEVEL)/route --stamp $(BUILD)/route.stamp \
+		--inputs $(BUILD)/cts.odb $(COMMON) \
+		--outputs $(BUILD)/route.odb --values $(VALUES) -- $(MAKE) --no-print-directory run-route
+
+run-route:
+	$(ORFS) do-route
+	cp $(RESULTS)/5_route.odb $(BUILD)/route.odb
+
+final: route
+	$(STAGE) --name $(LEVEL)/final --stamp $(BUILD)/final.stamp \
+		--inputs $(BUILD)/route.odb $(COMMON) \
+		--outputs $(BUILD)/final.odb --values $(VALUES) -- $(MAKE) --no-print-directory run-final
+
+run-final:
+	$(ORFS) do-finish
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+
+# placement checks for CI, through global placement
+ci-place: floorplan
+	$(STAGE) --name $(LEVEL)/ci-place --stamp $(BUILD)/ci_place.stamp \
+		--inputs $(BUILD)/floorplan.odb $(COMMON) flow/scripts/scan_stitch.tcl flow/scripts/ci_checks.tcl \
+		--outputs $(BUILD)/global_place.odb --values $(VALUES) -- $(MAKE) --no-print-directory run-ci-place
+	python3 scripts/check_floorplan.py $(LEVEL) --build $(BUILD) --config $(CONFIG) --stage global_place
+
+run-ci-place:
+	rm -f $(BUILD)/global_place.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS_RUN)ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	cp $(RESULTS)/3_3_place_gp.odb $(BUILD)/global_place.odb
+
+check-floorplan:
+	python3 scripts/check_floorplan.py $(LEVEL) --build $(BUILD) --config $(CONFIG) --stage place
+
+# STA keeps the first library of a name, so the fast corner reads a renamed copy
+$(BUILD)/lib/%_fast.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(dir $@)
+	sed '1,/^ *library *(/s/library *( *\([A-Za-z0-9_]*\) *)/library (\1_fast)/' $< > $@
+
+clean:
+	rm -rf $(BUILD)
+
+# top level: dfs_top with the partitions as hardened blocks
+
+TOP_BUILD = build/dfs_top
+TOP_CONFIG = flow/dfs_top/config.mk
+TOP_FLOW = flow/dfs_top
+TOP_VIEWS = $(TOP_BUILD)/views
+TOP_SDC = constraints/dfs_top.sdc
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/dfs_top/base
+TOP_PARTITIONS = dfs_slice dfs_classifier
+TOP_CORES = 8
+TOP_SOUTH_STRIP = 14
+TOP_CHANNEL = 7
+
+TOP_ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) DFS_BUILD=$(abspath $(TOP_BUILD)) \
+	DFS_VIEWS=$(abspath $(TOP_VIEWS)) SDC_FILE=$(abspath $(TOP_SDC)) NUM_CORES=$(TOP_CORES) \
+	DFS_SOUTH_STRIP=$(TOP_SOUTH_STRIP) DFS_CHANNEL=$(TOP_CHANNEL) DONT_USE_CELLS='$(DONT_USE)'
+TOP_ORFS_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW))/
+
+# a partition's views come from its placed database once it has one, else from its floorplan
+top_view_source = $(firstword $(wildcard build/$(1)/place.odb) $(wildcard build/$(1)/floorplan.odb) build/$(1)/floorplan.odb)
+top_view_stage = $(if $(wildcard build/$(1)/place.odb),place,floorplan)
+TOP_VIEW_FILES = $(foreach p,$(TOP_PARTITIONS),$(TOP_VIEWS)/$(p).lef $(TOP_VIEWS)/$(p)_slow.lib $(TOP_VIEWS)/$(p)_fast.lib)
+
+define top_view
+	env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(TOP_VIEWS)/work/$(1)) \
+		DFS_BUILD=$(abspath build/$(1)) DFS_VIEWS=$(abspath $(TOP_VIEWS)) NUM_CORES=$(TOP_CORES) \
+		DFS_VIEW_SOURCE=$(abspath $(call top_view_source,$(1))) DFS_VIEW_STAGE=$(call top_view_stage,$(1)) \
+		DFS_VIEW_SDC=$(abspath constraints/$(1).sdc) DFS_VIEW_CORNER=$(2) \
+		run RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) RUN_LOG_NAME_STEM=views_$(2)
+
+endef
+
+.PHONY: top-views top-synth top-floorplan top-place top-clean \
+	run-top-views run-top-synth run-top-floorplan run-top-place
+
+# abstract LEF and Liberty views of the partitions, one corner a session
+top-views:
+	$(STAGE) --name dfs_top/views --stamp $(TOP_BUILD)/views.stamp \
+		--inputs $(foreach p,$(TOP_PARTITIONS),$(call top_view_source,$(p)) constraints/$(p).sdc) $(TOP_FLOW)/views.tcl \
+		--outputs $(TOP_VIEW_FILES) --values "$(DONT_USE)" -- $(MAKE) --no-print-directory run-top-views
+
+run-top-views:
+	mkdir -p $(TOP_VIEWS)
+	rm -f $(TOP_VIEWS)/*.stage
+	$(foreach p,$(TOP_PARTITIONS),$(foreach corner,slow fast,$(call top_view,$(p),$(corner))))
+	cat $(TOP_VIEWS)/*.stage
+
+# synthesis with the partitions as black boxes
+top-synth: top-views
+	$(STAGE) --name dfs_top/synth --stamp $(TOP_BUILD)/synth.stamp \
+		--inputs $(shell python3 flow/scripts/rtl_files.py dfs_top $(RTL_DIRS)) $(TOP_SDC) $(TOP_CONFIG) \
+		$(TOP_FLOW)/stubs.py $(TOP_FLOW)/parasitics.tcl flow/scripts/parasitics.tcl flow/scripts/scan_swap.tcl \
+		$(TOP_VIEW_FILES) \
+		--outputs $(TOP_BUILD)/synth.odb --values "$(DONT_USE)" -- $(MAKE) --no-print-directory run-top-synth
+
+run-top-synth:
+	python3 $(TOP_FLOW)/stubs.py --rtl rtl --out $(TOP_BUILD)/stubs $(TOP_PARTITIONS)
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+	mkdir -p $(TOP_BUILD)/reports
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
+	cp $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/synth.odb
+	cp $(TOP_BUILD)/reports/asap7/dfs_top/base/synth_stat.txt $(TOP_BUILD)/reports/synth_stat.txt
+	python3 flow/scripts/cell_mix.py $(TOP_BUILD)/reports/synth_stat.txt | tee $(TOP_BUILD)/reports/synth_cells.txt
+
+# die from the partition widths, partitions, pins, taps and grid
+top-floorplan: top-synth
+	$(STAGE) --name dfs_top/floorplan --stamp $(TOP_BUILD)/floorplan.stamp \
+		--inputs $(TOP_BUILD)/synth.odb $(TOP_CONFIG) $(TOP_VIEW_FILES) $(TOP_FLOW)/parasitics.tcl \
+		flow/scripts/parasitics.tcl $(addprefix $(TOP_FLOW)/,die_area.py floorplan.tcl partitions.tcl pins.tcl \
+		blockages.tcl pdn.tcl) \
+		--outputs $(TOP_BUILD)/floorplan.odb --values "$(DONT_USE)" $(TOP_SOUTH_STRIP) $(TOP_CHANNEL) \
+		-- $(MAKE) --no-print-directory run-top-floorplan
+
+run-top-floorplan:
+	python3 $(TOP_FLOW)/die_area.py --views $(TOP_VIEWS) --south $(TOP_SOUTH_STRIP) --channel $(TOP_CHANNEL) \
+		--out $(TOP_BUILD)/die_area.mk --report $(TOP_BUILD)/reports/die_area.txt
+	$(TOP_ORFS) clean_floorplan
+	$(TOP_ORFS) do-floorplan
+	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb
+
+# global and detailed placement with timing, a setup repair, report at the slow corner
+top-place: top-floorplan
+	$(STAGE) --name dfs_top/place --stamp $(TOP_BUILD)/place.stamp \
+		--inputs $(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) $(TOP_FLOW)/parasitics.tcl flow/scripts/parasitics.tcl \
+		$(addprefix $(TOP_FLOW)/,scan_enable_hold.tcl scan_enable_release.tcl place_repair.tcl place_report.tcl \
+		image.tcl) \
+		--outputs $(TOP_BUILD)/place.odb --values "$(DONT_USE)" -- $(MAKE) --no-print-directory run-top-place
+
+run-top-place:
+	$(TOP_ORFS) clean_place
+	$(TOP_ORFS) do-place
+	$(TOP_ORFS_RUN)place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
+	cp $(TOP_RESULTS)/3_6_place_repair.odb $(TOP_BUILD)/place.odb
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/place.sdc
+	$(TOP_ORFS_RUN)place_report.tcl RUN_LOG_NAME_STEM=place_report
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS_RUN)image.tcl RUN_LOG_NAME_STEM=place_image \
+		DFS_IMAGE_ODB=$(abspath $(TOP_BUILD))/place.odb DFS_IMAGE_PNG=$(abspath $(TOP_BUILD))/reports/place.png
+
+top-clean:
+	rm -rf $(TOP_BUILD)

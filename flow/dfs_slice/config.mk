@@ -1,0 +1,8 @@
+export DESIGN_NAME = dfs_slice
+export DESIGN_NICKNAME = dfs_slice
+
+DFS_MACROS = fakeram_256x64 fakeram7_256x32
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/partition.mk
+
+export DFS_SCAN_CHAINS = 10
