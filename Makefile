@@ -38,6 +38,8 @@ VALUES = "$(DONT_USE)" $(LEVEL)
 
 all: place
 
+include ci.mk
+
 # synthesis
 synth: $(SDC) $(FAST_MACRO_LIBS)
 	$(STAGE) --name $(LEVEL)/synth --stamp $(BUILD)/synth.stamp \

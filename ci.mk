@@ -1,0 +1,47 @@
+# checks run on every landing
+
+CI_OUT = build/ci
+SIGNOFF_JOBS ?= 4
+LEVELS = dfs_slice dfs_classifier dfs_top
+
+.PHONY: ci ci-model ci-function ci-mutants ci-flow ci-early ci-floorplan-check
+
+ci: ci-model ci-function ci-mutants ci-flow ci-early ci-floorplan-check
+	@echo "ci: every check passed"
+
+ci-model:
+	python3 -m pytest -q model/tests
+
+# lock, design description and every testbench run, per level
+ci-function:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$$level.function || exit 1; \
+	done
+
+ci-mutants:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$$level.mutants || exit 1; \
+	done
+
+# dfs_slice through global placement, the classifier's floorplan and the
+# top's floorplan on the partitions' floorplan views
+ci-flow:
+	$(MAKE) --no-print-directory ci-place LEVEL=dfs_slice
+	$(MAKE) --no-print-directory floorplan LEVEL=dfs_classifier
+	$(MAKE) --no-print-directory top-floorplan
+
+ci-early: ci-flow
+	signoff run signoff/dfs_slice.toml --early build/dfs_slice/global_place.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/dfs_slice.early
+	signoff run signoff/dfs_classifier.toml --early build/dfs_classifier/floorplan.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/dfs_classifier.early
+	signoff run signoff/dfs_top.toml --early build/dfs_top/floorplan.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/dfs_top.early
+
+# the floorplan check must pass on the placed slice and fail on the bad case
+ci-floorplan-check: ci-flow
+	python3 scripts/check_floorplan.py dfs_slice --build build/dfs_slice --config flow/dfs_slice/config.mk --stage global_place
+	mkdir -p $(CI_OUT)
+	if python3 scripts/check_floorplan.py dfs_slice --facts tests/cases/check_floorplan_bad.json --config flow/dfs_slice/config.mk > $(CI_OUT)/floorplan_bad.txt 2>&1; then \
+	  echo "check_floorplan.py passed the bad case"; exit 1; \
+	fi
+	cat $(CI_OUT)/floorplan_bad.txt
+	test $$(grep -c '^FAIL' $(CI_OUT)/floorplan_bad.txt) -eq 4
+	grep -q '^check_floorplan: 4 failed' $(CI_OUT)/floorplan_bad.txt
