@@ -95,6 +95,9 @@ module slice_event_queue #(
   logic       sweep_dec;
   logic [2:0] sweep_slot;
 
+  logic [7:0][5:0] slot_count_next;
+  logic [7:0][4:0] slot_wptr_next;
+
   for (genvar s = 0; s < 8; s++) begin : g_slot
     logic       increment;
     logic       decrement;
@@ -104,15 +107,16 @@ module slice_event_queue #(
     assign decrement = sweep_dec && sweep_slot == 3'(s);
     assign count_sum = 7'(slot_count[s]) + 7'(increment) - 7'(decrement);
 
+    assign slot_count_next[s] = (count_sum > 7'd32) ? 6'd32 : count_sum[5:0];
+    assign slot_wptr_next[s]  = slot_wptr[s] + 5'(increment);
+
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         slot_count[s] <= '0;
         slot_wptr[s]  <= '0;
       end else begin
-        slot_count[s] <= (count_sum > 7'd32) ? 6'd32 : count_sum[5:0];
-        if (increment) begin
-          slot_wptr[s] <= slot_wptr[s] + 5'd1;
-        end
+        slot_count[s] <= slot_count_next[s];
+        slot_wptr[s]  <= slot_wptr_next[s];
       end
     end
   end
@@ -183,16 +187,40 @@ module slice_event_queue #(
 
   backlog_entry_t [BACKLOG_DEPTH-1:0] backlog;
   backlog_entry_t                     backlog_head;
+  backlog_entry_t                     write_entry;
+  backlog_entry_t                     head_next;
   logic [2:0]                         backlog_rd;
   logic [2:0]                         backlog_wr;
   logic [3:0]                         backlog_count;
   logic                               backlog_push;
   logic                               backlog_pop;
   logic                               backlog_full;
+  logic [5:0]                         head_count;
+  logic [4:0]                         head_wptr;
 
   assign backlog_full = backlog_count == 4'(BACKLOG_DEPTH) && !backlog_pop;
   assign backlog_push = write_valid && !backlog_full;
-  assign backlog_head = backlog[backlog_rd];
+  assign write_entry  = {write_lane, write_slot, write_word[58:27], write_ptr};
+
+  // head registers
+  // The head entry and the count and write pointer of its slot are kept in
+  // registers, so the binning decisions start from flops rather than from
+  // the fifo read mux and the slot muxes behind it.
+  always_comb begin
+    if (backlog_push && backlog_count == 4'(backlog_pop)) begin
+      head_next = write_entry;
+    end else if (backlog_pop) begin
+      head_next = backlog[backlog_rd + 3'd1];
+    end else begin
+      head_next = backlog_head;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    backlog_head <= head_next;
+    head_count   <= slot_count_next[head_next.slot];
+    head_wptr    <= slot_wptr_next[head_next.slot];
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -222,7 +250,7 @@ module slice_event_queue #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= {write_lane, write_slot, write_word[58:27], write_ptr};
+      entry <= write_entry;
     end
 
     assign backlog[e] = entry;
@@ -267,8 +295,8 @@ module slice_event_queue #(
   assign start_reload = bin_state == BIN_IDLE && out_load && head_ready && !tag_match;
 
   // entries of the slot written after the head event, and unexpired ones before it
-  assign head_newer = slot_wptr[backlog_head.slot] - backlog_head.ptr - 5'd1;
-  assign head_older = 7'(slot_count[backlog_head.slot]) - 7'(head_newer) - 7'd1;
+  assign head_newer = head_wptr - backlog_head.ptr - 5'd1;
+  assign head_older = 7'(head_count) - 7'(head_newer) - 7'd1;
   assign load_count = head_older[6] ? 5'd0
                     : (head_older > 7'(LOOKBACK_DEPTH)) ? 5'(LOOKBACK_DEPTH)
                     : head_older[4:0];

@@ -53,18 +53,20 @@ module slice_lookback #(
   logic                   load_expired;
   logic [DEPTH-1:0]       expired;
 
-  logic [25:0]            minuend;
-  logic                   compare_lane;
   logic [DEPTH-1:0][25:0] interval;
-  logic [DEPTH-1:0][24:0] interval_low;
+  logic [DEPTH-1:0][16:0] interval_high;
+  logic [DEPTH-1:0][8:0]  offset_low;
   logic [DEPTH-1:0]       near;
+  logic [DEPTH-1:0][25:0] sweep_difference;
 
   logic                   stage_valid;
   logic [2:0]             stage_slot;
-  logic [DEPTH-1:0][24:0] stage_interval;
+  logic [DEPTH-1:0][16:0] stage_interval_high;
+  logic [DEPTH-1:0][8:0]  stage_offset_low;
   logic [DEPTH-1:0]       stage_near;
   logic [7:0]             stage_stamp;
 
+  logic [DEPTH-1:0][17:0] offset_high;
   logic [DEPTH-1:0][25:0] offset;
   logic [14:0]            range_mask;
   logic [DEPTH-1:0][7:0]  scaled;
@@ -135,8 +137,10 @@ module slice_lookback #(
 
   // expiry
   // An entry has expired once its timestamp is at or below expire_limit.
-  // In every cycle in which no event can be taken, the subtractors compare
-  // expire_limit with all entries of one lane, the lanes in turn.
+  // The sweep subtractors compare expire_limit with all entries of one lane,
+  // the lanes in turn, and the result is applied in every cycle in which no
+  // event can be taken. They are kept apart from the interval subtractors so
+  // that the dispatch credit does not select the operands of either set.
   always_ff @(posedge core_clk) begin
     expire_limit <= ts_now - expire_age - 26'd1;
   end
@@ -144,15 +148,21 @@ module slice_lookback #(
   assign load_expired = signed'(expire_limit - bin_ts) >= 0;
   assign push_valid   = bin_kind == KIND_EVENT || !load_expired;
 
-  // subtract
-  assign minuend      = compare_event ? bin_ts : expire_limit;
-  assign compare_lane = compare_event ? bin_lane : stamp[0];
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_sweep
+    assign sweep_difference[entry] = expire_limit - entry_ts[stamp[0]][entry];
+    assign expired[entry]          = !sweep_difference[entry][25];
+  end
 
+  // subtract
+  // The low byte of the offset is formed here, where the low interval bits
+  // settle early, to shorten the carry chain of the second stage. A BIN_BASE
+  // write that lands between the two stages bins that one event against a
+  // mix of the old and new base.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_subtract
-    assign interval[entry]     = minuend - entry_ts[compare_lane][entry];
-    assign interval_low[entry] = interval[entry][24:0];
-    assign near[entry]         = entry_valid[bin_lane][entry] && !interval[entry][25];
-    assign expired[entry]      = !interval[entry][25];
+    assign interval[entry]      = bin_ts - entry_ts[bin_lane][entry];
+    assign interval_high[entry] = interval[entry][24:8];
+    assign offset_low[entry]    = {1'b0, interval[entry][7:0]} - {1'b0, bin_base[7:0]};
+    assign near[entry]          = entry_valid[bin_lane][entry] && !interval[entry][25];
   end
 
   // interval registers
@@ -166,10 +176,11 @@ module slice_lookback #(
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_slot     <= bin_slot;
-    stage_stamp    <= stamp;
-    stage_interval <= interval_low;
-    stage_near     <= near;
+    stage_slot          <= bin_slot;
+    stage_stamp         <= stamp;
+    stage_interval_high <= interval_high;
+    stage_offset_low    <= offset_low;
+    stage_near          <= near;
   end
 
   always_ff @(posedge core_clk) begin
@@ -187,9 +198,10 @@ module slice_lookback #(
   end
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_scale
-    assign offset[entry]   = {1'b0, stage_interval[entry]} - {2'b00, bin_base};
-    assign scaled[entry]   = 8'(offset[entry][22:0] >> bin_shift);
-    assign in_range[entry] = stage_near[entry] && offset[entry][25:23] == 3'd0 && (offset[entry][22:8] & range_mask) == 15'd0;
+    assign offset_high[entry] = {1'b0, stage_interval_high[entry]} - {2'b00, bin_base[23:8]} - 18'(stage_offset_low[entry][8]);
+    assign offset[entry]      = {offset_high[entry], stage_offset_low[entry][7:0]};
+    assign scaled[entry]      = 8'(offset[entry][22:0] >> bin_shift);
+    assign in_range[entry]    = stage_near[entry] && offset[entry][25:23] == 3'd0 && (offset[entry][22:8] & range_mask) == 15'd0;
   end
 
   // bin registers
