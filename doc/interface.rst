@@ -647,6 +647,11 @@ Slice (regions 1 to 4, offset ``addr[6:0]``)
      - 0
      - [5:0] unexpired entries of slot ``s``, [12:8] its write pointer
 
+``BIN_BASE`` and ``BIN_SHIFT`` are meant to be written while no event is
+being binned (no pulse traffic, or while a readout holds binning). An event
+that is between the look-back stages during such a write may be binned with a
+mix of the old and new mapping.
+
 At the reset value of ``DET_CTRL`` a leading edge needs ``p`` above 8 times
 the floor and the trailing edge comes when ``p`` falls below 4 times the
 floor.
