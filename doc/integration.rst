@@ -5,10 +5,11 @@ Integration notes
 synchronizers, register ring node and scan chains. Its edges face its
 partners: the west edge the agile receive path, the north edge the report
 sink and the radios' TX-blanking outputs, the east edge the register ring,
-and the south edge clock, reset and test. The outline and the exact pin
-positions are in the hand-off LEF. Port and register behaviour is specified
-in *Interfaces and registers*, and the figures behind the budgets below are
-derived in *Design plan*.
+and the south edge clock, reset and test. The block is 380 x 190 um at the
+current floorplan, and the hand-off LEF gives the outline and the exact pin
+positions. Port and register behaviour is specified in *Interfaces and
+registers*, and the figures behind the budgets below are derived in *Design
+plan*.
 
 Instantiation
 -------------

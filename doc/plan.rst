@@ -24,40 +24,65 @@ Levels
      - module
      - instances
      - estimate
-     - first synthesis
+     - synthesized
      - SRAMs
    * - top
      - ``dfs_top``
      - one
      - 9,000 cells of its own
-     - 4,284 cells (partitions as black boxes, before scan insertion)
+     - 5,236 cells of its own
      - none
    * - slice
      - ``dfs_slice``
      - ``u_slice0`` to ``u_slice3``
      - 23,000 cells
-     - 39,487 cells
+     - 30,412 cells
      - one 256x64, four 256x32
    * - classifier-scheduler
      - ``dfs_classifier``
      - ``u_classifier``
      - 20,000 cells
-     - 26,044 cells
+     - 25,394 cells
      - two 128x64
 
 The slice is hardened once and placed four times. Slice ``s`` serves lanes
 ``2s`` and ``2s+1``. The partitions are instantiated with no parameter
 override, so the RTL defaults are the built values.
 
+The synthesized counts are the flow's own, with scan flops and the buffers
+of a mapping for delay on LVT, RVT and SLVT cells. The top's count excludes
+the partitions.
+
 The sizing parameter is ``LOOKBACK_DEPTH`` (D below) of ``dfs_slice``. It sets
 the number of look-back timestamps per live lane, the interval subtractors and
 bin mappers, and the width of the dispatch buffers. D takes the multiples of
-4 from 8 to 24, for the reason given under cycle budgets, and is built at 16.
-After the first synthesis D is set to the value that brings the slice nearest
-23,000 cells. At D = 16 the slice came out at 39,487 cells, 72% above its
-estimate, and the whole block at about 188,000 cells against 121,000. The
-slice has not yet been synthesized at another depth, so D stays at 16 until it
-has, and the outlines below follow the measured area.
+4 from 8 to 24, for the reason given under cycle budgets. It is built at 8,
+the allowed value that brings the slice nearest its estimate of 23,000 cells.
+At the planned D = 16 the flow's first synthesis gave 44,200 cells. A yosys
+mapping of ``dfs_slice`` to ASAP7 RVT cells, which adds no buffers, gives the
+counts below, with about 4,700 to 5,100 cells for each step of 8 in D.
+
+.. list-table::
+   :header-rows: 1
+
+   * - D
+     - 8
+     - 16
+     - 24
+   * - ``dfs_slice`` cells (yosys, RVT)
+     - 28,020
+     - 32,734
+     - 37,796
+
+Even at D = 8 the slice was 22% above its estimate. The detectors were then
+rebuilt around two shared multipliers per lane (see Slice detection), which
+brought each ``slice_detect`` from 6,848 to 4,345 cells and ``dfs_slice`` from
+27,886 to 22,390 cells in the same mapping. In the flow's synthesis the slice
+is still 32% and the classifier 27% above their estimates, while the top's own
+logic is below its estimate. The whole block comes to about
+4 x 30,412 + 25,394 + 5,236 = 152,000 synthesized cells against the 121,000
+planned. No logic was added to reach a count and none was removed, and the
+outlines below follow the measured areas.
 
 Clocks and modes
 ----------------
@@ -248,25 +273,39 @@ Cycle 0 is the cycle in which a sample is at the west pins.
      - slice input register
      - samples, markers, timestamp, blanking
    * - 3
-     - products
-     - ``i*i``, ``q*q`` and the two cross products against the previous
-       sample (12x12 multiplies)
+     - products, sample
+     - ``i*i`` and ``q*q`` from the two 12x12 Booth multipliers, and the
+       sample held for its cross products
    * - 4
-     - pulse state
-     - power sum, compare with the lead and trail thresholds, open, join,
-       close and width, and the AGC hold
+     - products, pulse state
+     - ``q*i'`` and ``-i*q'`` against the previous sample of the lane, the
+       power compared with the threshold (open, join, close, width and AGC
+       hold), the power code and the floor difference
    * - 5
-     - floor and peak, slice output register
-     - floor update, peak power, ``agc_hold`` pins
+     - floor, peak, frequency, slice output register
+     - floor update, peak as its 6-bit code, first and last frequency,
+       ``agc_hold`` pins
    * - 6
-     - thresholds, frequency, west output register
-     - new thresholds from the floor, first and last frequency, event word,
-       ``fe_agc_hold`` pins
+     - threshold, event word, west output register
+     - threshold from the new floor, event word, ``fe_agc_hold`` pins
 
-The floor updated by a sample reaches the thresholds 3 cycles later, in time
-for the next sample of the lane, which comes at least 4 cycles later. The
-event word is written into the queue SRAM at the end of cycle 6, or one cycle
-later when both lanes close a pulse in the same cycle.
+Each lane has two multipliers. They form the squares in the cycle in which the
+sample enters the detector and the cross products in the next cycle, which
+relies on samples of a lane being at least 4 cycles apart. The product
+register thus holds the squares in cycle 3 and the cross products in cycle 4,
+and one adder gives the power and then the cross term ``q*i' - i*q'``. The
+frequency is computed from the cross term and the power code in cycle 4, one
+stage after the power. A sample is compared with a single held threshold,
+which is the lead threshold while the lane is idle and the trail threshold
+while a pulse is open or the lane waits for a low level. The peak is kept as
+the 6-bit ``{e, m}`` code of the event word, because the code never decreases
+as the power rises.
+
+The floor updated by a sample is in the floor register in cycle 5 and in the
+threshold in cycle 6, in time for the next sample of the lane, whose power is
+compared in cycle 7 at the earliest. The event word is written into the queue
+SRAM at the end of cycle 6, or one cycle later when both lanes close a pulse in
+the same cycle.
 
 Slice binning
 ~~~~~~~~~~~~~
@@ -286,11 +325,12 @@ Slice binning
      - the ``bin_`` stream register: an event, a reload entry or a clear
    * - subtract
      - ``slice_lookback``
-     - D offsets of the new timestamp, less ``BIN_BASE``, against the
-       lane's entries
+     - D intervals of the new timestamp against the lane's entries, with
+       the low byte of ``BIN_BASE`` taken off
    * - map
      - ``slice_lookback``
-     - scale by ``BIN_SHIFT`` and range check, the ``lb_`` register
+     - rest of the ``BIN_BASE`` offset, scale by ``BIN_SHIFT`` and range
+       check, the ``lb_`` register
    * - dispatch
      - ``slice_dispatch``
      - two event buffers of D bins, one request stream per bank
@@ -301,9 +341,12 @@ Slice binning
      - ``slice_hist_bank``
      - SRAM read, saturating increment in the merge register, write-back
 
-The look-back subtractors also serve expiry. In each cycle without an event
-they compare the expiry limit with all entries of one lane, the two lanes in
-turn.
+The look-back keeps bits 25:0 of each timestamp. This is exact because every
+compared age stays below 2^25 cycles. Expiry has its own D subtractors, of
+which only the borrow is kept. In each cycle in which no event is being
+compared they check all entries of one lane against the expiry limit, the two
+lanes in alternate cycles. Keeping them apart from the interval subtractors
+keeps the dispatch credit out of the operand select of either set.
 
 Classifier-scheduler
 ~~~~~~~~~~~~~~~~~~~~
@@ -327,25 +370,34 @@ Cycle budgets
 
    * - figure
      - bound
-     - built
+     - design
+     - workload at D = 8
    * - ``agc_latency_cycles``
      - 10
+     - 6
      - 6
    * - ``bin_latency_cycles``
      - D
      - 3, for any D and any spread of intervals
+     - 3
    * - ``accept_interval_cycles``, intervals spread evenly over the banks
      - D / 2
      - 2 x ceil(D/4), equal to D / 2 for the allowed D
+     - 1
    * - ``readout_cycles``
+     - 64
      - 64
      - 64
    * - ``readout_start_cycles``
      - none
      - 5 plus the drain of pending increments
+     - 5
    * - ``bin_drain_cycles``
      - none
      - 2 per increment to a new word in the busiest bank, up to about 4D
+     - 9
+
+The last column is the testbench's workload run at the built depth.
 
 **AGC hold.** The hold crosses six registers from pin to pin: lane capture,
 the slice input register, the products, the pulse state, the slice output
@@ -371,6 +423,12 @@ bound D/2 only when D is a multiple of 4. At D = 10 the banks would receive
 3, 3, 2 and 2 increments and the interval would be 6 against 5, which is why
 D takes only the values 8, 12, 16, 20 and 24.
 
+The binning unit bench drives a backlog of evenly spread events into the
+slice's binning units and measures 4, 8 and 12 cycles at D = 8, 16 and 24,
+equal to D/2. The top-level workload reads 1, because the two lanes of a slice
+cannot build a sustained backlog there. That figure does not exercise the
+bound.
+
 A fixed PRI can send all intervals of an event to one bank. The event is
 still binned in 3 cycles, and only its drain grows, to 2D cycles alone and
 up to about 4D when both buffers hold intervals for the same bank.
@@ -385,8 +443,8 @@ at the pin in ``r+68`` when binning was idle. The classifier's pin registers
 add one cycle each way.
 
 The testbench prints these figures with ``lookback_depth`` and checks the
-bounded ones against the locked goals, at the built depth and in the binning
-runs at D = 8 and D = 24.
+bounded ones against the locked goals, in its default runs and in the binning
+and workload runs of copies built at D = 8, 16 and 24.
 
 Floorplan
 ---------
@@ -394,13 +452,15 @@ Floorplan
 Partition outlines
 ~~~~~~~~~~~~~~~~~~
 
-Each partition is 159 um tall and starts at 54% utilization, counted as
-standard cells and macros over the core. The core keeps a 1.08 um margin on
-each side, so it is 580 rows of 0.27 um (156.6 um) tall, and its width is
-rounded up to 0.432 um, a common multiple of the site and the M5 pitch. The
-estimate uses an average placed cell of 0.14 um2, scan flops included. The
-measured cell area is the sum of the synthesized cells' LEF footprints after
-the scan flops are put in.
+Each partition is 166 um tall, for the reason given under Top die and strips,
+and starts at 54% utilization, counted as standard cells and macros over the
+core. The core keeps a 1.08 um margin on the west, south and east sides and
+holds 606 rows of 0.27 um (163.62 um), which leaves 1.30 um at the north edge.
+Its width is the cell and macro area over 0.54 x 163.62 um, rounded up to
+0.432 um, a common multiple of the site and the M5 pitch. The estimate uses
+an average placed cell of 0.14 um2, scan flops included. The measured cell
+area is the sum of the synthesized cells' LEF footprints after the scan flops
+are put in.
 
 .. list-table::
    :header-rows: 1
@@ -416,32 +476,32 @@ the scan flops are put in.
      - 3,220
      - 2,106.7
      - 9,864
-     - 65.2 x 159
+     - 62.6 x 166
    * - classifier, estimate
      - 20,000
      - 2,800
      - 722.3
      - 6,523
-     - 44.1 x 159
-   * - slice, first synthesis
-     - 39,487
-     - 5,264.8
+     - 42.3 x 166
+   * - slice, built at D = 8
+     - 30,412
+     - 4,093.4
      - 2,106.7
-     - 13,651
-     - 89.4 x 159
-   * - classifier, first synthesis
-     - 26,044
-     - 3,205.2
+     - 11,482
+     - 72.6 x 166
+   * - classifier, built
+     - 25,394
+     - 3,272.0
      - 722.3
-     - 7,273
-     - 48.8 x 159
+     - 7,397
+     - 47.5 x 166
 
 The SRAM areas are four 8.36 x 42.0 um banks and one 16.72 x 42.0 um queue
 per slice, and two 16.72 x 21.6 um macros in the classifier. The measured
-average cell is 0.133 um2 in the slice and 0.123 um2 in the classifier. The
+average cell is 0.135 um2 in the slice and 0.129 um2 in the classifier. The
+rounding of the width leaves both built partitions at 53.8% utilization. The
 flow computes each outline from the synthesized netlist in the same way at
-every run, so these figures are replaced by the flow's report at each
-synthesis.
+every run, and its report replaces these figures at each synthesis.
 
 Top die and strips
 ~~~~~~~~~~~~~~~~~~
@@ -489,41 +549,51 @@ keeps about 3 um for the clock trunk and the straps. The sample count falls
 by 50 past each slice. The north strip carries, on each side of the
 classifier, two histogram links of 72 wires (request valid, slot and clear,
 ready, response valid, 64 data bits and last) and two event ports of 18
-wires, 180 wires or 6.7 um, and is 9 um. Both widths are confirmed at the
-first global route of the top.
+wires, 180 wires or 6.7 um, and needs at least 9 um. Both widths are confirmed
+at the first global route of the top.
+
+The die is kept at 2:1, and its height is the partition height ``h`` plus the
+14 um south strip and at least 9 um in the north. The slice's cells and SRAMs
+take 6,200 um2 and the classifier's 3,994 um2, and a partition at 54% is
+``area / (0.54 (h - 2.16)) + 2.16`` um wide. The row of four slices, the
+classifier and four 7 um channels, with 7 um west and east margins, then
+needs ``53,300 / (h - 2.16) + 52.8`` um, and the strips need ``2 (h + 23)``
+um. The two are equal at ``h`` = 166 um. A lower partition widens the row
+beyond what the strips need, and the die grows in height with nothing to put
+in the north strip (at 159 um the strip came out 23 um). A taller partition
+gives the extra width to the margins.
+
+The flow keeps the core to whole rows and the width to the 0.432 um grid, and
+it grows the die from 364 x 182 um in 2 um steps. At 166 um the partitions are
+72.576 and 47.520 um wide, the row is 365.824 um and the die is 380 x 190 um.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - estimate
-     - first synthesis
+     - from the estimates
+     - built
    * - slice and classifier width
-     - 65.2 and 44.1 um
-     - 89.4 and 48.8 um
+     - 62.6 and 42.3 um
+     - 72.6 and 47.5 um
    * - row with four 7 um channels
-     - 333.0 um
-     - 434.5 um
+     - 320.9 um
+     - 365.8 um
    * - die
-     - 364 x 182 um
-     - 450 x 225 um
+     - 378 x 189 um
+     - 380 x 190 um
    * - west and east margins
-     - 15.5 um
-     - 7.7 um
+     - 28.6 um
+     - 7.09 um
    * - north strip
      - 9 um
-     - 52 um
+     - 10 um
 
-The die is 14 + 159 + 9 = 182 um tall and twice that wide (364 um), which
-holds the estimated row with a 15.5 um margin on each side. When the row
-does not fit, the flow widens the die in 2 um steps and keeps it 2:1, so the
-measured outlines give 450 x 225 um with most of the added height in an
-almost empty north strip. Taller partitions use the area better (at 180 um
-the die would be 406 x 203 um), but they change all partition outlines and
-the top's M9 source grid. The partition height is decided at the first
-top-level floorplan from the measured sizes. With the wider row the longest
-histogram link grows from about 115 um to about 155 um between pin groups,
-and the sample wires to ``u_slice3`` from about 300 um to about 400 um.
+The channel west of the mirrored ``u_slice2`` comes out 7.03 um, because its
+placement snaps the mirrored pins to the top's routing tracks. The longest
+histogram link runs about 147 um between the pin groups of an outer slice and
+the classifier, and the sample wires to ``u_slice3`` run about 335 um along
+the south strip.
 
 Inside the partitions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -535,12 +605,73 @@ its north edge, so a mirrored copy keeps them in place. ``u_slice2`` and
 SRAMs stand in two columns of two from the north edge down, against the west
 edge (mirrored, pins facing east) and the east edge (pins facing west), with
 the dispatch and merge logic between them. Two banks stacked are 84 um,
-more than the 79.5 um north half of a slice, so the columns reach below the
+more than the 83 um north half of a slice, so the columns reach below the
 middle. The queue SRAM stands against the south edge, pins facing east, and
 the detectors take the band between. The classifier's SRAMs stand against
 its east edge around mid height, pins facing west, with its link pins on the
 north edge and its retune, dwell, timestamp and register pins on the south
 edge. Macro and pin placement find their objects by query.
+
+Placement results
+~~~~~~~~~~~~~~~~~
+
+Every level is placed and timed for setup at SS with scan flops, 5% OCV and
+28 ps uncertainty, on ideal clocks and estimated wires. No setup repair runs
+before the clock tree, and a level may leave placement up to 47 ps (5% of the
+period) short of setup for the clock tree and repair stages to recover. Hold,
+slew and routing are judged after the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - placed cells
+     - die (um)
+     - utilization
+     - WNS (ps)
+     - TNS (ps)
+   * - ``dfs_slice``
+     - 30,412
+     - 31,558
+     - 72.576 x 166
+     - 55.0%
+     - -21.0
+     - -243.2
+   * - ``dfs_classifier``
+     - 25,394
+     - 25,476
+     - 47.520 x 166
+     - 54.7%
+     - +122.3
+     - 0
+   * - ``dfs_top`` in ``func``
+     - 5,236
+     - 9,142
+     - 380 x 190
+     - 7.4% of the strips and channels
+     - +28.8
+     - 0
+   * - whole block
+     - 152,278
+     - 160,850
+     -
+     -
+     -
+     -
+
+The slice fails at 28 endpoints. The worst are look-back valid bits reached
+from the sweep's lane select (``u_lookback.stamp[0]`` to
+``u_lookback.g_lane[1].lane_valid[2]``, -21.0 ps), followed by the detector's
+product register (-16.8 ps). The classifier's worst path runs from the
+scheduler's position register to the ``retune_position`` pins.
+
+The top's worst ``func`` path is ``tx_blank[0]`` to the blanking register.
+With ``scan_en`` free, as the flow SDC times it, the worst path is ``scan_en``
+to the SE pins of the ring node at +0.8 ps. The top is timed against views
+written from the partitions' placed databases, with the clock latency through
+their unbuffered clock gates removed, because no partition has a clock tree
+yet.
 
 Port budgets
 ------------
@@ -666,31 +797,32 @@ asynchronous clear and are not on a chain.
    * - level
      - chains
      - top scan ports
-     - scan flops, first synthesis
+     - scan flops
      - flops per chain
    * - each slice
      - 10
      - 0 to 9 (``u_slice0``), 10 to 19, 20 to 29, 30 to 39 (``u_slice3``)
-     - 5,144
-     - 515
+     - 4,053
+     - 405 or 406
    * - classifier
      - 8
      - 40 to 47
-     - 2,903
-     - 363
+     - 3,288
+     - 411
    * - top, ``core_clk``
      - 3
      - 48 to 50
-     - about 1,040
-     - about 350
+     - 1,044
+     - 348
    * - top, ``ring_clk``
      - 1
      - 51
-     - about 185
-     - about 185
+     - 184
+     - 184
 
-The top's figures come from a synthesis with the partitions as black boxes,
-before scan insertion.
+The flop counts are those of the synthesized netlists. The partitions' chains
+are stitched at placement. The top's flow does not stitch its chains yet, so
+its figures per chain are the planned split.
 
 Margins for the ECO revision
 ----------------------------
@@ -714,8 +846,8 @@ The base revision is built so that the ECO finds little to do.
      - repaired to about 85 ps
    * - SLVT cells per level
      - 28%
-     - about 20% (14.6% in the slice and 16.1% in the classifier at
-       synthesis)
+     - about 20% (16.7% in the slice, 13.1% in the classifier and 21.8% in
+       the top at synthesis, and 10.8%, 7.0% and 10.5% after placement)
    * - hold buffers per level
      - 8% of cell area
      - about 6%
@@ -725,26 +857,27 @@ The base revision is built so that the ECO finds little to do.
        north strip near the classifier
 
 The SRAM hold must be closed in the base revision. Five hold buffers on each
-of a slice's 242 SRAM inputs are 1,210 cells. Against the 23,000-cell estimate
-that is 5.3% of the slice, more than the 920 cells (4%) that the ECO may
-change before any slew repair. Against the measured 39,487 cells it is 3.1%,
-still most of the 1,579 cells (4%) that the ECO may change. The lower density
-in the dispatch logic, beside the bank pins and in the north strip leaves
-space for the buffers that the ECO inserts where the four links converge and
-where the increments meet the banks. A trial ECO is run on the first routed
+of a slice's 242 SRAM inputs are 1,210 cells. That is 3.8% of the 31,558
+cells of the placed slice, nearly all of the 1,262 cells (4%) that the ECO may
+change before any slew repair. The lower density in the dispatch logic,
+beside the bank pins and in the north strip leaves space for the buffers that
+the ECO inserts where the four links converge and where the increments meet
+the banks. A trial ECO is run on the first routed
 database of each level, and its cells added, resized and moved are counted
 against the 4% and 2% limits before freeze.
 
 Open figures
 ------------
 
-The following figures are estimates or first results and are replaced when
-measured:
+The following figures are estimates or results before the clock tree and are
+replaced when measured:
 
-* the classifier's and the top's cell counts, which come from a first
-  synthesis, and the choice of D against the slice's size
-* the partition height and the top die, decided at the first top-level
-  floorplan
+* the slice's setup at placement (-21.0 ps), to be recovered in the clock
+  tree and repair stages
+* the slew of the west outputs ``fe_retune_position[3]`` and
+  ``fe_retune_position[6]``, over the 120 ps limit at the first top
+  placement and not read at the second, left to the top's repair after the
+  clock tree
 * the strip widths, confirmed at the first global route of the top
 * the SRAM timing figures, which rest on a typical-only Liberty view
 * the partitions' clock insertion delays, the top's clock balance and the

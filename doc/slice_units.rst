@@ -21,7 +21,7 @@ registered signals.
        order, look-back reload, report buffer
    * - ``u_lookback``
      - ``slice_lookback``
-     - look-back registers, subtractors and bin mappers
+     - look-back registers, interval and expiry subtractors, bin mappers
    * - ``u_dispatch``
      - ``slice_dispatch``
      - binned intervals of up to two events, one request stream per bank
@@ -70,12 +70,12 @@ One valid-ready stream, ``bin_valid``/``bin_ready``, with:
    * - ``bin_slot[2:0]``
      - slot of the item
    * - ``bin_ts[31:0]``
-     - timestamp (event and load)
+     - timestamp (event and load), of which the look-back takes bits 25:0
 
 The queue sends, for a lane whose tag differs from the event's slot, a clear,
 then the loads oldest first, then the event. It keeps its own copy of each
-lane's tag. ``bin_backlog`` (to the registers and ``slice_lookback``) is high
-while an event waits in the queue for binning.
+lane's tag. ``bin_backlog`` (to the registers) is high while an event waits in
+the queue for binning.
 
 Look-back to dispatch
 ---------------------
@@ -83,8 +83,11 @@ Look-back to dispatch
 ``lb_valid``/``lb_ready`` with ``lb_slot[2:0]``, ``lb_bin[D][7:0]``,
 ``lb_hit[D]`` (``D`` = ``LOOKBACK_DEPTH``). One transfer per binned event; an
 event whose intervals all miss still transfers (with no hits) so the figures
-count it. ``lb_ready`` is high while the dispatch has a free event buffer and
-no readout holds binning.
+count it. ``lb_ready`` is high while the dispatch has a free event buffer.
+The dispatch also gives ``dispatch_free[1:0]``, its number of free buffers,
+and the look-back takes an item on ``bin_`` only while that number exceeds the
+events in its own two stages, so a transfer on ``lb_`` never waits. The
+look-back takes no item while ``hold_binning`` is high.
 
 Dispatch to banks
 -----------------
@@ -108,10 +111,11 @@ Readout
 -------
 
 ``slice_readout`` takes ``hist_req_*`` from the pin registers, asserts
-``hold_binning`` to the dispatch and queue, waits for ``dispatch_empty`` and
-all ``bank_idle``, then reads 32 words per bank over 64 cycles (even beats
-read, odd beats write zero when clearing) and sends beat ``k`` with bins
-``4k`` to ``4k+3``. It measures ``PERF_RD_START`` and ``PERF_RD_CYCLES``.
+``hold_binning`` to the queue and the look-back, waits for ``lb_busy`` low,
+``dispatch_empty`` and all ``bank_idle``, then reads 32 words per bank over
+64 cycles (even beats read, odd beats write zero when clearing) and sends beat
+``k`` with bins ``4k`` to ``4k+3``. It measures ``PERF_RD_START`` and
+``PERF_RD_CYCLES``.
 
 Pipeline status and measurements
 --------------------------------
@@ -120,7 +124,8 @@ Pipeline status and measurements
 ``slice_readout`` starts reading only when ``lb_busy`` is low, the dispatch is
 empty and every bank is idle. ``slice_regs`` gives ``expire_age[31:0]``,
 ``BIN_BASE + (256 << BIN_SHIFT) - 1``, registered, to the queue and the
-look-back.
+look-back. The look-back takes bits 25:0 of it and of the timestamp
+``ts_now``.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +152,8 @@ look-back.
      - see the register map
 
 Each unit keeps the largest value (the last one for the readout figures) and
-clears it on a one-cycle ``perf_clear`` pulse from ``slice_regs``.
+clears it on a one-cycle clear pulse from ``slice_regs`` (``perf_clear``, and
+``perf_start_clear`` and ``perf_cycles_clear`` in the readout).
 ``slice_event_queue`` gives one-cycle pulses ``evt_drop`` and ``bin_lost``,
 which ``slice_regs`` counts.
 
@@ -161,4 +167,5 @@ Registers
 ``slice_regs`` decodes ``cfg_in_addr[9:7] == 1 + slice_index``, holds the
 read-write registers, counts ``EVT_DROP`` and ``BIN_LOST`` from the queue's
 pulses, and reads the measured ``PERF_*`` values from the units, giving each a
-clear pulse on write.
+clear pulse on write. ``FLOOR`` is read from the detectors' ``floor_rd`` and
+``QCOUNT`` from the queue's ``slot_count`` and ``slot_wptr``.

@@ -32,18 +32,18 @@ The first synthesis of each level is kept as `reports/first_synth_stat.txt`. `re
 
 ## Floorplan
 
-The die is 159 um tall so that all partitions stand in one row. The core starts 1.08 um inside the west, south and east edges and holds 580 rows of 0.27 um, 156.6 um in all, which leaves 1.32 um at the north edge. The core width is chosen for 54% utilization, counting standard cells (after the scan swap) and macros over the core area:
+Every partition is 166 um tall (`DFS_DIE_HEIGHT` in `flow/common/partition.mk`), so that the row of partitions and the top's strips give a 2:1 die. The height is derived in *Design plan*, Top die and strips. The core starts 1.08 um inside the west, south and east edges and holds 606 rows of 0.27 um, 163.62 um in all, which leaves 1.30 um at the north edge. The core width is chosen for 54% utilization, counting standard cells (after the scan swap) and macros over the core area:
 
-    core width = (standard cell area + macro area) / (0.54 x 156.6 um)
+    core width = (standard cell area + macro area) / (0.54 x 163.62 um)
 
-It is rounded up to 0.432 um, a multiple of both the site width and the M5 pitch. `flow/scripts/die_area.tcl` writes the result to `build/<level>/die_area.mk` and `reports/die_area.txt`. The floorplan database reads about 1.5 points higher, because it still holds one tie cell on every SI pin. These cells are removed when the chains are stitched.
+It is rounded up to 0.432 um, a multiple of both the site width and the M5 pitch. `flow/scripts/die_area.tcl` writes the result to `build/<level>/die_area.mk` and `reports/die_area.txt`. The floorplan database reads 1.5 to 2 points higher (55.4% for the slice and 55.8% for the classifier), because it still holds one tie cell on every SI pin. These cells are removed when the chains are stitched.
 
 | level | cells and macros | core | die |
 |---|---|---|---|
-| `dfs_slice` | 4,054 + 2,107 um2 | 73.008 x 156.6 um | 75.168 x 159 um |
-| `dfs_classifier` | 3,272 + 722 um2 | 47.520 x 156.6 um | 49.680 x 159 um |
+| `dfs_slice` | 4,093 + 2,107 um2 | 70.416 x 163.62 um | 72.576 x 166 um |
+| `dfs_classifier` | 3,272 + 722 um2 | 45.360 x 163.62 um | 47.520 x 166 um |
 
-These figures follow the RTL of the latest run and change with it.
+Both come out at 53.8% after the rounding. These figures follow the RTL of the latest run (`dfs_slice` at `LOOKBACK_DEPTH` 8) and change with it.
 
 ### Macros
 
