@@ -29,7 +29,7 @@ First review
        of the histogram state. An event counts as binned once all its
        increments are held there, and the banks drain between events.
      - ``test=binning`` (fixed-PRI trains at 8, 8.1 and 16 bins, figures
-       ``bin_latency_cycles`` and ``bin_drain_cycles``); depths 8 and 24 by
+       ``bin_latency_cycles`` and ``bin_drain_cycles``); depths 16 and 24 by
        the depth target of the testbench makefile
    * - DR-02
      - medium
@@ -119,7 +119,9 @@ First review
        south and 181 in the north, leaving nothing for cells, the clock trunk
        or straps.
      - South strip 14 um, north strip 9 um, die 364 x 182 um, to be
-       confirmed at the first global route of the top.
+       confirmed at the first global route of the top. The partitions came
+       out larger than estimated, so the built die is 380 x 190 um with
+       166 um partitions, a 14 um south and a 10 um north strip.
      - top global-route congestion report and picture in runs/
    * - DR-12
      - medium
@@ -128,12 +130,13 @@ First review
        cells.
      - SRAM hold is closed in the base revision, with 5 ps of hold margin and
        slew repaired to about 85 ps, and a trial ECO counts its changes on
-       the first routed database.
+       the first routed database. Against the placed slice of 31,558 cells
+       the same 1,210 buffers are 3.8%.
      - trial ECO run record per level (not yet run)
    * - DR-13
      - low
      - Two bank SRAMs stacked are 84 um tall, more than the 79.5 um north
-       half of a 159 um slice.
+       half of a 159 um slice (83 um of the built 166 um slice).
      - Bank columns run from the north edge down, and the queue SRAM stands
        against the south edge.
      - the floorplan check run in CI (macro places, orientation, keep-outs)
