@@ -29,6 +29,15 @@ load_ff = 4.0
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.v"]
 
+# the slice's SRAMs, for the top-level testbench in which the classifier is tested
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -33,6 +33,11 @@ model = ["tb/macros/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.v"]
 
+# the classifier's SRAM, for the top-level testbench in which the slice is tested
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
