@@ -899,9 +899,17 @@ release; earlier packets are lost. A ring reset during an access ends the
 handshake: the core side completes or drops the access and returns to idle
 before the ring side can start a new one; no response is sent for it.
 
-A core reset during an access sends an error response for it. A register
-write that has reached the core chain before the core reset may or may not
-take effect (the register is reset anyway).
+A core reset during an access sends an error response for it. A core reset
+that comes after the core side has finished the access, while the response
+is still crossing to the ring side, gives either an error response or the
+normal response; a normal read response then carries the correct data. A
+register write that has reached the core chain before the core reset may or
+may not take effect (the register is reset anyway), and a write cut by a ring
+reset leaves its register with either the old or the new value.
+
+A request that arrives within 3 ring cycles after the core's initialization
+ends may still be answered with an error, because the ring side sees the end
+of initialization through its synchronizer.
 
 Classifier behaviour
 --------------------
