@@ -32,7 +32,7 @@ export LAYER_PARASITICS_FILE = $(DFS_SCRIPTS)/parasitics.tcl
 # floorplan
 -include $(DFS_BUILD)/die_area.mk
 export DFS_UTILIZATION = 54
-export DFS_DIE_HEIGHT = 159
+export DFS_DIE_HEIGHT = 166
 export DFS_CORE_MARGIN = 1.08
 export FOOTPRINT_TCL = $(DFS_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DFS_SCRIPTS)/macros.tcl
