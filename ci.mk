@@ -1,13 +1,19 @@
 # checks run on every landing
 
 CI_OUT = build/ci
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 LEVELS = dfs_slice dfs_classifier dfs_top
 
-.PHONY: ci ci-model ci-function ci-mutants ci-flow ci-early ci-floorplan-check
+.PHONY: ci ci-model ci-function ci-mutants ci-flow ci-early ci-floorplan-check ci-function-group ci-layout-group
 
-ci: ci-model ci-function ci-mutants ci-flow ci-early ci-floorplan-check
+# the function checks and the layout checks run side by side, 6 and 8 threads
+ci: ci-model
+	$(MAKE) --no-print-directory -j 2 ci-function-group ci-layout-group
 	@echo "ci: every check passed"
+
+ci-function-group: ci-function ci-mutants
+
+ci-layout-group: ci-flow ci-early ci-floorplan-check
 
 ci-model:
 	python3 -m pytest -q model/tests
@@ -18,7 +24,7 @@ ci-function:
 	  signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$$level.function || exit 1; \
 	done
 
-ci-mutants:
+ci-mutants: ci-function
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$$level.mutants || exit 1; \
 	done
@@ -31,9 +37,9 @@ ci-flow:
 	$(MAKE) --no-print-directory top-floorplan
 
 ci-early: ci-flow
-	signoff run signoff/dfs_slice.toml --early build/dfs_slice/global_place.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/dfs_slice.early
-	signoff run signoff/dfs_classifier.toml --early build/dfs_classifier/floorplan.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/dfs_classifier.early
-	signoff run signoff/dfs_top.toml --early build/dfs_top/floorplan.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/dfs_top.early
+	signoff run signoff/dfs_slice.toml --early build/dfs_slice/global_place.odb -j 8 --out $(CI_OUT)/dfs_slice.early
+	signoff run signoff/dfs_classifier.toml --early build/dfs_classifier/floorplan.odb -j 8 --out $(CI_OUT)/dfs_classifier.early
+	signoff run signoff/dfs_top.toml --early build/dfs_top/floorplan.odb -j 8 --out $(CI_OUT)/dfs_top.early
 
 # the floorplan check must pass on the placed slice and fail on the bad case
 ci-floorplan-check: ci-flow
