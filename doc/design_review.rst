@@ -46,8 +46,8 @@ First review
      - Report words carry a type field and the source slice, filled by the
        merge from its input port. Each slice decodes its region by the
        ``slice_index`` pins tied at the top.
-     - ``test=reports`` (simultaneous pulses on two slices), ``test=regs``
-       (a write to one slice alone)
+     - ``test=detect`` (identical pulses on two slices), ``test=registers``
+       (each slice written alone)
    * - DR-04
      - low
      - The last beat of a readout leaves 67 cycles after the request plus the
@@ -64,7 +64,7 @@ First review
      - Look-back entries expire once older than the largest binnable
        interval, both in the look-back registers and in the queue's
        per-slot count of unexpired entries (second review, case 1).
-     - ``test=binning`` (history older than the limit, at a short limit
+     - ``test=expiry`` (history older than the limit, at a short limit
        set by ``BIN_SHIFT``); the wrap itself is not simulated
    * - DR-06
      - medium
@@ -72,7 +72,7 @@ First review
        writes the old value plus one after it, so counts are reported twice.
      - At a request the dispatch stops, the banks apply every pending
        increment, and only then does the first read start.
-     - ``test=binning`` (readout requested while increments are in flight,
+     - ``test=readout`` (readout requested while increments are in flight,
        with and without clear)
    * - DR-07
      - high
@@ -82,8 +82,9 @@ First review
      - After a core reset the banks and the statistics SRAM are written to
        zero, and the queue counts and look-back valid bits are cleared.
        Ports behind them accept a transfer once this is done.
-     - ``test=reset_core`` (random start state, an access in the first
-       cycle after initialization), four-state reset simulation
+     - ``test=registers`` and ``test=reset_core`` (random start state, no
+       power-up content, an access in the first cycle after
+       initialization); the four-state reset simulation is not written yet
    * - DR-08
      - high
      - With a readout in cycles 0 to 63 and pulses ending at cycles 5 and 58,
@@ -94,8 +95,9 @@ First review
        tagged with their slot. The incoming slot is reloaded only before its
        own first event. A pulse open at a retune closes as an event of the
        outgoing slot.
-     - ``test=binning`` (retune during a readout), ``test=detect`` (pulse
-       straddling the retune)
+     - ``test=scheduler`` (pulses closing while a dwell's readout holds
+       binning, then a retune), ``test=retune`` (pulse straddling the
+       retune)
    * - DR-09
      - high
      - One floor per lane, updated only outside pulses: at a position with
@@ -104,7 +106,8 @@ First review
      - Floors are kept per lane and slot and restored at retune. Detection
        waits for a settling time after the retune. A pulse longer than
        ``MAX_WIDTH`` is ended with no event so the floor can follow.
-     - ``test=detect`` (level step at retune, continuous carrier)
+     - ``test=retune`` (level step at retune), ``test=detect`` (continuous
+       carrier)
    * - DR-10
      - none
      - Clock insertion delay from a root at the middle of the south edge was
@@ -166,7 +169,8 @@ the specification before the RTL was written.
        a sweep within 2^20 cycles of an entry's expiry. A reload restores
        only that many. ``BIN_BASE`` and ``BIN_SHIFT`` are sized so that the
        expiry age stays below 2^25 cycles.
-     - ``test=binning`` (expiry of live and saved entries at a short limit)
+     - ``test=expiry`` (expiry of live and saved entries at a short limit,
+       counts falling to zero)
    * - DR-15
      - high
      - The front end takes 50 us to retune. A marker at
@@ -176,7 +180,7 @@ the specification before the RTL was written.
      - Pulses are closed and the floor saved at the retune request. Samples
        are ignored from the request until ``SETTLE`` samples after
        ``fe_retune_done``.
-     - ``test=detect`` (slow ``fe_retune_done`` with pulses during the
+     - ``test=retune`` (slow ``fe_retune_done`` with pulses during the
        switch)
    * - DR-16
      - high
@@ -194,7 +198,8 @@ the specification before the RTL was written.
      - Every pulse is queued and binned regardless of the report port. A
        slice with a full report buffer drops that event's whole report and
        counts it in ``EVT_DROP``. Detection reports are never dropped.
-     - ``test=reports`` (long stall, histograms and ``EVT_DROP`` checked)
+     - ``test=stall`` (long stall, binning and ``EVT_DROP`` checked, no
+       detection dropped)
    * - DR-18
      - medium
      - A pulse is open when TX blanking starts. Its end and width were not
