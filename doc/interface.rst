@@ -840,8 +840,9 @@ becomes the newest entry.
 An entry expires when its age exceeds ``BIN_BASE + (256 << BIN_SHIFT) - 1``
 cycles, which is below 2^25 for every register setting. Whether an interval
 within ``W`` cycles of that age is binned is not specified, where ``W`` is the
-time the event waited between its close and its binning; every other
-interval is binned exactly by the rule above. Expired entries lose their valid bit in the look-back registers and
+time from the event's timestamp (its first sample) to its binning, so it
+includes the pulse width; every other interval is binned exactly by the rule
+above. Expired entries lose their valid bit in the look-back registers and
 leave the slot's count in the queue within 2^20 cycles of expiring, so an
 entry is never compared after the 32-bit timestamp has wrapped past it.
 

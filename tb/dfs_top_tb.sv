@@ -1092,6 +1092,14 @@ module dfs_top_tb;
         if (value[15:0] == 16'd0 || int'(value[15:0]) > depth / 2)
           fail($sformatf("slice %0d PERF_ACCEPT is %0d, outside 1 to %0d", s, value[15:0], depth / 2));
       end
+      if (which[6]) begin
+        reg_read(slice_addr(s, SLICE_PERF_ACCEPT), value);
+        if (int'(value[15:0]) > fig_accept)
+          fig_accept = int'(value[15:0]);
+        if (int'(value[15:0]) != depth / 2)
+          fail($sformatf("slice %0d PERF_ACCEPT is %0d after the backlog behind the readout, expected %0d", s,
+                         value[15:0], depth / 2));
+      end
       if (which[3]) begin
         reg_read(slice_addr(s, SLICE_PERF_ACCEPT), value);
         if (int'(value[15:0]) > fig_accept_one_bank)

@@ -23,6 +23,7 @@ SET_RETUNE_DELAY, SET_READY_MODE, SET_READY_PERCENT, SET_PASS_PERCENT = 0, 1, 2,
 READY_ALWAYS, READY_RANDOM, READY_STALL = 0, 1, 2
 
 PERF_BIN_LAT, PERF_DRAIN, PERF_ACCEPT, PERF_ACCEPT_ONE_BANK, PERF_READOUT, PERF_DRAIN_ONE_BANK = 1, 2, 4, 8, 16, 32
+PERF_ACCEPT_EXACT = 64
 
 STIM_SAMPLE, STIM_BLANK, STIM_SEGMENT = 1, 2, 3
 
@@ -547,6 +548,10 @@ BASE_PLAN = [
 ]
 
 
+# lane 2s on slot 1 and lane 2s+1 on slot 0, so that both lanes reload
+SWAP_ENTRY = plan_entry([1, 0, 3, 2, 5, 4, 7, 6], [1, 0, 1, 0, 1, 0, 1, 0])
+
+
 def standard_setup(sc, settle=4, bin_shift=5, plan=BASE_PLAN):
     sc.all_slices("SETTLE", settle)
     sc.all_slices("BIN_SHIFT", bin_shift)
@@ -561,8 +566,8 @@ def fixed_train(first, period, count, width=1, amplitude=-900):
 # scenarios
 
 def case_workload(sc):
-    """All eight lanes at 40 Msps with fixed-PRI trains, then a burst whose intervals fall evenly on
-    the four banks and keep the binning backlogged."""
+    """All eight lanes at 40 Msps with fixed-PRI trains, a burst whose intervals fall evenly on the
+    four banks, and a backlog of such events behind a scheduled readout."""
     sc.margin = 600
     sc.all_slices("SETTLE", 4)
     sc.all_slices("BIN_SHIFT", 4)
@@ -594,7 +599,7 @@ def case_workload(sc):
 
     # Burst once the steady history has expired, a pulse every 12 cycles on all lanes at once. That
     # is 3 bins of 4 cycles, so an event's intervals load the four banks equally and no two of one
-    # bank share a word, and two events every 12 cycles keep the binning backlogged.
+    # bank share a word. Two events every 12 cycles are still slower than the binning at depth 8.
     sc.all_slices("BIN_SHIFT", 2, rel=steady + 200)
     for index in range(4):
         sc.write(slice_addr(index, SLICE_REGS["PERF_ACCEPT"]), 0, rel=steady + 600 + 50 * index)
@@ -609,15 +614,46 @@ def case_workload(sc):
     sc.manual_read(burst + 600)
     sc.op(OP_PERF, burst + 700, 0, PERF_READOUT)
     sc.hist_check(burst + 800, 0, 1, extra=8)
-    sc.events(rel=burst + 900, drops=True)
+
+    # backlog behind a scheduled readout
+    sc.sync(burst + 900, 3000)
+    sc.all_slices("BIN_SHIFT", 3, rel=0)
+    for index in range(4):
+        sc.write(slice_addr(index, SLICE_REGS["PERF_ACCEPT"]), 0, rel=300)
+    dwell_cycles = 1500
+    sc.cls_write(DWELL_CYCLES, dwell_cycles, rel=300)
+    sc.cls_write(CLS_CTRL, 1, rel=400)
+    dwell = sc.scheduled_dwell(sc.absolute(400) + sc.latency + 100, 0)
+    sc.align(dwell, offset=300)
+    sc.cls_write(CLS_CTRL, 0, rel=100)
+
+    # The readouts start at a fixed latency after the dwell, unlike a MANUAL one, so the trains can be
+    # placed to keep closing pulses while both readouts hold binning. At 5 bins of 8 cycles every
+    # interval of a waiting event has a word of its own and the banks share them evenly, so
+    # PERF_ACCEPT must read exactly LOOKBACK_DEPTH / 2. No template matches these bins, so the
+    # snapshot boundary changes no result.
+    readout = sc.retune_delay + dwell_cycles - 300
+    period = 40
+    last = readout + 250
+    for lane in range(8):
+        custom = []
+        for first in range(last - 29 * period, last + 1, period):
+            custom += [(first, -1200 - 40 * lane, 0), (first + 4, 3, 0)]
+        sc.lane(lane, 0, last + 5, [], noise=-3, custom=custom)
+    sc.op(OP_PERF, last + 300, 0, PERF_ACCEPT_EXACT)
+    for index in range(4):
+        for slot in (0, 1):
+            sc.hist_check(last + 400, index, slot, extra=2)
+    sc.events(rel=last + 500, drops=True)
 
 
 def case_binning(sc):
-    """Fixed-PRI trains whose intervals all fall in one bank: 8, 8.1 and 16 bins of 32 cycles."""
+    """Fixed-PRI trains whose intervals all fall in one bank: 8, 8.1 and 16 bins of 32 cycles. Then the
+    bank order inside a dispatch buffer, and reloads that wait behind a full dispatch."""
     sc.all_slices("SETTLE", 4)
     sc.all_slices("BIN_SHIFT", 5)
     sc.slice_write(3, "BIN_BASE", 100)
-    sc.load_plan(BASE_PLAN)
+    sc.load_plan(BASE_PLAN + [SWAP_ENTRY])
     sc.start()
     first = sc.manual_retune(40, 0)
     sc.align(first)
@@ -638,9 +674,9 @@ def case_binning(sc):
         sc.model_read(end + 300, qcount_addr(index, 0), lambda index=index: sc.slices[index].write_pointer(0) << 8,
                       mask=0x1F00)
 
-    # Reloads behind a full dispatch. After a visit elsewhere, lane 2s closes three pulses 8 cycles
-    # apart whose intervals all land in bank 0, which fills the dispatch, and the reload for the first
-    # event of lane 2s+1 has to wait behind the third.
+    # Events behind a full dispatch. After a visit elsewhere, lane 2s closes three pulses 8 cycles
+    # apart whose intervals all land in bank 0, which fills the dispatch, and the first event of lane
+    # 2s+1 has to wait behind the third.
     sc.sync(end + 400, 9000)
     history = 24
     train = 1700
@@ -664,7 +700,52 @@ def case_binning(sc):
     for index in range(4):
         for slot in (0, 1):
             sc.hist_check(burst + 600, index, slot, extra=2)
-    sc.events(rel=burst + 700)
+
+    # bank order inside a dispatch buffer
+    sc.sync(burst + 700, 9000)
+    sc.all_slices("BIN_SHIFT", 3, rel=0)
+    sc.slice_write(3, "BIN_BASE", 0, rel=300)
+    # Both lanes close together. The lane 2s event has three intervals in bank 0, so the lane 2s+1
+    # event goes to the second buffer, where its bank 3 interval (bin 67) is the lowest entry and the
+    # next one (bin 134) has the top bit set.
+    close = 2500
+    for index in range(4):
+        sc.lane(2 * index, 0, close + 100, fixed_train(close - 3 * 512, 512, 4, amplitude=-1100 - 30 * index),
+                noise=5)
+        sc.lane(2 * index + 1, 0, close + 100, fixed_train(close - 2 * 536, 536, 3, amplitude=-1000 - 30 * index),
+                noise=5, phase=7)
+    for index in range(4):
+        for slot in (0, 1):
+            sc.hist_check(close + 300, index, slot, extra=2)
+
+    # reloads behind a full dispatch
+    sc.sync(close + 400, 9000)
+    sc.all_slices("BIN_SHIFT", 5, rel=0)
+    history = 400
+    for index in range(4):
+        sc.lane(2 * index, 0, 3300, fixed_train(history, 256, 12, amplitude=-1000 - 30 * index), noise=5)
+        sc.lane(2 * index + 1, 0, 3300, fixed_train(history + 128, 256, 12, amplitude=-900 - 30 * index), noise=5,
+                phase=5)
+    swap = 3400
+    sc.manual_retune(swap, len(BASE_PLAN))
+
+    # After the slots change lanes, lane 2s reloads slot 1 and closes three events whose intervals
+    # all land in bank 0. The event that lane 2s+1 closes right after them needs a reload of slot 0,
+    # which is read from the queue while the look-back takes nothing, so two loads wait in the read
+    # buffer.
+    closing = history + 128 + 13 * 256
+    for index in range(4):
+        sc.lane(2 * index, swap + 200, closing - 20, [], noise=-4)
+        for n in range(3):
+            sc.sample(2 * index, closing + 8 * n, -1200)
+            sc.sample(2 * index, closing + 8 * n + 4, 3)
+        sc.lane(2 * index + 1, swap + 200, closing, [], noise=-4, phase=13)
+        sc.sample(2 * index + 1, closing + 20, -1100)
+        sc.sample(2 * index + 1, closing + 24, 3)
+    for index in range(4):
+        for slot in (0, 1):
+            sc.hist_check(closing + 600, index, slot, extra=2)
+    sc.events(rel=closing + 700)
 
 
 def case_detect(sc):
