@@ -42,6 +42,7 @@ module dfs_top_tb;
   localparam int OP_MARK = 16;
   localparam int OP_SYNC = 17;
   localparam int OP_ROUND_ROBIN = 18;
+  localparam int OP_RETUNE_GAP = 19;
 
   localparam int SET_RETUNE_DELAY = 0;
   localparam int SET_READY_MODE = 1;
@@ -1151,6 +1152,8 @@ module dfs_top_tb;
     int tries;
     bit started;
     int segment;
+    longint gap_first;
+    longint gap_second;
 
     started = 1'b0;
     segment = 0;
@@ -1272,6 +1275,17 @@ module dfs_top_tb;
         end
         OP_EVENTS: check_events(int'(arg[3:0]), arg[8]);
         OP_ROUND_ROBIN: check_round_robin(int'(data[31:0]), arg[0]);
+        OP_RETUNE_GAP: begin
+          if (int'(arg) + 2 >= retune_cycle.size()) begin
+            fail($sformatf("retune gap check needs retunes %0d to %0d", arg, arg + 2));
+          end else begin
+            gap_first = retune_cycle[arg + 1] - retune_cycle[arg];
+            gap_second = retune_cycle[arg + 2] - retune_cycle[arg + 1];
+            if (gap_first - gap_second != longint'(signed'(data[31:0])))
+              fail($sformatf("retunes %0d to %0d are %0d and %0d cycles apart, expected a difference of %0d", arg,
+                             arg + 2, gap_first, gap_second, signed'(data[31:0])));
+          end
+        end
         OP_PERF: read_perf(data[31:0]);
         OP_HOLD_RISES: begin
           if (hold_rises[arg[2:0]] != int'(data[31:0]))
