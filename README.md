@@ -22,7 +22,7 @@ This is the trial netlist: the whole RTL at full size, its reference model
 and testbench, constraints by mode, and every level placed on its designed
 floorplan at 941 ps. Nothing is routed yet and nothing is signed off. The
 placement figures below come from commit 1c1c9c1 (the RTL has not changed
-since) and the testbench and mutant figures from commit 8393b9d; each names
+since) and the testbench and mutant figures from commit 1dd349f; each names
 the run that gave it, recorded in [runs/](runs/index.rst).
 
 | target | specification | measured | run |
@@ -39,7 +39,7 @@ the run that gave it, recorded in [runs/](runs/index.rst).
 | partition utilization at the start | 54% | 53.8% (slice and classifier) | runs 7, 8 |
 | top outline | 2:1, channels under 12 um | 380 x 190 um, channels 7.0 um | run 9 |
 | SLVT share per level | at most 28% | 16.7%, 13.1%, 21.8% at synthesis; 10.8%, 7.0% placed (slice, classifier, top) | runs 7, 8, 9 |
-| mutants caught (general) | 26 of 30 | 21 (slice), 24 (classifier), 25 (top); control 19 or 20 of 20, bar 14 | `signoff --only mutants` |
+| mutants caught (general) | 26 of 30 | 26 (slice), 27 (classifier), 25 (top, open); control 17, 19 and 19 of 20, bar 14 | `signoff --only mutants` |
 
 Open:
 
@@ -49,8 +49,9 @@ Open:
   look-back stage), within the 47 ps allowed at this stage but not met.
 - Every level is over its estimated size except the top (slice +32%,
   classifier +27%); nothing was removed to reach the estimates.
-- The mutant check misses its bar at every level (see above); the rows stand
-  in `signoff/pending`.
+- The mutant check misses its bar at the top (25 of 30 against 26); four of
+  the five survivors change nothing at the pins, and the row stands in
+  `signoff/pending`.
 - The locked planned sizes are twice the specification's estimates; the row
   `locked-cells` in `signoff/pending` records it.
 - The top's scan chains are not stitched yet, and two west outputs were over
