@@ -83,32 +83,44 @@ run-place:
 	magick $(REPORTS)/place_full.png -resize x640 -colors 8 -strip $(REPORTS)/place.png
 	rm $(REPORTS)/place_full.png
 
+# clock tree with the SRAMs on the register tree, then repair at both corners
 cts: place
 	$(STAGE) --name $(LEVEL)/cts --stamp $(BUILD)/cts.stamp \
-		--inputs $(BUILD)/place.odb $(COMMON) \
+		--inputs $(BUILD)/place.odb $(COMMON) $(SDC) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+		flow/scripts/timing_summary.tcl \
 		--outputs $(BUILD)/cts.odb --values $(VALUES) -- $(MAKE) --no-print-directory run-cts
 
 run-cts:
+	$(ORFS) clean_cts
 	$(ORFS) do-cts
 	cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb
+	cp $(RESULTS)/4_cts.sdc $(BUILD)/cts.sdc
 
+# global route, repair, fill, detailed route and antenna repair
 route: cts
 	$(STAGE) --name $(LEVEL)/route --stamp $(BUILD)/route.stamp \
-		--inputs $(BUILD)/cts.odb $(COMMON) \
+		--inputs $(BUILD)/cts.odb $(COMMON) flow/scripts/global_route_pre.tcl flow/scripts/global_route_post.tcl \
+		flow/scripts/detail_route_pre.tcl flow/scripts/timing_summary.tcl \
 		--outputs $(BUILD)/route.odb --values $(VALUES) -- $(MAKE) --no-print-directory run-route
 
 run-route:
+	$(ORFS) clean_route
 	$(ORFS) do-route
 	cp $(RESULTS)/5_route.odb $(BUILD)/route.odb
+	python3 flow/scripts/route_summary.py $(LOGS) | tee $(REPORTS)/route_summary.txt
 
+# extraction, timing per corner and the GDS
 final: route
 	$(STAGE) --name $(LEVEL)/final --stamp $(BUILD)/final.stamp \
-		--inputs $(BUILD)/route.odb $(COMMON) \
-		--outputs $(BUILD)/final.odb --values $(VALUES) -- $(MAKE) --no-print-directory run-final
+		--inputs $(BUILD)/route.odb $(COMMON) flow/scripts/final_timing.tcl flow/scripts/timing_summary.tcl \
+		--outputs $(BUILD)/final.odb $(BUILD)/final.gds --values $(VALUES) -- $(MAKE) --no-print-directory run-final
 
 run-final:
+	$(ORFS) clean_finish
 	$(ORFS) do-finish
+	$(ORFS) do-gds
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 
 # placement checks for CI, through global placement
 ci-place: floorplan

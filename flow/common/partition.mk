@@ -48,6 +48,25 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(DFS_SCRIPTS)/scan_stitch.tcl
 export SKIP_LAST_GASP = 1
 
-# clock tree and routing
+# clock tree
+# The hooks hang the SRAM clock pins on the register tree, read the flow SDC
+# again so that port delays count from the built tree, and repair after that.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(DFS_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(DFS_SCRIPTS)/cts_post.tcl
+export DFS_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
+# slew is repaired to 71% of the 120 ps limit (85 ps) from the tree on
+export DFS_SLEW_MARGIN = 29
+export DFS_CLOCK_PORT_BUFFER = BUFx12_ASAP7_75t_L
+
+# routing
+# hold margin at global route: 5 ps at sign-off plus 8 ps of estimate error
+export DFS_ROUTE_HOLD_MARGIN = 13
+export PRE_GLOBAL_ROUTE_TCL = $(DFS_SCRIPTS)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DFS_SCRIPTS)/global_route_post.tcl
+export PRE_DETAIL_ROUTE_TCL = $(DFS_SCRIPTS)/detail_route_pre.tcl
+
+# final
+export POST_FINAL_REPORT_TCL = $(DFS_SCRIPTS)/final_timing.tcl
