@@ -122,9 +122,22 @@ the top.
      - 5,236 / 9,142
      - 380 x 190
      - *Top floorplan*
+   * - 10
+     - ``dfs_classifier``, 159 um tall, back-end pilot
+     - final
+     - +91.2
+     - 0
+     - +1.4 at FF
+     - 0
+     - 1 marker
+     - 25,394 / 28,672
+     - 49.7 x 159
+     - *Classifier back end, first pass*
 
 Runs 1 to 6 were made while the RTL was still changing, and their databases
 are gone; their figures are taken from the reports of those runs. Runs 7 to 9
 are the placements of commit 1c1c9c1, and their layout pictures are
 ``dfs_slice_place.png``, ``dfs_classifier_place.png`` and
-``dfs_top_place.png`` in this folder.
+``dfs_top_place.png`` in this folder. Run 10 was routed in a build of its
+own on the earlier 159 um floorplan, before the clock-tree and routing
+settings were committed.

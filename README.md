@@ -20,7 +20,10 @@ design review and the integration notes.
 
 This is the trial netlist: the whole RTL at full size, its reference model
 and testbench, constraints by mode, and every level placed on its designed
-floorplan at 941 ps. Nothing is routed yet and nothing is signed off. The
+floorplan at 941 ps. Nothing is signed off. The classifier has been routed
+once, as a pilot of the partition back end on an earlier floorplan (run 10),
+and its whole `signoff` run failed on one routing marker, three scan port
+buffers and nine constant outputs, with timing met in both modes. The
 placement figures below come from commit 1c1c9c1 (the RTL has not changed
 since) and the testbench and mutant figures from commit 1dd349f; each names
 the run that gave it, recorded in [runs/](runs/index.rst).
@@ -43,8 +46,11 @@ the run that gave it, recorded in [runs/](runs/index.rst).
 
 Open:
 
-- No level has a clock tree, routing, GDS or a whole `signoff` run yet, so
-  hold, slew, IR drop, hold-buffer area, DRC, LVS and power are not measured.
+- No level of the current floorplan has a clock tree, routing, GDS or a
+  whole `signoff` run yet, so hold, slew, IR drop, hold-buffer area, DRC, LVS
+  and power are measured only on the classifier pilot (run 10), whose FF hold
+  slack (+1.4 ps) is short of the 5 ps margin the plan keeps for the ECO
+  revision.
 - `dfs_slice` is 21.0 ps short of setup at placement (28 endpoints in the
   look-back stage), within the 47 ps allowed at this stage but not met.
 - Every level is over its estimated size except the top (slice +32%,
