@@ -44,6 +44,16 @@ the run that gave it, recorded in [runs/](runs/index.rst).
 | SLVT share per level | at most 28% | 16.7%, 13.1%, 21.8% at synthesis; 10.8%, 7.0% placed (slice, classifier, top) | runs 7, 8, 9 |
 | mutants caught (general) | 26 of 30 | 26 (slice), 27 (classifier), 25 (top, open); control 17, 19 and 19 of 20, bar 14 | `signoff --only mutants` |
 
+Closed:
+
+- Every level is placed on its designed floorplan at 941 ps, with scan flops
+  and clock gates, within 47 ps (5% of the period) of setup at SS.
+- The testbench passes all 12 runs on the RTL, and `signoff` passes lock,
+  design and bench at every level; the mutant bar is met by `dfs_slice` and
+  `dfs_classifier`.
+- `signoff --early` passes lock, sdc, constrained, exceptions and taps at
+  every level, on the placed databases and in CI.
+
 Open:
 
 - No level of the current floorplan has a clock tree, routing, GDS or a
