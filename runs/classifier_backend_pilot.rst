@@ -120,3 +120,26 @@ failed on these:
 * record: no ``runs/signoff.csv`` row yet.
 
 The trial ECO count of DR-12 and the project's own checks were not run.
+
+Rebuild at 166 um
+-----------------
+
+The committed flow (``make final LEVEL=dfs_classifier``) then rebuilt the
+classifier on the 166 um floorplan, from synthesis to GDS, in about 50
+minutes at 4 threads. It has not been through ``signoff``. From the flow's
+own extracted report:
+
+::
+
+   corner      setup WNS    setup TNS     hold WNS     hold TNS
+   slow             87.4          0.0         11.7          0.0
+   fast            219.1          0.0         -0.8         -0.8
+   cells 28909 (3677.0 um2), SLVT 6.4%, clock tree 341, hold buffers 2665 (5.3% of cell area)
+
+Global route had no overflow (30.0% usage, M3 52.7%), and the detailed router
+left one violation after 60 iterations, again beside the stacked SRAMs. One
+endpoint misses hold at FF by 0.8 ps, so the 13 ps margin at global route is
+not enough on this floorplan either; the hold gap after extraction must be
+closed in the route stage before the ECO revision can use the margin the
+plan asks for. The clock tree's skew read 81.5 ps at SS in this report, which
+is the flow's own figure over all registers.

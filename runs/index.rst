@@ -134,10 +134,24 @@ the top.
      - 49.7 x 159
      - *Classifier back end, first pass*
 
+   * - 11
+     - ``dfs_classifier``, 166 um tall, committed back-end flow
+     - final
+     - +87.4
+     - 0
+     - -0.8 at FF (1 endpoint)
+     - 0
+     - 1 marker
+     - 25,394 / 28,909
+     - 47.5 x 166
+     - *Classifier back end, first pass*
+
 Runs 1 to 6 were made while the RTL was still changing, and their databases
 are gone; their figures are taken from the reports of those runs. Runs 7 to 9
 are the placements of commit 1c1c9c1, and their layout pictures are
 ``dfs_slice_place.png``, ``dfs_classifier_place.png`` and
 ``dfs_top_place.png`` in this folder. Run 10 was routed in a build of its
 own on the earlier 159 um floorplan, before the clock-tree and routing
-settings were committed.
+settings were committed. Run 11 is ``make final LEVEL=dfs_classifier`` on
+commit 1c1c9c1's RTL and floorplan with the committed clock-tree and routing
+stages; it has not been through ``signoff`` yet.

@@ -21,9 +21,11 @@ design review and the integration notes.
 This is the trial netlist: the whole RTL at full size, its reference model
 and testbench, constraints by mode, and every level placed on its designed
 floorplan at 941 ps. Nothing is signed off. The classifier has been routed
-once, as a pilot of the partition back end on an earlier floorplan (run 10),
-and its whole `signoff` run failed on one routing marker, three scan port
-buffers and nine constant outputs, with timing met in both modes. The
+as a pilot of the partition back end, first on an earlier floorplan (run 10),
+whose whole `signoff` run failed on one routing marker, three scan port
+buffers and nine constant outputs with timing met in both modes, then on the
+current floorplan by the committed flow (run 11: setup +87.4 ps, hold -0.8 ps
+at FF on one endpoint, one routing marker, not yet signed off). The
 placement figures below come from commit 1c1c9c1 (the RTL has not changed
 since) and the testbench and mutant figures from commit 1dd349f; each names
 the run that gave it, recorded in [runs/](runs/index.rst).
