@@ -33,12 +33,13 @@ STAGE = python3 flow/scripts/stage.py
 COMMON = $(CONFIG) flow/common flow/scripts/parasitics.tcl
 VALUES = "$(DONT_USE)" $(LEVEL)
 
-.PHONY: all synth floorplan place cts route final ci-place check-floorplan clean \
+.PHONY: all synth floorplan place cts route final final-image ci-place check-floorplan clean \
 	run-synth run-floorplan run-place run-cts run-route run-final run-ci-place
 
 all: place
 
 include ci.mk
+include tests/reset_x.mk
 
 # synthesis
 synth: $(SDC) $(FAST_MACRO_LIBS)
@@ -113,7 +114,7 @@ run-route:
 final: route
 	$(STAGE) --name $(LEVEL)/final --stamp $(BUILD)/final.stamp \
 		--inputs $(BUILD)/route.odb $(COMMON) flow/scripts/final_timing.tcl flow/scripts/timing_summary.tcl \
-		--outputs $(BUILD)/final.odb $(BUILD)/final.gds --values $(VALUES) -- $(MAKE) --no-print-directory run-final
+		--outputs $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.spef $(BUILD)/final.v --values $(VALUES) -- $(MAKE) --no-print-directory run-final
 
 run-final:
 	$(ORFS) clean_finish
@@ -121,6 +122,15 @@ run-final:
 	$(ORFS) do-gds
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(RESULTS)/6_final.spef $(BUILD)/final.spef
+	cp $(RESULTS)/6_final.v $(BUILD)/final.v
+
+# picture of the routed layout
+final-image:
+	QT_QPA_PLATFORM=offscreen $(ORFS_RUN)final_image.tcl RUN_LOG_NAME_STEM=final_image OR_ARGS=-gui \
+		DFS_IMAGE_ODB=$(abspath $(BUILD))/final.odb DFS_IMAGE_PNG=$(abspath $(REPORTS))/final_full.png
+	magick $(REPORTS)/final_full.png -resize x640 -colors 16 -strip $(REPORTS)/final.png
+	rm $(REPORTS)/final_full.png
 
 # placement checks for CI, through global placement
 ci-place: floorplan
@@ -165,34 +175,39 @@ TOP_ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -
 	DFS_SOUTH_STRIP=$(TOP_SOUTH_STRIP) DFS_CHANNEL=$(TOP_CHANNEL) DONT_USE_CELLS='$(DONT_USE)'
 TOP_ORFS_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW))/
 
-# a partition's views come from its placed database once it has one, else from its floorplan
-top_view_source = $(firstword $(wildcard build/$(1)/place.odb) $(wildcard build/$(1)/floorplan.odb) build/$(1)/floorplan.odb)
-top_view_stage = $(if $(wildcard build/$(1)/place.odb),place,floorplan)
-TOP_VIEW_FILES = $(foreach p,$(TOP_PARTITIONS),$(TOP_VIEWS)/$(p).lef $(TOP_VIEWS)/$(p)_slow.lib $(TOP_VIEWS)/$(p)_fast.lib)
+# a partition's views come from its routed database with its parasitics; TOP_VIEW_STAGE=cts or place
+# takes them from an earlier database instead, for work at the top before the partitions route
+TOP_VIEW_STAGE ?= final
+top_view_source = build/$(1)/$(TOP_VIEW_STAGE).odb
+top_view_spef = $(if $(filter final,$(TOP_VIEW_STAGE)),build/$(1)/final.spef)
+TOP_VIEW_CORNERS = slow typ fast
+TOP_VIEW_FILES = $(foreach p,$(TOP_PARTITIONS),$(TOP_VIEWS)/$(p).lef $(foreach c,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/$(p)_$(c).lib))
 
 define top_view
 	env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 		DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(TOP_VIEWS)/work/$(1)) \
 		DFS_BUILD=$(abspath build/$(1)) DFS_VIEWS=$(abspath $(TOP_VIEWS)) NUM_CORES=$(TOP_CORES) \
-		DFS_VIEW_SOURCE=$(abspath $(call top_view_source,$(1))) DFS_VIEW_STAGE=$(call top_view_stage,$(1)) \
+		DFS_VIEW_SOURCE=$(abspath $(call top_view_source,$(1))) DFS_VIEW_STAGE=$(TOP_VIEW_STAGE) \
+		DFS_VIEW_SPEF=$(abspath $(call top_view_spef,$(1))) \
 		DFS_VIEW_SDC=$(abspath constraints/$(1).sdc) DFS_VIEW_CORNER=$(2) \
 		run RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) RUN_LOG_NAME_STEM=views_$(2)
 
 endef
 
-.PHONY: top-views top-synth top-floorplan top-place top-clean \
-	run-top-views run-top-synth run-top-floorplan run-top-place
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-clean \
+	run-top-views run-top-synth run-top-floorplan run-top-place run-top-cts run-top-route run-top-final
 
 # abstract LEF and Liberty views of the partitions, one corner a session
 top-views:
 	$(STAGE) --name dfs_top/views --stamp $(TOP_BUILD)/views.stamp \
-		--inputs $(foreach p,$(TOP_PARTITIONS),$(call top_view_source,$(p)) constraints/$(p).sdc) $(TOP_FLOW)/views.tcl \
-		--outputs $(TOP_VIEW_FILES) --values "$(DONT_USE)" -- $(MAKE) --no-print-directory run-top-views
+		--inputs $(foreach p,$(TOP_PARTITIONS),$(call top_view_source,$(p)) $(call top_view_spef,$(p)) constraints/$(p).sdc) \
+		$(TOP_FLOW)/views.tcl \
+		--outputs $(TOP_VIEW_FILES) --values "$(DONT_USE)" $(TOP_VIEW_STAGE) -- $(MAKE) --no-print-directory run-top-views
 
 run-top-views:
 	mkdir -p $(TOP_VIEWS)
 	rm -f $(TOP_VIEWS)/*.stage
-	$(foreach p,$(TOP_PARTITIONS),$(foreach corner,slow fast,$(call top_view,$(p),$(corner))))
+	$(foreach p,$(TOP_PARTITIONS),$(foreach corner,$(TOP_VIEW_CORNERS),$(call top_view,$(p),$(corner))))
 	cat $(TOP_VIEWS)/*.stage
 
 # synthesis with the partitions as black boxes
@@ -233,8 +248,8 @@ run-top-floorplan:
 top-place: top-floorplan
 	$(STAGE) --name dfs_top/place --stamp $(TOP_BUILD)/place.stamp \
 		--inputs $(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) $(TOP_FLOW)/parasitics.tcl flow/scripts/parasitics.tcl \
-		$(addprefix $(TOP_FLOW)/,scan_enable_hold.tcl scan_enable_release.tcl place_repair.tcl place_report.tcl \
-		image.tcl) \
+		$(addprefix $(TOP_FLOW)/,scan_enable_hold.tcl scan_enable_release.tcl scan_stitch.tcl place_repair.tcl \
+		place_report.tcl image.tcl) \
 		--outputs $(TOP_BUILD)/place.odb --values "$(DONT_USE)" -- $(MAKE) --no-print-directory run-top-place
 
 run-top-place:
@@ -246,6 +261,54 @@ run-top-place:
 	$(TOP_ORFS_RUN)place_report.tcl RUN_LOG_NAME_STEM=place_report
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS_RUN)image.tcl RUN_LOG_NAME_STEM=place_image \
 		DFS_IMAGE_ODB=$(abspath $(TOP_BUILD))/place.odb DFS_IMAGE_PNG=$(abspath $(TOP_BUILD))/reports/place.png
+
+# clock tree from the south edge to the partitions and strips, then repair at both corners
+top-cts: top-place
+	$(STAGE) --name dfs_top/cts --stamp $(TOP_BUILD)/cts.stamp \
+		--inputs $(TOP_BUILD)/place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_FLOW)/cts_pre.tcl flow/scripts/cts_post.tcl \
+		flow/scripts/timing_summary.tcl $(TOP_VIEW_FILES) \
+		--outputs $(TOP_BUILD)/cts.odb --values "$(DONT_USE)" -- $(MAKE) --no-print-directory run-top-cts
+
+run-top-cts:
+	$(TOP_ORFS) clean_cts
+	cp $(TOP_BUILD)/place.odb $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_BUILD)/place.sdc $(TOP_RESULTS)/3_place.sdc
+	$(TOP_ORFS) do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/cts.odb
+
+# global route, repair, fill, detailed route and antenna repair
+top-route: top-cts
+	$(STAGE) --name dfs_top/route --stamp $(TOP_BUILD)/route.stamp \
+		--inputs $(TOP_BUILD)/cts.odb $(TOP_CONFIG) flow/scripts/global_route_pre.tcl \
+		flow/scripts/global_route_post.tcl flow/scripts/detail_route_pre.tcl flow/scripts/timing_summary.tcl \
+		--outputs $(TOP_BUILD)/route.odb --values "$(DONT_USE)" -- $(MAKE) --no-print-directory run-top-route
+
+run-top-route:
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) do-route
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/route.odb
+	python3 flow/scripts/route_summary.py $(TOP_BUILD)/logs/asap7/dfs_top/base | tee $(TOP_BUILD)/reports/route_summary.txt
+
+# extraction, timing per corner and the GDS with the partitions' layouts merged
+top-final: top-route
+	$(STAGE) --name dfs_top/final --stamp $(TOP_BUILD)/final.stamp \
+		--inputs $(TOP_BUILD)/route.odb $(TOP_CONFIG) flow/scripts/final_timing.tcl flow/scripts/timing_summary.tcl \
+		$(foreach p,$(TOP_PARTITIONS),build/$(p)/final.gds) \
+		--outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds --values "$(DONT_USE)" \
+		-- $(MAKE) --no-print-directory run-top-final
+
+run-top-final:
+	$(TOP_ORFS) clean_finish
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+
+top-image:
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS_RUN)../scripts/final_image.tcl RUN_LOG_NAME_STEM=final_image OR_ARGS=-gui \
+		DFS_IMAGE_ODB=$(abspath $(TOP_BUILD))/final.odb DFS_IMAGE_PNG=$(abspath $(TOP_BUILD))/reports/final_full.png
+	magick $(TOP_BUILD)/reports/final_full.png -resize x640 -colors 16 -strip $(TOP_BUILD)/reports/final.png
+	rm $(TOP_BUILD)/reports/final_full.png
 
 top-clean:
 	rm -rf $(TOP_BUILD)

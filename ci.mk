@@ -34,7 +34,7 @@ ci-mutants: ci-function
 ci-flow:
 	$(MAKE) --no-print-directory ci-place LEVEL=dfs_slice
 	$(MAKE) --no-print-directory floorplan LEVEL=dfs_classifier
-	$(MAKE) --no-print-directory top-floorplan
+	$(MAKE) --no-print-directory top-floorplan TOP_VIEW_STAGE=floorplan
 
 ci-early: ci-flow
 	signoff run signoff/dfs_slice.toml --early build/dfs_slice/global_place.odb -j 8 --out $(CI_OUT)/dfs_slice.early
@@ -49,5 +49,5 @@ ci-floorplan-check: ci-flow
 	  echo "check_floorplan.py passed the bad case"; exit 1; \
 	fi
 	cat $(CI_OUT)/floorplan_bad.txt
-	test $$(grep -c '^FAIL' $(CI_OUT)/floorplan_bad.txt) -eq 4
-	grep -q '^check_floorplan: 4 failed' $(CI_OUT)/floorplan_bad.txt
+	test $$(grep -c '^FAIL' $(CI_OUT)/floorplan_bad.txt) -eq 6
+	grep -q '^check_floorplan: 6 failed' $(CI_OUT)/floorplan_bad.txt

@@ -26,6 +26,8 @@ NORTH_PORTS = re.compile(r"^(hist|evt_|det_)")
 UTILIZATION_TOLERANCE = 2.0
 MAX_CHAIN = 600
 EDGE_TOLERANCE = 0.3
+# stacked SRAMs stand apart: abutted, M4 pins meet the neighbour's M4 obstruction
+STACK_GAP = (0.5, 2.0)
 
 
 def read_settings(config):
@@ -100,9 +102,14 @@ def check_layout(check, level, facts, settings, stage):
         gaps = {"north": core[3] - box[3], "south": box[1] - core[1],
                 "east": core[2] - box[2], "west": box[0] - core[0]}
         stacked = any(other is not macro and other["master"] == macro["master"]
-                      and abs(other["box"][1] - box[3]) < EDGE_TOLERANCE
+                      and STACK_GAP[0] <= other["box"][1] - box[3] <= STACK_GAP[1]
                       and abs(other["box"][0] - box[0]) < EDGE_TOLERANCE
                       for other in facts["macros"])
+        abutting = [other["name"] for other in facts["macros"]
+                    if other is not macro and other["box"][0] < box[2] and box[0] < other["box"][2]
+                    and 0 <= other["box"][1] - box[3] < STACK_GAP[0]]
+        check.expect(not abutting, f"{name} keeps {STACK_GAP[0]} um or more from the SRAM above it"
+                     f"{' (' + ' '.join(abutting) + ')' if abutting else ''}")
         if edge in ("north", "south"):
             check.expect(gaps[edge] <= EDGE_TOLERANCE or (edge == "north" and stacked),
                          f"{name} stands against the {edge} edge or under its column")

@@ -43,3 +43,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after synthesis and the chains are stitched after global placement, so the scan outputs are tied low in the RTL"
+
+[[allow]]
+what = "constant_output"
+names = ["det_data[0]", "det_data[1]", "det_data[2]", "det_data[3]", "det_data[59]", "det_data[60]", "det_data[61]", "det_data[62]", "det_data[63]"]
+reason = "bits 3:0 and 63:59 of the detection word are zero by the interface specification (Detection word), so the register behind them is constant"

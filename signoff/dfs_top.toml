@@ -1,10 +1,9 @@
 include = "signoff/dfs_top.limits.toml"
 design = "designs/dfs_top.json"
 
-# partition views, from each partition's own flow
+# partition views, written by the top flow from each routed partition
 [vars]
-slice_views = "build/dfs_slice/results/asap7/dfs_slice/base"
-classifier_views = "build/dfs_classifier/results/asap7/dfs_classifier/base"
+views = "build/dfs_top/views"
 
 [files]
 synth = "build/dfs_top/results/asap7/dfs_top/base/1_2_yosys.v"
@@ -59,15 +58,15 @@ output_pct = [0, 60]
 # hardened partitions
 [[macro]]
 name = "dfs_slice"
-lef = "$slice_views/dfs_slice.lef"
-gds = "build/dfs_slice/results/asap7/dfs_slice/base/6_final.gds"
-lib = { slow = "$slice_views/dfs_slice_slow.lib", typical = "$slice_views/dfs_slice_typ.lib", fast = "$slice_views/dfs_slice_fast.lib" }
+lef = "$views/dfs_slice.lef"
+gds = "build/dfs_slice/final.gds"
+lib = { slow = "$views/dfs_slice_slow.lib", typical = "$views/dfs_slice_typ.lib", fast = "$views/dfs_slice_fast.lib" }
 
 [[macro]]
 name = "dfs_classifier"
-lef = "$classifier_views/dfs_classifier.lef"
-gds = "build/dfs_classifier/results/asap7/dfs_classifier/base/6_final.gds"
-lib = { slow = "$classifier_views/dfs_classifier_slow.lib", typical = "$classifier_views/dfs_classifier_typ.lib", fast = "$classifier_views/dfs_classifier_fast.lib" }
+lef = "$views/dfs_classifier.lef"
+gds = "build/dfs_classifier/final.gds"
+lib = { slow = "$views/dfs_classifier_slow.lib", typical = "$views/dfs_classifier_typ.lib", fast = "$views/dfs_classifier_fast.lib" }
 
 # SRAMs inside the partitions
 [[macro]]
@@ -122,7 +121,7 @@ from = ["u_ring_node.core_error_q", "u_ring_node.core_rdata_q"]
 reason = "response held by the core side while the acknowledge is high, taken by the ring side when the synchronized acknowledge completes the access"
 
 [power]
-# one feed point for each bump, on the M9 straps of a 364 x 182 um die
+# one feed point for each bump on a 50 um grid per rail, on the M9 straps of the 380 x 190 um die
 sources.VDD = [
   ["M9", 8.28, 10.0], ["M9", 8.28, 60.0], ["M9", 8.28, 110.0], ["M9", 8.28, 160.0],
   ["M9", 58.28, 10.0], ["M9", 58.28, 60.0], ["M9", 58.28, 110.0], ["M9", 58.28, 160.0],

@@ -15,6 +15,13 @@ facts["floorplan"]["utilization"] = 63.4
 for layout in (facts["floorplan"], facts["layout"]):
     bank = next(macro for macro in layout["macros"] if macro["name"].startswith("u_bank2"))
     bank["orient"] = "MY"
+# u_bank1 raised against the bank above it
+for layout in (facts["floorplan"], facts["layout"]):
+    lower = next(macro for macro in layout["macros"] if macro["name"].startswith("u_bank1"))
+    upper = next(macro for macro in layout["macros"] if macro["name"].startswith("u_bank0"))
+    height = lower["box"][3] - lower["box"][1]
+    lower["box"][3] = upper["box"][1]
+    lower["box"][1] = upper["box"][1] - height
 pin = next(pin for pin in facts["layout"]["pins"] if pin["name"] == "evt_valid")
 pin["side"] = "south"
 chains = [chain for chain in facts["layout"]["chains"] if chain]

@@ -46,6 +46,7 @@ export MAX_ROUTING_LAYER = M6
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(DFS_SCRIPTS)/scan_stitch.tcl
+export DFS_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 export SKIP_LAST_GASP = 1
 
 # clock tree
@@ -62,8 +63,10 @@ export DFS_SLEW_MARGIN = 29
 export DFS_CLOCK_PORT_BUFFER = BUFx12_ASAP7_75t_L
 
 # routing
-# hold margin at global route: 5 ps at sign-off plus 8 ps of estimate error
-export DFS_ROUTE_HOLD_MARGIN = 13
+# hold margin at global route: extraction reads up to 14 ps less than the
+# estimate. 22 ps took the hold buffers to 8.8% of the cell area, over the 8%
+# limit, so the few endpoints left after extraction go to the ECO stage.
+export DFS_ROUTE_HOLD_MARGIN = 16
 export PRE_GLOBAL_ROUTE_TCL = $(DFS_SCRIPTS)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DFS_SCRIPTS)/global_route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(DFS_SCRIPTS)/detail_route_pre.tcl

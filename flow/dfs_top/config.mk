@@ -51,3 +51,30 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(DFS_TOP_FLOW)/scan_enable_hold.tcl
 export PRE_RESIZE_TCL = $(DFS_TOP_FLOW)/scan_enable_release.tcl
 export SKIP_LAST_GASP = 1
+export POST_GLOBAL_PLACE_TCL = $(DFS_TOP_FLOW)/scan_stitch.tcl
+# the top's own chains: core_clk flops on scan ports 48 to 50, ring_clk flops on 51
+export DFS_SCAN_DOMAINS = core_clk 48 3 ring_clk 51 1
+export DFS_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
+
+# clock tree
+# The partitions' clock pins are sinks with the insertion delay of their
+# timing views. The hook reads the SDC again once the tree is built and
+# repairs slew, setup and hold after that.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(DFS_TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(DFS_SCRIPTS)/cts_post.tcl
+export DFS_FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+export DFS_SLEW_MARGIN = 29
+export DFS_CLOCK_PORT_BUFFER = BUFx12_ASAP7_75t_L
+
+# routing
+export DFS_ROUTE_HOLD_MARGIN = 22
+export PRE_GLOBAL_ROUTE_TCL = $(DFS_SCRIPTS)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DFS_SCRIPTS)/global_route_post.tcl
+export PRE_DETAIL_ROUTE_TCL = $(DFS_SCRIPTS)/detail_route_pre.tcl
+
+# final
+export POST_FINAL_REPORT_TCL = $(DFS_SCRIPTS)/final_timing.tcl
+export ADDITIONAL_GDS = $(foreach p,$(DFS_PARTITIONS),$(DFS_ROOT)/build/$(p)/final.gds)

@@ -5,7 +5,12 @@ set views $::env(DFS_VIEWS)
 file mkdir $views
 
 # one corner a session, or the fast view gets the slow clock-to-output
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
+switch $corner {
+  slow { set libs $::env(SLOW_LIB_FILES) }
+  typ { set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
+  fast { set libs $::env(FAST_LIB_FILES) }
+}
+foreach lib $libs {
   read_liberty $lib
 }
 read_db $::env(DFS_VIEW_SOURCE)
@@ -26,9 +31,15 @@ puts $sdc_out [join $kept "\n"]
 close $sdc_out
 read_sdc $sdc_copy
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-if { $stage != "floorplan" } {
+# a routed partition is timed on its extracted parasitics
+if { $stage == "final" } {
+  read_spef $::env(DFS_VIEW_SPEF)
+} elseif { $stage != "floorplan" } {
+  source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
+}
+if { $stage == "cts" || $stage == "final" } {
+  set_propagated_clock [all_clocks]
 }
 
 set_clock_latency -source 0 [all_clocks]

@@ -12,10 +12,12 @@ proc clock_buffer_of { net } {
 }
 
 # register leaves reached from the clock port through buffers alone
-# a leaf behind a clock gate would stop the SRAM with its registers, so it is never chosen
+# A leaf behind a clock gate would stop the SRAM with its registers, so it is
+# never chosen. Nor is a leaf that feeds clock gates, which sits 150 ps ahead
+# of the register leaves and clocks the SRAM that much early.
 set leaves {}
 foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isSequential] } {
+  if { ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]] } {
     continue
   }
   set clock_pin [$inst findITerm CLK]

@@ -44,6 +44,10 @@ proc height_of { inst } {
 # rounding to the track grid must never push a macro out of the core
 set snap 0.06
 
+# Stacked SRAMs keep a gap: abutted, the upper one's bottom M4 pins lie 48 nm
+# from the lower one's M4 obstruction, a spacing marker after routing.
+set stack_gap 0.96
+
 # slice banks in two columns from the north edge down
 set banks [srams_of fakeram7_256x32]
 if { [llength $banks] > 0 } {
@@ -53,7 +57,7 @@ if { [llength $banks] > 0 } {
   foreach { inst column row } [list \
     [lindex $banks 0] west 0 [lindex $banks 1] west 1 \
     [lindex $banks 2] east 0 [lindex $banks 3] east 1] {
-    set y [expr { $core_uy - $snap - ($row + 1) * [height_of $inst] }]
+    set y [expr { $core_uy - $snap - ($row + 1) * [height_of $inst] - $row * $stack_gap }]
     if { $column == "west" } {
       place_sram $inst $::core_lx $y MY
     } else {
@@ -70,13 +74,14 @@ foreach inst [srams_of fakeram_256x64] {
 # classifier SRAMs against the east edge at mid height
 set stack [srams_of fakeram7_128x64]
 if { [llength $stack] > 0 } {
-  set y [expr { ($core_ly + $core_uy) / 2 }]
+  set y [expr { ($core_ly + $core_uy) / 2 + ([llength $stack] - 1) * $stack_gap / 2 }]
   foreach inst $stack {
     set y [expr { $y + [height_of $inst] / 2 }]
   }
   foreach inst $stack {
     set y [expr { $y - [height_of $inst] }]
     place_sram $inst [expr { $core_ux - $snap - [width_of $inst] }] $y R0
+    set y [expr { $y - $stack_gap }]
   }
 }
 

@@ -109,8 +109,23 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     $input connect $previous
     lappend old_nets $tie_net
   } else {
+    # no port buffer (buffer_ports leaves a tied output alone): the chain's
+    # last flop gets one, placed at the port, so that the port load never
+    # hangs on a functional net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(DFS_SCAN_OUT_BUFFER)] \
+      "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
     $scan_out disconnect
-    $scan_out connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    $scan_out connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    set box [$scan_out getBBox]
+    set core [$block getCoreArea]
+    set master [$buffer getMaster]
+    set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+    set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     lappend old_nets $out_net
   }
   puts "scan_stitch: chain $chain has [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"

@@ -1,0 +1,7 @@
+module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  reg enable_latch;
+  always_latch
+    if (!CLK)
+      enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
