@@ -105,15 +105,34 @@ foreach { port first count } $::env(DFS_SCAN_DOMAINS) {
       [lsort -command compare_y [lrange $stripe 0 [expr { $half - 1 }]]] \
       [lreverse [lsort -command compare_y [lrange $stripe $half end]]]]
 
-    # a synchronizer's first stage never ends a chain
-    if { [string match *meta_q* [[lindex $order end] getName]] } {
-      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-    }
-
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     if { $scan_in == "NULL" || $scan_out == "NULL" } {
       utl::error FLW 943 "scan_stitch: scan_in\[$chain\] or scan_out\[$chain\] is missing"
+    }
+
+    # The walk is nearly a loop, so it is opened after the flop nearest the
+    # scan_out pin, which then ends the chain. The last flop's path to the port
+    # is timed at the core period in func mode, while the scan_in wire feeds
+    # only SI, which func mode never selects.
+    set pin [$scan_out getBBox]
+    set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+    set pin_y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+    set nearest 0
+    set best_distance -1
+    for { set position 0 } { $position < [llength $order] } { incr position } {
+      set inst [lindex $order $position]
+      set distance [expr { abs([x_of $inst] - $pin_x) + abs([y_of $inst] - $pin_y) }]
+      if { $best_distance < 0 || $distance < $best_distance } {
+        set nearest $position
+        set best_distance $distance
+      }
+    }
+    set order [concat [lrange $order [expr { $nearest + 1 }] end] [lrange $order 0 $nearest]]
+
+    # a synchronizer's first stage never ends a chain
+    if { [string match *meta_q* [[lindex $order end] getName]] } {
+      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
     }
 
     set previous [input_net $scan_in]
