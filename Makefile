@@ -40,6 +40,10 @@ all: place
 
 include ci.mk
 include tests/reset_x.mk
+include flow/eco_trial.mk
+include tests/scan_shift.mk
+include scripts/layout.mk
+include flow/flat_timing.mk
 
 # synthesis
 synth: $(SDC) $(FAST_MACRO_LIBS)
@@ -265,7 +269,8 @@ run-top-place:
 # clock tree from the south edge to the partitions and strips, then repair at both corners
 top-cts: top-place
 	$(STAGE) --name dfs_top/cts --stamp $(TOP_BUILD)/cts.stamp \
-		--inputs $(TOP_BUILD)/place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_FLOW)/cts_pre.tcl flow/scripts/cts_post.tcl \
+		--inputs $(TOP_BUILD)/place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl \
+		flow/scripts/cts_post.tcl \
 		flow/scripts/timing_summary.tcl $(TOP_VIEW_FILES) \
 		--outputs $(TOP_BUILD)/cts.odb --values "$(DONT_USE)" -- $(MAKE) --no-print-directory run-top-cts
 

@@ -57,12 +57,18 @@ export DFS_SCAN_DOMAINS = core_clk 48 3 ring_clk 51 1
 export DFS_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 
 # clock tree
-# The partitions' clock pins are sinks with the insertion delay of their
-# timing views. The hook reads the SDC again once the tree is built and
-# repairs slew, setup and hold after that.
+# A trunk splits core_clk at the south edge into a south tree, whose sinks
+# are the south-strip registers and the partitions' clock pins with the
+# insertion delay of their views, and a north tree fed up the channel beside
+# the classifier. The post-tree hook balances the two strips, reads the SDC
+# again and repairs slew, setup and hold.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DFS_TOP_FLOW)/cts_pre.tcl
-export POST_CTS_TCL = $(DFS_SCRIPTS)/cts_post.tcl
+export POST_CTS_TCL = $(DFS_TOP_FLOW)/cts_post.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets {clk_south clk_north ring_clk}
+export DFS_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
+export DFS_TRUNK_DELAY = BUFx2_ASAP7_75t_R
+export DFS_TRUNK_TOLERANCE = 8
 export DFS_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
