@@ -44,6 +44,7 @@ include flow/eco_trial.mk
 include tests/scan_shift.mk
 include scripts/layout.mk
 include flow/flat_timing.mk
+include signoff.mk
 
 # synthesis
 synth: $(SDC) $(FAST_MACRO_LIBS)
@@ -198,7 +199,7 @@ define top_view
 
 endef
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-clean \
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-image top-congestion top-clean \
 	run-top-views run-top-synth run-top-floorplan run-top-place run-top-cts run-top-route run-top-final
 
 # abstract LEF and Liberty views of the partitions, one corner a session
@@ -314,6 +315,13 @@ top-image:
 		DFS_IMAGE_ODB=$(abspath $(TOP_BUILD))/final.odb DFS_IMAGE_PNG=$(abspath $(TOP_BUILD))/reports/final_full.png
 	magick $(TOP_BUILD)/reports/final_full.png -resize x640 -colors 16 -strip $(TOP_BUILD)/reports/final.png
 	rm $(TOP_BUILD)/reports/final_full.png
+
+# global-route congestion of the strips and channels
+top-congestion:
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS_RUN)congestion_image.tcl RUN_LOG_NAME_STEM=congestion_image OR_ARGS=-gui \
+		DFS_IMAGE_PNG=$(abspath $(TOP_BUILD))/reports/congestion_full.png
+	magick $(TOP_BUILD)/reports/congestion_full.png -resize x640 -colors 16 -strip $(TOP_BUILD)/reports/congestion.png
+	rm $(TOP_BUILD)/reports/congestion_full.png
 
 top-clean:
 	rm -rf $(TOP_BUILD)

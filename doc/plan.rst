@@ -730,14 +730,25 @@ The scan ports of the top take the same 60% in both modes.
 Clocking
 --------
 
-``core_clk`` enters at the middle of the south edge. A top-level trunk along
-the south strip feeds each partition's clock pin and the strips' registers,
-balanced against each partition's insertion delay from its timing view. The
-port registers of an edge are kept on one balanced branch so that they stay
-within 30 ps of their mean. Each partition builds its own tree, and the SRAM
-clock pins are on the register tree rather than a separate macro tree.
-``ring_clk`` enters on the east edge beside the ring node and clocks only its
-ring side.
+``core_clk`` enters at the middle of the south edge. A trunk buffer beside
+the pin starts the south tree, whose sinks are the south strip's registers
+and the five partitions' clock pins, each pin carrying the insertion delay of
+its partition's timing view. A second trunk buffer feeds two repeaters in the
+channel beside the classifier and a third buffer in the north strip, which
+starts the north tree over the report merge and ``tx_blank`` registers. The
+tree builder builds each tree within its strip, so the west-strip port
+registers and the ring node's core side sit on branches of one flat tree
+along the south strip instead of an H-tree across the die.
+
+The partitions' registers are clocked at their pin arrival plus their
+insertion delay, about 550 ps at SS. Delay buffers ahead of the south
+register tree and of the north trunk buffer bring the mean arrival of each
+strip's registers to that figure, so paths between levels see little skew in
+either direction. Each partition builds its own tree, and the SRAM clock pins
+are put on a register leaf of that tree, never on a leaf that feeds clock
+gates, which would clock an SRAM 150 to 210 ps early. ``ring_clk`` enters at
+the south end of the east edge beside the ring node and clocks only its ring
+side.
 
 Clock gates are used only through ``dfs_clock_gate`` (an ICG with ``SE`` on
 ``scan_en``) and only where a wide register bank loads on an enable, such as
@@ -820,9 +831,12 @@ asynchronous clear and are not on a chain.
      - 184
      - 184
 
-The flop counts are those of the synthesized netlists. The partitions' chains
-are stitched at placement. The top's flow does not stitch its chains yet, so
-its figures per chain are the planned split.
+The flop counts are those of the synthesized netlists. Every level stitches
+its chains after global placement. At the top each clock domain gets its own
+scan ports, and each chain ends at the flop nearest its ``scan_out`` pin,
+because that path is timed at the core period in ``func`` mode while the
+``scan_in`` wire feeds only SI. A ``scan_out`` port that synthesis left
+without an output buffer gets one at the pin.
 
 Margins for the ECO revision
 ----------------------------

@@ -23,7 +23,7 @@ eco-trial:
 	test -f "$(SPEF)" || { echo "eco-trial: SPEF=$(SPEF) not found"; exit 2; }
 	mkdir -p $(ECO_TRIAL_OUT)
 	rm -f $(ECO_TRIAL_OUT)/report.txt $(ECO_TRIAL_OUT)/changes.txt
-	$(MAKE) --no-print-directory -f Makefile LEVEL=$(LEVEL) BUILD=$(ECO_TRIAL_OUT) $(ECO_TRIAL_FAST_LIBS)
+	$(if $(ECO_TRIAL_FAST_LIBS),$(MAKE) --no-print-directory -f Makefile LEVEL=$(LEVEL) BUILD=$(ECO_TRIAL_OUT) $(ECO_TRIAL_FAST_LIBS))
 	env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 		DESIGN_CONFIG=$(abspath $(ECO_TRIAL_CONFIG)) WORK_HOME=$(abspath $(ECO_TRIAL_OUT)) \
 		DFS_BUILD=$(abspath $(ECO_TRIAL_OUT)) DFS_VIEWS=$(abspath build/dfs_top/views) NUM_CORES=4 DONT_USE_CELLS='$(ECO_TRIAL_DONT_USE)' \
