@@ -199,7 +199,7 @@ define top_view
 
 endef
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-image top-congestion top-clean \
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-image top-congestion top-sources top-clean \
 	run-top-views run-top-synth run-top-floorplan run-top-place run-top-cts run-top-route run-top-final
 
 # abstract LEF and Liberty views of the partitions, one corner a session
@@ -253,7 +253,7 @@ run-top-floorplan:
 top-place: top-floorplan
 	$(STAGE) --name dfs_top/place --stamp $(TOP_BUILD)/place.stamp \
 		--inputs $(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) $(TOP_FLOW)/parasitics.tcl flow/scripts/parasitics.tcl \
-		$(addprefix $(TOP_FLOW)/,scan_enable_hold.tcl scan_enable_release.tcl scan_stitch.tcl place_repair.tcl \
+		$(addprefix $(TOP_FLOW)/,global_place_pre.tcl global_place_post.tcl scan_enable_release.tcl scan_stitch.tcl place_repair.tcl \
 		place_report.tcl image.tcl) \
 		--outputs $(TOP_BUILD)/place.odb --values "$(DONT_USE)" -- $(MAKE) --no-print-directory run-top-place
 
@@ -315,6 +315,11 @@ top-image:
 		DFS_IMAGE_ODB=$(abspath $(TOP_BUILD))/final.odb DFS_IMAGE_PNG=$(abspath $(TOP_BUILD))/reports/final_full.png
 	magick $(TOP_BUILD)/reports/final_full.png -resize x640 -colors 16 -strip $(TOP_BUILD)/reports/final.png
 	rm $(TOP_BUILD)/reports/final_full.png
+
+# IR-drop feed points for signoff, from the M9 straps of the floorplan
+top-sources: top-floorplan
+	DFS_SOURCES_ODB=$(TOP_BUILD)/floorplan.odb DFS_SOURCES_TOML=signoff/dfs_top.sources.toml \
+		openroad -no_init -exit $(TOP_FLOW)/power_sources.tcl
 
 # global-route congestion of the strips and channels
 top-congestion:

@@ -1,4 +1,4 @@
-include = "signoff/dfs_top.limits.toml"
+include = ["signoff/dfs_top.limits.toml", "signoff/dfs_top.sources.toml"]
 design = "designs/dfs_top.json"
 
 # partition views, written by the top flow from each routed partition
@@ -91,8 +91,14 @@ reason = "flops are swapped for scan flops after synthesis and the chains are st
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["core_rst_n", "ring_rst_n", "core_rst_distributed_n", "u_ring_node.*"]
+from = ["core_rst_n", "ring_rst_n"]
 reason = "with scan_en held high every flop takes its scan input, and each chain stays in one clock domain, so no functional crossing is live while shifting"
+
+[[crossing]]
+scheme = "static"
+from = ["u_classifier.det_data"]
+to = ["u_report_merge.detection_q"]
+reason = "bits 3:0 and 63:59 of the detection word are zero by the interface specification (Detection word), tied inside the classifier, so they carry no clock"
 
 [[crossing]]
 scheme = "reset"
@@ -119,25 +125,3 @@ reason = "request fields held by the ring side while the request is high, taken 
 scheme = "qualified"
 from = ["u_ring_node.core_error_q", "u_ring_node.core_rdata_q"]
 reason = "response held by the core side while the acknowledge is high, taken by the ring side when the synchronized acknowledge completes the access"
-
-[power]
-# one feed point for each bump on a 50 um grid per rail, on the M9 straps of the 380 x 190 um die
-sources.VDD = [
-  ["M9", 8.28, 10.0], ["M9", 8.28, 60.0], ["M9", 8.28, 110.0], ["M9", 8.28, 160.0],
-  ["M9", 58.28, 10.0], ["M9", 58.28, 60.0], ["M9", 58.28, 110.0], ["M9", 58.28, 160.0],
-  ["M9", 108.28, 10.0], ["M9", 108.28, 60.0], ["M9", 108.28, 110.0], ["M9", 108.28, 160.0],
-  ["M9", 158.28, 10.0], ["M9", 158.28, 60.0], ["M9", 158.28, 110.0], ["M9", 158.28, 160.0],
-  ["M9", 208.28, 10.0], ["M9", 208.28, 60.0], ["M9", 208.28, 110.0], ["M9", 208.28, 160.0],
-  ["M9", 258.28, 10.0], ["M9", 258.28, 60.0], ["M9", 258.28, 110.0], ["M9", 258.28, 160.0],
-  ["M9", 308.28, 10.0], ["M9", 308.28, 60.0], ["M9", 308.28, 110.0], ["M9", 308.28, 160.0],
-  ["M9", 358.28, 10.0], ["M9", 358.28, 60.0], ["M9", 358.28, 110.0], ["M9", 358.28, 160.0],
-]
-sources.VSS = [
-  ["M9", 30.08, 10.0], ["M9", 30.08, 60.0], ["M9", 30.08, 110.0], ["M9", 30.08, 160.0],
-  ["M9", 80.08, 10.0], ["M9", 80.08, 60.0], ["M9", 80.08, 110.0], ["M9", 80.08, 160.0],
-  ["M9", 130.08, 10.0], ["M9", 130.08, 60.0], ["M9", 130.08, 110.0], ["M9", 130.08, 160.0],
-  ["M9", 180.08, 10.0], ["M9", 180.08, 60.0], ["M9", 180.08, 110.0], ["M9", 180.08, 160.0],
-  ["M9", 230.08, 10.0], ["M9", 230.08, 60.0], ["M9", 230.08, 110.0], ["M9", 230.08, 160.0],
-  ["M9", 280.08, 10.0], ["M9", 280.08, 60.0], ["M9", 280.08, 110.0], ["M9", 280.08, 160.0],
-  ["M9", 330.08, 10.0], ["M9", 330.08, 60.0], ["M9", 330.08, 110.0], ["M9", 330.08, 160.0],
-]

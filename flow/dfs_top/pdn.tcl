@@ -13,8 +13,10 @@ add_pdn_connect -grid top -layers {M2 M7}
 
 # straps over the whole die
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.576 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
+# M9 is thin (0.4 ohm a square), so the straps sit twice as close as the
+# first cut's 25 um, which read 4.5% of static drop on the 50 um bump grid
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 4.0
 add_pdn_connect -grid top -layers {M7 M8}
 # the default V8 array breaks the wire rules of the GDS, so its cuts are spread
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -2,3 +2,4 @@
 # options empty) on the scan enable net, whose loads stand on both sides of the
 # partitions. The net is left alone there and buffered by the resize step.
 set_dont_touch [get_nets scan_en]
+
