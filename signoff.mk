@@ -3,7 +3,7 @@
 # and the summary lists each one.
 
 SIGNOFF_OUT = build/signoff_make
-PARTITIONS = dfs_slice dfs_classifier
+SIGNOFF_PARTITIONS = dfs_slice dfs_classifier
 
 define signoff_step
 	@mkdir -p $(SIGNOFF_OUT)
@@ -22,23 +22,23 @@ signoff:
 	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt
 
 signoff-build:
-	$(foreach p,$(PARTITIONS),$(call signoff_step,build-$(p),$(MAKE) --no-print-directory final final-image LEVEL=$(p)))
+	$(foreach p,$(SIGNOFF_PARTITIONS),$(call signoff_step,build-$(p),$(MAKE) --no-print-directory final final-image LEVEL=$(p)))
 	$(call signoff_step,build-dfs_top,$(MAKE) --no-print-directory top-final top-image)
 
 # partitions first, since the top's levels check reads their verdicts
 signoff-runs:
-	$(foreach p,$(PARTITIONS),$(call signoff_step,signoff-$(p),signoff run signoff/$(p).toml -j 8 --record))
+	$(foreach p,$(SIGNOFF_PARTITIONS),$(call signoff_step,signoff-$(p),signoff run signoff/$(p).toml -j 8 --record))
 	$(call signoff_step,signoff-dfs_top,signoff run signoff/dfs_top.toml -j 8 --record)
 
 signoff-checks:
 	$(call signoff_step,reset-x,$(MAKE) --no-print-directory reset-x)
 	$(call signoff_step,reset-x-bad,$(MAKE) --no-print-directory reset-x-bad)
-	$(foreach l,$(PARTITIONS) dfs_top,$(call signoff_step,scan-shift-$(l),$(MAKE) --no-print-directory scan-shift LEVEL=$(l)))
+	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,scan-shift-$(l),$(MAKE) --no-print-directory scan-shift LEVEL=$(l)))
 	$(call signoff_step,scan-shift-bad,$(MAKE) --no-print-directory scan-shift-bad)
-	$(foreach l,$(PARTITIONS) dfs_top,$(call signoff_step,layout-figures-$(l),$(MAKE) --no-print-directory layout-figures LEVEL=$(l)))
+	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,layout-figures-$(l),$(MAKE) --no-print-directory layout-figures LEVEL=$(l)))
 	$(call signoff_step,layout-check,$(MAKE) --no-print-directory layout-check)
 	$(call signoff_step,layout-check-bad,$(MAKE) --no-print-directory layout-check-bad)
-	$(foreach l,$(PARTITIONS),$(call signoff_step,eco-trial-$(l),$(MAKE) --no-print-directory eco-trial eco-trial-check LEVEL=$(l) \
+	$(foreach l,$(SIGNOFF_PARTITIONS),$(call signoff_step,eco-trial-$(l),$(MAKE) --no-print-directory eco-trial eco-trial-check LEVEL=$(l) \
 		ODB=build/$(l)/route.odb SPEF=build/$(l)/final.spef))
 	$(call signoff_step,eco-trial-dfs_top,$(MAKE) --no-print-directory eco-trial eco-trial-check LEVEL=dfs_top \
 		ODB=build/dfs_top/route.odb SPEF=build/dfs_top/results/asap7/dfs_top/base/6_final.spef)
