@@ -253,7 +253,7 @@ run-top-floorplan:
 top-place: top-floorplan
 	$(STAGE) --name dfs_top/place --stamp $(TOP_BUILD)/place.stamp \
 		--inputs $(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) $(TOP_FLOW)/parasitics.tcl flow/scripts/parasitics.tcl \
-		$(addprefix $(TOP_FLOW)/,global_place_pre.tcl global_place_post.tcl scan_enable_release.tcl scan_stitch.tcl place_repair.tcl \
+		$(addprefix $(TOP_FLOW)/,global_place_pre.tcl scan_enable_release.tcl scan_stitch.tcl place_repair.tcl \
 		place_report.tcl image.tcl) \
 		--outputs $(TOP_BUILD)/place.odb --values "$(DONT_USE)" -- $(MAKE) --no-print-directory run-top-place
 

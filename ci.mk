@@ -18,7 +18,8 @@ ci-layout-group: ci-flow ci-early ci-floorplan-check
 ci-model:
 	python3 -m pytest -q model/tests
 
-# lock, design description and every testbench run, per level
+# lock, design description and every testbench run, per level; mutants and
+# coverage once the benches pass
 ci-function:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$$level.function || exit 1; \
@@ -26,7 +27,7 @@ ci-function:
 
 ci-mutants: ci-function
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$$level.mutants || exit 1; \
+	  signoff run signoff/$$level.toml --only mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$$level.mutants || exit 1; \
 	done
 
 # dfs_slice through global placement, the classifier's floorplan and the

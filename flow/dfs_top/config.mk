@@ -51,7 +51,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(DFS_TOP_FLOW)/global_place_pre.tcl
 export PRE_RESIZE_TCL = $(DFS_TOP_FLOW)/scan_enable_release.tcl
 export SKIP_LAST_GASP = 1
-export POST_GLOBAL_PLACE_TCL = $(DFS_TOP_FLOW)/global_place_post.tcl
+export POST_GLOBAL_PLACE_TCL = $(DFS_TOP_FLOW)/scan_stitch.tcl
 # the top's own chains: core_clk flops on scan ports 48 to 50, ring_clk flops on 51
 export DFS_SCAN_DOMAINS = core_clk 48 3 ring_clk 51 1
 export DFS_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
@@ -65,9 +65,7 @@ export DFS_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DFS_TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(DFS_TOP_FLOW)/cts_post.tcl
-# leaf clusters of the 50 um default gave 64 ps of clock-pin slew at TT, over the 60 ps limit
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets \
-  -clk_nets {clk_south clk_north ring_clk}
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets {clk_south clk_north ring_clk}
 export DFS_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export DFS_TRUNK_DELAY = BUFx2_ASAP7_75t_R
 export DFS_TRUNK_TOLERANCE = 8
