@@ -125,7 +125,7 @@ First review
        confirmed at the first global route of the top. The partitions came
        out larger than estimated, so the built die is 380 x 190 um with
        166 um partitions, a 14 um south and a 10 um north strip.
-     - top global-route congestion report and picture in runs/
+     - top global-route congestion picture in runs/ (run 19): no overflow after extra iterations, the north strip beside the classifier and the south strip the most used
    * - DR-12
      - medium
      - Five hold buffers on each of a slice's 242 SRAM inputs are 1,210 cells,
@@ -135,7 +135,7 @@ First review
        slew repaired to about 85 ps, and a trial ECO counts its changes on
        the first routed database. Against the placed slice of 31,558 cells
        the same 1,210 buffers are 3.8%.
-     - trial ECO run record per level (not yet run)
+     - trial ECO of every level in the runs' record *Back end, first full pass*
    * - DR-13
      - low
      - Two bank SRAMs stacked are 84 um tall, more than the 79.5 um north

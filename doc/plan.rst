@@ -883,20 +883,18 @@ against the 4% and 2% limits before freeze.
 Open figures
 ------------
 
-The following figures are estimates or results before the clock tree and are
-replaced when measured:
+The SRAM timing figures rest on a typical-only Liberty view and are
+estimates. Every level has been routed once (see the runs' record *Back end,
+first full pass*). Still open after that pass are the slice's setup margin on
+the look-back sweep, the top's clock leaf in the south strip whose cluster
+spans 100 um, the top's west port paths that depend on it, and the placement
+density near 60% in the dispatch logic and the north strip, which the flow
+does not set apart from the level's overall density yet.
 
-* the slice's setup at placement (-21.0 ps), to be recovered in the clock
-  tree and repair stages
-* the slew of the west outputs ``fe_retune_position[3]`` and
-  ``fe_retune_position[6]``, over the 120 ps limit at the first top
-  placement and not read at the second, left to the top's repair after the
-  clock tree
-* the strip widths, confirmed at the first global route of the top
-* the SRAM timing figures, which rest on a typical-only Liberty view
-* the partitions' clock insertion delays, the top's clock balance and the
-  port-register skew, known after clock tree synthesis
-* the logic power and the static IR drop, which need the workload activity
-  and a routed grid
-* the SLVT share, the hold-buffer area and the placement density after
-  layout, and the trial ECO's cell counts
+RTL freeze
+----------
+
+The RTL is frozen at its state in commit a6d0e71, which every level of the
+first full pass was built from. A later RTL change needs a reason from a
+report, a review or a failing test, given in its commit message. Coverage of
+lines and branches runs in CI from the freeze on.

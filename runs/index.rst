@@ -145,6 +145,94 @@ the top.
      - 25,394 / 28,909
      - 47.5 x 166
      - *Classifier back end, first pass*
+   * - 12
+     - ``dfs_slice`` and ``dfs_classifier``, route hold margin 22 ps, stopped at global route
+     - global route
+     - -27.1 (slice), +62.7
+     - -237.0, 0
+     - met
+     - 0
+     - -
+     - 30,412 / 38,793; 25,394 / 30,690
+     - 72.6 x 166, 47.5 x 166
+     - *Back end, first full pass*
+   * - 13
+     - ``dfs_classifier``, margin 16 ps, SRAM clocks on register leaves
+     - final
+     - +54.9
+     - 0
+     - +7.7 at FF
+     - 0
+     - 0
+     - 25,394 / 29,100
+     - 47.5 x 166
+     - *Back end, first full pass*
+   * - 14
+     - ``dfs_slice``, as run 13
+     - final
+     - +1.3
+     - 0
+     - +4.0 at FF
+     - 0
+     - 0
+     - 30,412 / 36,986
+     - 72.6 x 166
+     - *Back end, first full pass*
+   * - 15
+     - ``dfs_top``, stock clock tree, views of the partitions' trees, stopped in detailed route
+     - global route
+     - -55.4
+     - -1,494.8
+     - -52.2 at FF
+     - 0
+     - -
+     - 5,236 / 12,081
+     - 380 x 190
+     - *Back end, first full pass*
+   * - 16
+     - ``dfs_top``, clock trunk, views of runs 13 and 14
+     - final
+     - -5.3
+     - -5.3
+     - +0.8 at FF
+     - 0
+     - 0
+     - 5,236 / 10,870
+     - 380 x 190
+     - *Back end, first full pass*
+   * - 17
+     - ``dfs_slice``, second slew repair at global route
+     - final
+     - -6.9
+     - -10.3
+     - +2.5 at FF
+     - 0
+     - 0
+     - 30,412 / 36,998
+     - 72.6 x 166
+     - *Back end, first full pass*
+   * - 18
+     - ``dfs_top``, west port registers moved beside their pins, leaves of 12 sinks
+     - global route, stopped
+     - -27.3 after the tree
+     - -98.6
+     - -51.9 at SS
+     - GRT-0232
+     - -
+     - 5,236 / 9,946 at the tree
+     - 380 x 190
+     - *Back end, first full pass*
+   * - 19
+     - ``dfs_top``, clock trunk, denser M8 and M9, views of runs 13 and 17
+     - final
+     - -9.8
+     - -19.1
+     - -0.2 at FF
+     - 0
+     - 0
+     - 5,236 / 10,789
+     - 380 x 190
+     - *Back end, first full pass*
 
 Runs 1 to 6 were made while the RTL was still changing, and their databases
 are gone; their figures are taken from the reports of those runs. Runs 7 to 9
@@ -154,4 +242,9 @@ are the placements of commit 1c1c9c1, and their layout pictures are
 own on the earlier 159 um floorplan, before the clock-tree and routing
 settings were committed. Run 11 is ``make final LEVEL=dfs_classifier`` on
 commit 1c1c9c1's RTL and floorplan with the committed clock-tree and routing
-stages; it has not been through ``signoff`` yet.
+stages; it was not run through ``signoff``. Runs 12 to 19 are the first full
+pass of every level, recorded in *Back end, first full pass*; their routed
+layout pictures are ``dfs_slice_final.png``, ``dfs_classifier_final.png`` and
+``dfs_top_final.png``, and the top's global-route congestion is
+``dfs_top_congestion.png``. The WNS and hold columns of routed runs are the
+flow's own extracted figures; the sign-off figures are in the record.

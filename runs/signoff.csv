@@ -1,0 +1,41 @@
+name,figure,value
+dfs_classifier,bench_accept_interval_cycles,4
+dfs_classifier,bench_accept_interval_one_bank_cycles,1
+dfs_classifier,bench_agc_latency_cycles,6
+dfs_classifier,bench_bin_drain_cycles,9
+dfs_classifier,bench_bin_latency_cycles,3
+dfs_classifier,bench_lookback_depth,8
+dfs_classifier,bench_readout_cycles,64
+dfs_classifier,bench_readout_start_cycles,5
+dfs_classifier,cell_area_um2,3691.32
+dfs_classifier,core_area_um2,7421.8
+dfs_classifier,die_area_um2,7888.32
+dfs_classifier,excepted_endpoints,0
+dfs_classifier,exceptions,2
+dfs_classifier,hold_slack_ns,0.007661
+dfs_classifier,period_ns,0.941
+dfs_classifier,power_mw,14.9853
+dfs_classifier,setup_slack_ns,0.057298
+dfs_classifier,synth_cells,25394
+dfs_classifier,timed_endpoints,13840
+dfs_classifier,wire_length_um,166363
+dfs_slice,bench_accept_interval_cycles,4
+dfs_slice,bench_accept_interval_one_bank_cycles,1
+dfs_slice,bench_agc_latency_cycles,6
+dfs_slice,bench_bin_drain_cycles,9
+dfs_slice,bench_bin_latency_cycles,3
+dfs_slice,bench_lookback_depth,8
+dfs_slice,bench_readout_cycles,64
+dfs_slice,bench_readout_start_cycles,5
+dfs_slice,cell_area_um2,4800.61
+dfs_slice,core_area_um2,11521.5
+dfs_slice,die_area_um2,12047.6
+dfs_slice,excepted_endpoints,0
+dfs_slice,exceptions,2
+dfs_slice,hold_slack_ns,0.002515
+dfs_slice,period_ns,0.941
+dfs_slice,power_mw,29.7002
+dfs_slice,setup_slack_ns,-0.006946
+dfs_slice,synth_cells,30412
+dfs_slice,timed_endpoints,17104
+dfs_slice,wire_length_um,158166
