@@ -39,3 +39,26 @@ dfs_slice,setup_slack_ns,-0.006946
 dfs_slice,synth_cells,30412
 dfs_slice,timed_endpoints,17104
 dfs_slice,wire_length_um,158166
+dfs_top,accept_interval_over_half_depth_cycles,0
+dfs_top,bench_accept_interval_cycles,4
+dfs_top,bench_accept_interval_one_bank_cycles,1
+dfs_top,bench_agc_latency_cycles,6
+dfs_top,bench_bin_drain_cycles,9
+dfs_top,bench_bin_latency_cycles,3
+dfs_top,bench_lookback_depth,8
+dfs_top,bench_readout_cycles,64
+dfs_top,bench_readout_start_cycles,5
+dfs_top,bin_latency_over_depth_cycles,-5
+dfs_top,cell_area_um2,1325.56
+dfs_top,core_area_um2,70901.3
+dfs_top,die_area_um2,72200
+dfs_top,excepted_endpoints,336
+dfs_top,exceptions,8
+dfs_top,hold_slack_ns,-0.002802
+dfs_top,max_delays_ns,0.941
+dfs_top,period_ns,0.941
+dfs_top,power_mw,137.144
+dfs_top,setup_slack_ns,-0.005784
+dfs_top,synth_cells,5236
+dfs_top,timed_endpoints,7486
+dfs_top,wire_length_um,193842

@@ -10,7 +10,7 @@ dwell position. The block is built in ASAP7 at 1.0625 GHz (941 ps) with
 OpenROAD-flow-scripts, as a top level with four copies of one hardened slice
 and one hardened classifier-scheduler, 22 SRAMs in all.
 
-![dfs_top placed](runs/dfs_top_place.png)
+![dfs_top routed](runs/dfs_top_final.png)
 
 The specification is in [doc/](doc/index.rst): the design plan with its
 floorplan and clocking, the interfaces and registers, the slice units, the
@@ -18,79 +18,119 @@ design review and the integration notes.
 
 ## Status
 
-This is the trial netlist: the whole RTL at full size, its reference model
-and testbench, constraints by mode, and every level placed on its designed
-floorplan at 941 ps. Nothing is signed off. The classifier has been routed
-as a pilot of the partition back end, first on an earlier floorplan (run 10),
-whose whole `signoff` run failed on one routing marker, three scan port
-buffers and nine constant outputs with timing met in both modes, then on the
-current floorplan by the committed flow (run 11: setup +87.4 ps, hold -0.8 ps
-at FF on one endpoint, one routing marker, not yet signed off). The
-placement figures below come from commit 1c1c9c1 (the RTL has not changed
-since) and the testbench and mutant figures from commit 1dd349f; each names
-the run that gave it, recorded in [runs/](runs/index.rst).
+Every level has been taken from RTL to GDS and through a whole `signoff` run
+in both modes (runs 13, 17 and 19 in [runs/](runs/index.rst), record
+*Back end, first full pass*). `dfs_classifier` is signed off (SIGNOFF PASS).
+`dfs_slice` and `dfs_top` are not signed off. The RTL is frozen at the RTL of
+commit a6d0e71, unchanged since. The figures below come from the flow and
+scripts of commit e70259e and name the run that gave each.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 941 ps | placed: `dfs_slice` -21.0 ps, `dfs_classifier` +122.3 ps, `dfs_top` +28.8 ps (func) | runs 7, 8, 9 |
-| `dfs_slice` cells | about 23,000 | 30,412 at synthesis, 31,558 placed | run 7 |
-| `dfs_classifier` cells | about 20,000 | 25,394 at synthesis, 25,476 placed | run 8 |
-| `dfs_top` own cells | about 9,000 | 5,236 at synthesis, 9,142 placed | run 9 |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 941 ps | sign-off: `dfs_classifier` +57.3 ps, `dfs_slice` -6.9 ps (2 endpoints), `dfs_top` -5.8 ps (2 west inputs) | runs 13, 17, 19 |
+| hold at SS and FF, 5 ps uncertainty | met | sign-off at FF: `dfs_classifier` +7.7 ps, `dfs_slice` +2.5 ps, `dfs_top` -2.8 ps (3 west inputs) | runs 13, 17, 19 |
+| flat setup and hold, paths between registers | met | func SS setup -6.9 ps (inside the slices, the slice's own miss); hold met (+2.5 ps at FF); worst path between levels +144.6 ps setup, +16.9 ps hold at FF | `make flat-timing` on runs 13, 17 and 19 |
+| `dfs_slice` cells | about 23,000 | 30,412 at synthesis, 36,998 routed | run 17 |
+| `dfs_classifier` cells | about 20,000 | 25,394 at synthesis, 29,100 routed | run 13 |
+| `dfs_top` own cells | about 9,000 | 5,236 at synthesis, 10,789 routed | run 19 |
 | `LOOKBACK_DEPTH` | 8 to 24 | 8 | testbench `workload` |
 | sample to AGC hold, west pins to west pins | at most 10 cycles | 6 | testbench `workload` |
 | binning latency | at most `LOOKBACK_DEPTH` (8) | 3 | testbench `workload` |
 | accept interval, even spread | at most `LOOKBACK_DEPTH / 2` (4) | 4 (8 and 12 at depths 16 and 24) | testbench `workload` |
 | histogram readout, first beat to last | 64 cycles | 64 (request to first beat: 5) | testbench `workload` |
-| partition utilization at the start | 54% | 53.8% (slice and classifier) | runs 7, 8 |
-| top outline | 2:1, channels under 12 um | 380 x 190 um, channels 7.0 um | run 9 |
-| SLVT share per level | at most 28% | 16.7%, 13.1%, 21.8% at synthesis; 10.8%, 7.0% placed (slice, classifier, top) | runs 7, 8, 9 |
+| partition utilization at the start | 54% | 55.4% (slice), 55.8% (classifier) from the layout; 59.9% and 59.5% routed | runs 17, 13 |
+| top outline | 2:1, channels under 12 um | 380 x 190 um, channels 7.008 to 7.032 um | run 19 |
+| max transition on data nets | 120 ps | met in both partitions; top: 11 clock pins of one leaf at up to 147.5 ps | runs 13, 17, 19 |
+| clock-pin slew at TT (sign-off) | 60 ps | slice 49.2 ps; top 143.9 ps on 40 pins of one leaf | runs 17, 19 |
+| static IR drop per rail | 1% per partition, 2% at the top | slice 0.66% / 0.44%, classifier 0.44% / 0.55% (VDD / VSS); top 1.44% / 1.55% | runs 17, 13, 19 |
+| SLVT share per level | at most 28% | 11.7% (slice), 6.4% (classifier), 11.3% (top) | runs 17, 13, 19 |
+| hold buffers per level | under 8% of cell area | 6.3% (slice), 5.6% (classifier), 7.5% (top) | runs 17, 13, 19 |
+| trial ECO at 10 ps hold uncertainty and 90 ps | at most 4% added or resized, 2% moved | slice 0.02% / 0.06%, classifier 0.09% / 0.75%, top 1.6% / 3.8% (moved over the limit) | runs 17, 13, 19 |
+| DRC, routing markers | none | partitions 0 and 0; top 0 routing markers, 17,342 V6 spacing markers in the grid's via stacks | runs 13, 17, 19 |
 | mutants caught (general) | 26 of 30 | 26 (slice), 27 (classifier), 25 (top, open); control 17, 19 and 19 of 20, bar 14 | `signoff --only mutants` |
+| line and branch coverage | 90% | classifier 99.1% / 98.6%; every level passes | `signoff` coverage |
 
 Closed:
 
-- Every level is placed on its designed floorplan at 941 ps, with scan flops
-  and clock gates, within 47 ps (5% of the period) of setup at SS.
-- The testbench passes all 12 runs on the RTL, and `signoff` passes lock,
-  design and bench at every level; the mutant bar is met by `dfs_slice` and
-  `dfs_classifier`.
-- `signoff --early` passes lock, sdc, constrained, exceptions and taps at
-  every level, on the placed databases and in CI.
+- Every level is routed with no routing violation, and has a GDS and a whole
+  `signoff` run in both modes (`func`, `shift`). Both partitions are free of
+  DRC markers, and LVS passes at every level.
+- `dfs_classifier` is signed off: SIGNOFF PASS on all 27 checks that apply.
+- `dfs_slice` passes every check but setup, on two endpoints (SIGNOFF OPEN
+  with its pending row).
+- Scan chains are stitched at every level, each in one clock domain and
+  ending on its level's ports, and the shift simulation passes every chain
+  of the final netlists (slice 10 x 405 or 406 flops, classifier 8 x 411,
+  top 52 chains).
+- The four-state reset simulation shows no control output unknown after
+  reset, and the layout check passes utilization, channel widths, SLVT share
+  and hold-buffer area at every level.
+- The trial ECO on the routed partitions stays far inside the 4% and 2%
+  limits.
+- The testbench passes all 12 runs on the RTL and both netlists of every
+  level, and coverage passes at every level. The RTL is frozen (see the
+  plan, RTL freeze).
 
 Open:
 
-- No level of the current floorplan has a clock tree, routing, GDS or a
-  whole `signoff` run yet, so hold, slew, IR drop, hold-buffer area, DRC, LVS
-  and power are measured only on the classifier pilot (run 10), whose FF hold
-  slack (+1.4 ps) is short of the 5 ps margin the plan keeps for the ECO
-  revision.
-- `dfs_slice` is 21.0 ps short of setup at placement (28 endpoints in the
-  look-back stage), within the 47 ps allowed at this stage but not met.
-- Every level is over its estimated size except the top (slice +32%,
-  classifier +27%); nothing was removed to reach the estimates.
-- The mutant check misses its bar at the top (25 of 30 against 26); four of
-  the five survivors change nothing at the pins, and the row stands in
+- `dfs_top` DRC: 17,342 V6 spacing markers (45 nm) in the top grid's M2 to
+  M7 via stacks over the strips; that connection needs the `-cut_pitch` that
+  the partitions' M6 to M7 connection already has. Row in `signoff/pending`.
+- `dfs_slice`: setup -6.9 ps at SS on two look-back endpoints
+  (`u_lookback.stamp[0]` to `lane_valid`), within the router's spread: the
+  same flow met it by 1.3 ps before the second slew repair. Row in
   `signoff/pending`.
-- The locked planned sizes are twice the specification's estimates; the row
-  `locked-cells` in `signoff/pending` records it.
-- The top's scan chains are not stitched yet, and two west outputs were over
-  the 120 ps slew limit at the first top placement.
-- The top's IR-drop source points in `signoff/dfs_top.toml` were laid out for
-  the 364 x 182 um first cut and must follow the 380 x 190 um die.
+- `dfs_top`: one clock leaf of the south tree spans 100 um, so 40 register
+  clock pins read up to 143.9 ps of slew at TT (limit 60) and 11 over the
+  120 ps data limit, and the west inputs behind it miss setup by 5.8 ps and
+  hold by 2.8 ps at FF. The fix tried in run 18 (leaf limits and moving the
+  west port registers beside their pins) made global routing fail, and was
+  taken out. The trial ECO at the top moves 3.8% of
+  its cells (limit 2%), because its detailed placement is free to move old
+  cells; locking them, as the ECO revision must, is not yet in the script.
+- Flat timing fails only on the slice's own setup miss above.
+- The margins the plan keeps for the ECO revision are not reached
+  everywhere: hold at FF is +2.5 ps in the slice (plan 5 ps), and the worst
+  data slew after routing is 92.7 ps in the slice and 103.0 ps in the
+  classifier (plan about 85 ps, ECO limit 90 ps).
+- The mutant check misses its bar at the top (25 of 30 against 26); row in
+  `signoff/pending`.
+- The locked planned sizes are twice the specification's estimates; row
+  `locked-cells` in `signoff/pending`. Every level is over its estimated size
+  except the top (slice +32%, classifier +27%); nothing was removed.
+- Not done: a placement density near 60% in the dispatch logic and the north
+  strip, set apart from each level's overall 62%; a post-route repair stage
+  (the incremental-routing attempt broke detailed routing, so the last
+  violations are not yet fixed by ECO); the ECO revision itself.
+- The SDC sets no clock-path transition limit, so no clock-slew script of
+  the project's own is run; the clock-pin slew is `signoff`'s `clocks`
+  check. Static IR per rail and the AGC latency bound are `signoff`'s own
+  checks (`ir` against the locked 1% and 2% shares, `goals`), so the project
+  writes no script for them.
+- `make signoff` has not yet been run from a clean checkout; its steps were
+  run one by one in this build.
 
 ## Using the repository
 
 Tools: OpenROAD-flow-scripts with its OpenROAD and Yosys (read_slang built
-in), Verilator 5, Icarus Verilog, Python 3.11 with pytest, and the `signoff`
-command, which is the project's sign-off and the only judge of a pass.
+in), Verilator 5, Icarus Verilog, Python 3.11 with pytest, ImageMagick
+(`magick`, for the layout pictures) and the `signoff` command, which is the
+project's sign-off and the only judge of a pass.
 
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs pytest and runs `make ci` |
-| `make ci` | model tests, `signoff --only lock,design,bench` and mutants on every level, `dfs_slice` through global placement with its checks, `signoff --early` on every level, the floorplan check and its bad case |
-| `make place LEVEL=dfs_slice` | synthesis, floorplan and placement of a partition (`dfs_classifier` likewise) |
-| `make top-place` | partition views, then the top's synthesis, floorplan and placement |
+| `make ci` | model tests, `signoff --only lock,design,bench`, mutants and coverage on every level, `dfs_slice` through global placement with its checks, `signoff --early` on every level, the floorplan check and its bad case |
+| `make signoff` | every level from its sources to GDS, `signoff` on each (partitions first), then the project's own checks with their bad inputs; a summary in `build/signoff_make/summary.txt` |
+| `make final LEVEL=dfs_slice` | a partition to GDS (`dfs_classifier` likewise); `make final-image` draws it |
+| `make top-final` | partition views from the routed partitions, then the top to GDS; `top-image`, `top-congestion` draw it |
+| `make top-sources` | the top's IR-drop feed points for `signoff`, from its floorplan |
+| `make reset-x`, `reset-x-bad` | the four-state reset simulation in Icarus, and its failure on a copy without one reset |
+| `make scan-shift LEVEL=...`, `scan-shift-bad` | the shift simulation through every chain of a final netlist, and its failure on broken chains |
+| `make layout-figures LEVEL=...`, `layout-check`, `layout-check-bad` | utilization, channel widths, SLVT share, hold-buffer area and clock arrivals from the layout |
+| `make eco-trial eco-trial-check LEVEL=... ODB=... SPEF=...`, `eco-trial-bad` | the trial ECO count against 4% and 2% |
+| `make flat-timing` | setup and hold across the hierarchy, every level's netlist and SPEF linked |
 | `make -f tests/bench.mk bench` | every testbench run locally, in Verilator |
-| `make -f tests/bench.mk bench-depths` | the binning runs at `LOOKBACK_DEPTH` 8 and 24 as well |
 | `python3 -m pytest model/tests` | the reference model's own tests |
 
 Every stage writes its database under `build/<level>/` and reruns only when
@@ -101,9 +141,10 @@ the content of its inputs changes. `build/` is not part of the repository.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench and the SRAM simulation models |
 | `model/` | the Python reference model and its tests |
-| `tests/` | the scenario generator and its generated cases, the bench makefile |
+| `tests/` | the scenario generator and its cases, the bench, reset and scan simulations |
 | `constraints/` | SDC per level and mode |
 | `flow/`, `Makefile` | ORFS configurations, hooks and scripts |
+| `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions for `signoff` |
 | `runs/` | the table of runs, run records and layout pictures |
