@@ -74,8 +74,11 @@ Closed:
 Open:
 
 - `dfs_top` DRC: 17,342 V6 spacing markers (45 nm) in the top grid's M2 to
-  M7 via stacks over the strips; that connection needs the `-cut_pitch` that
-  the partitions' M6 to M7 connection already has. Row in `signoff/pending`.
+  M7 via stacks over the strips (run 19). That connection now has the
+  `-cut_pitch` that the partitions' M6 to M7 connection already had; on a
+  floorplan built with it, every V6 array has 46 nm between cuts (34 nm
+  before), but the top has not been rebuilt and signed off with it. Row in
+  `signoff/pending`.
 - `dfs_slice`: setup -6.9 ps at SS on two look-back endpoints
   (`u_lookback.stamp[0]` to `lane_valid`), within the router's spread: the
   same flow met it by 1.3 ps before the second slew repair. Row in
