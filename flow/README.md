@@ -14,7 +14,10 @@ make place LEVEL=dfs_classifier
 | `synth` | Yosys, then the scan swap | `synth.v`, `synth.odb` |
 | `floorplan` | die size, pins, macros, taps, power grid | `floorplan.odb` |
 | `place` | global placement, resizing, detailed placement, timing report, picture | `place.odb`, `reports/place_*` |
-| `cts`, `route`, `final` | the stock ORFS stages after placement | `cts.odb`, `route.odb`, `final.odb` |
+| `cts` | clock tree, SRAM clock pins on register leaves, port clock buffer, then slew, setup and hold repair at both corners on the built tree | `cts.odb`, `reports/cts_timing.txt` |
+| `route` | global route with hold repair at 16 ps of margin and a second slew repair, fill, detailed route, antenna check | `route.odb`, `reports/route_summary.txt` |
+| `final` | extraction, timing per corner with the SPEF read for each, GDS | `final.odb`, `final.gds`, `final.spef`, `final.v` |
+| `final-image` | picture of the routed layout | `reports/final.png` |
 | `ci-place` | the flow through global placement, then the CI checks | `global_place.odb`, `reports/ci_*` |
 | `check-floorplan` | `scripts/check_floorplan.py` on the placed level | `reports/check_floorplan_place.json` |
 
@@ -56,7 +59,7 @@ Both come out at 53.8% after the rounding. These figures follow the RTL of the l
 | `dfs_slice` | `fakeram_256x64` | south-west corner | MY |
 | `dfs_classifier` | `fakeram7_128x64` | east edge, stacked around mid height | R0 |
 
-The queue SRAM is kept in the corner, clear of the pin window in the middle of the south edge. Macros are set on the site grid in x and on the M4 pitch in y, so that their pins land on M4 tracks. Rows are cut 2.16 um around every macro (`MACRO_ROWS_HALO_X`, `MACRO_ROWS_HALO_Y`), which keeps standard cells out of that band and leaves room for the hold buffers on the SRAM inputs.
+Stacked SRAMs keep 0.96 um between them, because abutted, the upper one's bottom M4 pins lie 48 nm from the lower one's M4 obstruction. The queue SRAM is kept in the corner, clear of the pin window in the middle of the south edge. Macros are set on the site grid in x and on the M4 pitch in y, so that their pins land on M4 tracks. Rows are cut 2.16 um around every macro (`MACRO_ROWS_HALO_X`, `MACRO_ROWS_HALO_Y`), which keeps standard cells out of that band and leaves room for the hold buffers on the SRAM inputs.
 
 ### Pins
 
@@ -112,11 +115,11 @@ It then runs `scripts/check_floorplan.py`, which holds the floorplan and the pla
 | utilization at floorplan | 54%, within 2 points |
 | macros | the masters and counts of the level, fixed, inside the core |
 | macro orientation | pins facing the middle of the core |
-| macro place | against the edge in the table above, or directly below a macro of its column |
+| macro place | against the edge in the table above, or directly below a macro of its column with a gap of 0.5 to 2 um |
 | keep-out | no row within 2.16 um of a macro, and after detailed placement no standard cell either |
 | pin sides | north and south groups as above, none on the east or west edge |
 | pin windows | centroid of each edge within 10% of the die width of its middle, `core_clk` within 25% |
 | routing layers | `MAX_ROUTING_LAYER = M6`, no signal pin or grid shape above M6, VDD and VSS pins on M6 |
 | scan | no register without scan, chains as configured, each ending on its `scan_out`, at most 600 flops and balanced within one |
 
-`python3 scripts/check_floorplan.py dfs_slice --facts tests/cases/check_floorplan_bad.json` runs the same checks on recorded facts. That case has an over-full core, an east bank facing the east edge, an event pin on the south edge and a chain of 718 flops, and must fail on those four lines.
+`python3 scripts/check_floorplan.py dfs_slice --facts tests/cases/check_floorplan_bad.json` runs the same checks on recorded facts. That case has an over-full core, a bank raised against the bank above it, an east bank facing the east edge, an event pin on the south edge and a chain of 705 flops, and must fail on exactly six lines (the raised bank fails both its gap and its column place).
