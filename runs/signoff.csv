@@ -49,16 +49,16 @@ dfs_top,bench_lookback_depth,8
 dfs_top,bench_readout_cycles,64
 dfs_top,bench_readout_start_cycles,5
 dfs_top,bin_latency_over_depth_cycles,-5
-dfs_top,cell_area_um2,1325.56
+dfs_top,cell_area_um2,1334.8
 dfs_top,core_area_um2,70901.3
 dfs_top,die_area_um2,72200
 dfs_top,excepted_endpoints,336
 dfs_top,exceptions,8
-dfs_top,hold_slack_ns,-0.002802
+dfs_top,hold_slack_ns,-0.00868
 dfs_top,max_delays_ns,0.941
 dfs_top,period_ns,0.941
-dfs_top,power_mw,137.144
-dfs_top,setup_slack_ns,-0.005784
+dfs_top,power_mw,137.162
+dfs_top,setup_slack_ns,0.001561
 dfs_top,synth_cells,5236
 dfs_top,timed_endpoints,7486
-dfs_top,wire_length_um,193842
+dfs_top,wire_length_um,194021

@@ -19,16 +19,18 @@ design review and the integration notes.
 ## Status
 
 Every level has been taken from RTL to GDS and through a whole `signoff` run
-in both modes (runs 13, 17 and 19 in [runs/](runs/index.rst), record
+in both modes (runs 13, 17 and 20 in [runs/](runs/index.rst), record
 *Back end, first full pass*). `dfs_classifier` is signed off (SIGNOFF PASS).
-`dfs_slice` and `dfs_top` are not signed off. The RTL is frozen at the RTL of
+`dfs_slice` and `dfs_top` are not signed off (SIGNOFF OPEN and FAIL: the
+top's only failing item is a pending row made stale by run 20, since removed). The RTL is frozen at the RTL of
 commit a6d0e71, unchanged since. The figures below come from the flow and
-scripts of commit e70259e and name the run that gave each.
+scripts of commit e70259e (partitions, top run 19) and 815204e (top run 20),
+and name the run that gave each.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV and 28 ps uncertainty | 941 ps | sign-off: `dfs_classifier` +57.3 ps, `dfs_slice` -6.9 ps (2 endpoints), `dfs_top` -5.8 ps (2 west inputs) | runs 13, 17, 19 |
-| hold at SS and FF, 5 ps uncertainty | met | sign-off at FF: `dfs_classifier` +7.7 ps, `dfs_slice` +2.5 ps, `dfs_top` -2.8 ps (3 west inputs) | runs 13, 17, 19 |
+| hold at SS and FF, 5 ps uncertainty | met | sign-off at FF: `dfs_classifier` +7.7 ps, `dfs_slice` +2.5 ps, `dfs_top` -8.7 ps (59 west inputs, run 20) | runs 13, 17, 20 |
 | flat setup and hold, paths between registers | met | func SS setup -6.9 ps (inside the slices, the slice's own miss); hold met (+2.5 ps at FF); worst path between levels +144.6 ps setup, +16.9 ps hold at FF | `make flat-timing` on runs 13, 17 and 19 |
 | `dfs_slice` cells | about 23,000 | 30,412 at synthesis, 36,998 routed | run 17 |
 | `dfs_classifier` cells | about 20,000 | 25,394 at synthesis, 29,100 routed | run 13 |
@@ -40,13 +42,13 @@ scripts of commit e70259e and name the run that gave each.
 | histogram readout, first beat to last | 64 cycles | 64 (request to first beat: 5) | testbench `workload` |
 | partition utilization at the start | 54% | 55.4% (slice), 55.8% (classifier) from the layout; 59.9% and 59.5% routed | runs 17, 13 |
 | top outline | 2:1, channels under 12 um | 380 x 190 um, channels 7.008 to 7.032 um | run 19 |
-| max transition on data nets | 120 ps | met in both partitions; top: 11 clock pins of one leaf at up to 147.5 ps | runs 13, 17, 19 |
-| clock-pin slew at TT (sign-off) | 60 ps | slice 49.2 ps; top 143.9 ps on 40 pins of one leaf | runs 17, 19 |
+| max transition | 120 ps | met in both partitions; top: 20 clock pins at up to 149.8 ps | runs 13, 17, 20 |
+| clock-pin slew at TT (sign-off) | 60 ps | slice 49.2 ps; top 138.7 ps on 42 pins | runs 17, 20 |
 | static IR drop per rail | 1% per partition, 2% at the top | slice 0.66% / 0.44%, classifier 0.44% / 0.55% (VDD / VSS); top 1.44% / 1.55% | runs 17, 13, 19 |
 | SLVT share per level | at most 28% | 11.7% (slice), 6.4% (classifier), 11.3% (top) | runs 17, 13, 19 |
 | hold buffers per level | under 8% of cell area | 6.3% (slice), 5.6% (classifier), 7.5% (top) | runs 17, 13, 19 |
 | trial ECO at 10 ps hold uncertainty and 90 ps | at most 4% added or resized, 2% moved | slice 0.02% / 0.06%, classifier 0.09% / 0.75%, top 1.6% / 3.8% (moved over the limit) | runs 17, 13, 19 |
-| DRC, routing markers | none | partitions 0 and 0; top 0 routing markers, 17,342 V6 spacing markers in the grid's via stacks | runs 13, 17, 19 |
+| DRC, routing markers | none | 0 at every level (top: 17,342 V6 markers in run 19, none in run 20 after the grid's via fix) | runs 13, 17, 20 |
 | mutants caught (general) | 26 of 30 | 26 (slice), 27 (classifier), 25 (top, open); control 17, 19 and 19 of 20, bar 14 | `signoff --only mutants` |
 | line and branch coverage | 90% | classifier 99.1% / 98.6%; every level passes | `signoff` coverage |
 
@@ -73,20 +75,16 @@ Closed:
 
 Open:
 
-- `dfs_top` DRC: 17,342 V6 spacing markers (45 nm) in the top grid's M2 to
-  M7 via stacks over the strips (run 19). That connection now has the
-  `-cut_pitch` that the partitions' M6 to M7 connection already had; on a
-  floorplan built with it, every V6 array has 46 nm between cuts (34 nm
-  before), but the top has not been rebuilt and signed off with it. Row in
-  `signoff/pending`.
 - `dfs_slice`: setup -6.9 ps at SS on two look-back endpoints
   (`u_lookback.stamp[0]` to `lane_valid`), within the router's spread: the
   same flow met it by 1.3 ps before the second slew repair. Row in
   `signoff/pending`.
-- `dfs_top`: one clock leaf of the south tree spans 100 um, so 40 register
-  clock pins read up to 143.9 ps of slew at TT (limit 60) and 11 over the
-  120 ps data limit, and the west inputs behind it miss setup by 5.8 ps and
-  hold by 2.8 ps at FF. The fix tried in run 18 (leaf limits and moving the
+- `dfs_top` (run 20): leaves of the south tree span up to 100 um of the
+  strip, so 42 register clock pins read up to 138.7 ps of slew at TT (limit
+  60) and 20 clock pins are over the 120 ps limit, and 59 west inputs behind
+  them miss hold at FF by up to 8.7 ps (setup is met). Run 19, routed before
+  the grid fix, had 40 such pins and missed setup by 5.8 ps and hold by 2.8 ps
+  instead. The fix tried in run 18 (leaf limits and moving the
   west port registers beside their pins) made global routing fail, and was
   taken out. The trial ECO at the top moves 3.8% of
   its cells (limit 2%), because its detailed placement is free to move old
