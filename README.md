@@ -29,7 +29,7 @@ and name the run that gave each.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 941 ps | sign-off: `dfs_classifier` +57.3 ps, `dfs_slice` -6.9 ps (2 endpoints), `dfs_top` +2.2 ps (run 20; -5.8 ps in run 19) | runs 13, 17, 20 |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 941 ps | sign-off: `dfs_classifier` +57.3 ps, `dfs_slice` -6.9 ps (2 endpoints), `dfs_top` +1.6 ps (run 20; -5.8 ps in run 19) | runs 13, 17, 20 |
 | hold at SS and FF, 5 ps uncertainty | met | sign-off at FF: `dfs_classifier` +7.7 ps, `dfs_slice` +2.5 ps, `dfs_top` -8.7 ps (59 west inputs, run 20) | runs 13, 17, 20 |
 | flat setup and hold, paths between registers | met | func SS setup -6.9 ps (inside the slices, the slice's own miss); hold met (+2.5 ps at FF); worst path between levels +144.6 ps setup, +16.9 ps hold at FF | `make flat-timing` on runs 13, 17 and 19 |
 | `dfs_slice` cells | about 23,000 | 30,412 at synthesis, 36,998 routed | run 17 |
