@@ -3,7 +3,7 @@ Back end, first full pass
 
 Every level was taken from synthesis through the clock tree, routing, the
 final stage and GDS with the committed flow, and each was run through a
-whole ``signoff`` in both modes. These are runs 12 to 19 of the table.
+whole ``signoff`` in both modes. These are runs 12 to 20 of the table.
 
 Partition clock trees and hold margin
 -------------------------------------
@@ -245,3 +245,18 @@ adds or resizes 176 cells (1.6%) and moves 408 (3.8%, over 2%), and leaves
 122.2 ps of slew: its detailed placement is free to move old cells, which
 the ECO revision's script must lock. ``make signoff`` as one command was not
 run; its steps were run one by one on these databases.
+
+Run 20
+------
+
+Run 20 is run 19 with ``-cut_pitch 0.078`` on the grid's M2-to-M7
+connection, which puts the V6 cuts of the strips' via stacks 46 nm apart
+instead of 34 nm. Its sign-off has no DRC marker on the windows the deck ran
+(145 of 722), and failed only on the pending row that run 19's markers had
+needed (since removed), so with the current list it is SIGNOFF OPEN. The new
+vias changed the strips' routing: setup is met (+1.6 ps at sign-off), but
+the clock leaves read more slew (138.7 ps at TT on 42 pins, and 20 clock
+pins over 120 ps, up to 149.8 ps) and 59 west inputs miss hold at FF by up
+to 8.7 ps. IR (1.44% / 1.55%), LVS, crossings and the rest pass as in run
+19. The flat timing, the trial ECO and the top's own checks above were run
+on run 19; the layout picture ``dfs_top_final.png`` is run 20's.

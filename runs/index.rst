@@ -233,6 +233,17 @@ the top.
      - 5,236 / 10,789
      - 380 x 190
      - *Back end, first full pass*
+   * - 20
+     - ``dfs_top``, as run 19 with the V6 cut pitch of the strips' via stacks
+     - final
+     - +2.2
+     - 0
+     - -10.3 at FF (77 endpoints)
+     - 0
+     - 0
+     - 5,236 / 10,917
+     - 380 x 190
+     - *Back end, first full pass*
 
 Runs 1 to 6 were made while the RTL was still changing, and their databases
 are gone; their figures are taken from the reports of those runs. Runs 7 to 9
@@ -242,7 +253,7 @@ are the placements of commit 1c1c9c1, and their layout pictures are
 own on the earlier 159 um floorplan, before the clock-tree and routing
 settings were committed. Run 11 is ``make final LEVEL=dfs_classifier`` on
 commit 1c1c9c1's RTL and floorplan with the committed clock-tree and routing
-stages; it was not run through ``signoff``. Runs 12 to 19 are the first full
+stages; it was not run through ``signoff``. Runs 12 to 20 are the first full
 pass of every level, recorded in *Back end, first full pass*; their routed
 layout pictures are ``dfs_slice_final.png``, ``dfs_classifier_final.png`` and
 ``dfs_top_final.png``, and the top's global-route congestion is
