@@ -148,8 +148,19 @@ module slice_lookback #(
   assign load_expired = signed'(expire_limit - bin_ts) >= 0;
   assign push_valid   = bin_kind == KIND_EVENT || !load_expired;
 
+  // The lane select of the sweep mux is kept once for every entry, because
+  // stamp[0] alone drove every entry's mux and missed setup at SS.
+  logic [DEPTH-1:0] sweep_lane;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      sweep_lane <= '0;
+    else
+      sweep_lane <= ~sweep_lane;
+  end
+
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_sweep
-    assign sweep_difference[entry] = expire_limit - entry_ts[stamp[0]][entry];
+    assign sweep_difference[entry] = expire_limit - entry_ts[sweep_lane[entry]][entry];
     assign expired[entry]          = !sweep_difference[entry][25];
   end
 

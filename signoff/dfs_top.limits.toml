@@ -85,3 +85,13 @@ max = 0
 figure = "accept_interval_over_half_depth_cycles"
 value = "bench_accept_interval_cycles - bench_lookback_depth / 2"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 72200
+
+[[goal]]
+figure = "die_aspect_from_two"
+value = "die_width_um / die_height_um - 2"
+min = -0.005
+max = 0.005

@@ -57,7 +57,9 @@ export PRE_CTS_TCL = $(DFS_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(DFS_SCRIPTS)/cts_post.tcl
 export DFS_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 5
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired 15 ps past the limit, because extraction after detailed
+# routing read the look-back sweep 8 ps worse than its global route estimate.
+export SETUP_SLACK_MARGIN = 15
 # slew is repaired to 71% of the 120 ps limit (85 ps) from the tree on
 export DFS_SLEW_MARGIN = 29
 export DFS_CLOCK_PORT_BUFFER = BUFx12_ASAP7_75t_L

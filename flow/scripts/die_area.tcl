@@ -22,6 +22,11 @@ set grid 0.432
 set core_height [expr { floor(($die_height - 2 * $margin) / $row_height) * $row_height }]
 set core_width [expr { ($cell_area + $macro_area) / ($utilization * $core_height) }]
 set core_width [expr { ceil($core_width / $grid) * $grid }]
+
+# the outline is fixed once it is a goal of the level, so a netlist change keeps it
+if { [info exists ::env(DFS_CORE_WIDTH)] && $::env(DFS_CORE_WIDTH) != "" } {
+  set core_width $::env(DFS_CORE_WIDTH)
+}
 set die_width [expr { $core_width + 2 * $margin }]
 
 set die [format "0 0 %.3f %.3f" $die_width $die_height]
