@@ -43,6 +43,52 @@ signoff-checks:
 	$(call signoff_step,eco-trial-dfs_top,$(MAKE) --no-print-directory eco-trial eco-trial-check LEVEL=dfs_top \
 		ODB=build/dfs_top/route.odb SPEF=build/dfs_top/results/asap7/dfs_top/base/6_final.spef)
 	$(call signoff_step,eco-trial-bad,$(MAKE) --no-print-directory eco-trial-bad LEVEL=dfs_classifier)
+	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,eco-counts-$(l),$(MAKE) --no-print-directory eco-counts LEVEL=$(l)))
+	$(call signoff_step,eco-counts-same,$(MAKE) --no-print-directory eco-counts-same LEVEL=dfs_classifier)
+	$(call signoff_step,eco-counts-bad,$(MAKE) --no-print-directory eco-counts-bad LEVEL=dfs_classifier)
 	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
-	$(call signoff_step,flat-timing-bad,! $(MAKE) --no-print-directory flat-timing FLAT_BUILD=build/flat_timing_bad \
+	$(call signoff_step,flat-timing-bad,$(MAKE) --no-print-directory flat-timing-bad)
+	$(call signoff_step,flat-timing-period-bad,! $(MAKE) --no-print-directory flat-timing FLAT_BUILD=build/flat_timing_bad \
 		FLAT_CORE_PERIOD=850 FLAT_MODES=func)
+
+ECO_COUNTS_OUT = build/eco_counts
+
+.PHONY: eco-counts eco-counts-same eco-counts-bad
+
+# cells that the ECO added, resized and moved, against the frozen base database
+eco-counts:
+	python3 scripts/check_eco_counts.py build/$(LEVEL)/final.odb build/$(LEVEL)_eco/final.odb \
+		--out $(ECO_COUNTS_OUT)/$(LEVEL)
+
+# the base against itself must pass with every count at zero
+eco-counts-same:
+	mkdir -p $(ECO_COUNTS_OUT)
+	python3 scripts/check_eco_counts.py build/$(LEVEL)/final.odb build/$(LEVEL)/final.odb \
+		--out $(ECO_COUNTS_OUT)/same > $(ECO_COUNTS_OUT)/same.txt 2>&1 || { cat $(ECO_COUNTS_OUT)/same.txt; exit 1; }
+	cat $(ECO_COUNTS_OUT)/same.txt
+	grep -q '^check_eco_counts: 0 failed' $(ECO_COUNTS_OUT)/same.txt
+
+# Copies of the base with 2.5% of the cells moved, 4.5% resized or one macro
+# moved must each fail on exactly their own item, and a cut-off copy must fail
+# as unreadable.
+eco-counts-bad:
+	mkdir -p $(ECO_COUNTS_OUT)/bad
+	for case in "moved|moved" "resized|added and resized" "macro|macros"; do \
+	  change=$${case%%|*}; item=$${case#*|}; \
+	  ECO_BAD_IN=build/$(LEVEL)/final.odb ECO_BAD_OUT=$(ECO_COUNTS_OUT)/bad/$$change.odb ECO_BAD_CHANGE=$$change \
+	    openroad -no_init -no_splash -threads 4 -exit tests/eco_counts/make_bad.tcl > $(ECO_COUNTS_OUT)/bad/$$change.log 2>&1; \
+	  if python3 scripts/check_eco_counts.py build/$(LEVEL)/final.odb $(ECO_COUNTS_OUT)/bad/$$change.odb \
+	      --out $(ECO_COUNTS_OUT)/bad/$$change > $(ECO_COUNTS_OUT)/bad/$$change.txt 2>&1; then \
+	    echo "check_eco_counts.py passed the $$change copy"; exit 1; \
+	  fi; \
+	  cat $(ECO_COUNTS_OUT)/bad/$$change.txt; \
+	  test $$(grep -c '^FAIL' $(ECO_COUNTS_OUT)/bad/$$change.txt) -eq 1; \
+	  grep -q "^FAIL $$item " $(ECO_COUNTS_OUT)/bad/$$change.txt; \
+	done
+	head -c 2000000 build/$(LEVEL)/final.odb > $(ECO_COUNTS_OUT)/bad/cut.odb
+	if python3 scripts/check_eco_counts.py build/$(LEVEL)/final.odb $(ECO_COUNTS_OUT)/bad/cut.odb \
+	    --out $(ECO_COUNTS_OUT)/bad/cut > $(ECO_COUNTS_OUT)/bad/cut.txt 2>&1; then \
+	  echo "check_eco_counts.py passed a cut-off database"; exit 1; \
+	fi
+	cat $(ECO_COUNTS_OUT)/bad/cut.txt
+	grep -q '^FAIL cannot read the inputs' $(ECO_COUNTS_OUT)/bad/cut.txt

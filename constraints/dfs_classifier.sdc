@@ -8,8 +8,12 @@ if {![info exists core_period]} {
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # uncertainty
+# the ECO revision raises hold to 10 ps through its mode variables
+if {![info exists hold_uncertainty]} {
+  set hold_uncertainty 5
+}
 set_clock_uncertainty -setup 28 [all_clocks]
-set_clock_uncertainty -hold 5 [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # on-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95

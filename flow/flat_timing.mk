@@ -64,3 +64,54 @@ $(FLAT_BUILD)/%_place.v: build/%/place.odb
 
 $(FLAT_BUILD)/%_cts.v: build/%/cts.odb
 	$(call flat_netlist,$<,$@)
+
+# The classifier's SPEF loses the network of its first net with a load and no
+# port, and the check must fail on that driver alone, in both corners. Items
+# that already fail on the real reports are set aside, so flat-timing runs first.
+FLAT_BAD = $(FLAT_BUILD)/bad
+FLAT_BAD_LINES = "FAIL func SS parasitics" "FAIL func FF parasitics"
+
+.PHONY: flat-timing-bad
+
+flat-timing-bad:
+	test -s $(FLAT_BUILD)/func_SS.txt -a -s $(FLAT_BUILD)/func_FF.txt \
+		|| { echo "FAIL flat-timing-bad: no real reports in $(FLAT_BUILD), run flat-timing first"; exit 1; }
+	rm -rf $(FLAT_BAD)
+	mkdir -p $(FLAT_BAD)
+	awk -v dropped=$(FLAT_BAD)/dropped_net.txt ' \
+		$$1 ~ /^\*[A-Z]/ { map = $$1 == "*NAME_MAP" } \
+		map && $$1 ~ /^\*[0-9]+$$/ { name[$$1] = $$2 } \
+		$$1 == "*D_NET" && !done { held = 1; block = ""; ports = 0; loads = 0; net = ($$2 in name) ? name[$$2] : $$2 } \
+		held { block = block $$0 "\n"; ports += ($$1 == "*P"); loads += ($$1 == "*I" && $$3 == "I") } \
+		held && $$1 != "*END" { next } \
+		held { held = 0; \
+			if (!ports && loads && net ~ /^[A-Za-z_][A-Za-z0-9_]*$$/) { done = 1; print net > dropped } else { printf "%s", block }; \
+			next } \
+		{ print }' $(FLAT_CLASSIFIER_SPEF) > $(FLAT_BAD)/dfs_classifier.spef
+	test -s $(FLAT_BAD)/dropped_net.txt || { echo "FAIL flat-timing-bad: no net to drop in $(FLAT_CLASSIFIER_SPEF)"; exit 1; }
+	echo "flat-timing-bad: u_classifier/$$(cat $(FLAT_BAD)/dropped_net.txt) has no parasitics"
+
+# the check must fail
+	if $(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(FLAT_BAD)/run FLAT_MODES=func \
+		FLAT_CLASSIFIER_SPEF=$(FLAT_BAD)/dfs_classifier.spef > $(FLAT_BAD)/output.txt 2>&1; then \
+		cat $(FLAT_BAD)/output.txt; echo "FAIL flat-timing-bad: the check passed without the net's parasitics"; exit 1; \
+	fi
+	grep '^FAIL\|^check_flat_timing:' $(FLAT_BAD)/output.txt
+
+# exactly the dropped net in both corners, and nothing else new
+	for corner in SS FF; do \
+		grep -qx "unannotated_drivers 1" $(FLAT_BAD)/run/func_$$corner.txt \
+		&& grep -qx "unannotated_example [^ ]* u_classifier/$$(cat $(FLAT_BAD)/dropped_net.txt)" $(FLAT_BAD)/run/func_$$corner.txt \
+		|| { echo "FAIL flat-timing-bad: func $$corner does not name the dropped net as the one unannotated driver"; exit 1; }; \
+	done
+	python3 scripts/check_flat_timing.py $(FLAT_BUILD) --modes func --report $(FLAT_BAD)/check_real.json \
+		> $(FLAT_BAD)/check_real.txt 2>&1 || true
+	grep -q '^check_flat_timing: ' $(FLAT_BAD)/check_real.txt \
+		|| { cat $(FLAT_BAD)/check_real.txt; echo "FAIL flat-timing-bad: the real reports were not checked"; exit 1; }
+	sed -n 's/^\(FAIL [^:]*\):.*/\1/p' $(FLAT_BAD)/check_real.txt | sort > $(FLAT_BAD)/failed_real.txt
+	sed -n 's/^\(FAIL [^:]*\):.*/\1/p' $(FLAT_BAD)/output.txt | sort | comm -13 $(FLAT_BAD)/failed_real.txt - \
+		> $(FLAT_BAD)/failed_new.txt
+	printf '%s\n' $(FLAT_BAD_LINES) | sort > $(FLAT_BAD)/failed_expected.txt
+	diff $(FLAT_BAD)/failed_expected.txt $(FLAT_BAD)/failed_new.txt \
+		|| { echo "FAIL flat-timing-bad: the new FAIL lines are not exactly the dropped net's"; exit 1; }
+	@echo "PASS flat-timing-bad: the check failed on the SPEF without one net's parasitics"

@@ -232,8 +232,13 @@ registers; port paths are each level's own):
      - +7.6 ps
      - hold +16.9 ps
 
-The only miss is the slice's own look-back path in every copy. 1,365
-drivers carry no parasitics in the flat session and are not judged.
+The only miss is the slice's own look-back path in every copy. In this
+session 1,365 drivers carried no parasitics and were not judged. On the
+finals of runs 13, 17 and 20 the same count is 1,367, and every one of these
+drivers has no load: the open outputs of the clock-tree dummy loads (1,239)
+and 32 unused read bits of the queue SRAM in each slice (128). The check now
+gives a driver without a load a zero-wire model and fails on any other
+driver that lacks all or part of its parasitics.
 
 Own checks at the top
 ---------------------

@@ -9,10 +9,12 @@ from pathlib import Path
 CORNERS = ("SS", "FF")
 PERIODS_PS = {"func": 941.0, "shift": 10000.0}
 TEXT_KEYS = ("mode", "corner", "top_netlist", "slice_netlist", "classifier_netlist", "dfs_slice_spef",
-             "dfs_classifier_spef", "dfs_top_spef", "stitched_spef", "parasitics_missing")
+             "dfs_classifier_spef", "dfs_top_spef", "stitched_spef", "parasitics_missing", "unannotated_example",
+             "partially_annotated_example")
 JUDGED = "reg_to_reg"
 RECORD = "record_all_endpoints"
-NUMBER_KEYS = ("core_period_ps", "cells", "unannotated_drivers", "partially_annotated_drivers",
+NUMBER_KEYS = ("core_period_ps", "cells", "drivers", "zero_wire_drivers", "unannotated_drivers",
+               "partially_annotated_drivers",
                "cut_input_ports", "cut_output_ports", "runtime_s",
                *(f"{prefix}_{check}_{figure}" for prefix in (JUDGED, RECORD) for check in ("setup", "hold")
                  for figure in ("wns_ps", "tns_ps", "violations")),
@@ -36,11 +38,12 @@ def read_report(path):
             elif path_key:
                 prefix, check, kind = path_key.groups()
                 slack, start_level, end_level, start, end = value.split()
-                path = {"slack_ps": float(slack), "from": start_level, "to": end_level, "start": start, "end": end}
+                timing_path = {"slack_ps": float(slack), "from": start_level, "to": end_level, "start": start,
+                               "end": end}
                 if kind == "worst":
-                    figures[f"{prefix}_{check}_worst"] = path
+                    figures[f"{prefix}_{check}_worst"] = timing_path
                 elif prefix == JUDGED:
-                    figures["crossings"][check].append(path)
+                    figures["crossings"][check].append(timing_path)
                 else:
                     raise ValueError
             else:
@@ -84,13 +87,25 @@ def main():
             expected = PERIODS_PS.get(mode)
             item(expected is not None and period <= expected,
                  f"{name}: core_clk timed at {period:.1f} ps (the mode's period is {expected} ps)")
+
+            # parasitics, with no driver left out
+            drivers = figures["drivers"]
+            unannotated = figures["unannotated_drivers"]
+            partial = figures["partially_annotated_drivers"]
             if figures["parasitics_missing"] != "none":
-                item(False, f"{name}: incomplete, no parasitics for {figures['parasitics_missing']}")
-            elif figures["partially_annotated_drivers"] > 0:
-                item(False, f"{name}: incomplete, {figures['partially_annotated_drivers']:.0f} drivers "
-                            "with part of their net unannotated")
+                item(False, f"{name} parasitics: incomplete, no SPEF for {figures['parasitics_missing']}")
+            elif unannotated or partial:
+                examples = [f"{label} {figures[key]}" for label, key, count in
+                            (("first unannotated", "unannotated_example", unannotated),
+                             ("first partial", "partially_annotated_example", partial)) if count]
+                item(False, f"{name} parasitics: incomplete, {unannotated:.0f} of {drivers:.0f} drivers unannotated "
+                            f"and {partial:.0f} partially annotated ({', '.join(examples)})")
+            elif drivers <= 0 or figures["zero_wire_drivers"] > drivers:
+                item(False, f"{name} parasitics: {drivers:.0f} drivers counted with "
+                            f"{figures['zero_wire_drivers']:.0f} at zero wire, which can't be right")
             else:
-                item(True, f"{name}: parasitics of every level read and joined")
+                item(True, f"{name} parasitics: all {drivers:.0f} drivers annotated, "
+                           f"{figures['zero_wire_drivers']:.0f} of them without a load at zero wire")
 
             # port paths cut
             cut = figures["cut_input_ports"], figures["cut_output_ports"]

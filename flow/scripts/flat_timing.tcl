@@ -76,12 +76,81 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 read_top_parasitics $spef_files
 
 # annotation
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
-  error "flat_timing: can't read report_parasitic_annotation: $annotation"
+proc annotation {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set drivers [dict create unannotated {} partial {}]
+  set kind ""
+  foreach line [split $text "\n"] {
+    if { [regexp {^Found (\d+) unannotated drivers\.$} $line -> count(unannotated)] } {
+      set kind unannotated
+    } elseif { [regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count(partial)] } {
+      set kind partial
+    } elseif { $kind ne "" && [regexp {^ (\S+)$} $line -> name] } {
+      dict lappend drivers $kind $name
+    } elseif { $kind eq "partial" && [regexp {^  \S+$} $line] } {
+      # a load of the driver above without parasitics
+    } elseif { [string trim $line] ne "" } {
+      error "flat_timing: can't read '$line' in report_parasitic_annotation"
+    }
+  }
+  foreach kind { unannotated partial } {
+    if { ![info exists count($kind)] || $count($kind) != [llength [dict get $drivers $kind]] } {
+      error "flat_timing: report_parasitic_annotation lists no $kind count or a different number of drivers"
+    }
+  }
+  return $drivers
+}
+
+proc drives_load { pin } {
+  set net [$pin net]
+  if { $net eq "NULL" } {
+    return 0
+  }
+  set connected [$net connected_pin_iterator]
+  set loads 0
+  while { [$connected has_next] } {
+    if { [[$connected next] is_load] } {
+      incr loads
+    }
+  }
+  $connected finish
+  return [expr { $loads > 0 }]
+}
+
+proc example { names } {
+  if { ![llength $names] } {
+    return none
+  }
+  set pin [sta::find_pin [lindex $names 0]]
+  set net [expr { $pin eq "NULL" || [$pin net] eq "NULL" ? "none" : [get_full_name [$pin net]] }]
+  return "[lindex $names 0] $net"
+}
+
+# CTS dummy loads leave their output open, and unused SRAM read bits drive
+# nets without loads, so extraction writes no net for them. Each such driver
+# gets a zero pi model, which can't move a figure because no path leaves it.
+# A driver with a load and no parasitics stays unannotated.
+set zero_wire 0
+foreach name [dict get [annotation] unannotated] {
+  set pin [sta::find_pin $name]
+  if { $pin eq "NULL" } {
+    error "flat_timing: report_parasitic_annotation names $name, which is not a pin"
+  }
+  if { ![drives_load $pin] } {
+    sta::set_pi_model $pin 0 0 0
+    incr zero_wire
+  }
+}
+set drivers_left [annotation]
+
+# drivers as report_parasitic_annotation counts them
+set drivers [llength [all_inputs]]
+foreach pin [get_pins -hierarchical -quiet *] {
+  if { [$pin is_driver] && ![$pin is_hierarchical] } {
+    incr drivers
+  }
 }
 
 # inputs read
@@ -95,7 +164,11 @@ dict for {level spef} $spef_files {
 }
 lappend lines "parasitics_missing [expr { [llength $missing] ? [join $missing ,] : "none" }]"
 lappend lines "cells [sta::network_leaf_instance_count]"
-lappend lines "unannotated_drivers $unannotated" "partially_annotated_drivers $partial"
+lappend lines "drivers $drivers" "zero_wire_drivers $zero_wire" \
+  "unannotated_drivers [llength [dict get $drivers_left unannotated]]" \
+  "partially_annotated_drivers [llength [dict get $drivers_left partial]]" \
+  "unannotated_example [example [dict get $drivers_left unannotated]]" \
+  "partially_annotated_example [example [dict get $drivers_left partial]]"
 
 # path figures
 proc level_of { pin instances } {

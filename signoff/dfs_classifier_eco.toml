@@ -1,0 +1,82 @@
+include = "signoff/dfs_classifier.limits.toml"
+name = "dfs_classifier_eco"
+design = "designs/dfs_classifier.json"
+
+# the base revision's routed database, and the folder that the ECO script writes
+[vars]
+base = "build/dfs_classifier"
+eco = "build/dfs_classifier_eco"
+
+# the ECO netlist is proved against the frozen one, not against synthesis
+[files]
+synth = "$base/final.v"
+odb = "$eco/final.odb"
+gds = "$eco/final.gds"
+
+[frozen]
+start = "$base/final.odb"
+keep = ["ports", "pins", "outline", "clock_tree", "logic"]
+
+# hold uncertainty and the transition limit of the ECO revision
+[[mode]]
+name = "func"
+sdc = ["constraints/dfs_classifier_func.sdc"]
+vars = { hold_uncertainty = "10", max_transition = "90" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dfs_classifier_shift.sdc"]
+vars = { hold_uncertainty = "10", max_transition = "90" }
+
+[timing]
+max_slew_ns = 0.090
+
+[[timing.clock]]
+name = "core_clk"
+uncertainty_ns = [0.010, 0.028]
+
+# partition pins, 60% of the period outside
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+# the slice's SRAMs, for the top-level testbench in which the classifier is tested
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+# The frozen netlist already holds the chains, so equiv compares them too.
+# rtl still compares the final netlist in functional mode only.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "flops are swapped for scan flops after synthesis and the chains are stitched after global placement, so the scan outputs are tied low in the RTL"
+
+[[allow]]
+what = "constant_output"
+names = ["det_data[0]", "det_data[1]", "det_data[2]", "det_data[3]", "det_data[59]", "det_data[60]", "det_data[61]", "det_data[62]", "det_data[63]"]
+reason = "bits 3:0 and 63:59 of the detection word are zero by the interface specification (Detection word), so the register behind them is constant"
+
+# ECO limits, in percent of the frozen database's standard cells: the ECO's
+# placed_cells (taps, fill and decap aside) less those added, plus those removed
+[[goal]]
+figure = "eco_added_resized_pct"
+value = "100 * (cells_added + cells_resized) / (placed_cells - cells_added + cells_removed)"
+max = 4
+
+[[goal]]
+figure = "eco_moved_pct"
+value = "100 * cells_moved / (placed_cells - cells_added + cells_removed)"
+max = 2

@@ -130,7 +130,7 @@ project's sign-off and the only judge of a pass.
 | `make scan-shift LEVEL=...`, `scan-shift-bad` | the shift simulation through every chain of a final netlist, and its failure on broken chains |
 | `make layout-figures LEVEL=...`, `layout-check`, `layout-check-bad` | utilization, channel widths, SLVT share, hold-buffer area and clock arrivals from the layout |
 | `make eco-trial eco-trial-check LEVEL=... ODB=... SPEF=...`, `eco-trial-bad` | the trial ECO count against 4% and 2% |
-| `make flat-timing` | setup and hold across the hierarchy, every level's netlist and SPEF linked |
+| `make flat-timing`, `flat-timing-bad` | setup and hold across the hierarchy, every level's netlist and SPEF linked and every driver annotated, and its failure on a SPEF without one net |
 | `make -f tests/bench.mk bench` | every testbench run locally, in Verilator |
 | `python3 -m pytest model/tests` | the reference model's own tests |
 
