@@ -838,13 +838,28 @@ BIN_SHIFT`` of the event's slot by one (16-bit saturating). The event then
 becomes the newest entry.
 
 An entry expires when its age exceeds ``BIN_BASE + (256 << BIN_SHIFT) - 1``
-cycles, which is below 2^25 for every register setting. Whether an interval
-within ``W`` cycles of that age is binned is not specified, where ``W`` is the
-time from the event's timestamp (its first sample) to its binning, so it
-includes the pulse width; every other interval is binned exactly by the rule
-above. Expired entries lose their valid bit in the look-back registers and
-leave the slot's count in the queue within 2^20 cycles of expiring, so an
-entry is never compared after the 32-bit timestamp has wrapped past it.
+cycles, which is below 2^25 for every register setting. Expired entries leave
+the slot's count in the queue within 2^20 cycles of expiring, so an entry is
+never compared after the 32-bit timestamp has wrapped past it.
+
+A binned event always becomes a valid entry, even when it has already expired
+by the time it is binned. A reload entry is valid only if it has not expired
+when it is loaded. A valid entry loses its valid bit when the expiry sweep
+finds it expired, and the sweep pauses while an event waits to be binned with
+a dispatch entry free for it. Let ``W`` be the time from an event's timestamp
+(its first sample) to its binning, which includes the pulse width. An interval
+``d`` of the event is then binned as follows:
+
+* When ``d + W`` does not exceed the expiry age, it is binned by the rule
+  above.
+* When the lane reloads its registers for the event, an entry that had expired
+  by the event's close is never binned against.
+* When the second event binned after a readout request was queued before
+  binning resumed, it is binned right after the first. If the two are of the
+  same lane and slot, the second is binned against the first by the rule
+  above, even when the first expired while it waited.
+* Whether any other interval within ``W`` cycles of the expiry age is binned
+  is not specified.
 
 Cycle figures
 ~~~~~~~~~~~~~

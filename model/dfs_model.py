@@ -16,6 +16,7 @@ CHANNELS = 32
 TEMPLATES = 4
 LANES = 8
 EXPIRY_SLACK_CYCLES = 1 << 20
+QUEUE_WRITE_CYCLES = 8
 MIN_SAMPLE_SPACING = 4
 
 TYPE_PULSE = 0b01
@@ -328,8 +329,9 @@ class LaneDetector:
 
 @dataclass(frozen=True)
 class BinnedEvent:
-    """An event and the bins it incremented. ambiguous counts increments whose
-    entry may already have lost its valid bit at binning time."""
+    """An event and the bins it incremented. reloaded is set when its lane
+    reloaded its registers for it. ambiguous counts increments whose entry may
+    already have lost its valid bit at binning time."""
     event: PulseEvent
     bins: tuple
     reloaded: bool
@@ -387,6 +389,7 @@ class SliceModel:
         self.events = []
         self.waiting = deque()
         self.binned = []
+        self.stops = []
         self.last_cycle = None
 
     @property
@@ -458,6 +461,37 @@ class SliceModel:
         self._queue(event)
         return event
 
+    def stop_binning(self, start, end):
+        """Binning is stopped from cycle start until at least cycle end, as by a
+        readout request at start."""
+        if end <= start:
+            raise ValueError(f"slice {self.index}: binning stop from {start} to {end}")
+        self.stops.append((start, end))
+
+    def _stop_of(self, event):
+        """The stop that the event was queued behind, or None."""
+        for start, end in self.stops:
+            if start <= event.close_cycle and event.close_cycle + QUEUE_WRITE_CYCLES < end:
+                return start, end
+        return None
+
+    def _latest_binning(self, event):
+        stop = self._stop_of(event)
+        return max(event.close_cycle, stop[1] if stop else 0) + self.binning_margin
+
+    def _first_two_behind(self, event, reloaded):
+        """True when event is the second of two events of its lane and slot that
+        were both queued behind one stop and are the first to be binned after it."""
+        if reloaded or not self.binned:
+            return False
+        earlier = self.binned[-1].event
+        stop = self._stop_of(event)
+        if stop is None or self._stop_of(earlier) != stop:
+            return False
+        if earlier.lane != event.lane or earlier.slot != event.slot:
+            return False
+        return len(self.binned) < 2 or self._latest_binning(self.binned[-2].event) < stop[0]
+
     def bin_next(self):
         """Bin the oldest waiting event; return its BinnedEvent."""
         event = self.waiting.popleft()
@@ -466,19 +500,31 @@ class SliceModel:
         # a lane's registers always equal its slot's newest binned entries,
         # also when the other lane has pushed to that slot since the last reload
         reloaded = self.tags[event.lane] != event.slot
+        together = self._first_two_behind(event, reloaded)
         self.tags[event.lane] = event.slot
         entries = list(self.history[event.slot])[-self.depth:]
+        latest = self._latest_binning(event)
 
         bins = []
         ambiguous = 0
-        for old_cycle in entries:
+        for position, old_cycle in enumerate(entries):
             interval = event.open_cycle - old_cycle
             if interval > config.expire_age:
                 continue
             bin_index = config.bin_of(interval)
             if bin_index is None:
                 continue
-            if event.close_cycle + self.binning_margin - old_cycle > config.expire_age:
+
+            # A reload pushes an entry that has already expired without its
+            # valid bit. The load comes after the close, so expiry by the close
+            # is enough.
+            if reloaded and event.close_cycle - old_cycle > config.expire_age:
+                continue
+
+            # The earlier of two events binned back to back keeps its valid bit
+            # for the later one, because the sweep waits while an event does.
+            newest = position == len(entries) - 1
+            if not (together and newest) and latest - old_cycle > config.expire_age:
                 ambiguous += 1
             bins.append(bin_index)
             counts = self.histograms[event.slot]

@@ -400,9 +400,9 @@ class Scenario:
 
         self.at(cycle, 4, fill)
 
-    def hist_check(self, rel, index, slot, extra=4, full=False):
-        """HIST_DATA reads of every nonzero bin of a slot, its neighbours and a few zero bins, or of
-        all 256 bins."""
+    def hist_check(self, rel, index, slot, extra=4, full=False, bins=()):
+        """HIST_DATA reads of every nonzero bin of a slot, its neighbours, the given bins and a few
+        zero bins, or of all 256 bins."""
         self.checked_at(rel)
         record = self.op(OP_HIST_BIN, rel, 0, 0)
         record.append([])
@@ -415,6 +415,7 @@ class Scenario:
                 if count:
                     chosen.update(b for b in (bin_index - 1, bin_index, bin_index + 1) if 0 <= b < 256)
             chosen.update(self.random.sample(range(256), extra))
+            chosen.update(bins)
             if full:
                 chosen = set(range(256))
             record[4] = [[OP_HIST_BIN, rel, index << 11 | slot << 8 | b, counts[b]] for b in sorted(chosen)]
@@ -457,6 +458,12 @@ class Scenario:
         self.op(OP_EVENTS, rel, group | drops << 8, 0)
         for index in range(4):
             self.read(slice_addr(index, SLICE_REGS["BIN_LOST"]), 0, rel=rel)
+
+    def binning_stop(self, start_rel, end_rel):
+        """Binning is stopped in every slice from start_rel until at least end_rel."""
+        start = self.absolute(start_rel)
+        end = self.absolute(end_rel)
+        self.at(start, 0, lambda: [slice_model.stop_binning(start, end) for slice_model in self.slices])
 
     def runtime_width(self, lane, open_rel, retune_index):
         self.runtime[(lane, self.absolute(open_rel))] = retune_index
@@ -1173,7 +1180,8 @@ def case_stall(sc):
 
 def case_expiry(sc):
     """A short expiry limit: old history gives no interval, the queue counts fall to zero, and BIN_BASE
-    bounds the smallest interval."""
+    bounds the smallest interval. Then a reload of an expired entry, and two events that wait behind a
+    readout."""
     sc.margin = 60
     sc.all_slices("SETTLE", 4)
     sc.all_slices("BIN_SHIFT", 0)
@@ -1202,7 +1210,50 @@ def case_expiry(sc):
     sc.lane(7, 0, 2000, fixed_train(330, 140, 5, amplitude=-950), noise=5)
     for index in range(4):
         sc.hist_check(2300, index, slots[index], extra=2)
-    sc.events(rel=2400)
+
+    # A reload pushes an expired entry without its valid bit. Lane 2s leaves slot 0 for a visit
+    # with an event of slot 2, and on its return the reload for a wide pulse brings back an entry
+    # whose interval (950 cycles, bin 237) is in range but which expired before the pulse closed.
+    # Four older entries keep that entry in the slot count, because the count loses one expired
+    # entry per sweep of the slot.
+    sc.sync(2400, 300)
+    sc.slice_write(1, "BIN_BASE", 0, rel=0)
+    sc.all_slices("BIN_SHIFT", 2, rel=100)
+    loaded = 1600
+    for index in range(4):
+        lane = 2 * index
+        pulses = fixed_train(loaded - 400, 100, 5, amplitude=-900 - 30 * index)
+        pulses += [(loaded + 450, 1, -950, 0), (loaded + 950, 7, -900, 0)]
+        sc.lane(lane, 1000, loaded + 1300, pulses, noise=5, phase=2.0 * index)
+    sc.manual_retune(loaded + 100, 1)
+    sc.manual_retune(loaded + 600, 0)
+    for index in range(4):
+        sc.hist_check(loaded + 1400, index, 0, extra=2, bins=(237,))
+
+    # The first two events binned after a readout request go back to back, so the sweep cannot
+    # clear the first before the second compares with it, although the first has expired by then.
+    # Lane 2s+1 closes a wide pulse 24 cycles after the request and opens a short one 6 cycles
+    # later, 245 cycles after the wide one opened, with an expiry age of 255. The slices hold
+    # binning from 8 to 73 cycles after the request at depth 8, so the wide pulse is 290 cycles old
+    # when it is pushed, and the stop given to the model lies inside that hold.
+    sc.sync(loaded + 1500, 3000)
+    sc.all_slices("BIN_SHIFT", 0, rel=0)
+    dwell_cycles = 1500
+    sc.cls_write(DWELL_CYCLES, dwell_cycles, rel=300)
+    sc.cls_write(CLS_CTRL, 1, rel=400)
+    dwell = sc.scheduled_dwell(sc.absolute(400) + sc.latency + 100, 0)
+    sc.align(dwell, offset=300)
+    sc.cls_write(CLS_CTRL, 0, rel=100)
+    request = sc.retune_delay + dwell_cycles - 300
+    first = request - 215
+    second = first + int(9 * SAMPLE_SPACING) + 6
+    for index in range(4):
+        sc.lane(2 * index + 1, 0, request + 200, [(first, 9, -1000 - 30 * index, 0)], noise=5,
+                custom=[(second, -950, 0), (second + 4, 3, 0)])
+    sc.binning_stop(request + 16, request + 64)
+    for index in range(4):
+        sc.hist_check(request + 400, index, 1, extra=2)
+    sc.events(rel=request + 500)
 
 
 def case_registers(sc):

@@ -88,6 +88,48 @@ def test_increment_near_expiry_is_flagged_ambiguous():
     assert model.binned[-1].ambiguous == 1
 
 
+def test_reload_drops_entry_expired_by_the_close():
+    model = slice_model(bin_shift=0)
+    model.queue_event(0, 0, 0)
+    model.queue_event(0, 2, 100)
+    model.queue_event(0, 0, 200, width=60)
+    assert model.binned[-1].reloaded
+    assert model.binned[-1].bins == ()
+    assert model.binned[-1].ambiguous == 0
+
+
+def test_entry_expired_by_the_close_without_reload_is_ambiguous():
+    model = slice_model(bin_shift=0)
+    model.queue_event(0, 0, 0)
+    model.queue_event(0, 0, 200, width=60)
+    assert not model.binned[-1].reloaded
+    assert model.binned[-1].bins == (200,)
+    assert model.binned[-1].ambiguous == 1
+
+
+def test_first_two_events_behind_a_stop_bin_against_each_other():
+    model = SliceModel(config=SliceConfig(bin_shift=0), binning_margin=20)
+    model.queue_event(1, 1, 0)
+    model.stop_binning(1000, 1064)
+    model.queue_event(1, 1, 800, close_cycle=1010)
+    model.queue_event(1, 1, 1040, close_cycle=1044)
+    model.queue_event(1, 1, 1046, close_cycle=1050)
+    assert [entry.bins for entry in model.binned[1:]] == [(), (240,), (246, 6)]
+    assert [entry.ambiguous for entry in model.binned[1:]] == [0, 0, 1]
+
+
+def test_event_waiting_at_the_stop_breaks_the_pair():
+    model = SliceModel(config=SliceConfig(bin_shift=0), binning_margin=20)
+    model.stop_binning(1000, 1064)
+    model.queue_event(0, 0, 980, close_cycle=990)
+    model.queue_event(1, 1, 800, close_cycle=1010)
+    model.queue_event(1, 1, 1040, close_cycle=1044)
+    assert model.binned[-1].bins == (240,)
+    assert model.binned[-1].ambiguous == 1
+    with pytest.raises(ValueError):
+        model.stop_binning(2000, 2000)
+
+
 def test_qcount_bounds_and_write_pointer():
     model = slice_model(bin_shift=0)
     for k in range(34):
