@@ -134,9 +134,16 @@ Retune handshake
 
 ``fe_retune_valid`` is a one-cycle pulse with the new position. The front end
 answers with a one-cycle ``fe_retune_done`` pulse when its receiver has
-switched; the block accepts the answer at any delay of 1 cycle or more. A
-``fe_retune_done`` with no outstanding retune is ignored. The block never
-issues a second retune before the first is done.
+switched; the block accepts the answer at any delay of 1 cycle or more after
+``fe_retune_valid`` was at the pins. It waits without limit, and without an
+answer the classifier's ``STATUS.busy`` stays 1 until a core reset. The block
+never issues a second retune before the first is done. A ``fe_retune_done``
+with no outstanding retune is ignored, with one exception. The classifier
+already waits from 3 cycles before ``fe_retune_valid`` reaches the pins, so a
+``fe_retune_done`` at the pins in those 3 cycles or in the same cycle as
+``fe_retune_valid`` starts the dwell, while the slices ignore it and detect
+nothing until the next ``fe_retune_done``. The front end must not send one
+there.
 
 Samples are attributed as follows, per lane. A sample at the pins before the
 cycle in which ``fe_retune_valid`` is at the pins belongs to the outgoing
@@ -234,12 +241,22 @@ slice 0, 1, 2, 3, classifier, starting after the source last granted. The
 order between sources is otherwise free, and only the order within one source
 is specified.
 
+The merge holds one whole report of each source. A slice's report enters
+arbitration after its fourth ``evt_`` beat and a detection after its ``det_``
+transfer, and that source's port stays not ready until its report is granted.
+At most one word is granted a cycle, into a FIFO of 4 words ahead of the
+``rpt_`` output register. After a core reset the first grant goes to the
+lowest requesting source. No word is granted while the FIFO holds 4 words,
+even in a cycle in which one leaves it. A granted word reaches ``rpt_valid``
+2 cycles after its grant at the earliest.
+
 A stalled report port never stops detection or binning. Every pulse is queued
 and binned whether or not ``rpt_ready`` is high. Each slice keeps a report
-buffer of 4 events; when it is full, a new event's whole report is dropped and
-the slice's ``EVT_DROP`` counter is incremented. No detection report is ever
-dropped: the classifier waits for the merge to accept it and holds its
-matching until then.
+buffer of 4 events, the one being sent included. When it is full, a new
+event's whole report is dropped and the slice's ``EVT_DROP`` counter is
+incremented, unless the last beat of the oldest report leaves in the same
+cycle, which makes room for it. No detection report is ever dropped: the
+classifier waits for the merge to accept it and holds its matching until then.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -270,12 +287,15 @@ A packet that is a response, or a request for another node, leaves on
 is consumed. If no request of this node is in progress, it starts a register
 access and its response (``resp = 1``, same ``write``, ``node`` and
 ``addr``; read data or the write data echoed) is sent in the first ring
-cycle after the access in which no packet is passing through. If an access is
-in progress, the new request is turned into an error response in place, 2
-ring cycles later. The response to a request has ``error = 1`` when the
+cycle after the access in which no packet is passing through. An access is in
+progress from the cycle its request is taken until its response has left. A
+request for node 2 that arrives meanwhile is turned into an error response in
+place, 2 ring cycles later, with its own ``write``, ``addr`` and ``data``
+fields. The response to a request has ``error = 1`` when the
 address maps to no register, when the core domain is in reset or not yet
 initialized (see resets), or when the core domain was reset during the
-access. A write with an error has no effect.
+access. A write with an error has no effect, and a read that was taken and
+ends with an error returns data 0.
 
 Register accesses enter the core domain through a four-phase request and
 acknowledge handshake; request, address and data are held stable from before
@@ -289,7 +309,8 @@ Partition ports
 
 Every partition input and output is registered inside the partition next to
 its pin. The reset ``core_rst_n`` of a partition is synchronous and active
-low, driven from registers in the top.
+low, driven from registers in the top. Each partition registers it once more,
+so a partition enters and leaves reset one cycle after the top's own logic.
 
 ``dfs_slice``
 ~~~~~~~~~~~~~
@@ -424,7 +445,8 @@ low, driven from registers in the top.
 ``dwell_valid`` is driven in the same cycle as ``retune_valid``. A slice takes
 ``dwell_slot`` as the incoming slots of its lanes and applies them at its next
 ``smp_retune_start``; the top's register delays make ``dwell_valid`` arrive no
-later than the marker.
+later than the marker. A second ``dwell_valid`` before the marker replaces the
+slots of the first.
 
 Configuration chain
 ~~~~~~~~~~~~~~~~~~~
@@ -464,10 +486,15 @@ Histogram link
 ~~~~~~~~~~~~~~
 
 The classifier raises ``histN_req_valid`` for one cycle only when it has seen
-``histN_req_ready`` high and has no readout of that slice outstanding. The
-slice drops ``hist_req_ready`` from the cycle after it takes a request until
-its last beat has left, and while it initializes after a reset. A request
-while ``hist_req_ready`` is low is ignored.
+``histN_req_ready`` high and has no readout of that slice outstanding. A
+request at the slice pins in cycle ``p`` is taken when the slice is idle and
+initialized in cycle ``p+1``. ``hist_req_ready`` at the pins shows that state
+one cycle late, so a request is taken exactly when ``hist_req_ready`` is high
+at the pins in cycle ``p+2``, and every other request is ignored. Ready falls
+3 cycles after a request that is taken and rises in the cycle after the last
+beat. A request in the 2 cycles after a taken one is therefore ignored
+although ready is still high, and a request in the cycle before the last beat
+is taken although ready is low.
 
 At a request the slice stops moving events from the queue into binning, lets
 every bank apply every increment already in the dispatch entries and merge
@@ -475,7 +502,9 @@ registers, then reads. The 64 beats follow with no gap (*fixed*,
 ``readout_cycles`` = 64, first beat to last inclusive), ``hist_rsp_last`` with
 the 64th. With ``hist_req_clear`` each bin reads its count and is left at
 zero. Binning resumes after the last read. The readout is a snapshot of every
-event binned before the request and of none after it.
+event that left the queue for binning up to cycle ``p+1`` and of none after
+it. The first beat is at the pins 5 cycles after the request at the earliest,
+when nothing is left to drain.
 
 Pulse-event reports on ``evt_``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -504,6 +533,13 @@ Word addresses are 10 bits. Bits 9:7 select the region.
 
 Unlisted addresses in a region give an error response. Read-only registers
 ignore writes unless a clear on write is stated. Fields not listed read 0.
+
+A read returns every field of the word as it was in one cycle of the access.
+A field that the hardware changes in that cycle may be read before or after
+the change. A written setting applies from the cycle after the write to every
+later use by the hardware. Because the write cycle cannot be placed from the
+ring, a use close to the write may see either value, and the sections below
+say where that matters.
 
 Top (region 0)
 ~~~~~~~~~~~~~~
@@ -546,7 +582,7 @@ Slice (regions 1 to 4, offset ``addr[6:0]``)
    * - 0x00
      - ``SLICE_ID``
      - RO
-     - 0x51
+     - 0x00080051 + 0x100 x ``slice_index``
      - [7:0] 0x51, [9:8] ``slice_index``, [20:16] ``LOOKBACK_DEPTH``
    * - 0x01
      - ``DET_CTRL``
@@ -562,18 +598,20 @@ Slice (regions 1 to 4, offset ``addr[6:0]``)
      - ``MAX_WIDTH``
      - RW
      - 4000
-     - [11:0] samples, at least 2
+     - [11:0] samples, with 0 and 1 acting as 2
    * - 0x04
      - ``SETTLE``
      - RW
      - 40
-     - [11:0] samples ignored after ``fe_retune_done``
+     - [11:0] samples ignored after ``fe_retune_done``, read when it
+       arrives
    * - 0x05
      - ``FLOOR_INIT``
      - RW
      - 64
-     - [23:0] floor of a slot that its lane has not left since reset; a
-       later write applies to every such slot
+     - [23:0] floor of every slot that its lane has not been on since
+       reset, and the starting floor of each lane's first slot. A later
+       write applies to the slots not yet visited
    * - 0x06
      - ``BIN_BASE``
      - RW
@@ -593,17 +631,18 @@ Slice (regions 1 to 4, offset ``addr[6:0]``)
      - ``BIN_LOST``
      - RO, write clears
      - 0
-     - [15:0] events queued but not binned (binning backlog full)
+     - [15:0] events queued but not binned (binning backlog of 8 events
+       full)
    * - 0x0A
      - ``PERF_BIN_LAT``
      - RO, write clears
      - 0
-     - [15:0] largest binning latency seen
+     - [7:0] largest binning latency seen
    * - 0x0B
      - ``PERF_BIN_DRAIN``
      - RO, write clears
      - 0
-     - [15:0] largest drain time seen
+     - [7:0] largest drain time seen
    * - 0x0C
      - ``PERF_ACCEPT``
      - RO, write clears
@@ -613,12 +652,12 @@ Slice (regions 1 to 4, offset ``addr[6:0]``)
      - ``PERF_RD_START``
      - RO, write clears
      - 0
-     - [15:0] request-to-first-beat delay of the last readout
+     - [7:0] request-to-first-beat delay of the last readout
    * - 0x0E
      - ``PERF_RD_CYCLES``
      - RO, write clears
      - 0
-     - [15:0] first beat to last beat of the last readout, inclusive
+     - [7:0] first beat to last beat of the last readout, inclusive
    * - 0x0F
      - ``STATUS``
      - RO
@@ -654,7 +693,20 @@ mix of the old and new mapping.
 
 At the reset value of ``DET_CTRL`` a leading edge needs ``p`` above 8 times
 the floor and the trailing edge comes when ``p`` falls below 4 times the
-floor.
+floor. ``DET_CTRL``, ``FLOOR_MIN`` and ``MAX_WIDTH`` apply to the next sample
+of each lane, also within an open pulse. A pulse is ended by force at the
+joining sample whose width reaches or passes ``MAX_WIDTH``, so a value written
+below the width of an open pulse ends it at its next joining sample.
+
+A clearing write to ``EVT_DROP`` or ``BIN_LOST`` wins over an increment in the
+same cycle, which is lost. A measurement that completes in the cycle in which
+a write clears ``PERF_BIN_LAT``, ``PERF_BIN_DRAIN``, ``PERF_RD_START`` or
+``PERF_RD_CYCLES`` is kept. One that completes in the cycle in which a write
+clears ``PERF_ACCEPT`` is lost.
+
+An event counted in ``BIN_LOST`` is still written to the queue and reported.
+It never becomes an entry of its lane's registers by binning, but a later
+reload of its slot loads it like any other queue entry of the slot.
 
 The ``PERF_*`` registers are measured by the slice itself and are the source of
 the testbench's figures ``bin_latency_cycles`` (``PERF_BIN_LAT``),
@@ -683,12 +735,14 @@ Classifier (region 5, offset ``addr[6:0]``)
      - ``NUM_POS``
      - RW
      - 1
-     - [7:0] positions in the plan, 1 to 128
+     - [7:0] positions in the plan, 1 to 128, with 0 acting as 1 and
+       larger values as 128
    * - 0x02
      - ``DWELL_CYCLES``
      - RW
      - 0x10000
-     - [31:0] dwell length after ``fe_retune_done``
+     - [31:0] dwell length after ``fe_retune_done``, read when it
+       arrives
    * - 0x03
      - ``SERVE``
      - RW
@@ -713,9 +767,11 @@ Classifier (region 5, offset ``addr[6:0]``)
      - ``MANUAL``
      - WO
      -
-     - write: [7] 1 = retune to position [6:0] now, when the scheduler is
-       off and no retune or readout is in progress; [8] 1 = read and match
-       the current position's histograms now (same conditions)
+     - write: [7] 1 = retune to position [6:0] now; [8] 1 = read and
+       match the current position's histograms now. Taken only while
+       ``sched_enable`` and ``STATUS.busy`` are 0, and otherwise ignored
+       without an error. With both bits set only the retune is done.
+       Reads 0.
    * - 0x08 + 4t, t = 0 to 3
      - ``TMPL_RANGE``
      - RW
@@ -740,7 +796,8 @@ Classifier (region 5, offset ``addr[6:0]``)
      - ``CUR_POS``
      - RO
      - 0
-     - [6:0] position of the current dwell, [8] a dwell is active
+     - [6:0] position of the current dwell, [8] waiting for
+       ``fe_retune_done`` or for the end of the dwell
    * - 0x41
      - ``DWELL_COUNT``
      - RO
@@ -750,12 +807,13 @@ Classifier (region 5, offset ``addr[6:0]``)
      - ``DET_COUNT``
      - RO, write clears
      - 0
-     - [15:0] detection reports sent
+     - [15:0] detection reports taken by the report merge
    * - 0x43
      - ``STATUS``
      - RO
      - 0
-     - [0] initialized, [1] busy (retune, dwell or matching in progress)
+     - [0] initialized, [1] busy (position choice, retune, dwell,
+       readout or matching in progress)
    * - 0x48
      - ``STAT_ADDR``
      - RW
@@ -780,8 +838,20 @@ Classifier (region 5, offset ``addr[6:0]``)
 Dwell plan window (regions 6 and 7): word ``addr[7:0]`` is half ``addr[0]``
 (0 low, 1 high) of plan entry ``addr[7:1]``. A write of the low half is held
 in a register; a write of the high half writes the whole entry with the held
-low half. Reads return the stored half. Entry format: lane ``n`` (0 to 7) in
+low half. The held low half is one register for all entries and is not
+reset, so every high-half write must follow a low-half write of the same
+entry. Reads return the stored half. Entry format: lane ``n`` (0 to 7) in
 bits ``8n+7:8n``, channel in the top 5 bits and slot in the low 3 bits.
+
+A clearing write to ``DET_COUNT`` wins over an increment in the same cycle.
+``STAT_LO`` and ``STAT_HI`` are read by two accesses, and an entry updated
+between them gives halves of two updates. They are consistent while
+``STATUS.busy`` is 0. The settings that a dwell uses in its deficit update
+(``SHARE``, ``SERVE``), readout and matching (``TMPL_*``, ``HARM_MIN``,
+``DECAY_SHIFT``, ``CONF_THRESHOLD``) are read as each channel, lane or entry
+is processed, so a write while ``STATUS.busy`` is 1 may apply to part of a
+dwell. ``clear_on_read`` is read once at the start of each dwell's readout,
+for all 8 lanes, and ``NUM_POS`` at the start of each position choice.
 
 Slice behaviour
 ---------------
@@ -874,7 +944,7 @@ Cycle figures
      - 10 (the design gives 6)
      - west pins to west pins
    * - ``bin_latency_cycles``
-     - ``LOOKBACK_DEPTH``
+     - ``LOOKBACK_DEPTH`` (the design gives 3)
      - an event leaving the queue until all its increments are in the
        dispatch entries or banks
    * - ``accept_interval_cycles``
@@ -900,20 +970,50 @@ running.
 ``core_rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer and two distribution stages. Its minimum length is 20 ns, which
 covers 8 ``core_clk`` cycles and 3 ``ring_clk`` cycles, so that the ring side
-has seen it. After release, every histogram bank and the statistics SRAM are
-written to zero, which ends at most ``INIT_CYCLES`` = 300 cycles after the
-first rising ``core_clk`` edge with ``core_rst_n`` high. From that cycle on
-samples are detected, register accesses to core registers are answered, and
-reports can be sent. Before it, samples are ignored, ``fe_agc_hold``,
-``fe_retune_valid`` and ``rpt_valid`` are low, and core register accesses get
-error responses.
+has seen it. From the third rising ``core_clk`` edge after ``core_rst_n``
+falls, ``fe_agc_hold``, ``fe_retune_valid`` and ``rpt_valid`` are low. A word
+waiting at ``rpt_`` is then lost without a transfer, as is every queued event,
+report and histogram count. Registers return to their reset values.
+
+After release, every histogram bank is written to zero (256 cycles) and so is
+the statistics SRAM (128 cycles). All of this ends at most ``INIT_CYCLES`` =
+300 cycles after the first rising ``core_clk`` edge with ``core_rst_n`` high.
+Counting that edge as cycle 0, the ports start as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - first cycle
+   * - ``fe_valid``, ``fe_i``, ``fe_q``
+     - a sample at the pins in cycle 257 is the first that can be detected,
+       and earlier ones are ignored
+   * - ``fe_agc_hold``
+     - can first rise in cycle 263
+   * - ``hist_req_ready`` (slice pins)
+     - high from cycle 261
+   * - ``fe_retune_valid``
+     - low until the scheduler is enabled or ``MANUAL`` is written
+   * - ``rpt_valid``
+     - low until the first report
+   * - ``ring_in`` (core registers)
+     - a request at the pins from cycle 299 on is answered, and an earlier
+       one gets an error response, except as below
+
+Initialization is checked in the core domain when an access starts there, 2
+ring cycles and 2 to 4 ``core_clk`` cycles after its request was at the ring
+pins. A request that arrives up to that delay before cycle 299 may therefore
+be answered or refused.
 
 ``ring_rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer. Its minimum length is 3 ``ring_clk`` cycles. The first ring
 packet that is taken arrives at the fourth rising ``ring_clk`` edge after
-release; earlier packets are lost. A ring reset during an access ends the
-handshake: the core side completes or drops the access and returns to idle
-before the ring side can start a new one; no response is sent for it.
+release. Earlier packets are lost, those passing to other nodes included, and
+``ring_out_valid`` is low until the packet taken at that edge leaves. A ring
+reset during an access ends the handshake and no response is sent for it. The
+core side completes the access if its request had reached the core domain,
+and otherwise never starts it. A request taken after the ring reset waits
+until the core side is idle.
 
 A core reset during an access sends an error response for it. A core reset
 that comes after the core side has finished the access, while the response
@@ -922,10 +1022,6 @@ normal response; a normal read response then carries the correct data. A
 register write that has reached the core chain before the core reset may or
 may not take effect (the register is reset anyway), and a write cut by a ring
 reset leaves its register with either the old or the new value.
-
-A request that arrives within 3 ring cycles after the core's initialization
-ends may still be answered with an error, because the ring side sees the end
-of initialization through its synchronizer.
 
 Classifier behaviour
 --------------------
@@ -955,7 +1051,10 @@ initialized, it repeats the following dwell.
 Clearing ``sched_enable`` lets the current dwell finish. With the scheduler
 off, ``MANUAL`` can issue step 3 for a given position, or steps 5 and 6 for
 the current position. The sequence of positions depends only on the plan,
-``SHARE`` and ``SERVE``, not on timing.
+``SHARE`` and ``SERVE``, not on timing. Until the first retune after a core
+reset the classifier takes every lane as on slot 0 of channel 0, so steps 5
+and 6 issued by ``MANUAL`` then read slot 0 of each slice for both of its
+lanes and update the statistics of channel 0 only.
 
 Matching
 ~~~~~~~~
@@ -998,7 +1097,11 @@ Resources shared by two requesters
        wait in the queue
    * - histogram banks
      - ``HIST_DATA`` read against binning or readout
-     - the register read waits until the bank is idle
+     - the register read waits until the bank has no increment of its own in
+       flight and the readout does not use the port in that cycle. It counts
+       every increment that the bank has taken, and none still held in the
+       dispatch entries. It can fall between the reads of a readout without
+       clear, and waits for the last read of one with clear
    * - look-back registers
      - retune against queued events of the outgoing slot
      - queued events keep the slot they were detected in and are binned
@@ -1008,14 +1111,35 @@ Resources shared by two requesters
      - retune or blanking
      - closed as a truncated event of the slot it opened in
    * - queue SRAM
-     - event write, binning read, reload read, expiry sweep
-     - order is free; every event is written within 8 cycles of its close
+     - event write, reload read, expiry sweep
+     - an event is written 6 cycles after its closing sample or retune marker
+       was at the west pins, and lane 1's one cycle later when both lanes
+       close together. A reload read waits for a cycle without a write, and
+       the sweep for a cycle without either
+   * - queue slot
+     - event write to a full slot, against reload and sweep
+     - the oldest entry is overwritten and the count stays 32. A reload
+       skips an entry overwritten before it was read, and a sweep that read
+       an entry since overwritten removes nothing
+   * - binning backlog
+     - event write against a full backlog of 8
+     - the event is not binned and counts in ``BIN_LOST``, unless an event
+       leaves the backlog in the same cycle
+   * - one slot on both lanes of a slice
+     - events of the two lanes
+     - both lanes' events are binned into the slot in queue order as one
+       stream, each against the newest entries of the slot, and every change
+       of lane reloads. The classifier reads the slot twice, and with
+       ``clear_on_read`` the second read holds only what was binned between
+       the two
    * - statistics SRAM
      - matching against ``STAT_*`` read
-     - the register read waits for the matching step
+     - the register read is served before the next entry is read, at most 8
+       cycles later, and that entry waits for it
    * - dwell plan SRAM
      - scheduler read against a register access
-     - the register access waits; a write lands before the next dwell's
+     - the register access waits while the scheduler chooses a position or
+       loads the chosen entry. A write lands before the next dwell's
        position choice only if it completes before that choice starts
    * - report port
      - 5 sources
