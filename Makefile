@@ -45,6 +45,7 @@ include tests/scan_shift.mk
 include scripts/layout.mk
 include flow/flat_timing.mk
 include signoff.mk
+include flow/handoff.mk
 
 # synthesis
 synth: $(SDC) $(FAST_MACRO_LIBS)
@@ -174,10 +175,19 @@ TOP_CORES = 8
 TOP_SOUTH_STRIP = 14
 TOP_CHANNEL = 7
 
+# The top frees the HB1 and HB2 delay cells, which the platform bars with the
+# other *xp* cells, for hold repair on its west inputs: HB2xp67 gives 18.2 ps
+# at FF for the 0.073 um2 of a BUFx2, which gives 12.8 ps. HB3 and HB4 stay
+# barred, since one of them alone took the setup slack that hold repair keeps
+# and left the repair stuck.
+TOP_XP_FAMILIES = A2O1A1I A2O1A1O1I AOI HA INV MAJI NAND NOR O2A1O1I OAI XNOR XOR
+TOP_DONT_USE = *x1p*_ASAP7* $(foreach family,$(TOP_XP_FAMILIES),$(family)*xp*_ASAP7*) HB3xp67_ASAP7* HB4xp67_ASAP7* \
+	SDF* ICG* DFFHQx4* DFFLQx4*
+
 TOP_ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) DFS_BUILD=$(abspath $(TOP_BUILD)) \
 	DFS_VIEWS=$(abspath $(TOP_VIEWS)) SDC_FILE=$(abspath $(TOP_SDC)) NUM_CORES=$(TOP_CORES) \
-	DFS_SOUTH_STRIP=$(TOP_SOUTH_STRIP) DFS_CHANNEL=$(TOP_CHANNEL) DONT_USE_CELLS='$(DONT_USE)'
+	DFS_SOUTH_STRIP=$(TOP_SOUTH_STRIP) DFS_CHANNEL=$(TOP_CHANNEL) DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_ORFS_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW))/
 
 # a partition's views come from its routed database with its parasitics; TOP_VIEW_STAGE=cts or place
@@ -221,7 +231,7 @@ top-synth: top-views
 		--inputs $(shell python3 flow/scripts/rtl_files.py dfs_top $(RTL_DIRS)) $(TOP_SDC) $(TOP_CONFIG) \
 		$(TOP_FLOW)/stubs.py $(TOP_FLOW)/parasitics.tcl flow/scripts/parasitics.tcl flow/scripts/scan_swap.tcl \
 		$(TOP_VIEW_FILES) \
-		--outputs $(TOP_BUILD)/synth.odb --values "$(DONT_USE)" -- $(MAKE) --no-print-directory run-top-synth
+		--outputs $(TOP_BUILD)/synth.odb --values "$(TOP_DONT_USE)" -- $(MAKE) --no-print-directory run-top-synth
 
 run-top-synth:
 	python3 $(TOP_FLOW)/stubs.py --rtl rtl --out $(TOP_BUILD)/stubs $(TOP_PARTITIONS)
@@ -239,7 +249,7 @@ top-floorplan: top-synth
 		--inputs $(TOP_BUILD)/synth.odb $(TOP_CONFIG) $(TOP_VIEW_FILES) $(TOP_FLOW)/parasitics.tcl \
 		flow/scripts/parasitics.tcl $(addprefix $(TOP_FLOW)/,die_area.py floorplan.tcl partitions.tcl pins.tcl \
 		blockages.tcl pdn.tcl) \
-		--outputs $(TOP_BUILD)/floorplan.odb --values "$(DONT_USE)" $(TOP_SOUTH_STRIP) $(TOP_CHANNEL) \
+		--outputs $(TOP_BUILD)/floorplan.odb --values "$(TOP_DONT_USE)" $(TOP_SOUTH_STRIP) $(TOP_CHANNEL) \
 		-- $(MAKE) --no-print-directory run-top-floorplan
 
 run-top-floorplan:
@@ -253,9 +263,10 @@ run-top-floorplan:
 top-place: top-floorplan
 	$(STAGE) --name dfs_top/place --stamp $(TOP_BUILD)/place.stamp \
 		--inputs $(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) $(TOP_FLOW)/parasitics.tcl flow/scripts/parasitics.tcl \
-		$(addprefix $(TOP_FLOW)/,global_place_pre.tcl scan_enable_release.tcl scan_stitch.tcl place_repair.tcl \
+		$(addprefix $(TOP_FLOW)/,global_place_pre.tcl scan_enable_release.tcl global_place_post.tcl west_registers.tcl \
+		scan_stitch.tcl place_repair.tcl \
 		place_report.tcl image.tcl) \
-		--outputs $(TOP_BUILD)/place.odb --values "$(DONT_USE)" -- $(MAKE) --no-print-directory run-top-place
+		--outputs $(TOP_BUILD)/place.odb --values "$(TOP_DONT_USE)" -- $(MAKE) --no-print-directory run-top-place
 
 run-top-place:
 	$(TOP_ORFS) clean_place
@@ -273,7 +284,7 @@ top-cts: top-place
 		--inputs $(TOP_BUILD)/place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl \
 		flow/scripts/cts_post.tcl \
 		flow/scripts/timing_summary.tcl $(TOP_VIEW_FILES) \
-		--outputs $(TOP_BUILD)/cts.odb --values "$(DONT_USE)" -- $(MAKE) --no-print-directory run-top-cts
+		--outputs $(TOP_BUILD)/cts.odb --values "$(TOP_DONT_USE)" -- $(MAKE) --no-print-directory run-top-cts
 
 run-top-cts:
 	$(TOP_ORFS) clean_cts
@@ -285,9 +296,10 @@ run-top-cts:
 # global route, repair, fill, detailed route and antenna repair
 top-route: top-cts
 	$(STAGE) --name dfs_top/route --stamp $(TOP_BUILD)/route.stamp \
-		--inputs $(TOP_BUILD)/cts.odb $(TOP_CONFIG) flow/scripts/global_route_pre.tcl \
+		--inputs $(TOP_BUILD)/cts.odb $(TOP_CONFIG) $(TOP_FLOW)/global_route_pre.tcl flow/scripts/global_route_pre.tcl \
+		$(TOP_FLOW)/global_route_post.tcl \
 		flow/scripts/global_route_post.tcl flow/scripts/detail_route_pre.tcl flow/scripts/timing_summary.tcl \
-		--outputs $(TOP_BUILD)/route.odb --values "$(DONT_USE)" -- $(MAKE) --no-print-directory run-top-route
+		--outputs $(TOP_BUILD)/route.odb --values "$(TOP_DONT_USE)" -- $(MAKE) --no-print-directory run-top-route
 
 run-top-route:
 	$(TOP_ORFS) clean_route
@@ -300,7 +312,7 @@ top-final: top-route
 	$(STAGE) --name dfs_top/final --stamp $(TOP_BUILD)/final.stamp \
 		--inputs $(TOP_BUILD)/route.odb $(TOP_CONFIG) flow/scripts/final_timing.tcl flow/scripts/timing_summary.tcl \
 		$(foreach p,$(TOP_PARTITIONS),build/$(p)/final.gds) \
-		--outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds --values "$(DONT_USE)" \
+		--outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds --values "$(TOP_DONT_USE)" \
 		-- $(MAKE) --no-print-directory run-top-final
 
 run-top-final:

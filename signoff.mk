@@ -13,7 +13,7 @@ define signoff_step
 
 endef
 
-.PHONY: signoff signoff-build signoff-runs signoff-checks
+.PHONY: signoff signoff-build signoff-runs signoff-checks $(addprefix signoff-build-,$(SIGNOFF_PARTITIONS))
 
 signoff:
 	@rm -rf $(SIGNOFF_OUT)
@@ -21,14 +21,18 @@ signoff:
 	@cat $(SIGNOFF_OUT)/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt
 
+# the partitions build side by side (8 and 4 threads), the top after both
 signoff-build:
-	$(foreach p,$(SIGNOFF_PARTITIONS),$(call signoff_step,build-$(p),$(MAKE) --no-print-directory final final-image LEVEL=$(p)))
+	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-build-,$(SIGNOFF_PARTITIONS))
 	$(call signoff_step,build-dfs_top,$(MAKE) --no-print-directory top-final top-image)
+
+$(addprefix signoff-build-,$(SIGNOFF_PARTITIONS)): signoff-build-%:
+	$(call signoff_step,build-$*,$(MAKE) --no-print-directory final final-image LEVEL=$*)
 
 # partitions first, since the top's levels check reads their verdicts
 signoff-runs:
-	$(foreach p,$(SIGNOFF_PARTITIONS),$(call signoff_step,signoff-$(p),signoff run signoff/$(p).toml -j 8 --record))
-	$(call signoff_step,signoff-dfs_top,signoff run signoff/dfs_top.toml -j 8 --record)
+	$(foreach p,$(SIGNOFF_PARTITIONS),$(call signoff_step,signoff-$(p),signoff run signoff/$(p).toml -j 12 --record))
+	$(call signoff_step,signoff-dfs_top,signoff run signoff/dfs_top.toml -j 12 --record)
 
 signoff-checks:
 	$(call signoff_step,reset-x,$(MAKE) --no-print-directory reset-x)

@@ -28,7 +28,7 @@ Instantiation
        ``fe_retune_done`` in, ``fe_agc_hold[7:0]``, ``fe_retune_valid``,
        ``fe_retune_position[6:0]`` out
      - ``core_clk``
-     - M4
+     - M4 and M6
    * - north
      - ``tx_blank[2:0]``, ``rpt_ready`` in, ``rpt_valid``,
        ``rpt_data[63:0]`` out
@@ -49,6 +49,28 @@ Instantiation
 Lane ``n`` of the front end is in bits ``12n+11:12n`` of ``fe_i`` and
 ``fe_q``, and in bit ``n`` of ``fe_valid`` and ``fe_agc_hold``. Slice ``s``
 serves lanes ``2s`` and ``2s+1``.
+
+The west edge is divided into nine windows of 20.667 um from y = 2 um to
+y = 188 um. The lowest holds the retune ports, and the others hold lanes 7
+to 0 from south to north, so that the lanes of the far slices are nearest
+the south strip. Within a window the pins are spread evenly and alternate
+between M4 and M6, in this order: ``fe_valid[n]``, ``fe_i`` from bit
+``12n``, ``fe_q`` from bit ``12n``, ``fe_agc_hold[n]`` (retune window:
+``fe_retune_done``, ``fe_retune_valid``, ``fe_retune_position[0]`` to
+``[6]``). Each port's register stands beside its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - ports
+     - y (um)
+   * - 0
+     - retune
+     - 2.000 to 22.667
+   * - 1 to 8
+     - lane ``8 - w`` for window ``w``
+     - ``2 + 20.667 w`` to ``2 + 20.667 (w + 1)``
 
 Clocks and resets
 -----------------
@@ -265,25 +287,131 @@ chain. The chain lengths and the chain of each partition are listed in
 Hand-off views
 --------------
 
-Each revision (base and ECO) is handed over with its sign-off result and
-the following views of ``dfs_top``.
+Every level is handed over in two revisions, base and ECO, each with the
+views below and the report of its own sign-off run. ``make handoff`` writes
+them from the final database of each level to
+``build/handoff/REVISION/LEVEL/``. ``HANDOFF_REVISIONS="base eco"`` adds the
+ECO revision, and ``HANDOFF_LEVELS`` and ``HANDOFF_BUILD`` select the levels
+and the output folder. The views of ``dfs_top`` hold the partitions as cells,
+so timing inside the block needs the partition views of the same revision
+as well.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
+     - corners and modes
      - contents
    * - GDS
-     - the full layout with the partitions merged
+     - ``LEVEL.gds``
+     - none
+     - final layout, for ``dfs_top`` with the partitions merged
    * - LEF
-     - outline, signal pins on M4 (west and east) and M5 (north and south),
-       supply pins on M9, obstructions up to M9
+     - ``LEVEL.lef``
+     - none
+     - abstract with the outline, the pins and an obstruction over every
+       layer in use. For ``dfs_top``, signal pins on M4 and M6 (west), M4
+       (east) and M5 (north and south), supply pins on M9, obstructions up
+       to M9
    * - Liberty
-     - timing at the slow (SS, 0.63 V, 100 C) and fast (FF) corners in
-       ``func``
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - SS, TT, FF, both modes
+     - timing model of the routed level
    * - Verilog
-     - gate-level netlist of the top and of each partition
+     - ``LEVEL.v``
+     - none
+     - final netlist without taps, fill and decaps
    * - SPEF
-     - extracted parasitics of the top and of each partition
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - SS, TT, FF
+     - extracted parasitics, one extraction for all corners
    * - SDC
-     - the ``func`` and ``shift`` constraints as signed off
+     - ``LEVEL_MODE_CORNER.sdc``
+     - ``func`` and ``shift`` at SS, TT and FF
+     - constraints of the mode as read on the routed level
+   * - sign-off report
+     - ``signoff/report.json``
+     - all
+     - verdict, figures and checks of the revision's sign-off run
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - library
+     - supply
+     - temperature
+   * - ``slow``
+     - SS
+     - 0.63 V
+     - 100 C
+   * - ``typ``
+     - TT
+     - 0.70 V
+     - 25 C
+   * - ``fast``
+     - FF
+     - 0.77 V
+     - 0 C
+
+The Liberty views are written by OpenSTA from the routed database with its
+extracted parasitics and propagated clocks, one corner per session, because
+with several corners loaded the fast view gets the slow clock-to-output
+times. They are written from the level's SDC without case analysis, so they
+hold the arcs of both modes, and without the input driving cells, because
+the model would otherwise count each port's driver into its arcs, and the
+clock port's into every arc. The clock source latency is zero, and the
+insertion delay of each clock is given as the clock tree path of its pin.
+Clock uncertainty and the transition limit are not part of the views and are
+given in the SDC. The SRAMs inside the partitions have a typical view only,
+so arcs through them are estimates at SS and FF. The views of ``dfs_top``
+are written with the partition views that the top was built and signed off
+with.
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level
+are copies of the extraction made in the final stage.
+
+The SDC files are written by OpenSTA after the mode's constraints have been
+read on the routed database with its parasitics and built clock trees, as in
+sign-off. Port delays count from the clock pin of the register nearest the
+mean clock arrival at that corner, which is named as the reference pin, so
+each corner has its own file. The SRAM derates name the cell in any library,
+because the fast corner reads the SRAM views under renamed libraries. Note
+that in ``shift`` OpenSTA passes no clock through a clock gate whose scan
+enable is held high, so the registers behind the gates are left out of that
+mean. The reference register can then differ from the one chosen by
+sign-off, by 0.2 ps of latency in the classifier.
+
+``make handoff`` stops when the revision's sign-off report is missing or was
+made on another database or GDS, when the SPEF leaves a driver with loads
+unannotated, and when a revision that was asked for has no database. A
+verdict other than PASS does not stop it.
+
+The ECO revision differs from the base as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - ECO
+   * - database
+     - ``build/LEVEL/``
+     - ``build/LEVEL_eco/``
+   * - sign-off configuration
+     - ``LEVEL``
+     - ``LEVEL_eco``
+   * - hold uncertainty in the SDC
+     - 5 ps
+     - 10 ps
+   * - transition limit in the SDC
+     - 120 ps
+     - 90 ps
+   * - pins, outline, macros and clock trees
+     - as built
+     - same as base
+
+The ECO adds, resizes and moves cells, so the GDS, netlist, SPEF and Liberty
+views of the two revisions differ, while the LEF keeps the base's outline and
+pins.

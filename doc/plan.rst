@@ -521,6 +521,18 @@ east-west, which gives 20.8 + 15.6 = 36.5 tracks per um, or about 27 usable
 tracks per um at the platform's global-route adjustment of 0.25. The strips
 are sized for their wires rather than their logic.
 
+The west strip is the column between the die edge and ``u_slice0``, with
+5.5 um of rows. The 217 front-end pins are spread over the whole edge in
+nine windows of 20.7 um, the retune ports at the south end and lanes 7 to 0
+above them, so that the lanes of the far slices are nearest the south strip.
+A window's pins alternate between M4 and M6 (about 0.8 um apart), and each
+port's register stands beside its pin. Every net between the column and the
+rest of the die turns at the foot of the column through a pair of inverters,
+because the resizer otherwise buffers it along a Steiner tree that crosses
+the partitions, where no horizontal top layer exists. The column's
+registers have a clock branch of their own, balanced to the same mean
+arrival as the other branches.
+
 .. list-table::
    :header-rows: 1
 

@@ -27,18 +27,18 @@ dfs_slice,bench_bin_latency_cycles,3
 dfs_slice,bench_lookback_depth,8
 dfs_slice,bench_readout_cycles,64
 dfs_slice,bench_readout_start_cycles,5
-dfs_slice,cell_area_um2,4800.61
+dfs_slice,cell_area_um2,4720.1
 dfs_slice,core_area_um2,11521.5
 dfs_slice,die_area_um2,12047.6
 dfs_slice,excepted_endpoints,0
 dfs_slice,exceptions,2
-dfs_slice,hold_slack_ns,0.002515
+dfs_slice,hold_slack_ns,0.006085
 dfs_slice,period_ns,0.941
-dfs_slice,power_mw,29.7002
-dfs_slice,setup_slack_ns,-0.006946
-dfs_slice,synth_cells,30412
-dfs_slice,timed_endpoints,17104
-dfs_slice,wire_length_um,158166
+dfs_slice,power_mw,29.6874
+dfs_slice,setup_slack_ns,0.016707
+dfs_slice,synth_cells,30284
+dfs_slice,timed_endpoints,17136
+dfs_slice,wire_length_um,156877
 dfs_top,accept_interval_over_half_depth_cycles,0
 dfs_top,bench_accept_interval_cycles,4
 dfs_top,bench_accept_interval_one_bank_cycles,1

@@ -51,7 +51,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(DFS_TOP_FLOW)/global_place_pre.tcl
 export PRE_RESIZE_TCL = $(DFS_TOP_FLOW)/scan_enable_release.tcl
 export SKIP_LAST_GASP = 1
-export POST_GLOBAL_PLACE_TCL = $(DFS_TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DFS_TOP_FLOW)/global_place_post.tcl
+export DFS_WEST_TURN_CELL = INVx4_ASAP7_75t_R
 # the top's own chains: core_clk flops on scan ports 48 to 50, ring_clk flops on 51
 export DFS_SCAN_DOMAINS = core_clk 48 3 ring_clk 51 1
 export DFS_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
@@ -65,20 +66,27 @@ export DFS_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DFS_TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(DFS_TOP_FLOW)/cts_post.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets {clk_south clk_north ring_clk}
+# Leaves are clustered within 30 um and tree wires buffered every 40 um, and
+# the post-tree hook splits any leaf still wider than DFS_LEAF_SPAN.
+export DFS_CTS_CLUSTERING ?= -sink_clustering_max_diameter 30 -sink_clustering_size 20 -distance_between_buffers 40
+export CTS_ARGS = -sink_clustering_enable $(DFS_CTS_CLUSTERING) -repair_clock_nets \
+	-clk_nets {clk_south clk_north ring_clk $(foreach tap,0 1 2 3,clk_west_tap_$(tap)) $(foreach tap,0 1 2 3 4 5 6 7,clk_south_tap_$(tap))}
+export DFS_LEAF_SPAN = 30
 export DFS_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export DFS_TRUNK_DELAY = BUFx2_ASAP7_75t_R
 export DFS_TRUNK_TOLERANCE = 8
+export DFS_WEST_LEAD = 15
 export DFS_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 5
-export SETUP_SLACK_MARGIN = 0
+# setup is repaired 15 ps past the limit, as in the partitions
+export SETUP_SLACK_MARGIN = 15
 export DFS_SLEW_MARGIN = 29
 export DFS_CLOCK_PORT_BUFFER = BUFx12_ASAP7_75t_L
 
 # routing
 export DFS_ROUTE_HOLD_MARGIN = 22
-export PRE_GLOBAL_ROUTE_TCL = $(DFS_SCRIPTS)/global_route_pre.tcl
-export POST_GLOBAL_ROUTE_TCL = $(DFS_SCRIPTS)/global_route_post.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DFS_TOP_FLOW)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DFS_TOP_FLOW)/global_route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(DFS_SCRIPTS)/detail_route_pre.tcl
 
 # final

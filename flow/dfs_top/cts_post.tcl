@@ -87,6 +87,125 @@ proc balance { root_name pins target } {
     $root_name [mean_arrival $pins] $target]
 }
 
+# leaves no longer than the span limit
+# The tree builder clusters the strips' sparse registers by count, and one
+# leaf reached over 100 um of the south strip. A leaf whose registers spread
+# wider is cut along its longer side, and every part after the first gets a
+# copy of the leaf buffer at its centre, fed from the same parent net. The
+# tree builder's dummy loads go with their part, and the wire buffers of its
+# net repair are taken out of the leaf first.
+proc split_leaf { net limit } {
+  set block [ord::get_db_block]
+
+  # wire buffers that the tree builder's net repair hung on the leaf
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match wire* [$inst getName]] } {
+      set behind [[$inst findITerm Y] getNet]
+      foreach load [$behind getITerms] {
+        if { [$load getInst] != $inst } {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $behind
+    }
+  }
+
+  set driver "NULL"
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2 } {
+    return 0
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set axis [expr { $width >= $height ? 0 : 1 }]
+  if { max($width, $height) <= $limit } {
+    return 0
+  }
+  set ordered [lsort -command [list compare_along $axis] $sinks]
+  set parts {}
+  set part {}
+  set start ""
+  foreach iterm $ordered {
+    set position [lindex [[$iterm getInst] getLocation] $axis]
+    if { $start != "" && $position - $start > $limit } {
+      lappend parts $part
+      set part {}
+      set start ""
+    }
+    if { $start == "" } {
+      set start $position
+    }
+    lappend part $iterm
+  }
+  lappend parts $part
+  set feed [[$driver findITerm A] getNet]
+  set master [$driver getMaster]
+  set index 0
+  foreach part $parts {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $part {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr { $sum_x / [llength $part] }]
+    set y [expr { $sum_y / [llength $part] }]
+    if { $index == 0 } {
+      $driver setLocation $x $y
+    } else {
+      set buffer [odb::dbInst_create $block $master [$driver getName]_part_$index]
+      set output [odb::dbNet_create $block [$net getName]_part_$index]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $output
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    incr index
+  }
+  return [expr { [llength $parts] - 1 }]
+}
+
+proc compare_along { axis a b } {
+  return [expr { [lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis] }]
+}
+
+set limit [ord::microns_to_dbu $::env(DFS_LEAF_SPAN)]
+set added 0
+set split 0
+foreach net [$block getNets] {
+  if { [$net getSigType] == "CLOCK" && [string match clknet_*leaf* [$net getName]] } {
+    set parts [split_leaf $net $limit]
+    if { $parts > 0 } {
+      incr split
+      incr added $parts
+    }
+  }
+}
+puts "cts_post: $split leaves wider than $::env(DFS_LEAF_SPAN) um split, $added leaf buffers added"
+
 # The partitions' registers are the target: each partition's clock pin
 # arrival plus the insertion delay of its view. The north strip's registers
 # are fed up the channel and the south strip's from the trunk, and each group
@@ -104,13 +223,12 @@ foreach inst [$block getInsts] {
   }
 }
 set target [expr { $total / $partitions }]
-foreach iterm [[$block findNet clk_south_regs] getITerms] {
-  if { [$iterm isOutputSignal] } {
-    set south_root [[$iterm getInst] getName]
-  }
-}
 balance clk_trunk_north [registers_below clk_north] $target
-balance $south_root [registers_below clk_south_regs] $target
+# The column's branch carries more wire than the others, so it falls behind
+# them at FF, where cell delays shrink and wire delays do not. It is set
+# DFS_WEST_LEAD ahead at SS, which its inputs' 270 ps of setup slack allows.
+balance clk_trunk_west [registers_below clk_west] [expr { $target - $::env(DFS_WEST_LEAD) }]
+balance clk_trunk_south_regs [registers_below clk_south_regs_root] $target
 detailed_placement
 
 source $::env(DFS_SCRIPTS)/cts_post.tcl

@@ -23,6 +23,36 @@ proc trunk_buffer { name x y input output_name } {
   return $output
 }
 
+# A binary tree of trunk buffers along a strip, each one halfway along the
+# part of the strip that it serves, so that every tap is reached over the same
+# wire length. Returns the tap nets, which the tree builder works below.
+proc strip_taps { name axis low high across levels input } {
+  set nets [list $input]
+  set bounds [list [list $low $high]]
+  for { set level 1 } { $level <= $levels } { incr level } {
+    set next_nets {}
+    set next_bounds {}
+    foreach net $nets bound $bounds {
+      lassign $bound start end
+      set middle [expr { ($start + $end) / 2 }]
+      foreach {part_start part_end} [list $start $middle $middle $end] {
+        set position [expr { ($part_start + $part_end) / 2 }]
+        set index [llength $next_nets]
+        set output_name [expr { $level == $levels ? "${name}_tap_$index" : "${name}_${level}_$index" }]
+        if { $axis == "x" } {
+          lappend next_nets [trunk_buffer $output_name $position $across $net $output_name]
+        } else {
+          lappend next_nets [trunk_buffer $output_name $across $position $net $output_name]
+        }
+        lappend next_bounds [list $part_start $part_end]
+      }
+    }
+    set nets $next_nets
+    set bounds $next_bounds
+  }
+  return $nets
+}
+
 # channel between partitions nearest the clock pin, for the wire to the north strip
 set edges {}
 foreach inst [$block getInsts] {
@@ -52,20 +82,64 @@ set riser [trunk_buffer clk_trunk_riser_0 $channel_x [expr { $partition_low + $s
 set riser [trunk_buffer clk_trunk_riser_1 $channel_x [expr { $partition_low + 2 * $span / 3 }] $riser clk_riser_1]
 set north_net [trunk_buffer clk_trunk_north $port_x [expr { $partition_high + $row_height }] $riser clk_north]
 
+# The front-end registers stand beside their pins along the west edge and
+# get a branch of their own, fed along the south strip and up the column in
+# steps of 60 um at most, so that no leaf of the south tree reaches them.
+set west_edge [lindex [lsort -integer -index 0 $edges] 0 0]
+set column_x [expr { ([$core xMin] + $west_edge) / 2 }]
+set feed_y [expr { [$core yMin] + $row_height }]
+set step [ord::microns_to_dbu 60.0]
+set steps [expr { int(ceil(double($port_x - $column_x) / $step)) }]
+set west_net $port_net
+for { set index 1 } { $index <= $steps } { incr index } {
+  set x [expr { $port_x - ($port_x - $column_x) * $index / $steps }]
+  set west_net [trunk_buffer clk_trunk_west_$index $x $feed_y $west_net clk_west_$index]
+}
+set steps [expr { int(ceil(double($middle_y - $feed_y) / $step)) }]
+for { set index 1 } { $index < $steps } { incr index } {
+  set y [expr { $feed_y + ($middle_y - $feed_y) * $index / $steps }]
+  set west_net [trunk_buffer clk_trunk_west_up_$index $column_x $y $west_net clk_west_up_$index]
+}
+set west_net [trunk_buffer clk_trunk_west $column_x $middle_y $west_net clk_west]
+
+# The column is 186 um tall, and the tree builder left leaves there that
+# hung 100 um from their parent, so the column is served by four taps.
+set column_low [$core yMin]
+set column_span [expr { [$core yMax] - [$core yMin] }]
+set west_taps [strip_taps clk_west y $column_low [$core yMax] $column_x 2 $west_net]
+
+# South strip registers
+# The tree builder clustered the strip's registers into leaves up to 190 um
+# long. They are served by eight taps along the strip instead, fed from a
+# root at the clock pin, and the partitions keep clk_south to themselves.
+set strip_low $west_edge
+set strip_span [expr { [$core xMax] - $west_edge }]
+set south_root [trunk_buffer clk_trunk_south_regs $port_x $feed_y $port_net clk_south_regs_root]
+set south_taps [strip_taps clk_south x $strip_low [$core xMax] [expr { $feed_y + $row_height }] 3 $south_root]
+
 set south 0
 set north 0
+set west 0
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
   if { [string match clk_trunk_* [$inst getName]] } {
     continue
   }
   $iterm disconnect
-  if { [[$inst getMaster] isBlock] || [lindex [$inst getLocation] 1] < $middle_y } {
+  if { ![[$inst getMaster] isBlock] && [lindex [$inst getLocation] 0] < $west_edge } {
+    set index [expr { min(3, max(0, int(4.0 * ([lindex [$inst getLocation] 1] - $column_low) / $column_span))) }]
+    $iterm connect [lindex $west_taps $index]
+    incr west
+  } elseif { [[$inst getMaster] isBlock] } {
     $iterm connect $south_net
+    incr south
+  } elseif { [lindex [$inst getLocation] 1] < $middle_y } {
+    set index [expr { min(7, max(0, int(8.0 * ([lindex [$inst getLocation] 0] - $strip_low) / $strip_span))) }]
+    $iterm connect [lindex $south_taps $index]
     incr south
   } else {
     $iterm connect $north_net
     incr north
   }
 }
-puts "cts_pre: $south sinks on clk_south, $north on clk_north, riser in the channel at x [ord::dbu_to_microns $channel_x]"
+puts "cts_pre: $south sinks on clk_south and its eight register taps, $north on clk_north, $west on the four taps of clk_west, riser in the channel at x [ord::dbu_to_microns $channel_x]"
