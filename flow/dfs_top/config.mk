@@ -73,7 +73,10 @@ export CTS_ARGS = -sink_clustering_enable $(DFS_CTS_CLUSTERING) -repair_clock_ne
 	-clk_nets {clk_south clk_north ring_clk $(foreach tap,0 1 2 3,clk_west_tap_$(tap)) $(foreach tap,0 1 2 3 4 5 6 7,clk_south_tap_$(tap))}
 export DFS_LEAF_SPAN = 30
 export DFS_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
-export DFS_TRUNK_DELAY = BUFx2_ASAP7_75t_R
+# Branches are delayed with big buffers, like the trunk stages, because a
+# chain of BUFx2 shrinks to 0.4 of its SS delay at FF and a trunk stage only
+# to 0.7, which left the column's registers 42 ps late at FF.
+export DFS_TRUNK_DELAY = BUFx12_ASAP7_75t_R
 export DFS_TRUNK_TOLERANCE = 8
 export DFS_WEST_LEAD = 15
 export DFS_FLOW_SDC = $(SDC_FILE)

@@ -210,6 +210,10 @@ puts "cts_post: $split leaves wider than $::env(DFS_LEAF_SPAN) um split, $added 
 # arrival plus the insertion delay of its view. The north strip's registers
 # are fed up the channel and the south strip's from the trunk, and each group
 # is delayed ahead of its own root to meet that target.
+# The clock port's buffer is only put in later, by the shared hook. Until then
+# the SDC's small driving cell drives the whole trunk, which made the branches
+# read 86 ps late and unevenly, so the port is driven by that buffer meanwhile.
+set_driving_cell -lib_cell $::env(DFS_CLOCK_PORT_BUFFER) -pin Y [get_ports core_clk]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set total 0.0
