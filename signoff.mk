@@ -47,7 +47,6 @@ signoff-checks:
 	$(call signoff_step,eco-trial-dfs_top,$(MAKE) --no-print-directory eco-trial eco-trial-check LEVEL=dfs_top \
 		ODB=build/dfs_top/route.odb SPEF=build/dfs_top/results/asap7/dfs_top/base/6_final.spef)
 	$(call signoff_step,eco-trial-bad,$(MAKE) --no-print-directory eco-trial-bad LEVEL=dfs_classifier)
-	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,eco-counts-$(l),$(MAKE) --no-print-directory eco-counts LEVEL=$(l)))
 	$(call signoff_step,eco-counts-same,$(MAKE) --no-print-directory eco-counts-same LEVEL=dfs_classifier)
 	$(call signoff_step,eco-counts-bad,$(MAKE) --no-print-directory eco-counts-bad LEVEL=dfs_classifier)
 	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
@@ -57,7 +56,12 @@ signoff-checks:
 
 ECO_COUNTS_OUT = build/eco_counts
 
-.PHONY: eco-counts eco-counts-same eco-counts-bad
+.PHONY: eco-counts eco-counts-same eco-counts-bad signoff-eco-counts
+
+# the ECO revision's counts, once its databases are built
+signoff-eco-counts:
+	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,eco-counts-$(l),$(MAKE) --no-print-directory eco-counts LEVEL=$(l)))
+
 
 # cells that the ECO added, resized and moved, against the frozen base database
 eco-counts:

@@ -104,7 +104,22 @@ foreach inst [$block getInsts] {
 remove_fillers
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Old cells that the repair left alone are locked while the new and resized
+# ones are legalized, because a free detailed placement moved 3.8% of the top.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+    && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set figures [dict merge $figures [timing_figures after]]
