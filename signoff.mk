@@ -27,7 +27,7 @@ signoff-build:
 	$(call signoff_step,build-dfs_top,$(MAKE) --no-print-directory top-final top-image)
 
 $(addprefix signoff-build-,$(SIGNOFF_PARTITIONS)): signoff-build-%:
-	$(call signoff_step,build-$*,$(MAKE) --no-print-directory final final-image LEVEL=$*)
+	$(call signoff_step,build-$*,$(MAKE) --no-print-directory -j 1 final final-image LEVEL=$*)
 
 # partitions first, since the top's levels check reads their verdicts
 signoff-runs:
