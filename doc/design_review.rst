@@ -207,3 +207,91 @@ the specification before the RTL was written.
      - Blanking closes an open pulse at the last unblanked sample as a
        truncated event, with the width counted so far.
      - ``test=detect`` (blanking in mid-pulse)
+
+Review of the first full pass
+-----------------------------
+
+A reading of the first full pass (runs 12 to 20) against the requirements
+found eight faults in the layout, the flow and the checks. The record
+*Closure of the base revision* in runs/ gives the cause, fix and figures of
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-19
+     - high
+     - All 217 front-end pins sat in 20.8 um of the west edge on M4. Their
+       registers, hold buffers and the south tree's leaves crowded the west
+       end of the south strip, and 59 west inputs missed hold at FF by up
+       to 8.7 ps (run 20).
+     - The pins stand in nine 20.7 um windows along the whole edge on M4
+       and M6, each register beside its pin, and every net leaving the
+       column turns at its foot. The column has its own clock branch.
+     - runs 22 to 28; sign-off ``slack`` and ``clocks`` of ``dfs_top``
+   * - DR-20
+     - high
+     - The tree builder clustered the strip registers by count, and
+       ``clknet_leaf_8_clk_south_regs`` drove 16 loads over 100 um. 42
+       register clock pins were over 60 ps at TT and 20 clock pins over
+       120 ps (run 20).
+     - Binary trees of trunk buffers along the column (4 taps) and the
+       south strip (8 taps), leaves of 30 um below them, and any wider leaf
+       split in the post-tree hook.
+     - run 28 (worst register clock pin 69.8 ps at SS on the global
+       routes); sign-off ``clocks`` and ``electrical`` of ``dfs_top``
+   * - DR-21
+     - medium
+     - Hold buffers took 8.0% of the top's cell area (run 20), over the 8%
+       limit, most of them six or seven BUFx2 on each west input.
+     - The branches are balanced with the port driven as it will be and
+       with big-buffer delay stages, and hold repair at the top may use the
+       HB1 and HB2 delay cells.
+     - the layout check's hold-buffer area on the final database of the
+       signed-off run
+   * - DR-22
+     - medium
+     - The slice missed setup at SS by 6.9 ps from ``u_lookback.stamp[0]``,
+       which selected the sweep operand of all 16 look-back entries (run
+       17).
+     - Each entry has its own copy of the select, and setup is repaired
+       15 ps past the limit at the tree and at global route.
+     - run 21 (SIGNOFF PASS, setup +16.7 ps at SS)
+   * - DR-23
+     - medium
+     - A post-route repair with incremental routing left 833,000
+       detailed-routing violations, and the flow had no stage to fix the
+       last violations on the routed database.
+     - A scripted post-route stage that locks the old cells, destroys only
+       the wires of changed nets and routes them incrementally.
+     - the record *Post-route repair stage* in runs/
+   * - DR-24
+     - medium
+     - Flat timing passed while 1,365 drivers had no parasitics.
+     - A driver without a load gets a zero-wire model, and any other driver
+       without full parasitics fails the check.
+     - ``make flat-timing-bad`` (one classifier net removed from its SPEF)
+   * - DR-25
+     - low
+     - The top's mutant check caught 25 of 30 against a bar of 26. One
+       survivor changed only the binning of a look-back push of an event
+       that had already expired, which the specification left open.
+     - A binned event is always a valid entry, and a reload entry only if
+       it has not expired when it is loaded (*Interfaces and registers*,
+       Queue and binning), in the model too.
+     - ``test=expiry`` (reload and readout parts); ``signoff`` mutants of
+       ``dfs_top``, 26 of 30
+   * - DR-26
+     - low
+     - A pending row read the locked cell figure as the specification's
+       estimate, though it is the size check's ceiling, set at twice the
+       estimate.
+     - The row is dropped, and the README compares the measured counts with
+       the estimates.
+     - ``signoff`` ``size`` check of every level

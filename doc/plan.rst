@@ -742,25 +742,50 @@ The scan ports of the top take the same 60% in both modes.
 Clocking
 --------
 
-``core_clk`` enters at the middle of the south edge. A trunk buffer beside
-the pin starts the south tree, whose sinks are the south strip's registers
-and the five partitions' clock pins, each pin carrying the insertion delay of
-its partition's timing view. A second trunk buffer feeds two repeaters in the
-channel beside the classifier and a third buffer in the north strip, which
-starts the north tree over the report merge and ``tx_blank`` registers. The
-tree builder builds each tree within its strip, so the west-strip port
-registers and the ring node's core side sit on branches of one flat tree
-along the south strip instead of an H-tree across the die.
+``core_clk`` enters at the middle of the south edge, and a buffer at the pin
+drives four branches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - sinks
+     - trunk
+   * - partitions
+     - the five partitions' clock pins, each carrying the insertion delay of
+       its partition's timing view
+     - a buffer beside the pin, then the tree builder
+   * - south strip
+     - the timestamp, reset, configuration-chain and ring-node core-side
+       registers
+     - a binary tree of buffers along the strip with eight taps
+   * - west column
+     - the front-end port registers
+     - buffers along the south strip and up the column at most 60 um apart,
+       then a binary tree with four taps
+   * - north strip
+     - the report merge and ``tx_blank`` registers
+     - two repeaters in the channel beside the classifier, then the tree
+       builder
+
+In a binary tree of taps each buffer stands halfway along the part of the
+strip it serves, so every tap is reached over the same wire. The tree builder
+works below each tap with leaves of at most 30 um, and a leaf that still
+spans more is split after the tree is built. The strips are too long and
+thin for the builder's own clustering, which formed leaves of up to 190 um.
 
 The partitions' registers are clocked at their pin arrival plus their
-insertion delay, about 550 ps at SS. Delay buffers ahead of the south
-register tree and of the north trunk buffer bring the mean arrival of each
-strip's registers to that figure, so paths between levels see little skew in
-either direction. Each partition builds its own tree, and the SRAM clock pins
-are put on a register leaf of that tree, never on a leaf that feeds clock
-gates, which would clock an SRAM 150 to 210 ps early. ``ring_clk`` enters at
-the south end of the east edge beside the ring node and clocks only its ring
-side.
+insertion delay, about 470 ps at SS. Delay stages of BUFx12 ahead of the
+south, west and north roots bring the mean arrival of each branch's registers
+to that figure, the west column's 15 ps earlier. The column's branch carries
+the most trunk wire, whose delay does not shrink from SS to FF as cell delay
+does, so at FF it falls behind the others. Big-buffer delay stages keep that
+spread small, and the 15 ps lead at SS leaves room for hold repair on the
+west inputs, whose budget inside the block is about 270 ps. Each partition builds its
+own tree, and the SRAM clock pins are put on a register leaf of that tree,
+never on a leaf that feeds clock gates, which would clock an SRAM 150 to
+210 ps early. ``ring_clk`` enters at the south end of the east edge beside
+the ring node and clocks only its ring side.
 
 Clock gates are used only through ``dfs_clock_gate`` (an ICG with ``SE`` on
 ``scan_en``) and only where a wide register bank loads on an enable, such as

@@ -244,6 +244,100 @@ the top.
      - 5,236 / 10,917
      - 380 x 190
      - *Back end, first full pass*
+   * - 21
+     - ``dfs_slice``, one sweep lane select per look-back entry, setup margin 15 ps
+     - final
+     - +16.7
+     - 0
+     - +6.1 at FF
+     - 0
+     - 0
+     - 30,284 / 36,148
+     - 72.576 x 166
+     - *Closure of the base revision*
+   * - 22
+     - ``dfs_top``, west pins in lane windows, registers beside their pins, own clock branch
+     - place, tree
+     - -43.6 (place)
+     - -51.5
+     - -
+     - -
+     - -
+     - - / 11,051
+     - 380 x 190
+     - *Closure of the base revision*
+   * - 23
+     - ``dfs_top``, lanes 7 to 0, nets turned at the column's foot
+     - tree
+     - +2.1
+     - 0
+     - met, hold buffers 7.5%
+     - -
+     - -
+     - - / 10,973
+     - 380 x 190
+     - *Closure of the base revision*
+   * - 24
+     - ``dfs_top``, four column taps, HB delay cells
+     - global route
+     - -
+     - -
+     - -23.6 at FF at the tree step (HB4)
+     - 208, failed
+     - -
+     - - / 10,343
+     - 380 x 190
+     - *Closure of the base revision*
+   * - 25
+     - ``dfs_top``, without the tree builder's net repair
+     - global route
+     - -
+     - -
+     - -
+     - failed
+     - -
+     - - / 10,343
+     - 380 x 190
+     - *Closure of the base revision*
+   * - 26
+     - ``dfs_top``, north pins 0.672 um apart
+     - global route
+     - -
+     - -
+     - -
+     - 57, failed
+     - -
+     - - / 10,138
+     - 380 x 190
+     - *Closure of the base revision*
+   * - 27
+     - ``dfs_top``, eight south-strip taps, layer adjustment 0.10 on M4 to M7
+     - global route
+     - -34.6 (scan_en only)
+     - -2,232.2
+     - -4.7 at FF (106 endpoints)
+     - 0
+     - -
+     - - / 11,121
+     - 380 x 190
+     - *Closure of the base revision*
+   * - 28
+     - ``dfs_top``, BUFx12 delay stages, port buffer's drive while balancing
+     - global route
+     - -51.7 (scan_en only)
+     - -4,400.8
+     - +0.2 at FF
+     - 0
+     - -
+     - - / 11,262
+     - 380 x 190
+     - *Closure of the base revision*
+
+At the top the flow SDC leaves ``scan_en`` free, so that shift paths get hold
+repair, and times it against a full period; sign-off holds it by case
+analysis in both modes. The negative setup figures of runs 27 and 28 are
+those paths alone. Runs 22 to 28 were judged at the tree or at global route
+and not routed further.
 
 Runs 1 to 6 were made while the RTL was still changing, and their databases
 are gone; their figures are taken from the reports of those runs. Runs 7 to 9

@@ -7,18 +7,18 @@ dfs_classifier,bench_bin_latency_cycles,3
 dfs_classifier,bench_lookback_depth,8
 dfs_classifier,bench_readout_cycles,64
 dfs_classifier,bench_readout_start_cycles,5
-dfs_classifier,cell_area_um2,3691.32
+dfs_classifier,cell_area_um2,3691.17
 dfs_classifier,core_area_um2,7421.8
 dfs_classifier,die_area_um2,7888.32
 dfs_classifier,excepted_endpoints,0
 dfs_classifier,exceptions,2
-dfs_classifier,hold_slack_ns,0.007661
+dfs_classifier,hold_slack_ns,0.010258
 dfs_classifier,period_ns,0.941
-dfs_classifier,power_mw,14.9853
-dfs_classifier,setup_slack_ns,0.057298
+dfs_classifier,power_mw,14.9831
+dfs_classifier,setup_slack_ns,0.06968
 dfs_classifier,synth_cells,25394
 dfs_classifier,timed_endpoints,13840
-dfs_classifier,wire_length_um,166363
+dfs_classifier,wire_length_um,166430
 dfs_slice,bench_accept_interval_cycles,4
 dfs_slice,bench_accept_interval_one_bank_cycles,1
 dfs_slice,bench_agc_latency_cycles,6

@@ -1,0 +1,183 @@
+Post-route repair stage
+=======================
+
+``make post-route`` repairs a routed level and routes the change
+incrementally (``flow/post_route.mk``, ``flow/scripts/post_route.tcl``).
+``make post-route-eco`` runs it at the ECO revision's limits, 10 ps of hold
+uncertainty and a 90 ps transition limit. Each round repairs slew, then setup,
+then hold on the level's extracted parasitics, legalizes only the new and
+resized cells, destroys the wires of the nets whose pins changed or moved, and
+finishes the incremental global route before a detailed route of the whole
+block. The flow's own finish then extracts the result and writes the GDS and
+the netlist. A second round follows when the extraction still shows a
+violation, because new wires couple into neighbours that the repair never saw.
+The stage fails on any routing or antenna marker left after detailed routing.
+
+Failure of the earlier attempt
+------------------------------
+
+The earlier ECO on the classifier (log ``5_4_eco.log`` of the ``eco_test``
+build, script not kept) added 89 buffers and rerouted 166 nets, and the first
+detailed-route iteration then met violations across the whole block::
+
+   [INFO RCX-0045] Extract 29470 nets, 274874 rsegs, 274874 caps, 398682 ccs
+   ...
+   [INFO DRT-0184] Done with 128308 vertical wires in 2 frboxes and 85950 horizontal wires in 6 frboxes.
+       Completing 30% with 385660 violations.
+       Completing 100% with 959225 violations.
+   Error: checkConnectivity break, net det_data[24]
+
+The extraction ran in the same session as the repair and the route. OpenRCX
+rewrites the wire of every net that it extracts. Written out as DEF before and
+after ``extract_parasitics``, the classifier's final database went from 46,747
+``RECT`` patches to 598 and from 586,190 ``NEW`` path statements to 64,871, and
+the file shrank from 32.6 to 16.8 MB. The detailed router then found broken
+routing on every net. Three sessions on the classifier's final database, each
+stopped within the first iterations, separate this cause from the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - steps before ``detailed_route``
+     - vertical wires in track assignment
+     - violations at 30% of iteration 0
+   * - none
+     - 127,943
+     - 25
+   * - fill removed, one wire destroyed, incremental global route
+     - 127,943
+     - 25 (36 at the end of iteration 0)
+   * - ``extract_parasitics``, then the same
+     - 127,943
+     - 393,049
+
+Track assignment covers every guide in every case, 127,943 vertical wires as
+in the original route, so its count does not show that nets were routed anew.
+Every net of a routed database keeps its global-route guides. Without the
+extraction the router kept the existing wires, as the low counts show. The
+earlier attempt also removed the 32,270 fill and decap cells and routed
+without them (30,708 components against 62,889 in the original route).
+
+Fix
+---
+
+Extraction never runs in the repair session. The stage reads the level's
+SPEF, or extracts in a session of its own (``post_route_extract.tcl``) when
+none is given. The incremental global route starts before the repair, under
+a global-route estimate over which the SPEF is read, so that the nets that the
+repair adds get guides and the unchanged nets keep their extracted
+parasitics. With a placement estimate instead, ``repair_design`` stopped with
+``EST-0104 inconsistent parasitics state``, and starting the incremental route
+after the repair left 49 of 78 new nets without guides. Fill and decap cells
+are placed again before detailed routing, as in the route stage. The SDC is
+read after the SPEF, because its port delays count from the measured clock
+arrivals.
+
+Three further traps were met on the way:
+
+- The slice's incremental global route stopped with ``GRT-0116`` (congestion
+  in the inherited guides). It now runs with ``-allow_congestion``, and the
+  detailed router's markers decide.
+- A setup margin of 5 ps made ``repair_timing`` go on past a met slice path
+  (+2.5 ps after two iterations) and end at -6.2 ps, so the setup margin is 0.
+- In a second round the estimator missed the global route to a pin of a cell
+  that the first round had resized and moved
+  (``EST-0026 Missing route to pin _39769_/A in net net14152``), and
+  ``repair_design`` stopped on that net with ``RSZ-0074``. Such nets are now
+  dont_touch in the repair and keep their wires.
+
+The first classifier round left one slew violation on an untouched net.
+``net14472`` (driver ``place14474``, load ``_44949_/A``) kept its wire, but its
+extracted wire capacitance rose from 10.4 to 14.8 fF through coupling to two
+new buffer nets (``net18218``, ``net18220``) routed beside it, and its slew
+from 65.3 to 91.8 ps. A second round repairs such victims.
+
+Results
+-------
+
+Both runs use 4 threads, the level's final database and SPEF, and
+``make post-route-eco``. Figures come from the flow's extraction at both
+corners with the constraints of the ECO revision, before the first round and
+after the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - classifier before
+     - classifier after
+     - slice before
+     - slice after
+   * - setup WNS, SS (ps)
+     - 57.9
+     - 57.8
+     - -6.9
+     - 3.2
+   * - hold WNS, SS (ps)
+     - 21.6
+     - 21.7
+     - 13.7
+     - 13.7
+   * - hold WNS, FF (ps)
+     - 2.7
+     - 2.7
+     - -2.5
+     - 2.0
+   * - worst data slew (ps)
+     - 103.0
+     - 87.9
+     - 92.7
+     - 85.4
+   * - violating endpoints, setup / hold / slew
+     - 0 / 0 / 71
+     - 0 / 0 / 0
+     - 2 / 3 / 16
+     - 0 / 0 / 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rounds
+     - added
+     - resized
+     - moved
+     - removed
+     - nets rerouted
+     - routing markers
+     - run time
+   * - ``dfs_classifier``, 29,100 cells
+     - 2
+     - 95 (0.326%)
+     - 3 (0.010%)
+     - 1 (0.003%)
+     - 0
+     - 155, then 15
+     - 0, 0
+     - 38 min 45 s
+   * - ``dfs_slice``, 36,998 cells
+     - 1
+     - 26 (0.070%)
+     - 0
+     - 0
+     - 1 (0.003%)
+     - 46
+     - 0
+     - 32 min 51 s
+
+Percentages are of the level's logic cells, taps, fill and macros excluded.
+Moved counts the pre-existing cells only. The clock tree, the macros and the
+pins did not change, and no clock net was rerouted. Detailed routing took
+most of each round (the whole round's repair and route took 977 s on the
+classifier and 1,752 s on the slice), because every plain ``detailed_route``
+runs its first iteration over the whole block.
+
+Not run
+-------
+
+Sign-off was not run on either result, nor equivalence against the frozen
+netlist. The ``DRT-1231`` remedy in ``post_route.tcl`` (destroy the wire of the
+net named in the error and route again, up to three times) never triggered,
+so its parsing of the message is untested. The marker check was seen to fail
+on a copy of a report with ``drc_markers 3`` and on one without the antenna
+count.
