@@ -95,8 +95,8 @@ from 65.3 to 91.8 ps. A second round repairs such victims.
 Results
 -------
 
-Both runs use 4 threads, the level's final database and SPEF, and
-``make post-route-eco``. Figures come from the flow's extraction at both
+Both runs use 4 threads, ``make post-route-eco`` and copies of the level's
+final database and SPEF. Figures come from the flow's extraction at both
 corners with the constraints of the ECO revision, before the first round and
 after the last.
 
@@ -165,12 +165,35 @@ after the last.
      - 0
      - 32 min 51 s
 
+The flow's own timing report of each final database (``final_timing.txt``,
+read with the SDC that the stage wrote) gives the same picture::
+
+   dfs_classifier, round 2
+   corner      setup WNS    setup TNS     hold WNS     hold TNS
+   slow             57.6          0.0         21.7          0.0
+   fast            208.7          0.0          2.7          0.0
+   violating endpoints: setup 0, hold 0
+
+   dfs_slice, round 1
+   slow              3.2          0.0         13.7          0.0
+   fast            174.4          0.0          2.0          0.0
+   violating endpoints: setup 0, hold 0
+
+Its setup figures differ by up to 0.2 ps from the table, because the written
+SDC holds port delays computed in the repair session.
+
 Percentages are of the level's logic cells, taps, fill and macros excluded.
-Moved counts the pre-existing cells only. The clock tree, the macros and the
-pins did not change, and no clock net was rerouted. Detailed routing took
+Moved counts the pre-existing cells only. No clock tree cell was resized or
+moved, and no clock net was rerouted. Detailed routing took
 most of each round (the whole round's repair and route took 977 s on the
 classifier and 1,752 s on the slice), because every plain ``detailed_route``
 runs its first iteration over the whole block.
+
+At the base revision's limits (``make post-route`` on the slice, 5 ps of
+hold uncertainty and 120 ps), one round removed one buffer and rerouted one
+net. Setup at SS went from -6.9 ps (2 endpoints) to +2.6 ps, hold at FF from
++2.5 to +2.2 ps, and no routing marker was left. It took 35 minutes, of which 31
+were the repair and route.
 
 Not run
 -------
@@ -180,4 +203,9 @@ netlist. The ``DRT-1231`` remedy in ``post_route.tcl`` (destroy the wire of the
 net named in the error and route again, up to three times) never triggered,
 so its parsing of the message is untested. The marker check was seen to fail
 on a copy of a report with ``drc_markers 3`` and on one without the antenna
-count.
+count. The slice's runs and the first classifier run shown above ran earlier
+versions of the scripts, which differ in the ``EST-0026`` workaround, a plain
+``write_db`` and the make fragment's round-exit test. The classifier run was
+repeated with the final scripts and without a SPEF, so that the stage
+extracted the database itself (an extraction equal to the flow's apart from
+its date line). It gave the same changes and figures in 37 min 53 s.
