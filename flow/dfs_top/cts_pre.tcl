@@ -40,9 +40,9 @@ proc strip_taps { name axis low high across levels input } {
         set index [llength $next_nets]
         set output_name [expr { $level == $levels ? "${name}_tap_$index" : "${name}_${level}_$index" }]
         if { $axis == "x" } {
-          lappend next_nets [trunk_buffer $output_name $position $across $net $output_name]
+          lappend next_nets [trunk_buffer ${output_name}_buffer $position $across $net $output_name]
         } else {
-          lappend next_nets [trunk_buffer $output_name $across $position $net $output_name]
+          lappend next_nets [trunk_buffer ${output_name}_buffer $across $position $net $output_name]
         }
         lappend next_bounds [list $part_start $part_end]
       }

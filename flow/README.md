@@ -20,6 +20,9 @@ make place LEVEL=dfs_classifier
 | `final-image` | picture of the routed layout | `reports/final.png` |
 | `ci-place` | the flow through global placement, then the CI checks | `global_place.odb`, `reports/ci_*` |
 | `check-floorplan` | `scripts/check_floorplan.py` on the placed level | `reports/check_floorplan_place.json` |
+| `post-route` | repair of slew, setup and hold on the routed database with the unchanged cells locked, incremental route of the changed nets, extraction and GDS, in up to two rounds (`flow/post_route.mk`) | `POST_ROUTE_BUILD/final.*` (default `build/post_route/<level>`) |
+| `post-route-eco` | the same at the ECO revision's 10 ps hold uncertainty and 90 ps transition | as above |
+| `handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and the sign-off report of every level (`flow/handoff.mk`) | `build/handoff/<revision>/<level>/` |
 
 `LEVEL` selects `flow/<level>/config.mk`. `BUILD` moves the output (for a trial run), and `RTL_DIRS` lists folders searched for modules before `rtl/`. The slice runs with 8 threads and the classifier with 4. `ci-place` and `place` share the intermediate ORFS files of a level, so they must not run at the same time on one `BUILD`.
 
@@ -38,6 +41,11 @@ The first synthesis of each level is kept as `reports/first_synth_stat.txt`. `re
 Every partition is 166 um tall (`DFS_DIE_HEIGHT` in `flow/common/partition.mk`), so that the row of partitions and the top's strips give a 2:1 die. The height is derived in *Design plan*, Top die and strips. The core starts 1.08 um inside the west, south and east edges and holds 606 rows of 0.27 um, 163.62 um in all, which leaves 1.30 um at the north edge. The core width is chosen for 54% utilization, counting standard cells (after the scan swap) and macros over the core area:
 
     core width = (standard cell area + macro area) / (0.54 x 163.62 um)
+
+Since RTL freeze the core width is fixed in each level's config
+(`DFS_CORE_WIDTH`: 70.416 um for the slice, 45.360 um for the classifier),
+because the outline is a goal of the level's sign-off, so a netlist change
+keeps the outline.
 
 It is rounded up to 0.432 um, a multiple of both the site width and the M5 pitch. `flow/scripts/die_area.tcl` writes the result to `build/<level>/die_area.mk` and `reports/die_area.txt`. The floorplan database reads 1.5 to 2 points higher (55.4% for the slice and 55.8% for the classifier), because it still holds one tie cell on every SI pin. These cells are removed when the chains are stitched.
 
