@@ -144,3 +144,110 @@ delay cells, which the platform bars with the other ``*xp*`` cells; HB2xp67
 gives 18.2 ps at FF for the area of a BUFx2 (12.8 ps). HB3 and HB4 stay
 barred: one HB4 on an input took the setup slack that hold repair keeps,
 and the repair stopped with 180 endpoints at -23.6 ps (run 24).
+
+Other findings
+--------------
+
+* Post-route repair: the stage and the cause of the old failure are in the
+  record *Post-route repair stage*.
+* Flat timing: the 1,365 unjudged drivers all had no load (clock-tree dummy
+  loads and unused SRAM read bits). They now get a zero-wire model, and any
+  other driver without full parasitics fails the check
+  (``make flat-timing-bad``).
+* Mutants: the rule for a look-back push of an expired event is settled in
+  *Interfaces and registers*, Queue and binning, and the model, and the
+  ``expiry`` case catches the survivor. ``dfs_top`` catches 26 of 30.
+* The pending row ``locked-cells`` is dropped: the locked cell figure is the
+  size check's ceiling.
+
+Rebuild from a clean checkout
+-----------------------------
+
+Commit e6d4f0d was cloned into an empty folder with an empty build folder
+and ``make signoff`` started. Its build step ran whole: both partitions
+side by side, then the top (runs 30 to 32). The first sign-off run then
+stopped on files in the slice's sign-off folder written by a process of an
+attempt aborted a minute after its start, so ``make signoff`` was stopped
+there. The three ``signoff`` runs and the project's own checks were started
+by hand on the same build with the same commands: the partitions side by
+side, the top after both had passed, and the checks alongside.
+
+The scan shift simulation could not compile the top's netlist: the strip
+taps' buffers had the names of their nets, which Icarus rejects in one
+module scope. The flow now names them apart (commit 9545dab), and
+``flow/dfs_top/rename_tap_buffers.tcl`` renamed the 20 buffers of run 32's
+final database (names only), wrote its netlist and extracted its SPEF again
+before the top's sign-off run, after which the simulation passes all 52
+chains.
+
+Sign-off of the clean rebuild:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - ``dfs_slice`` (run 30)
+     - ``dfs_classifier`` (run 31)
+     - ``dfs_top`` (run 32)
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - TOP_VERDICT
+   * - setup WNS func SS
+     - +15.5 ps
+     - +56.5 ps
+     - met
+   * - hold WNS func FF
+     - +6.5 ps
+     - +8.8 ps
+     - -6.2 ps, 53 west inputs
+   * - cells routed, hold buffers
+     - 36,148, 6.10%
+     - 29,098, 5.64%
+     - 11,337, 6.41%
+   * - die
+     - 12,047.6 um2
+     - 7,888.3 um2
+     - 380 x 190 um (72,200 um2, 2:1)
+
+The top's failing items:
+
+::
+
+   FAIL  electrical   fail slew/func/SS: 1 pins over; worst u_slice3/ts_value[19] 0.1202 ns (at most 0.12)
+   FAIL  slack        fail hold/func/FF: -0.006204 ns (at least 0), fe_valid[4] to
+                      u_lane_capture.smp_valid[4]$_DFF_P_/D; 53 of 3554 endpoints miss
+   FAIL  clocks       fail port_skew/func/SS/core_clk: 0.052421 ns (at most 0.04705),
+                      u_lane_capture.smp_retune_done$_DFF_P_/CLK at 0.3852, mean 0.4376
+
+The clock-pin slew of run 20 (138.7 ps at TT on 42 pins, 20 pins over
+120 ps) is gone: ``clocks`` passes its slew items. What is left comes from
+the column's branch moving against the mean between corners. The flow read
+the west inputs at +10.6 ps of hold at FF on the global routes and +6.8 ps
+after extraction, and sign-off, which reads the port budgets from the mean
+of its own corner, finds -6.2 ps. Two attempts on the routed database
+failed (the post-route stage, record *Post-route repair stage*), and a
+variant with the turn inverters spread out of the column's foot was stopped
+at its tree step for lack of time.
+
+Flat timing on runs 30 to 32 misses setup at SS by up to 16.1 ps on 8 lane
+paths from the column's registers into the slices' sample registers:
+
+::
+
+   reg_to_reg_setup_worst -16.1 top u_slice1 u_lane_capture.smp_q[35]$_DFF_P_/QN u_slice1/smp_q_q[11]$_DFF_P_/D
+
+The top's sign-off, which times the partitions by their Liberty views,
+meets the same paths, so the views are optimistic there by about 35 ps.
+Hold and every other mode and corner pass, with all 186,234 drivers
+annotated.
+
+Own checks on runs 30 to 32: the four-state reset simulation and its bad
+case, the scan shift simulation through every chain of every level (after
+the renaming above) and its bad case, the layout check (utilization,
+channels, SLVT share, hold-buffer area) and its bad case, and the ECO count
+check on the base and on its bad copies pass. The trial ECO stays within
+4% and 2% at every level but leaves data slews of 90.3 ps (classifier) and
+95.1 ps (top) against 90 ps, and its bad case fails because the real
+classifier report already fails on slew.
+

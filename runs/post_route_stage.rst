@@ -209,3 +209,26 @@ versions of the scripts, which differ in the ``EST-0026`` workaround, a plain
 repeated with the final scripts and without a SPEF, so that the stage
 extracted the database itself (an extraction equal to the flow's apart from
 its date line). It gave the same changes and figures in 37 min 53 s.
+
+On the clean rebuild
+--------------------
+
+The ECO mode was then run on the final databases of runs 30 and 31. On the
+classifier the detailed router stopped with ``DRT-1231`` (a pin without an
+access point) on ``net14757`` and ``_02148_``; the remedy destroyed their
+wires and routed again, three times in all, and left 1,426 routing markers,
+so the stage failed as it should:
+
+::
+
+   access_point_nets_rerouted 2 net14757 _02148_
+   route_attempts 3
+   drc_markers 1426
+   post-route: 1426 drc_markers left after detailed route
+
+99 cells were added (0.34%) and one resized before the route. The slice's
+run was stopped before it finished, to free the machine for the sign-off
+runs. A base-mode round on the top of run 32 stopped in its setup repair
+with ``GRT-0013`` (a net missing from the incremental global route after a
+buffer was split off it). Neither cause has been found, so the stage is not
+yet fit for the ECO revision.

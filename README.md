@@ -18,98 +18,103 @@ design review and the integration notes.
 
 ## Status
 
-Every level has been taken from RTL to GDS and through a whole `signoff` run
-in both modes (runs 13, 17 and 20 in [runs/](runs/index.rst), record
-*Back end, first full pass*). `dfs_classifier` is signed off (SIGNOFF PASS).
-`dfs_slice` and `dfs_top` are not signed off (SIGNOFF OPEN and FAIL: the
-top's only failing item is a pending row made stale by run 20, since removed). The RTL is frozen at the RTL of
-commit a6d0e71, unchanged since. The figures below come from the flow and
-scripts of commit e70259e (partitions, top run 19) and 815204e (top run 20),
-and name the run that gave each.
+The base revision was rebuilt from a clean checkout of commit e6d4f0d with
+`make signoff`, runs 30 (`dfs_slice`), 31 (`dfs_classifier`) and 32
+(`dfs_top`) in [runs/](runs/index.rst). The build step ran whole from the
+empty checkout. Its first sign-off run found files from an earlier aborted
+attempt in the slice's sign-off folder and stopped, so the three `signoff`
+runs and the project's own checks were then started by hand on the same
+build, in parallel, with the same commands (record *Closure of the base
+revision*). The RTL is frozen at the RTL of commit a6d0e71 plus one change
+for the slice's setup path (commit 91f91bc, named by its sign-off report).
+
+| level | verdict | run |
+|---|---|---|
+| `dfs_slice` | SIGNOFF PASS (27 checks; the lock is compared only in the project's home) | 30 |
+| `dfs_classifier` | SIGNOFF PASS (27 checks) | 31 |
+| `dfs_top` | not signed off: SIGNOFF FAIL on hold at FF (-6.2 ps, 53 west inputs), one data pin at 120.2 ps and the port skew of one register (rows now in `signoff/pending`) | 32 |
+
+The ECO revision (10 ps hold uncertainty, 90 ps transition) is not built:
+its configurations, count check and post-route stage exist, but the stage
+left 1,426 routing markers on run 31's classifier, so no ECO database was
+signed off and release 1.0 is not made.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 941 ps | sign-off: `dfs_classifier` +57.3 ps, `dfs_slice` -6.9 ps (2 endpoints), `dfs_top` +1.6 ps (run 20; -5.8 ps in run 19) | runs 13, 17, 20 |
-| hold at SS and FF, 5 ps uncertainty | met | sign-off at FF: `dfs_classifier` +7.7 ps, `dfs_slice` +2.5 ps, `dfs_top` -8.7 ps (59 west inputs, run 20) | runs 13, 17, 20 |
-| flat setup and hold, paths between registers | met | func SS setup -6.9 ps (inside the slices, the slice's own miss); hold met (+2.5 ps at FF); worst path between levels +144.6 ps setup, +16.9 ps hold at FF | `make flat-timing` on runs 13, 17 and 19 |
-| `dfs_slice` cells | about 23,000 | 30,412 at synthesis, 36,998 routed | run 17 |
-| `dfs_classifier` cells | about 20,000 | 25,394 at synthesis, 29,100 routed | run 13 |
-| `dfs_top` own cells | about 9,000 | 5,236 at synthesis, 10,789 routed | run 19 |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 941 ps | sign-off: `dfs_slice` +15.5 ps, `dfs_classifier` +56.5 ps, `dfs_top` met | runs 30, 31, 32 |
+| hold at SS and FF, 5 ps uncertainty | met | sign-off at FF: `dfs_slice` +6.5 ps, `dfs_classifier` +8.8 ps, `dfs_top` -6.2 ps (53 west inputs) | runs 30, 31, 32 |
+| flat setup and hold, paths between registers | met | func SS setup -16.1 ps on 8 lane paths from the west column into the slices (the top's sign-off on the views meets them); hold met (+6.5 ps at FF); shift met; all 186,234 drivers annotated | `make flat-timing` on runs 30 to 32 |
+| `dfs_slice` cells | about 23,000 | 30,284 at synthesis, 36,148 routed | run 30 |
+| `dfs_classifier` cells | about 20,000 | 25,394 at synthesis, 29,098 routed | run 31 |
+| `dfs_top` own cells | about 9,000 | 11,337 routed | run 32 |
+| die area (goals at RTL freeze) | 12,048 / 7,889 / 72,200 um2, top 2:1 | 12,047.6 / 7,888.3 / 72,200 um2, 380 x 190 um | runs 30, 31, 32 |
 | `LOOKBACK_DEPTH` | 8 to 24 | 8 | testbench `workload` |
 | sample to AGC hold, west pins to west pins | at most 10 cycles | 6 | testbench `workload` |
 | binning latency | at most `LOOKBACK_DEPTH` (8) | 3 | testbench `workload` |
 | accept interval, even spread | at most `LOOKBACK_DEPTH / 2` (4) | 4 (8 and 12 at depths 16 and 24) | testbench `workload` |
 | histogram readout, first beat to last | 64 cycles | 64 (request to first beat: 5) | testbench `workload` |
-| partition utilization at the start | 54% | 55.4% (slice), 55.8% (classifier) from the layout; 59.9% and 59.5% routed | runs 17, 13 |
-| top outline | 2:1, channels under 12 um | 380 x 190 um, channels 7.008 to 7.032 um | run 19 |
-| max transition | 120 ps | met in both partitions; top: 20 clock pins at up to 149.8 ps | runs 13, 17, 20 |
-| clock-pin slew at TT (sign-off) | 60 ps | slice 49.2 ps; top 138.7 ps on 42 pins | runs 17, 20 |
-| static IR drop per rail | 1% per partition, 2% at the top | slice 0.66% / 0.44%, classifier 0.44% / 0.55% (VDD / VSS); top 1.44% / 1.55% | runs 17, 13, 19 |
-| SLVT share per level | at most 28% | 11.7% (slice), 6.4% (classifier), 11.3% (top) | runs 17, 13, 19 |
-| hold buffers per level | under 8% of cell area | 6.3% (slice), 5.6% (classifier), 7.5% (top) | runs 17, 13, 19 |
-| trial ECO at 10 ps hold uncertainty and 90 ps | at most 4% added or resized, 2% moved | slice 0.02% / 0.06%, classifier 0.09% / 0.75%, top 1.6% / 3.8% (moved over the limit) | runs 17, 13, 19 |
-| DRC, routing markers | none | 0 at every level (top: 17,342 V6 markers in run 19, none in run 20 after the grid's via fix) | runs 13, 17, 20 |
-| mutants caught (general) | 26 of 30 | 26 (slice), 27 (classifier), 25 (top, open); control 17, 19 and 19 of 20, bar 14 | `signoff --only mutants` |
-| line and branch coverage | 90% | classifier 99.1% / 98.6%; every level passes | `signoff` coverage |
+| partition utilization at the start | 54% | 55.2% (slice), 55.8% (classifier) from the layout; 59.3% and 59.5% routed | runs 30, 31 |
+| top channels | under 12 um | 7.008 to 7.032 um | run 32 |
+| max transition | 120 ps | met in both partitions; top: one data pin at 120.2 ps | runs 30, 31, 32 |
+| clock-pin slew at TT (sign-off) | 60 ps | met at every level (top: was 138.7 ps in run 20) | runs 30, 31, 32 |
+| port registers around their mean | 5% of the period (47.05 ps) | met in the partitions; top: `smp_retune_done` 52.4 ps ahead at SS | run 32 |
+| static IR drop per rail | 1% per partition, 2% at the top | slice 0.65%, classifier 0.55% (worst rail); top IR_PLACEHOLDER | runs 30, 31, 32 |
+| SLVT share per level | at most 28% | 11.2% (slice), 6.4% (classifier), 10.0% (top) | runs 30, 31, 32 |
+| hold buffers per level | under 8% of cell area | 6.10% (slice), 5.64% (classifier), 6.41% (top; 8.0% in run 20) | layout check, runs 30 to 32 |
+| trial ECO at 10 ps hold uncertainty and 90 ps | at most 4% added or resized, 2% moved | slice 0.011% / 0%, classifier 0.079% / 0%, top 2.06% / 0.026%; slew left 89.5, 90.3 and 95.1 ps against 90 | runs 30, 31, 32 |
+| DRC, routing markers | none | DRC_PLACEHOLDER | runs 30, 31, 32 |
+| mutants caught (general) | 26 of 30 | 26 (slice), 27 (classifier), 26 (top) | `signoff` mutants |
+| line and branch coverage | 90% | every level passes | `signoff` coverage |
 
 Closed:
 
-- Every level is routed with no routing violation, and has a GDS and a whole
-  `signoff` run in both modes (`func`, `shift`). Both partitions are free of
-  DRC markers, and LVS passes at every level.
-- `dfs_classifier` is signed off: SIGNOFF PASS on all 27 checks that apply.
-- `dfs_slice` passes every check but setup, on two endpoints (SIGNOFF OPEN
-  with its pending row).
-- Scan chains are stitched at every level, each in one clock domain and
-  ending on its level's ports, and the shift simulation passes every chain
-  of the final netlists (slice 10 x 405 or 406 flops, classifier 8 x 411,
-  top 52 chains).
-- The four-state reset simulation shows no control output unknown after
-  reset, and the layout check passes utilization, channel widths, SLVT share
-  and hold-buffer area at every level.
-- The trial ECO on the routed partitions stays far inside the 4% and 2%
-  limits.
-- The testbench passes all 12 runs on the RTL and both netlists of every
-  level, and coverage passes at every level. The RTL is frozen (see the
-  plan, RTL freeze).
+- `dfs_slice` and `dfs_classifier` are signed off from the clean rebuild
+  (runs 30 and 31), with setup at SS of +15.5 and +56.5 ps. The slice's
+  look-back path that missed by 6.9 ps in run 17 was fixed in the RTL and by
+  a 15 ps setup margin at repair.
+- At the top, the west interface was redesigned (pins in lane windows on M4
+  and M6, registers beside their pins, nets turned at the column's foot) and
+  the clock tree rebuilt with tap trees along the column and the south
+  strip: every register clock pin is within 60 ps at TT, the 20 clock pins
+  over 120 ps are gone, and hold buffers fell from 8.0% to 6.41%.
+- The top's mutant score is 26 of 30 (the bar), after the binning of an
+  expired push was settled in the specification and tested.
+- Flat timing judges every driver and fails on a missing parasitic.
+- A post-route repair stage exists (`make post-route`), with the cause of
+  the earlier 833,000-violation failure found (OpenRCX rewrote the wires in
+  the repair session).
+- The four-state reset simulation, the scan shift simulation through all
+  chains of every level, and the layout check pass on runs 30 to 32.
+- `make handoff` writes every hand-off view of each level.
 
 Open:
 
-- `dfs_slice`: setup -6.9 ps at SS on two look-back endpoints
-  (`u_lookback.stamp[0]` to `lane_valid`), within the router's spread: the
-  same flow met it by 1.3 ps before the second slew repair. Row in
+- `dfs_top` (run 32): hold at FF misses by up to 6.2 ps on 53 west inputs,
+  one timestamp pin to the far slice is at 120.2 ps, and one front-end
+  register (`smp_retune_done`) is 52.4 ps ahead of the port registers' mean
+  at SS. The column's clock branch carries more trunk wire than the
+  reference, so it moves against the mean from SS to FF, which leaves its
+  inputs little room between setup at SS and hold at FF. Rows in
   `signoff/pending`.
-- `dfs_top` (run 20): leaves of the south tree span up to 100 um of the
-  strip, so 42 register clock pins read up to 138.7 ps of slew at TT (limit
-  60) and 20 clock pins are over the 120 ps limit, and 59 west inputs behind
-  them miss hold at FF by up to 8.7 ps (setup is met). Run 19, routed before
-  the grid fix, had 40 such pins and missed setup by 5.8 ps and hold by 2.8 ps
-  instead. The fix tried in run 18 (leaf limits and moving the
-  west port registers beside their pins) made global routing fail, and was
-  taken out. The trial ECO at the top moves 3.8% of
-  its cells (limit 2%), because its detailed placement is free to move old
-  cells; locking them, as the ECO revision must, is not yet in the script.
-- Flat timing fails only on the slice's own setup miss above.
-- The margins the plan keeps for the ECO revision are not reached
-  everywhere: hold at FF is +2.5 ps in the slice (plan 5 ps), and the worst
-  data slew after routing is 92.7 ps in the slice and 103.0 ps in the
-  classifier (plan about 85 ps, ECO limit 90 ps).
-- The mutant check misses its bar at the top (25 of 30 against 26); row in
-  `signoff/pending`.
-- The locked planned sizes are twice the specification's estimates; row
-  `locked-cells` in `signoff/pending`. Every level is over its estimated size
-  except the top (slice +32%, classifier +27%); nothing was removed.
-- Not done: a placement density near 60% in the dispatch logic and the north
-  strip, set apart from each level's overall 62%; a post-route repair stage
-  (the incremental-routing attempt broke detailed routing, so the last
-  violations are not yet fixed by ECO); the ECO revision itself.
+- `make signoff` was run from a clean checkout through its build step; its
+  sign-off runs and own checks were then run by hand on that build (see
+  the record), because its first sign-off run found files left by an
+  aborted attempt. The tap buffers of run 32 were renamed on its final
+  database, since their names clashed with their nets.
+- Flat timing misses setup at SS by up to 16.1 ps on 8 lane paths from the
+  west column's registers into the slices, which the top's sign-off, timed
+  on the partitions' Liberty views, finds met. Row in `signoff/pending`.
+- The trial ECO leaves data slews of 90.3 ps (classifier) and 95.1 ps (top)
+  against 90 ps, and its bad case fails because the real classifier report
+  already fails; rows in `signoff/pending`.
+- The ECO revision, its hand-off views and release 1.0 are not done.
+- Not done: a placement density near 60% in the dispatch logic and the
+  north strip, set apart from each level's overall 62%.
 - The SDC sets no clock-path transition limit, so no clock-slew script of
   the project's own is run; the clock-pin slew is `signoff`'s `clocks`
   check. Static IR per rail and the AGC latency bound are `signoff`'s own
   checks (`ir` against the locked 1% and 2% shares, `goals`), so the project
   writes no script for them.
-- `make signoff` has not yet been run from a clean checkout; its steps were
-  run one by one in this build.
 
 ## Using the repository
 
