@@ -192,11 +192,11 @@ Sign-off of the clean rebuild:
    * - verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - TOP_VERDICT
+     - SIGNOFF FAIL (25 checks pass; slack, clocks, electrical fail)
    * - setup WNS func SS
      - +15.5 ps
      - +56.5 ps
-     - met
+     - +10.9 ps
    * - hold WNS func FF
      - +6.5 ps
      - +8.8 ps
@@ -230,6 +230,37 @@ failed (the post-route stage, record *Post-route repair stage*), and a
 variant with the turn inverters spread out of the column's foot was stopped
 at its tree step for lack of time.
 
+A last base-mode round of the post-route stage on run 32's final database,
+with the setup repair left out (the flow SDC's ``scan_en`` paths had stopped
+it with ``GRT-0013``) and a hold margin of 14 ps, added 84 hold buffers
+(0.74% of the cells), moved nothing and left no routing marker:
+
+::
+
+   cells_added 84  cells_resized 0  cells_moved 0  drc_markers 0  antenna_nets 0
+   hold_wns_fast_before_ps -6.4   hold_violations_before 55
+   hold_wns_fast_after_ps 9.5     hold_violations_after 0
+   worst_slew_before_ps 120.2 (u_slice3/ts_value[19])
+
+``signoff --only slack,electrical,clocks`` on that database (the partitions
+of runs 30 and 31, the top's own views) then finds hold and transition met
+and two west inputs 1 ps short of setup at SS, which shows the squeeze:
+
+::
+
+   FAIL  slack        fail setup/func/SS: -0.000962 ns (at least 0), fe_i[87] to
+                      u_lane_capture.smp_i[87]$_DFF_P_/D; 2 of 3557 endpoints miss
+   PASS  electrical   13 of 13 items passed
+   FAIL  clocks       fail port_skew/func/SS/core_clk: 0.052541 ns (at most 0.04705)
+   figures: period_ns=0.941 setup_slack_ns=-0.000962 hold_slack_ns=0.009713
+
+That database is not the signed-off base (the base stays run 32), and its
+GDS was merged with the working build's partition layouts. The west inputs
+need a clock branch that keeps its place against the mean at every corner;
+the next step is a column feed with the same mix of wire and cell delay as
+the reference branch, or shorter trunk segments, judged at global route on
+the west inputs' setup at SS and hold at FF together.
+
 Flat timing on runs 30 to 32 misses setup at SS by up to 16.1 ps on 8 lane
 paths from the column's registers into the slices' sample registers:
 
@@ -241,6 +272,25 @@ The top's sign-off, which times the partitions by their Liberty views,
 meets the same paths, so the views are optimistic there by about 35 ps.
 Hold and every other mode and corner pass, with all 186,234 drivers
 annotated.
+
+The summary of ``make signoff-checks`` on the clean build, then the two
+checks run again after the renaming:
+
+::
+
+   PASS reset-x                      PASS eco-trial-dfs_slice
+   PASS reset-x-bad                  FAIL eco-trial-dfs_classifier (slew 90.3 ps)
+   PASS scan-shift-dfs_slice         FAIL eco-trial-dfs_top (slew 95.1 ps)
+   PASS scan-shift-dfs_classifier    FAIL eco-trial-bad
+   FAIL scan-shift-dfs_top           PASS eco-counts-same
+   PASS scan-shift-bad               PASS eco-counts-bad
+   PASS layout-figures (all three)   FAIL flat-timing (-16.1 ps, func SS)
+   FAIL layout-check                 PASS flat-timing-bad
+   PASS layout-check-bad             PASS flat-timing-period-bad
+   rerun: scan_shift: 0 failed (52 chains of dfs_top); check_layout: 0 failed
+
+The first layout check failed only because the top's database had changed
+after its figures were taken (the renaming).
 
 Own checks on runs 30 to 32: the four-state reset simulation and its bad
 case, the scan shift simulation through every chain of every level (after

@@ -368,12 +368,23 @@ the top.
    * - 32
      - ``dfs_top``, clean checkout of e6d4f0d, ``make signoff``
      - final
-     - TOP_SETUP
+     - +10.9
      - 0
-     - TOP_HOLD
+     - -6.2 at FF (53 endpoints)
      - 0
      - 0
-     - TOP_CELLS
+     - 5,236 / 11,337
+     - 380 x 190
+     - *Closure of the base revision*
+   * - 33
+     - ``dfs_top``, post-route round on run 32 (84 hold buffers, no setup repair)
+     - post-route
+     - -1.0 (2 west inputs, sign-off)
+     - -1.6
+     - +9.7 (sign-off)
+     - -
+     - 0
+     - - / 11,421
      - 380 x 190
      - *Closure of the base revision*
 

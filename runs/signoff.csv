@@ -12,13 +12,13 @@ dfs_classifier,core_area_um2,7421.8
 dfs_classifier,die_area_um2,7888.32
 dfs_classifier,excepted_endpoints,0
 dfs_classifier,exceptions,2
-dfs_classifier,hold_slack_ns,0.010258
+dfs_classifier,hold_slack_ns,0.008843
 dfs_classifier,period_ns,0.941
-dfs_classifier,power_mw,14.9831
-dfs_classifier,setup_slack_ns,0.06968
+dfs_classifier,power_mw,14.9839
+dfs_classifier,setup_slack_ns,0.056495
 dfs_classifier,synth_cells,25394
 dfs_classifier,timed_endpoints,13840
-dfs_classifier,wire_length_um,166430
+dfs_classifier,wire_length_um,166395
 dfs_slice,bench_accept_interval_cycles,4
 dfs_slice,bench_accept_interval_one_bank_cycles,1
 dfs_slice,bench_agc_latency_cycles,6
@@ -32,13 +32,13 @@ dfs_slice,core_area_um2,11521.5
 dfs_slice,die_area_um2,12047.6
 dfs_slice,excepted_endpoints,0
 dfs_slice,exceptions,2
-dfs_slice,hold_slack_ns,0.006085
+dfs_slice,hold_slack_ns,0.00648
 dfs_slice,period_ns,0.941
-dfs_slice,power_mw,29.6874
-dfs_slice,setup_slack_ns,0.016707
+dfs_slice,power_mw,29.6853
+dfs_slice,setup_slack_ns,0.01553
 dfs_slice,synth_cells,30284
 dfs_slice,timed_endpoints,17136
-dfs_slice,wire_length_um,156877
+dfs_slice,wire_length_um,156822
 dfs_top,accept_interval_over_half_depth_cycles,0
 dfs_top,bench_accept_interval_cycles,4
 dfs_top,bench_accept_interval_one_bank_cycles,1
@@ -49,16 +49,17 @@ dfs_top,bench_lookback_depth,8
 dfs_top,bench_readout_cycles,64
 dfs_top,bench_readout_start_cycles,5
 dfs_top,bin_latency_over_depth_cycles,-5
-dfs_top,cell_area_um2,1334.8
+dfs_top,cell_area_um2,1414.39
 dfs_top,core_area_um2,70901.3
 dfs_top,die_area_um2,72200
+dfs_top,die_aspect_from_two,0
 dfs_top,excepted_endpoints,336
 dfs_top,exceptions,8
-dfs_top,hold_slack_ns,-0.00868
+dfs_top,hold_slack_ns,-0.006204
 dfs_top,max_delays_ns,0.941
 dfs_top,period_ns,0.941
-dfs_top,power_mw,137.162
-dfs_top,setup_slack_ns,0.001561
+dfs_top,power_mw,137.921
+dfs_top,setup_slack_ns,0.010859
 dfs_top,synth_cells,5236
 dfs_top,timed_endpoints,7486
-dfs_top,wire_length_um,194021
+dfs_top,wire_length_um,216090

@@ -123,7 +123,11 @@ foreach net [$block getNets] {
 
 # repair: slew, setup, hold
 repair_design -slew_margin $::env(POST_ROUTE_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -skip_last_gasp -verbose
+# The top's flow SDC times scan_en, which sign-off holds by case analysis, and
+# a setup repair on those paths stopped with GRT-0013, so it can be left out.
+if { ![info exists ::env(POST_ROUTE_SKIP_SETUP)] || $::env(POST_ROUTE_SKIP_SETUP) != 1 } {
+  repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -skip_last_gasp -verbose
+}
 repair_timing -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN) -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) \
   -verbose
 

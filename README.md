@@ -41,12 +41,12 @@ signed off and release 1.0 is not made.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 941 ps | sign-off: `dfs_slice` +15.5 ps, `dfs_classifier` +56.5 ps, `dfs_top` met | runs 30, 31, 32 |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 941 ps | sign-off: `dfs_slice` +15.5 ps, `dfs_classifier` +56.5 ps, `dfs_top` +10.9 ps | runs 30, 31, 32 |
 | hold at SS and FF, 5 ps uncertainty | met | sign-off at FF: `dfs_slice` +6.5 ps, `dfs_classifier` +8.8 ps, `dfs_top` -6.2 ps (53 west inputs) | runs 30, 31, 32 |
 | flat setup and hold, paths between registers | met | func SS setup -16.1 ps on 8 lane paths from the west column into the slices (the top's sign-off on the views meets them); hold met (+6.5 ps at FF); shift met; all 186,234 drivers annotated | `make flat-timing` on runs 30 to 32 |
 | `dfs_slice` cells | about 23,000 | 30,284 at synthesis, 36,148 routed | run 30 |
 | `dfs_classifier` cells | about 20,000 | 25,394 at synthesis, 29,098 routed | run 31 |
-| `dfs_top` own cells | about 9,000 | 11,337 routed | run 32 |
+| `dfs_top` own cells | about 9,000 | 5,236 at synthesis, 11,337 routed | run 32 |
 | die area (goals at RTL freeze) | 12,048 / 7,889 / 72,200 um2, top 2:1 | 12,047.6 / 7,888.3 / 72,200 um2, 380 x 190 um | runs 30, 31, 32 |
 | `LOOKBACK_DEPTH` | 8 to 24 | 8 | testbench `workload` |
 | sample to AGC hold, west pins to west pins | at most 10 cycles | 6 | testbench `workload` |
@@ -58,11 +58,11 @@ signed off and release 1.0 is not made.
 | max transition | 120 ps | met in both partitions; top: one data pin at 120.2 ps | runs 30, 31, 32 |
 | clock-pin slew at TT (sign-off) | 60 ps | met at every level (top: was 138.7 ps in run 20) | runs 30, 31, 32 |
 | port registers around their mean | 5% of the period (47.05 ps) | met in the partitions; top: `smp_retune_done` 52.4 ps ahead at SS | run 32 |
-| static IR drop per rail | 1% per partition, 2% at the top | slice 0.65%, classifier 0.55% (worst rail); top IR_PLACEHOLDER | runs 30, 31, 32 |
+| static IR drop per rail | 1% per partition, 2% at the top | slice 0.65%, classifier 0.55% (worst rail); top 1.44% / 1.55% (VDD / VSS) | runs 30, 31, 32 |
 | SLVT share per level | at most 28% | 11.2% (slice), 6.4% (classifier), 10.0% (top) | runs 30, 31, 32 |
 | hold buffers per level | under 8% of cell area | 6.10% (slice), 5.64% (classifier), 6.41% (top; 8.0% in run 20) | layout check, runs 30 to 32 |
 | trial ECO at 10 ps hold uncertainty and 90 ps | at most 4% added or resized, 2% moved | slice 0.011% / 0%, classifier 0.079% / 0%, top 2.06% / 0.026%; slew left 89.5, 90.3 and 95.1 ps against 90 | runs 30, 31, 32 |
-| DRC, routing markers | none | DRC_PLACEHOLDER | runs 30, 31, 32 |
+| DRC, routing markers | none | 0 at every level (`drc`, `routing` pass) | runs 30, 31, 32 |
 | mutants caught (general) | 26 of 30 | 26 (slice), 27 (classifier), 26 (top) | `signoff` mutants |
 | line and branch coverage | 90% | every level passes | `signoff` coverage |
 
@@ -94,7 +94,9 @@ Open:
   register (`smp_retune_done`) is 52.4 ps ahead of the port registers' mean
   at SS. The column's clock branch carries more trunk wire than the
   reference, so it moves against the mean from SS to FF, which leaves its
-  inputs little room between setup at SS and hold at FF. Rows in
+  inputs little room between setup at SS and hold at FF. A post-route
+  round of 84 hold buffers on run 32's database met hold and transition but
+  left two west inputs 1.0 ps short of setup at SS. Rows in
   `signoff/pending`.
 - `make signoff` was run from a clean checkout through its build step; its
   sign-off runs and own checks were then run by hand on that build (see
