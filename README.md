@@ -25,13 +25,16 @@ empty checkout. Its first sign-off run found files from an earlier aborted
 attempt in the slice's sign-off folder and stopped, so the three `signoff`
 runs and the project's own checks were then started by hand on the same
 build, in parallel, with the same commands (record *Closure of the base
-revision*). The RTL is frozen at the RTL of commit a6d0e71 plus one change
-for the slice's setup path (commit 91f91bc, named by its sign-off report).
+revision*). The top's tap buffers were renamed on run 32's final database
+before its sign-off, because their names clashed with their nets (the flow
+is fixed in commit 9545dab). The RTL is frozen at the RTL of commit a6d0e71
+plus one change for the slice's setup path (commit 91f91bc, named by its
+sign-off report).
 
 | level | verdict | run |
 |---|---|---|
-| `dfs_slice` | SIGNOFF PASS (27 checks; the lock is compared only in the project's home) | 30 |
-| `dfs_classifier` | SIGNOFF PASS (27 checks) | 31 |
+| `dfs_slice` | SIGNOFF PASS (27 checks; `lock` not applicable in the clean clone) | 30 |
+| `dfs_classifier` | SIGNOFF PASS (27 checks; `lock` as above) | 31 |
 | `dfs_top` | not signed off: SIGNOFF FAIL on hold at FF (-6.2 ps, 53 west inputs), one data pin at 120.2 ps and the port skew of one register (rows now in `signoff/pending`) | 32 |
 
 The ECO revision (10 ps hold uncertainty, 90 ps transition) is not built:
