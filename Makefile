@@ -308,20 +308,43 @@ run-top-route:
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/route.odb
 	python3 flow/scripts/route_summary.py $(TOP_BUILD)/logs/asap7/dfs_top/base | tee $(TOP_BUILD)/reports/route_summary.txt
 
-# extraction, timing per corner and the GDS with the partitions' layouts merged
+# Extraction, timing per corner and the GDS with the partitions' layouts
+# merged, then one round of the post-route stage (flow/post_route.mk) on that
+# database: hold and transition repair on the extracted parasitics, with the
+# port budgets measured again from the routed tree, and an incremental route.
+# The flow's own repair counts its port budgets from the register that was
+# nearest the mean clock arrival when the tree was built; after routing that
+# register sat 7.7 ps later than the mean at FF, and run 32 missed hold on 53
+# west inputs by up to 6.2 ps although the flow read them met. Setup is not
+# repaired in the round (the flow SDC's free scan_en paths stop it), and the
+# hold repair keeps a setup margin, since the west inputs' window is narrow.
+# The round's outputs replace the flow's 6_final files, which stay as
+# 6_routed.*, so that sign-off and every later check read the repaired layout.
+TOP_POST_ROUTE = $(TOP_BUILD)/post_route
+TOP_POST_ROUTE_SETUP_MARGIN = 8
+TOP_POST_ROUTE_HOLD_MARGIN = 2
+
 top-final: top-route
 	$(STAGE) --name dfs_top/final --stamp $(TOP_BUILD)/final.stamp \
 		--inputs $(TOP_BUILD)/route.odb $(TOP_CONFIG) flow/scripts/final_timing.tcl flow/scripts/timing_summary.tcl \
-		$(foreach p,$(TOP_PARTITIONS),build/$(p)/final.gds) \
-		--outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds --values "$(TOP_DONT_USE)" \
+		$(foreach p,$(TOP_PARTITIONS),build/$(p)/final.gds) flow/post_route.mk \
+		$(addprefix flow/scripts/,post_route.tcl post_route_extract.tcl post_route_figures.tcl post_route_report.tcl) \
+		--outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v \
+		--values "$(TOP_DONT_USE)" $(TOP_POST_ROUTE_SETUP_MARGIN) $(TOP_POST_ROUTE_HOLD_MARGIN) \
 		-- $(MAKE) --no-print-directory run-top-final
 
 run-top-final:
 	$(TOP_ORFS) clean_finish
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	for suffix in odb gds spef v sdc; do cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_RESULTS)/6_routed.$$suffix; done
+	DFS_VIEWS=$(abspath $(TOP_VIEWS)) POST_ROUTE_SKIP_SETUP=1 $(MAKE) --no-print-directory -f flow/post_route.mk post-route \
+		LEVEL=dfs_top POST_ROUTE_BUILD=$(TOP_POST_ROUTE) POST_ROUTE_ODB=$(TOP_RESULTS)/6_routed.odb \
+		POST_ROUTE_SPEF=$(TOP_RESULTS)/6_routed.spef POST_ROUTE_ROUNDS=1 POST_ROUTE_CORES=$(TOP_CORES) \
+		POST_ROUTE_SETUP_MARGIN=$(TOP_POST_ROUTE_SETUP_MARGIN) POST_ROUTE_HOLD_MARGIN=$(TOP_POST_ROUTE_HOLD_MARGIN) \
+		| tee $(TOP_BUILD)/reports/post_route.txt
+	for suffix in odb gds spef v sdc; do cp $(TOP_POST_ROUTE)/final.$$suffix $(TOP_RESULTS)/6_final.$$suffix; done
+	for suffix in odb gds spef v; do cp $(TOP_POST_ROUTE)/final.$$suffix $(TOP_BUILD)/final.$$suffix; done
 
 top-image:
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS_RUN)../scripts/final_image.tcl RUN_LOG_NAME_STEM=final_image OR_ARGS=-gui \

@@ -45,7 +45,7 @@ signoff-checks:
 	$(foreach l,$(SIGNOFF_PARTITIONS),$(call signoff_step,eco-trial-$(l),$(MAKE) --no-print-directory eco-trial eco-trial-check LEVEL=$(l) \
 		ODB=build/$(l)/route.odb SPEF=build/$(l)/final.spef))
 	$(call signoff_step,eco-trial-dfs_top,$(MAKE) --no-print-directory eco-trial eco-trial-check LEVEL=dfs_top \
-		ODB=build/dfs_top/route.odb SPEF=build/dfs_top/results/asap7/dfs_top/base/6_final.spef)
+		ODB=build/dfs_top/route.odb SPEF=build/dfs_top/results/asap7/dfs_top/base/6_routed.spef)
 	$(call signoff_step,eco-trial-bad,$(MAKE) --no-print-directory eco-trial-bad LEVEL=dfs_classifier)
 	$(call signoff_step,eco-counts-same,$(MAKE) --no-print-directory eco-counts-same LEVEL=dfs_classifier)
 	$(call signoff_step,eco-counts-bad,$(MAKE) --no-print-directory eco-counts-bad LEVEL=dfs_classifier)

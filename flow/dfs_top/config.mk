@@ -72,6 +72,8 @@ export DFS_CTS_CLUSTERING ?= -sink_clustering_max_diameter 30 -sink_clustering_s
 export CTS_ARGS = -sink_clustering_enable $(DFS_CTS_CLUSTERING) -repair_clock_nets \
 	-clk_nets {clk_south clk_north ring_clk $(foreach tap,0 1 2 3,clk_west_tap_$(tap)) $(foreach tap,0 1 2 3 4 5 6 7,clk_south_tap_$(tap))}
 export DFS_LEAF_SPAN = 30
+# a tap with fewer registers than this hands them to the nearest other tap
+export DFS_TAP_MIN_SINKS = 4
 export DFS_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 # Branches are delayed with big buffers, like the trunk stages, because a
 # chain of BUFx2 shrinks to 0.4 of its SS delay at FF and a trunk stage only

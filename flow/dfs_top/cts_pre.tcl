@@ -143,3 +143,66 @@ foreach iterm [$port_net getITerms] {
   }
 }
 puts "cts_pre: $south sinks on clk_south and its eight register taps, $north on clk_north, $west on the four taps of clk_west, riser in the channel at x [ord::dbu_to_microns $channel_x]"
+
+# A tap with fewer registers than DFS_TAP_MIN_SINKS gets no tree of its own
+# below it, so its registers sat two buffer stages ahead of the others: in
+# run 32, south tap 0 clocked only the retune register at the column's foot,
+# 52 ps ahead of the port registers' mean at SS. Such registers move to the
+# nearest tap that keeps enough of them, and the empty tap buffer goes, with
+# its net taken out of the tree builder's list.
+proc tap_location { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  utl::error FLW 953 "cts_pre: tap net [$net getName] has no driver"
+}
+proc tap_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+set taps [concat $west_taps $south_taps]
+set kept {}
+set sparse {}
+foreach tap $taps {
+  if { [llength [tap_sinks $tap]] < $::env(DFS_TAP_MIN_SINKS) } {
+    lappend sparse $tap
+  } else {
+    lappend kept $tap
+  }
+}
+set moved 0
+foreach tap $sparse {
+  foreach iterm [tap_sinks $tap] {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach other $kept {
+      lassign [tap_location $other] tap_x tap_y
+      set distance [expr { abs($tap_x - $x) + abs($tap_y - $y) }]
+      if { $best == "" || $distance < $best_distance } {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    puts [format "cts_pre: %s moved from %s to %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+      [$tap getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  }
+  set name [$tap getName]
+  foreach iterm [$tap getITerms] {
+    if { [$iterm isOutputSignal] } {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  odb::dbNet_destroy $tap
+  set ::env(CTS_ARGS) [regsub "\\m$name\\M" $::env(CTS_ARGS) ""]
+}
+puts "cts_pre: [llength $sparse] taps under $::env(DFS_TAP_MIN_SINKS) registers removed, $moved registers moved"
