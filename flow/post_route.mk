@@ -28,6 +28,12 @@ POST_ROUTE_HOLD_MARGIN ?= 2
 # routing shows, so a second round repairs what the first one left.
 POST_ROUTE_ROUNDS ?= 2
 
+# A detailed route that stops on a pin without an access point (DRT-1231) is
+# started again from the round's input database in a fresh session, with the
+# named nets' wires destroyed up front. After this many restarts, or when no
+# new net is named, one last session destroys every signal wire.
+POST_ROUTE_ACCESS_RETRIES ?= 2
+
 # whether a round left no violation after extraction
 POST_ROUTE_CLEAN = awk '$$1 ~ /^(setup|hold|slew)_violations_after$$/ { seen++; if ($$2 !~ /^[0-9]+$$/ || $$2 > 0) left = 1 } \
 	END { exit (seen != 3 || left) }'
@@ -81,14 +87,35 @@ ROUND_ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory
 	POST_ROUTE_SLEW_MARGIN=$(POST_ROUTE_SLEW_MARGIN) POST_ROUTE_SETUP_MARGIN=$(POST_ROUTE_SETUP_MARGIN) \
 	POST_ROUTE_HOLD_MARGIN=$(POST_ROUTE_HOLD_MARGIN) \
 	POST_ROUTE_OUTPUT=$(abspath $(ROUND_RESULTS))/5_route.odb POST_ROUTE_BASELINE=$(abspath $(POST_ROUTE_BASELINE)) \
-	POST_ROUTE_REPORT=$(abspath $(ROUND_BUILD))/report.txt POST_ROUTE_CHANGES=$(abspath $(ROUND_BUILD))/changes.txt
+	POST_ROUTE_REPORT=$(abspath $(ROUND_BUILD))/report.txt POST_ROUTE_CHANGES=$(abspath $(ROUND_BUILD))/changes.txt \
+	POST_ROUTE_ACCESS_NETS=$(abspath $(ROUND_BUILD))/access_nets.txt POST_ROUTE_ACCESS_STOP=$(abspath $(ROUND_BUILD))/access_stop.txt
 
 # one round: repair and route, then the flow's own extraction, timing, GDS and netlist
 post-route-round:
 	mkdir -p $(ROUND_BUILD)
 	$(if $(ROUND_FAST_LIBS),$(MAKE) --no-print-directory -f Makefile LEVEL=$(LEVEL) BUILD=$(ROUND_BUILD) $(ROUND_FAST_LIBS))
 	$(if $(ROUND_SPEF),,$(ROUND_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_3_post_route_extract)
-	$(ROUND_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/post_route.tcl) RUN_LOG_NAME_STEM=5_4_post_route
+	: > $(ROUND_BUILD)/access_nets.txt
+	reroute_all=0; routed=0; \
+	for attempt in $$(seq 1 $$(($(POST_ROUTE_ACCESS_RETRIES) + 2))); do \
+	  rm -f $(ROUND_BUILD)/access_stop.txt; \
+	  if $(ROUND_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/post_route.tcl) \
+	      RUN_LOG_NAME_STEM=5_4_post_route$$(test $$attempt = 1 || echo _$$attempt) \
+	      POST_ROUTE_ATTEMPT=$$attempt POST_ROUTE_REROUTE_ALL=$$reroute_all; then \
+	    routed=1; \
+	    break; \
+	  fi; \
+	  test -s $(ROUND_BUILD)/access_stop.txt || { echo "post-route: session $$attempt failed, not on DRT-1231"; exit 1; }; \
+	  test $$reroute_all = 0 || { echo "post-route: DRT-1231 with every signal wire destroyed"; exit 1; }; \
+	  new_nets=$$(grep -vxF -f $(ROUND_BUILD)/access_nets.txt $(ROUND_BUILD)/access_stop.txt; test $$? -le 1); \
+	  echo "post-route: session $$attempt stopped with DRT-1231 on" $$(cat $(ROUND_BUILD)/access_stop.txt); \
+	  if [ -n "$$new_nets" ] && [ $$attempt -le $(POST_ROUTE_ACCESS_RETRIES) ]; then \
+	    echo "$$new_nets" >> $(ROUND_BUILD)/access_nets.txt; \
+	  else \
+	    reroute_all=1; \
+	  fi; \
+	done; \
+	test $$routed = 1
 	$(MAKE) --no-print-directory -f flow/post_route.mk post-route-check POST_ROUTE_REPORT=$(ROUND_BUILD)/report.txt
 	$(ROUND_ORFS) do-finish
 	$(ROUND_ORFS) do-gds

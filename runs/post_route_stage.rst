@@ -232,3 +232,150 @@ runs. A base-mode round on the top of run 32 stopped in its setup repair
 with ``GRT-0013`` (a net missing from the incremental global route after a
 buffer was split off it). Neither cause has been found, so the stage is not
 yet fit for the ECO revision.
+
+Restart on a pin without access point
+-------------------------------------
+
+The log of the failed classifier run shows why the remedy made things worse.
+The router read the design once (``DRT-0150``). The second and third calls of
+``detailed_route`` in the same session went straight to pin access and track
+assignment, and each started with the violations of the call before it::
+
+   [ERROR DRT-1231] Pin u_scheduler.deficit\[107\]$_SDFFE_PN0P_/SE does not have access point
+       Completing 60% with 557 violations.
+   ...
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 557 violations.
+   ...
+   [ERROR DRT-1231] Pin u_regs.share\[159\]$_SDFFE_PN0P_/SI does not have access point
+   ...
+       Completing 10% with 1426 violations.
+
+The router kept its own copy of the block with the partial routes and markers
+of the aborted iteration, and the wires destroyed in the database between the
+calls never reached it. The third call went from 2,515 violations through
+1,531 and 1,509 to 1,428 and ended at 1,426. The two pins are the scan enable
+(``net14757``) and scan input (``_02148_``) of two flops that the repair did
+not touch. Over the first flop, in the abutting row, the repair placed a new
+buffer (``load_slew18277``). Within 1.5 um of the second flop no cell changed,
+so the cause of its stop is not known.
+
+``post_route.tcl`` now calls ``detailed_route`` once. On ``DRT-1231`` it maps
+each named pin to its net, writes the names to ``access_stop.txt`` and stops,
+and ``post-route-round`` starts the round again from its input database in a
+fresh session. The nets named so far (``access_nets.txt``, passed as
+``POST_ROUTE_ACCESS_NETS``) lose their wires together with the changed nets.
+After ``POST_ROUTE_ACCESS_RETRIES`` restarts (2), or when a stop names no new
+net, a last session destroys the wire of every signal net and routes from the
+guides, while clock nets keep theirs. A failed session without a parsed
+``DRT-1231`` line, a pin on no signal net, or a stop in that last session
+fails the round. Each session has its own log (``5_4_post_route.log``, then
+``5_4_post_route_2.log`` and so on).
+
+Both levels were run with ``make post-route-eco`` on the clean final
+databases and their SPEF files, 4 threads, in build folders of their own. On
+the classifier the first two sessions stopped on the same two pins as before,
+and the third routed clean::
+
+   post-route: session 1 stopped with DRT-1231 on net14757
+   post-route: session 2 stopped with DRT-1231 on _02148_
+   [INFO DRT-0199]   Number of violations = 1089.
+   [INFO DRT-0199]   Number of violations = 105.
+   [INFO DRT-0199]   Number of violations = 83.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Its first round left one slew violation (96.4 ps at ``_44949_/A``), and the
+second round added 9 buffers on 7 nets and routed without a stop. On the
+slice one round of 10 slew and 2 hold buffers routed without a stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rounds
+     - sessions
+     - added
+     - resized
+     - moved
+     - nets rerouted
+     - routing markers
+     - run time
+   * - ``dfs_classifier``, 29,098 cells
+     - 2
+     - 3, then 1
+     - 108 (0.371%)
+     - 1 (0.003%)
+     - 0
+     - 171 and 2, then 16
+     - 0, 0
+     - 51 min 14 s
+   * - ``dfs_slice``, 36,148 cells
+     - 1
+     - 1
+     - 12 (0.033%)
+     - 0
+     - 0
+     - 21
+     - 0
+     - 32 min 3 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - classifier before
+     - classifier after
+     - slice before
+     - slice after
+   * - setup WNS, SS (ps)
+     - 59.7
+     - 59.8
+     - 15.5
+     - 15.0
+   * - hold WNS, SS (ps)
+     - 19.4
+     - 18.9
+     - 16.0
+     - 15.9
+   * - setup WNS, FF (ps)
+     - 210.9
+     - 211.9
+     - 185.8
+     - 185.8
+   * - hold WNS, FF (ps)
+     - 3.8
+     - 3.8
+     - 1.5
+     - 3.3
+   * - worst data slew (ps)
+     - 101.3
+     - 85.4
+     - 91.7
+     - 85.4
+   * - violating endpoints, setup / hold / slew
+     - 0 / 0 / 60
+     - 0 / 0 / 0
+     - 0 / 0 / 14
+     - 0 / 0 / 0
+
+Sign-off's timing groups were run on the classifier's result, with the
+configuration's ``eco`` and ``base`` entries set on the command line to the
+run's folder and the clean database (``signoff run
+signoff/dfs_classifier_eco.toml --only slack,electrical,clocks -D eco=... -D
+base=...``)::
+
+   PASS  electrical   13 of 13 items passed, 71 s
+   PASS  slack        36 of 36 items passed, 71 s
+   PASS  clocks       10 of 10 items passed, 145 s
+   figures: period_ns=0.941 setup_slack_ns=0.059466 hold_slack_ns=0.003809
+
+No other sign-off check was run, on either level.
+
+No antenna net was reported on either level. Neither run needed the last
+session that destroys every signal wire, so it is untested on a real
+database. The restart loop was seen to stop on a failed session without a
+named net, and on a stop in the last session, with a stand-in for the flow
+call. The parsing of ``DRT-1231`` was seen to reject a line in another
+wording only outside the flow.

@@ -239,6 +239,41 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# nets that stopped an earlier session of this round with DRT-1231
+set access_nets {}
+if { [info exists ::env(POST_ROUTE_ACCESS_NETS)] && $::env(POST_ROUTE_ACCESS_NETS) ne "" } {
+  set file [open $::env(POST_ROUTE_ACCESS_NETS)]
+  foreach name [split [read $file] "\n"] {
+    if { $name ne "" } {
+      lappend access_nets $name
+    }
+  }
+  close $file
+}
+foreach name $access_nets {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    error "post_route: DRT-1231 net $name is not in this block"
+  }
+  puts $changes "rerouted_access $name"
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# last resort, every signal wire goes and the router works from the guides
+# Clock nets keep their wires, so the tree's timing stays as built.
+set reroute_all [expr { [info exists ::env(POST_ROUTE_REROUTE_ALL)] && $::env(POST_ROUTE_REROUTE_ALL) == 1 }]
+set signal_wires_destroyed 0
+if { $reroute_all } {
+  foreach net [$block getNets] {
+    if { [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr signal_wires_destroyed
+    }
+  }
+}
 close $changes
 
 # The guides of a dense level can overflow in places from the start, and the
@@ -261,49 +296,52 @@ set route_log $::env(LOG_DIR)/post_route_drt.log
 lappend route_args -output_drc $drc_report -verbose 1
 
 # The router can stop on a pin without an access point (DRT-1231), on a net
-# that the repair never touched. That net's wire is destroyed too and the
-# route is run again.
-set access_nets {}
-for { set attempt 1 } { 1 } { incr attempt } {
-  file delete -force $drc_report
-  utl::teeFileBegin $route_log
-  set failed [catch { detailed_route {*}$route_args } message]
-  utl::teeFileEnd
-  if { !$failed } {
-    break
-  }
+# that the repair never touched. A second detailed_route in this session would
+# start from the half-done state of the first (its markers carried over, 1,426
+# left on the classifier), so the named nets are written out for the make
+# fragment, which starts the round again in a fresh session.
+file delete -force $drc_report
+utl::teeFileBegin $route_log
+set failed [catch { detailed_route {*}$route_args } message]
+utl::teeFileEnd
+if { $failed } {
   set log [open $route_log]
   set text [read $log]
   close $log
-  set names {}
+  set stop_nets {}
   foreach line [split $text "\n"] {
-    if { [string match {*DRT-1231*} $line] } {
-      foreach word [regexp -all -inline {[^\s(),:]+} $line] {
-        lappend names $word
-      }
+    if { ![string match {*DRT-1231*} $line] } {
+      continue
     }
-  }
-  if { $names eq {} || $attempt > 3 } {
-    error "detailed_route failed: $message"
-  }
-  set found 0
-  foreach word $names {
-    set net [$block findNet $word]
-    if { $net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name term_name] } {
+    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
+      error "post_route: unparsed router line: $line"
+    }
+    set net NULL
+    if { [regexp {^PIN/(.+)$} $pin -> term_name] } {
+      set bterm [$block findBTerm $term_name]
+      if { $bterm ne "NULL" } {
+        set net [$bterm getNet]
+      }
+    } elseif { [regexp {^(.+)/([^/]+)$} $pin -> inst_name term_name] } {
       set inst [$block findInst $inst_name]
       if { $inst ne "NULL" && [$inst findITerm $term_name] ne "NULL" } {
         set net [[$inst findITerm $term_name] getNet]
       }
     }
-    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      lappend access_nets [$net getName]
-      incr found
+    if { $net eq "NULL" || [$net isSpecial] } {
+      error "post_route: DRT-1231 pin $pin is on no signal net of this block"
+    }
+    if { [lsearch -exact $stop_nets [$net getName]] < 0 } {
+      lappend stop_nets [$net getName]
     }
   }
-  if { $found == 0 } {
-    error "detailed_route stopped with DRT-1231 on no wired net of this block"
+  if { $stop_nets eq {} } {
+    error "post_route: detailed_route failed: $message"
   }
+  set file [open $::env(POST_ROUTE_ACCESS_STOP) w]
+  puts $file [join $stop_nets "\n"]
+  close $file
+  error "post_route: detailed_route stopped with DRT-1231 on [join $stop_nets]"
 }
 
 set markers 0
@@ -348,8 +386,9 @@ puts $report [format "moved_percent %.3f" [expr { 100.0 * $moved / $logic_cells 
 puts $report "nets_rerouted $rerouted"
 puts $report "clock_nets_rerouted $clock_rerouted"
 puts $report "nets_without_global_route [dict size $unrouted_nets] [dict keys $unrouted_nets]"
-puts $report "access_point_nets_rerouted [llength $access_nets] $access_nets"
-puts $report "route_attempts $attempt"
+puts $report "access_point_nets_rerouted [llength $access_nets] [join $access_nets]"
+puts $report "signal_wires_destroyed $signal_wires_destroyed"
+puts $report "route_attempts [expr { [info exists ::env(POST_ROUTE_ATTEMPT)] ? $::env(POST_ROUTE_ATTEMPT) : 1 }]"
 puts $report "drc_markers $markers"
 puts $report "antenna_nets $antenna_nets"
 write_figures $report $figures
