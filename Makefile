@@ -42,6 +42,7 @@ include ci.mk
 include tests/reset_x.mk
 include flow/eco_trial.mk
 include flow/post_route.mk
+include flow/eco.mk
 include tests/scan_shift.mk
 include scripts/layout.mk
 include flow/flat_timing.mk

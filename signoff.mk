@@ -13,7 +13,9 @@ define signoff_step
 
 endef
 
-.PHONY: signoff signoff-build signoff-runs signoff-checks $(addprefix signoff-build-,$(SIGNOFF_PARTITIONS))
+.PHONY: signoff signoff-build signoff-runs signoff-checks signoff-checks-base signoff-checks-eco \
+	signoff-runs-partitions signoff-runs-top \
+	$(addprefix signoff-build-,$(SIGNOFF_PARTITIONS) dfs_top $(addprefix eco-,$(SIGNOFF_PARTITIONS) dfs_top))
 
 signoff:
 	@rm -rf $(SIGNOFF_OUT)
@@ -21,20 +23,37 @@ signoff:
 	@cat $(SIGNOFF_OUT)/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt
 
-# the partitions build side by side (8 and 4 threads), the top after both
+# Both revisions of every level. The base partitions build side by side (8
+# and 4 threads); then the base top (8) beside the partitions' ECO rounds (3
+# each); then the top's ECO round (8) beside the partitions' sign-off runs (6).
 signoff-build:
 	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-build-,$(SIGNOFF_PARTITIONS))
-	$(call signoff_step,build-dfs_top,$(MAKE) --no-print-directory top-final top-image)
+	$(MAKE) --no-print-directory -j 3 signoff-build-dfs_top $(addprefix signoff-build-eco-,$(SIGNOFF_PARTITIONS))
+	$(MAKE) --no-print-directory -j 2 signoff-build-eco-dfs_top signoff-runs-partitions
 
 $(addprefix signoff-build-,$(SIGNOFF_PARTITIONS)): signoff-build-%:
 	$(call signoff_step,build-$*,$(MAKE) --no-print-directory -j 1 final final-image LEVEL=$*)
 
-# partitions first, since the top's levels check reads their verdicts
-signoff-runs:
-	$(foreach p,$(SIGNOFF_PARTITIONS),$(call signoff_step,signoff-$(p),signoff run signoff/$(p).toml -j 12 --record))
-	$(call signoff_step,signoff-dfs_top,signoff run signoff/dfs_top.toml -j 12 --record)
+signoff-build-dfs_top:
+	$(call signoff_step,build-dfs_top,$(MAKE) --no-print-directory top-final top-image)
 
+$(addprefix signoff-build-eco-,$(SIGNOFF_PARTITIONS) dfs_top): signoff-build-eco-%:
+	$(call signoff_step,build-$*_eco,$(MAKE) --no-print-directory eco-$*)
+
+# partitions first, since the top's levels check reads their verdicts
+signoff-runs-partitions:
+	$(foreach p,$(SIGNOFF_PARTITIONS),$(foreach r,$(p) $(p)_eco,$(call signoff_step,signoff-$(r),signoff run signoff/$(r).toml -j 6 --record)))
+
+signoff-runs-top:
+	$(foreach r,dfs_top dfs_top_eco,$(call signoff_step,signoff-$(r),signoff run signoff/$(r).toml -j 12 --record))
+
+signoff-runs: signoff-runs-top
+
+# the two revisions' checks side by side, each in folders of its own
 signoff-checks:
+	$(MAKE) --no-print-directory -j 2 signoff-checks-base signoff-checks-eco
+
+signoff-checks-base:
 	$(call signoff_step,reset-x,$(MAKE) --no-print-directory reset-x)
 	$(call signoff_step,reset-x-bad,$(MAKE) --no-print-directory reset-x-bad)
 	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,scan-shift-$(l),$(MAKE) --no-print-directory scan-shift LEVEL=$(l)))
@@ -54,14 +73,17 @@ signoff-checks:
 	$(call signoff_step,flat-timing-period-bad,! $(MAKE) --no-print-directory flat-timing FLAT_BUILD=build/flat_timing_bad \
 		FLAT_CORE_PERIOD=850 FLAT_MODES=func)
 
+# the ECO revision: its counts against the base, scan shift, layout figures and flat timing
+signoff-checks-eco:
+	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,eco-counts-$(l),$(MAKE) --no-print-directory eco-counts LEVEL=$(l)))
+	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,scan-shift-$(l)_eco,$(MAKE) --no-print-directory eco-scan-shift LEVEL=$(l)))
+	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,layout-figures-$(l)_eco,$(MAKE) --no-print-directory eco-layout-figures LEVEL=$(l)))
+	$(call signoff_step,layout-check-eco,$(MAKE) --no-print-directory eco-layout-check)
+	$(call signoff_step,flat-timing-eco,$(MAKE) --no-print-directory eco-flat-timing)
+
 ECO_COUNTS_OUT = build/eco_counts
 
-.PHONY: eco-counts eco-counts-same eco-counts-bad signoff-eco-counts
-
-# the ECO revision's counts, once its databases are built
-signoff-eco-counts:
-	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,eco-counts-$(l),$(MAKE) --no-print-directory eco-counts LEVEL=$(l)))
-
+.PHONY: eco-counts eco-counts-same eco-counts-bad
 
 # cells that the ECO added, resized and moved, against the frozen base database
 eco-counts:

@@ -11,6 +11,9 @@ FLAT_MODES ?= func shift
 FLAT_THREADS ?= 4
 # a shorter core period for the run that the judge must fail
 FLAT_CORE_PERIOD ?=
+# the ECO revision's hold uncertainty and transition limit (ps); empty keeps the SDC's
+FLAT_HOLD_UNCERTAINTY ?=
+FLAT_MAX_TRANSITION ?=
 
 # A SPEF variable set to none marks that level's parasitics as missing. The
 # run then still times every path, and the judge fails it as incomplete.
@@ -30,6 +33,7 @@ define flat_session
 		FLAT_CLASSIFIER_NETLIST=$(FLAT_CLASSIFIER_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 		FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_CLASSIFIER_SPEF=$(FLAT_CLASSIFIER_SPEF) \
 		FLAT_STITCHED_SPEF=$(FLAT_STITCHED) FLAT_SDC_DIR=constraints FLAT_CORE_PERIOD=$(FLAT_CORE_PERIOD) \
+		FLAT_HOLD_UNCERTAINTY=$(FLAT_HOLD_UNCERTAINTY) FLAT_MAX_TRANSITION=$(FLAT_MAX_TRANSITION) \
 		FLAT_REPORT=$(FLAT_BUILD)/$(1)_$(2).txt \
 		sta -no_init -no_splash -threads $(FLAT_THREADS) -exit flow/scripts/flat_timing.tcl \
 		> $(FLAT_BUILD)/$(1)_$(2).log 2>&1 || echo "flat-timing: sta failed in $(1) at $(2), see $(FLAT_BUILD)/$(1)_$(2).log"

@@ -96,4 +96,6 @@ export PRE_DETAIL_ROUTE_TCL = $(DFS_SCRIPTS)/detail_route_pre.tcl
 
 # final
 export POST_FINAL_REPORT_TCL = $(DFS_SCRIPTS)/final_timing.tcl
-export ADDITIONAL_GDS = $(foreach p,$(DFS_PARTITIONS),$(DFS_ROOT)/build/$(p)/final.gds)
+# the ECO revision merges its partitions' ECO layouts instead
+DFS_PARTITION_GDS ?= $(foreach p,$(DFS_PARTITIONS),$(DFS_ROOT)/build/$(p)/final.gds)
+export ADDITIONAL_GDS = $(DFS_PARTITION_GDS)

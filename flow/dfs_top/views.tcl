@@ -25,6 +25,13 @@ foreach line [split [read $sdc_in] "\n"] {
   }
 }
 close $sdc_in
+# The ECO revision's views take its hold uncertainty and transition limit,
+# which the SDC reads from these variables when they are set ahead of it.
+foreach {variable key} {hold_uncertainty DFS_VIEW_HOLD_UNCERTAINTY max_transition DFS_VIEW_MAX_TRANSITION} {
+  if { [info exists ::env($key)] && $::env($key) ne "" } {
+    set kept [linsert $kept 0 "set $variable $::env($key)"]
+  }
+}
 set sdc_copy $views/${name}_$corner.sdc
 set sdc_out [open $sdc_copy w]
 puts $sdc_out [join $kept "\n"]

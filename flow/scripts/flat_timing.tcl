@@ -62,6 +62,12 @@ if { [info exists ::env(FLAT_CORE_PERIOD)] && $::env(FLAT_CORE_PERIOD) ne "" } {
   set core_period $::env(FLAT_CORE_PERIOD)
   set ring_period 5000
 }
+# the ECO revision sets its hold uncertainty and transition limit ahead of the SDC
+foreach {variable key} {hold_uncertainty FLAT_HOLD_UNCERTAINTY max_transition FLAT_MAX_TRANSITION} {
+  if { [info exists ::env($key)] && $::env($key) ne "" } {
+    set $variable $::env($key)
+  }
+}
 source $::env(FLAT_SDC_DIR)/dfs_top_$mode.sdc
 set_propagated_clock [all_clocks]
 
