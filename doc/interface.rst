@@ -138,7 +138,8 @@ switched; the block accepts the answer at any delay of 1 cycle or more after
 ``fe_retune_valid`` was at the pins. It waits without limit, and without an
 answer the classifier's ``STATUS.busy`` stays 1 until a core reset. The block
 never issues a second retune before the first is done. A ``fe_retune_done``
-with no outstanding retune is ignored, with one exception. The classifier
+with no outstanding retune is ignored (one that answers a retune issued
+before a core reset included), with one exception. The classifier
 already waits from 3 cycles before ``fe_retune_valid`` reaches the pins, so a
 ``fe_retune_done`` at the pins in those 3 cycles or in the same cycle as
 ``fe_retune_valid`` starts the dwell, while the slices ignore it and detect
@@ -149,10 +150,11 @@ Samples are attributed as follows, per lane. A sample at the pins before the
 cycle in which ``fe_retune_valid`` is at the pins belongs to the outgoing
 slot. From that cycle on, samples are ignored for detection and for the noise
 floor until ``fe_retune_done`` has been seen and then ``SETTLE`` further valid
-samples have been ignored. A sample in the same cycle as ``fe_retune_done``
-at the pins is ignored and is not counted. The next valid sample belongs to
-the incoming slot. After a core reset lane 0 of every slice is on slot 0 and
-lane 1 on slot 1, each detecting from the first sample after initialization.
+samples have been ignored. Blanked samples count among them. A sample in the
+same cycle as ``fe_retune_done`` at the pins is ignored and is not counted.
+The next valid sample belongs to the incoming slot. After a core reset lane 0
+of every slice is on slot 0 and lane 1 on slot 1, each detecting from the
+first sample after initialization.
 
 TX blanking
 ~~~~~~~~~~~
@@ -308,9 +310,17 @@ Partition ports
 ---------------
 
 Every partition input and output is registered inside the partition next to
-its pin. The reset ``core_rst_n`` of a partition is synchronous and active
-low, driven from registers in the top. Each partition registers it once more,
-so a partition enters and leaves reset one cycle after the top's own logic.
+its pin, except the ready inputs of the report ports (``evt_ready``,
+``det_ready``). These steer the output register behind their pin in the cycle
+they arrive, so a beat transfers in the cycle in which valid and ready are
+both high at the pins. The reset ``core_rst_n`` of a partition is synchronous
+and active low, driven from registers in the top. Each partition registers it
+once more, so a partition enters and leaves reset one cycle after the top's
+own logic.
+
+The report merge holds every ``evt_ready`` and ``det_ready`` high while it is
+in reset. A beat or detection report that a partition transfers in the two
+cycles before its own reset takes effect is discarded.
 
 ``dfs_slice``
 ~~~~~~~~~~~~~
@@ -532,7 +542,9 @@ Word addresses are 10 bits. Bits 9:7 select the region.
      - dwell plan SRAM window (classifier)
 
 Unlisted addresses in a region give an error response. Read-only registers
-ignore writes unless a clear on write is stated. Fields not listed read 0.
+ignore writes unless a clear on write is stated, and such a write gets a
+normal response. Fields not listed read 0. No register changes when it is
+read, so a read never meets a clear.
 
 A read returns every field of the word as it was in one cycle of the access.
 A field that the hardware changes in that cycle may be read before or after
@@ -689,7 +701,10 @@ Slice (regions 1 to 4, offset ``addr[6:0]``)
 ``BIN_BASE`` and ``BIN_SHIFT`` are meant to be written while no event is
 being binned (no pulse traffic, or while a readout holds binning). An event
 that is between the look-back stages during such a write may be binned with a
-mix of the old and new mapping.
+mix of the old and new mapping. Such a write also changes the expiry age of
+the queue and the look-back registers within 3 cycles. An entry that has
+already lost its valid bit or left its slot's count stays so when the age
+grows.
 
 At the reset value of ``DET_CTRL`` a leading edge needs ``p`` above 8 times
 the floor and the trailing edge comes when ``p`` falls below 4 times the
@@ -915,10 +930,11 @@ never compared after the 32-bit timestamp has wrapped past it.
 A binned event always becomes a valid entry, even when it has already expired
 by the time it is binned. A reload entry is valid only if it has not expired
 when it is loaded. A valid entry loses its valid bit when the expiry sweep
-finds it expired, and the sweep pauses while an event waits to be binned with
-a dispatch entry free for it. Let ``W`` be the time from an event's timestamp
-(its first sample) to its binning, which includes the pulse width. An interval
-``d`` of the event is then binned as follows:
+finds it expired. The sweep pauses while an event waits to be binned with a
+dispatch entry free for it, and it skips a lane in a cycle in which an entry
+is loaded into that lane's registers. Let ``W`` be the time from an event's
+timestamp (its first sample) to its binning, which includes the pulse width.
+An interval ``d`` of the event is then binned as follows:
 
 * When ``d + W`` does not exceed the expiry age, it is binned by the rule
   above.
@@ -1048,9 +1064,13 @@ initialized, it repeats the following dwell.
    ``clear_on_read`` is 1, and match them (below).
 6. Add 1 to ``DWELL_COUNT``.
 
-Clearing ``sched_enable`` lets the current dwell finish. With the scheduler
-off, ``MANUAL`` can issue step 3 for a given position, or steps 5 and 6 for
-the current position. The sequence of positions depends only on the plan,
+Clearing ``sched_enable`` lets the current dwell finish, including one whose
+position choice has just started. The bit is sampled only while the
+classifier is idle and after step 6, so clearing and setting it again within
+a dwell has no effect. With the scheduler off, ``MANUAL`` can issue step 3
+for a given position, or steps 5 and 6 for the current position. Setting
+``sched_enable`` while such a command is in progress starts the first dwell
+when the command ends. The sequence of positions depends only on the plan,
 ``SHARE`` and ``SERVE``, not on timing. Until the first retune after a core
 reset the classifier takes every lane as on slot 0 of channel 0, so steps 5
 and 6 issued by ``MANUAL`` then read slot 0 of each slice for both of its
@@ -1089,8 +1109,10 @@ Resources shared by two requesters
      - requesters
      - outcome
    * - one histogram word
-     - two increments in consecutive cycles
-     - both counted, merged in the registers beside the bank
+     - increments at any spacing, consecutive cycles included
+     - every one counted. An increment that arrives while the word's read is
+       in flight waits one cycle and is then merged in the registers beside
+       the bank
    * - histogram banks
      - readout against increments in flight
      - increments already taken into binning are applied first; later events
@@ -1121,6 +1143,10 @@ Resources shared by two requesters
      - the oldest entry is overwritten and the count stays 32. A reload
        skips an entry overwritten before it was read, and a sweep that read
        an entry since overwritten removes nothing
+   * - slot count (``QCOUNT``)
+     - event write against expiry removal in the same cycle
+     - both take effect. A full slot stays at 32, its expired oldest entry
+       being the one that the write replaces
    * - binning backlog
      - event write against a full backlog of 8
      - the event is not binned and counts in ``BIN_LOST``, unless an event
@@ -1141,6 +1167,10 @@ Resources shared by two requesters
      - the register access waits while the scheduler chooses a position or
        loads the chosen entry. A write lands before the next dwell's
        position choice only if it completes before that choice starts
+   * - retune request
+     - ``MANUAL`` against the scheduler
+     - the scheduler wins. ``MANUAL`` is ignored unless the scheduler is off
+       and idle (see ``MANUAL``)
    * - report port
      - 5 sources
      - round-robin, see reports
