@@ -295,3 +295,68 @@ each.
      - The row is dropped, and the README compares the measured counts with
        the estimates.
      - ``signoff`` ``size`` check of every level
+
+Interface review at release
+---------------------------
+
+A reading of the RTL against the interface specification, to state the
+outcome wherever two requests meet on one register or resource, found five
+places where the frozen RTL departs from the requirements or the plan. The
+specification (*Interfaces and registers*) states the behaviour that the RTL
+has. None is fixed, since the RTL is frozen and each needs a full rebuild
+and a new testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 46 20 20
+
+   * - ID
+     - severity
+     - finding
+     - requirement
+     - status
+   * - DR-27
+     - medium
+     - The report merge holds ``evt_ready`` and ``det_ready`` high while it
+       is in reset (``dfs_report_merge``). A beat or a detection that a
+       partition sends in the two cycles before its own reset takes effect
+       completes a transfer and is lost, and the classifier counts such a
+       detection in ``DET_COUNT`` until its own reset clears it. Not visible
+       at the top's pins.
+     - requirements, resets (no port accepts a transfer while the logic
+       behind it is in reset)
+     - open, RTL unchanged
+   * - DR-28
+     - low
+     - ``evt_ready`` and ``det_ready`` are used in the cycle they arrive
+       (``dfs_slice``, ``dfs_classifier``), so the partitions' pin-to-register
+       budget carries logic behind those two pins.
+     - plan, interfaces (every partition input registered beside its pin)
+     - open, RTL unchanged
+   * - DR-29
+     - medium
+     - The register ring answers with an error until cycle 299 after reset
+       (``INIT_CYCLES`` in ``dfs_ring_node``), while the histogram zeroing
+       ends in cycle 260 and the statistics zeroing near cycle 132. A
+       ``HIST_DATA`` read sent in cycle 264 was refused in a short Icarus
+       run.
+     - plan, clocks and resets, and DR-07 (ports accept from the cycle after
+       the walk)
+     - open, RTL unchanged
+   * - DR-30
+     - low
+     - A ring reset ends the ring side of an access, but the core side
+       finishes one whose request it has seen, so a write cut by a ring
+       reset can still land.
+     - plan, clocks and resets (the core side drops a half-finished
+       handshake)
+     - open, RTL unchanged; the specification states the behaviour
+   * - DR-31
+     - low
+     - A binned event always becomes a valid look-back entry, and an entry
+       stays valid until the sweep reaches it, so an event can be binned
+       against an entry older than the expiry age. The timestamp wrap still
+       cannot make a false interval.
+     - plan, slice look-back, and DR-05 (an entry past the largest binned
+       interval is invalid)
+     - open, RTL unchanged; the specification states the behaviour
