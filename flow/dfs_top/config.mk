@@ -74,6 +74,7 @@ export CTS_ARGS = -sink_clustering_enable $(DFS_CTS_CLUSTERING) -repair_clock_ne
 export DFS_LEAF_SPAN = 30
 # a tap with fewer registers than this hands them to the nearest other tap
 export DFS_TAP_MIN_SINKS = 4
+export DFS_TAP_MERGE_SPAN = 40
 export DFS_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 # Branches are delayed with big buffers, like the trunk stages, because a
 # chain of BUFx2 shrinks to 0.4 of its SS delay at FF and a trunk stage only

@@ -149,7 +149,10 @@ puts "cts_pre: $south sinks on clk_south and its eight register taps, $north on 
 # run 32, south tap 0 clocked only the retune register at the column's foot,
 # 52 ps ahead of the port registers' mean at SS. Such registers move to the
 # nearest tap that keeps enough of them, and the empty tap buffer goes, with
-# its net taken out of the tree builder's list.
+# its net taken out of the tree builder's list. A tap whose registers have no
+# such tap within DFS_TAP_MERGE_SPAN stays: in run 38 a ring register handed
+# 103 um to the column's lowest tap pulled that tap's tree root 45 um east,
+# and the column's registers missed hold, port skew and clock slew.
 proc tap_location { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -177,25 +180,45 @@ foreach tap $taps {
     lappend kept $tap
   }
 }
-set moved 0
-foreach tap $sparse {
-  foreach iterm [tap_sinks $tap] {
-    lassign [[$iterm getInst] getLocation] x y
-    set best ""
-    foreach other $kept {
-      lassign [tap_location $other] tap_x tap_y
-      set distance [expr { abs($tap_x - $x) + abs($tap_y - $y) }]
-      if { $best == "" || $distance < $best_distance } {
-        set best $other
-        set best_distance $distance
-      }
+proc nearest_tap { iterm kept } {
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach other $kept {
+    lassign [tap_location $other] tap_x tap_y
+    set distance [expr { abs($tap_x - $x) + abs($tap_y - $y) }]
+    if { $best == "" || $distance < $best_distance } {
+      set best $other
+      set best_distance $distance
     }
+  }
+  return [list $best $best_distance]
+}
+set span [ord::microns_to_dbu $::env(DFS_TAP_MERGE_SPAN)]
+set moved 0
+set removed 0
+foreach tap $sparse {
+  set far 0
+  foreach iterm [tap_sinks $tap] {
+    lassign [nearest_tap $iterm $kept] best best_distance
+    if { $best == "" || $best_distance > $span } {
+      set far 1
+      puts [format "cts_pre: %s kept, %s has no tap within %s um" [$tap getName] [[$iterm getInst] getName] \
+        $::env(DFS_TAP_MERGE_SPAN)]
+    }
+  }
+  if { $far } {
+    continue
+  }
+  foreach iterm [tap_sinks $tap] {
+    lassign [nearest_tap $iterm $kept] best best_distance
     $iterm disconnect
     $iterm connect $best
     incr moved
     puts [format "cts_pre: %s moved from %s to %s, %.1f um from its buffer" [[$iterm getInst] getName] \
       [$tap getName] [$best getName] [ord::dbu_to_microns $best_distance]]
   }
+  incr removed
   set name [$tap getName]
   foreach iterm [$tap getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -205,4 +228,4 @@ foreach tap $sparse {
   odb::dbNet_destroy $tap
   set ::env(CTS_ARGS) [regsub "\\m$name\\M" $::env(CTS_ARGS) ""]
 }
-puts "cts_pre: [llength $sparse] taps under $::env(DFS_TAP_MIN_SINKS) registers removed, $moved registers moved"
+puts "cts_pre: $removed of [llength $sparse] taps under $::env(DFS_TAP_MIN_SINKS) registers removed, $moved registers moved"
