@@ -290,9 +290,9 @@ Hand-off views
 Every level is handed over in two revisions, base and ECO, each with the
 views below and the report of its own sign-off run. ``make handoff`` writes
 them from the final database of each level to
-``build/handoff/REVISION/LEVEL/``. ``HANDOFF_REVISIONS="base eco"`` adds the
-ECO revision, and ``HANDOFF_LEVELS`` and ``HANDOFF_BUILD`` select the levels
-and the output folder. The views of ``dfs_top`` hold the partitions as cells,
+``build/handoff/REVISION/LEVEL/``, both revisions unless
+``HANDOFF_REVISIONS`` names one, and ``HANDOFF_LEVELS`` and ``HANDOFF_BUILD``
+select the levels and the output folder. The views of ``dfs_top`` hold the partitions as cells,
 so timing inside the block needs the partition views of the same revision
 as well.
 

@@ -1,5 +1,5 @@
 HANDOFF_BUILD ?= build/handoff
-HANDOFF_REVISIONS ?= base
+HANDOFF_REVISIONS ?= base eco
 HANDOFF_LEVELS ?= dfs_slice dfs_classifier dfs_top
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_CORES ?= 4
