@@ -813,7 +813,7 @@ Power
      - 2 x 1.5 = 3.0 mW
    * - top
      - M1 and M2 rails in the strips and channels, M7 straps at 10.8 um, M8
-       at 20 um and M9 at 25 um over the whole die, M7 vias down to the
+       at 10 um and M9 at 12.5 um over the whole die, M7 vias down to the
        partitions' M6 pins
      - 2%
      - carries all 37 mW of the 22 SRAMs

@@ -387,6 +387,83 @@ the top.
      - - / 11,421
      - 380 x 190
      - *Closure of the base revision*
+   * - 34
+     - ``dfs_classifier``, ECO rounds on run 31 (2 rounds, 108 added, 1 resized)
+     - ECO
+     - +59.8
+     - 0
+     - +3.8 at FF, 10 ps
+     - -
+     - 0
+     - - / 29,206
+     - 47.52 x 166
+     - *Post-route repair stage*
+   * - 35
+     - ``dfs_slice``, ECO round on run 30 (12 added)
+     - ECO
+     - +15.0
+     - 0
+     - +3.3 at FF, 10 ps
+     - -
+     - 0
+     - - / 36,160
+     - 72.576 x 166
+     - *Post-route repair stage*
+   * - 36
+     - ``dfs_slice``, clean checkout of 54c69ba, ``make signoff``
+     - final
+     - +17.6
+     - 0
+     - +6.0 at FF
+     - 0
+     - 0
+     - 30,284 / 36,148
+     - 72.576 x 166
+     - *Rebuild of both revisions*
+   * - 37
+     - ``dfs_classifier``, clean checkout of 54c69ba, ``make signoff``
+     - final
+     - +53.5
+     - 0
+     - +6.9 at FF
+     - 0
+     - 0
+     - 25,394 / 29,098
+     - 47.52 x 166
+     - *Rebuild of both revisions*
+   * - 38
+     - ``dfs_top``, clean checkout of 54c69ba, ``make signoff``
+     - final
+     - -35.5 (sign-off)
+     - -389.4 (sign-off)
+     - -12.6 at FF (29 endpoints, sign-off)
+     - 0
+     - 0
+     - 5,236 / 11,628
+     - 380 x 190
+     - *Rebuild of both revisions*
+   * - 39
+     - ``dfs_slice_eco``, ``make eco-dfs_slice`` at ed955c3 on run 36 (15 added)
+     - ECO
+     - +17.3
+     - 0
+     - +2.1 at FF, 10 ps
+     - -
+     - 0
+     - - / 36,163
+     - 72.576 x 166
+     - *Rebuild of both revisions*
+   * - 40
+     - ``dfs_classifier_eco``, ``make eco-dfs_classifier`` at ed955c3 on run 37 (2 rounds, 91 added, 3 resized, 2 moved)
+     - ECO
+     - +56.6
+     - 0
+     - +2.1 at FF, 10 ps
+     - -
+     - 0
+     - - / 29,189
+     - 47.52 x 166
+     - *Rebuild of both revisions*
 
 At the top the flow SDC leaves ``scan_en`` free, so that shift paths get hold
 repair, and times it against a full period; sign-off holds it by case
