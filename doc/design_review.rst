@@ -234,7 +234,9 @@ each.
      - The pins stand in nine 20.7 um windows along the whole edge on M4
        and M6, each register beside its pin, and every net leaving the
        column turns at its foot. The column has its own clock branch.
-     - runs 22 to 28; sign-off ``slack`` and ``clocks`` of ``dfs_top``
+     - runs 22 to 28; sign-off ``slack`` and ``clocks`` of ``dfs_top``,
+       run 41 (hold of the west inputs met at FF; one port register of the
+       south strip still outside the window)
    * - DR-20
      - high
      - The tree builder clustered the strip registers by count, and
@@ -270,7 +272,8 @@ each.
        last violations on the routed database.
      - A scripted post-route stage that locks the old cells, destroys only
        the wires of changed nets and routes them incrementally.
-     - the record *Post-route repair stage* in runs/
+     - the record *Post-route repair stage* in runs/; runs 39 to 42 (the
+       ECO revision of every level, no routing marker left)
    * - DR-24
      - medium
      - Flat timing passed while 1,365 drivers had no parasitics.

@@ -91,6 +91,15 @@ Clocks and resets
      - 100 MHz
      - east edge
 
+The clock trees are inside the block, and the SoC delivers each clock to
+its pin with no latency to be balanced against. At the routed top (run 41)
+``core_clk`` reaches the block's own registers 444 ps after its pin at SS on
+average (337 ps at TT, 274 ps at FF), with 77 ps between the first and the
+last, and the partitions' clock pins after 180 ps (139, 116). ``ring_clk``
+reaches its registers after 107 ps (81, 67). The port budgets below count
+from the register nearest the mean arrival of the port registers, at each
+corner.
+
 The two clocks are asynchronous to each other, and both must run whenever
 either domain is used. The block synchronizes everything that crosses
 between them, and the SoC needs no timing exception for paths inside the
@@ -271,6 +280,51 @@ score alike and the scheduler stays on position 0.
 
 A ring reset alone leaves the core registers as they are. An access that was
 in progress gets no response and must be sent again.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal, with no
+power switch, retention or second domain. ``dfs_top`` brings both rails out
+as straps on M9 over the whole die, and the SoC grid must land on them from
+above. The partitions' own grids end in supply pins on M6, which the top
+reaches through vias from its M7 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - supply pins
+     - IR-drop limit
+     - static IR drop, worst rail
+   * - ``dfs_slice``
+     - M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M5 straps at
+       2.7 um over the SRAMs
+     - M6
+     - 1%
+     - 0.64% (``VDD``), run 36
+   * - ``dfs_classifier``
+     - as the slice
+     - M6
+     - 1%
+     - 0.56% (``VSS``), run 37
+   * - ``dfs_top``
+     - M1 and M2 rails in the strips and channels, M7 straps at 10.8 um, M8
+       at 10 um and M9 at 12.5 um
+     - M9
+     - 2%
+     - 1.55% (``VSS``), run 41
+
+The limits are shares of a 3% budget from the bump to any cell, so the drop
+inside a partition adds to the top's drop at that partition's pins. The
+partitions were analyzed with ideal supplies on their own M6 pins. The top
+was analyzed with its feed points on the M9 straps under bumps on a 50 um
+grid for each rail (``VSS`` half a pitch east of ``VDD``), each bump a 16 um
+pad. A coarser bump pitch needs the analysis repeated. The power behind
+these figures is sign-off's, at TT with the activity of the testbench's
+sustained workload: 29.7 mW for each slice, 15.0 mW for the classifier and
+137.9 mW for the whole block (runs 36, 37 and 41).
 
 Scan
 ----

@@ -464,6 +464,28 @@ the top.
      - - / 29,189
      - 47.52 x 166
      - *Rebuild of both revisions*
+   * - 41
+     - ``dfs_top``, ``make top-final`` at 1daaf85 on the partitions of runs 36 and 37
+     - final
+     - -28.7 (sign-off)
+     - -253.1 (sign-off)
+     - +2.2 at FF (sign-off)
+     - 0
+     - 0
+     - 5,236 / 11,539
+     - 380 x 190
+     - *Rebuild of both revisions*
+   * - 42
+     - ``dfs_top_eco``, ``make eco-dfs_top`` at 1daaf85 on run 41 with the ECO partitions of runs 39 and 40 (2 rounds, 502 added, 21 resized, 9 moved)
+     - ECO
+     - -28.0
+     - -
+     - +2.1 at FF, 10 ps
+     - -
+     - 0
+     - - / 12,041
+     - 380 x 190
+     - *Rebuild of both revisions*
 
 At the top the flow SDC leaves ``scan_en`` free, so that shift paths get hold
 repair, and times it against a full period; sign-off holds it by case
@@ -471,7 +493,10 @@ analysis in both modes. The negative setup figures of runs 27 and 28 are
 those paths alone. Runs 22 to 28 were judged at the tree or at global route
 and not routed further. Runs 21 and 29 are the working build's partitions;
 runs 30 to 32 are the rebuild from a clean checkout, with their sign-off
-figures.
+figures. Runs 34 and 35 are ECO rounds on the databases of runs 31 and 30,
+which are gone. Runs 36 to 42 are the rebuild of both revisions on a new
+machine, the ECO runs' WNS and hold the flow's extracted figures after the
+stage, hold at the ECO's 10 ps uncertainty.
 
 Runs 1 to 6 were made while the RTL was still changing, and their databases
 are gone; their figures are taken from the reports of those runs. Runs 7 to 9

@@ -230,8 +230,10 @@ so the stage failed as it should:
 run was stopped before it finished, to free the machine for the sign-off
 runs. A base-mode round on the top of run 32 stopped in its setup repair
 with ``GRT-0013`` (a net missing from the incremental global route after a
-buffer was split off it). Neither cause has been found, so the stage is not
-yet fit for the ECO revision.
+buffer was split off it). The first cause is found below. The second was
+not seen again: the top's rounds since then skip the setup repair
+(``POST_ROUTE_SKIP_SETUP``), since the flow SDC's free ``scan_en`` paths are
+the ones it would work on.
 
 Restart on a pin without access point
 -------------------------------------
@@ -273,7 +275,8 @@ fails the round. Each session has its own log (``5_4_post_route.log``, then
 ``5_4_post_route_2.log`` and so on).
 
 Both levels were run with ``make post-route-eco`` on the clean final
-databases and their SPEF files, 4 threads, in build folders of their own. On
+databases of runs 30 and 31 and their SPEF files, 4 threads, in build
+folders of their own (runs 35 and 34). On
 the classifier the first two sessions stopped on the same two pins as before,
 and the third routed clean::
 
@@ -379,3 +382,8 @@ database. The restart loop was seen to stop on a failed session without a
 named net, and on a stop in the last session, with a stand-in for the flow
 call. The parsing of ``DRT-1231`` was seen to reject a line in another
 wording only outside the flow.
+
+In the rebuild of both revisions (runs 39 to 42, record *Rebuild of both
+revisions*) no detailed route of the stage stopped on a pin without access
+point, so every round routed in one session. The fallback that destroys
+every signal wire has therefore still not run on a real database.

@@ -18,108 +18,110 @@ design review and the integration notes.
 
 ## Status
 
-The base revision was rebuilt from a clean checkout of commit e6d4f0d with
-`make signoff`, runs 30 (`dfs_slice`), 31 (`dfs_classifier`) and 32
-(`dfs_top`) in [runs/](runs/index.rst). The build step ran whole from the
-empty checkout. Its first sign-off run found files from an earlier aborted
-attempt in the slice's sign-off folder and stopped, so the three `signoff`
-runs and the project's own checks were then started by hand on the same
-build, in parallel, with the same commands (record *Closure of the base
-revision*). The top's tap buffers were renamed on run 32's final database
-before its sign-off, because their names clashed with their nets (the flow
-is fixed in commit 9545dab). The RTL is frozen at the RTL of commit a6d0e71
-plus one change for the slice's setup path (commit 91f91bc, named by its
-sign-off report).
+Both revisions of every level were rebuilt on an empty build folder in this
+form (record *Rebuild of both revisions* in [runs/](runs/index.rst)):
 
-| level | verdict | run |
+- base partitions and a first top: `make signoff` from a clean checkout of
+  commit 54c69ba, runs 36 (`dfs_slice`), 37 (`dfs_classifier`) and 38
+  (`dfs_top`);
+- ECO partitions: `make eco-partitions` at commit ed955c3 on the databases
+  of runs 36 and 37, runs 39 and 40;
+- the top again at commit 1daaf85 (run 41) on the partitions of runs 36 and
+  37, its ECO revision (run 42) on the ECO partitions, and the project's own
+  checks of both revisions on that set.
+
+`make signoff` builds both revisions since commit ed955c3, but no single
+run of it has yet gone through from one checkout, so release 1.0 is not
+made. The RTL is frozen at the RTL of commit a6d0e71 plus one change for the
+slice's setup path (commit 91f91bc, named by its sign-off report). No RTL or
+test change was needed for the ECO revision.
+
+| configuration | verdict | run |
 |---|---|---|
-| `dfs_slice` | SIGNOFF PASS (27 checks; `lock` not applicable in the clean clone) | 30 |
-| `dfs_classifier` | SIGNOFF PASS (27 checks; `lock` as above) | 31 |
-| `dfs_top` | not signed off: SIGNOFF FAIL on hold at FF (-6.2 ps, 53 west inputs), one data pin at 120.2 ps and the port skew of one register (rows now in `signoff/pending`) | 32 |
+| `dfs_slice` | SIGNOFF PASS (27 checks) | 36 |
+| `dfs_classifier` | SIGNOFF PASS (27 checks) | 37 |
+| `dfs_top` | not signed off: SIGNOFF OPEN (26 checks pass; `slack` and `clocks` open on their `signoff/pending` rows: setup at SS -28.7 ps on 16 `rpt_ready` paths, one port register 57.8 ps ahead of the mean). Run 38, from the clean `make signoff`, failed on hold, clock slew and port skew at the west column | 41 (38) |
+| `dfs_slice_eco` | SIGNOFF PASS (28 checks) | 39 |
+| `dfs_classifier_eco` | SIGNOFF PASS (28 checks) | 40 |
+| `dfs_top_eco` | TOP_ECO_VERDICT | 42 |
 
-The ECO revision (10 ps hold uncertainty, 90 ps transition) is not built:
-its configurations, count check and post-route stage exist, but the stage
-left 1,426 routing markers on run 31's classifier, so no ECO database was
-signed off and release 1.0 is not made.
+In every `signoff` run above, `lock` is not applicable, because the
+clean clones have no locked limits beside them.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 941 ps | sign-off: `dfs_slice` +15.5 ps, `dfs_classifier` +56.5 ps, `dfs_top` +10.9 ps | runs 30, 31, 32 |
-| hold at SS and FF, 5 ps uncertainty | met | sign-off at FF: `dfs_slice` +6.5 ps, `dfs_classifier` +8.8 ps, `dfs_top` -6.2 ps (53 west inputs) | runs 30, 31, 32 |
-| flat setup and hold, paths between registers | met | func SS setup -16.1 ps on 8 lane paths from the west column into the slices (the top's sign-off on the views meets them); hold met (+6.5 ps at FF); shift met; all 186,234 drivers annotated | `make flat-timing` on runs 30 to 32 |
-| `dfs_slice` cells | about 23,000 | 30,284 at synthesis, 36,148 routed | run 30 |
-| `dfs_classifier` cells | about 20,000 | 25,394 at synthesis, 29,098 routed | run 31 |
-| `dfs_top` own cells | about 9,000 | 5,236 at synthesis, 11,337 routed | run 32 |
-| die area (goals at RTL freeze) | 12,048 / 7,889 / 72,200 um2, top 2:1 | 12,047.6 / 7,888.3 / 72,200 um2, 380 x 190 um | runs 30, 31, 32 |
-| `LOOKBACK_DEPTH` | 8 to 24 | 8 | testbench `workload` |
-| sample to AGC hold, west pins to west pins | at most 10 cycles | 6 | testbench `workload` |
-| binning latency | at most `LOOKBACK_DEPTH` (8) | 3 | testbench `workload` |
-| accept interval, even spread | at most `LOOKBACK_DEPTH / 2` (4) | 4 (8 and 12 at depths 16 and 24) | testbench `workload` |
-| histogram readout, first beat to last | 64 cycles | 64 (request to first beat: 5) | testbench `workload` |
-| partition utilization at the start | 54% | 55.2% (slice), 55.8% (classifier) from the layout; 59.3% and 59.5% routed | runs 30, 31 |
-| top channels | under 12 um | 7.008 to 7.032 um | run 32 |
-| max transition | 120 ps | met in both partitions; top: one data pin at 120.2 ps | runs 30, 31, 32 |
-| clock-pin slew at TT (sign-off) | 60 ps | met at every level (top: was 138.7 ps in run 20) | runs 30, 31, 32 |
-| port registers around their mean | 5% of the period (47.05 ps) | met in the partitions; top: `smp_retune_done` 52.4 ps ahead at SS | run 32 |
-| static IR drop per rail | 1% per partition, 2% at the top | slice 0.65%, classifier 0.55% (worst rail); top 1.44% / 1.55% (VDD / VSS) | runs 30, 31, 32 |
-| SLVT share per level | at most 28% | 11.2% (slice), 6.4% (classifier), 10.0% (top) | runs 30, 31, 32 |
-| hold buffers per level | under 8% of cell area | 6.10% (slice), 5.64% (classifier), 6.41% (top; 8.0% in run 20) | layout check, runs 30 to 32 |
-| trial ECO at 10 ps hold uncertainty and 90 ps | at most 4% added or resized, 2% moved | slice 0.011% / 0%, classifier 0.079% / 0%, top 2.06% / 0.026%; slew left 89.5, 90.3 and 95.1 ps against 90 | runs 30, 31, 32 |
-| DRC, routing markers | none | 0 at every level (`drc`, `routing` pass) | runs 30, 31, 32 |
-| mutants caught (general) | 26 of 30 | 26 (slice), 27 (classifier), 26 (top) | `signoff` mutants |
-| line and branch coverage | 90% | every level passes | `signoff` coverage |
+| target | specification | base | ECO | runs |
+|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 941 ps | `dfs_slice` +17.6 ps, `dfs_classifier` +56.2 ps, `dfs_top` -28.7 ps (16 `rpt_ready` paths) | `dfs_slice` +17.3 ps, `dfs_classifier` +53.6 ps, `dfs_top` TOP_ECO_SETUP | 36, 37, 41; 39, 40, 42 |
+| hold at SS and FF | met at 5 ps (base) and 10 ps (ECO) uncertainty | +6.0, +6.9, +2.2 ps at FF | +2.5, +2.1, TOP_ECO_HOLD ps at FF | as above |
+| data transition | 120 ps (base), 90 ps (ECO) | 95.3, 100.0, 113.2 ps | 85.3, 87.9, TOP_ECO_SLEW ps | as above |
+| ECO cells added or resized, moved | at most 4%, 2% | - | slice 0.041% / 0%, classifier 0.323% / 0.007%, top TOP_ECO_COUNTS | 39, 40, 42 |
+| flat setup and hold, paths between registers | met | func SS setup -5.4 ps on 1 lane path into `u_slice2` (-8.6 ps on 4 with run 38, where the top's sign-off on the views read +18.6 ps); hold met; every driver annotated | FLAT_ECO | 36, 37, 41 (38); 39, 40, 42 |
+| `dfs_slice` cells | about 23,000 | 30,284 at synthesis, 36,148 routed | 36,163 | 36, 39 |
+| `dfs_classifier` cells | about 20,000 | 25,394 at synthesis, 29,098 routed | 29,189 | 37, 40 |
+| `dfs_top` own cells | about 9,000 | 5,236 at synthesis, 11,539 placed | 12,041 placed | 41, 42 |
+| die area (goals at RTL freeze) | 12,048 / 7,889 / 72,200 um2, top 2:1 | 12,047.6 / 7,888.3 / 72,200 um2, 380 x 190 um | same outlines | 36, 37, 41 |
+| `LOOKBACK_DEPTH` | 8 to 24 | 8 | | testbench `workload` |
+| sample to AGC hold, west pins to west pins | at most 10 cycles | 6 | | testbench `workload` |
+| binning latency | at most `LOOKBACK_DEPTH` (8) | 3 | | testbench `workload` |
+| accept interval, even spread | at most `LOOKBACK_DEPTH / 2` (4) | 4 (8 and 12 at depths 16 and 24) | | testbench `workload` |
+| histogram readout, first beat to last | 64 cycles | 64 (request to first beat: 5) | | testbench `workload` |
+| partition utilization at the start | 54% | 55.2% (slice), 55.8% (classifier) from the layout; 59.3% and 59.5% routed | 59.3% and 59.6% routed | 36, 37, 39, 40 |
+| top channels | under 12 um | 7.008 to 7.032 um | same | 41 |
+| clock-pin slew at TT (sign-off) | 60 ps | 46.6 (slice), 51.4 (classifier), 21.5 (top) | 46.6, 51.4, TOP_ECO_CLOCK_SLEW | as above |
+| port registers around their mean | 5% of the period (47.05 ps) | met in the partitions; top: `u_ring_node.cfg_out_valid` 57.8 ps ahead at SS | met in the partitions; top: TOP_ECO_SKEW | as above |
+| static IR drop per rail | 1% per partition, 2% at the top | slice 0.64%, classifier 0.56%, top 1.55% (worst rail) | slice 0.64%, classifier 0.56%, top TOP_ECO_IR | as above |
+| SLVT share per level | at most 28% | 11.2% (slice), 6.4% (classifier), 9.7% (top) | 11.2%, 6.4%, 9.8% | layout check |
+| hold buffers per level | under 8% of cell area | 6.10% (slice), 5.64% (classifier), 6.42% (top) | 6.10%, 5.62%, 6.38% | layout check |
+| DRC, routing markers | none | 0 at every level (`drc`, `routing` pass) | 0 at every level | as above |
+| mutants caught (general) | 26 of 30 | 26 (slice), 27 (classifier), 26 (top) | same RTL, same draw | `signoff` mutants, runs 36 to 38 |
+| line and branch coverage | 90% | every level passes | every level passes | `signoff` coverage |
 
 Closed:
 
-- `dfs_slice` and `dfs_classifier` are signed off from the clean rebuild
-  (runs 30 and 31), with setup at SS of +15.5 and +56.5 ps. The slice's
-  look-back path that missed by 6.9 ps in run 17 was fixed in the RTL and by
-  a 15 ps setup margin at repair.
-- At the top, the west interface was redesigned (pins in lane windows on M4
-  and M6, registers beside their pins, nets turned at the column's foot) and
-  the clock tree rebuilt with tap trees along the column and the south
-  strip: every register clock pin is within 60 ps at TT, the 20 clock pins
-  over 120 ps are gone, and hold buffers fell from 8.0% to 6.41%.
-- The top's mutant score is 26 of 30 (the bar), after the binning of an
-  expired push was settled in the specification and tested.
-- Flat timing judges every driver and fails on a missing parasitic.
-- A post-route repair stage exists (`make post-route`), with the cause of
-  the earlier 833,000-violation failure found (OpenRCX rewrote the wires in
-  the repair session).
+- `dfs_slice` and `dfs_classifier` are signed off in both revisions from
+  one rebuild: the base from a clean checkout (runs 36 and 37), the ECO
+  revision on those databases (runs 39 and 40), each within the ECO's 4%
+  and 2% and with `equiv` against the base netlist.
+- The ECO revision is a scripted stage on the routed base database
+  (`make eco-dfs_slice`, `eco-dfs_classifier`, `eco-dfs_top`): slew, hold
+  and setup repair with the old cells locked, an incremental route of the
+  changed nets that restarts in a fresh session on a pin without access
+  point, extraction and GDS. It left no routing marker on any level.
+- At the top, the west column's hold at FF (run 32: -6.2 ps) and the data
+  transition (120.2 ps) are met after the post-route round of the top's
+  final stage (run 41: hold and transition pass in sign-off).
+- `make handoff` writes every hand-off view of both revisions.
 - The four-state reset simulation, the scan shift simulation through all
-  chains of every level, and the layout check pass on runs 30 to 32.
-- `make handoff` writes every hand-off view of each level.
+  chains of every level, the layout check and the ECO count check pass on
+  both revisions, each with its bad case.
 
 Open:
 
-- `dfs_top` (run 32): hold at FF misses by up to 6.2 ps on 53 west inputs,
-  one timestamp pin to the far slice is at 120.2 ps, and one front-end
-  register (`smp_retune_done`) is 52.4 ps ahead of the port registers' mean
-  at SS. The column's clock branch carries more trunk wire than the
-  reference, so it moves against the mean from SS to FF, which leaves its
-  inputs little room between setup at SS and hold at FF. A post-route
-  round of 84 hold buffers on run 32's database met hold and transition but
-  left two west inputs 1.0 ps short of setup at SS. Rows in
+- `dfs_top` is not signed off (rows in `signoff/pending`). Run 41 misses
+  setup at SS by 28.7 ps on 16 paths from `rpt_ready`, which carry two HB2
+  hold cells for hold at FF because the north tree's leaves spread by about
+  60 ps against the reference register; and `u_ring_node.cfg_out_valid`,
+  the only register on its clock tap, is 57.8 ps ahead of the port
+  registers' mean at SS. Run 38, where that register was handed to a tap
+  103 um away, missed hold, clock slew and port skew at the west column
+  instead.
+- Flat timing misses setup at SS by 5.4 ps on one lane path from the west
+  column into a slice (8.6 ps on 4 paths with run 38). The partitions'
+  Liberty views leave the
+  partition's 5% on-chip variation out of their setup arcs, about 21 ps of
+  the 26.9 ps by which the top's sign-off reads these paths better.
+- The trial ECO checks (the estimate made before the ECO stage existed)
+  still fail on slew and are kept as listed misses; rows in
   `signoff/pending`.
-- `make signoff` was run from a clean checkout through its build step; its
-  sign-off runs and own checks were then run by hand on that build (see
-  the record), because its first sign-off run found files left by an
-  aborted attempt. The tap buffers of run 32 were renamed on its final
-  database, since their names clashed with their nets.
-- Flat timing misses setup at SS by up to 16.1 ps on 8 lane paths from the
-  west column's registers into the slices, which the top's sign-off, timed
-  on the partitions' Liberty views, finds met. Row in `signoff/pending`.
-- The trial ECO leaves data slews of 90.3 ps (classifier) and 95.1 ps (top)
-  against 90 ps, and its bad case fails because the real classifier report
-  already fails; rows in `signoff/pending`.
-- The ECO revision, its hand-off views and release 1.0 are not done.
-- Not done: a placement density near 60% in the dispatch logic and the
-  north strip, set apart from each level's overall 62%.
+- Release 1.0: no single `make signoff` has built both revisions from one
+  checkout.
+- The interface reading found five places where the frozen RTL departs from
+  the requirements or the plan (DR-27 to DR-31 in the design review), among
+  them the report merge accepting transfers while in reset. They are not
+  fixed.
 - The SDC sets no clock-path transition limit, so no clock-slew script of
   the project's own is run; the clock-pin slew is `signoff`'s `clocks`
   check. Static IR per rail and the AGC latency bound are `signoff`'s own
-  checks (`ir` against the locked 1% and 2% shares, `goals`), so the project
-  writes no script for them.
+  checks (`ir`, `goals`), so the project writes no script for them.
 
 ## Using the repository
 
@@ -132,7 +134,9 @@ project's sign-off and the only judge of a pass.
 |---|---|
 | `bash .ci/run` | the test command: installs pytest and runs `make ci` |
 | `make ci` | model tests, `signoff --only lock,design,bench`, mutants and coverage on every level, `dfs_slice` through global placement with its checks, `signoff --early` on every level, the floorplan check and its bad case |
-| `make signoff` | every level from its sources to GDS, `signoff` on each (partitions first), then the project's own checks with their bad inputs; a summary in `build/signoff_make/summary.txt` |
+| `make signoff` | both revisions of every level from the sources to GDS, `signoff` on all six configurations (partitions first), then the project's own checks on both revisions with their bad inputs; a summary in `build/signoff_make/summary.txt` |
+| `make eco-partitions`, `make eco-dfs_top` | the ECO revision on the base's final databases (`build/<level>_eco/`) |
+| `make handoff` | the hand-off views of both revisions of every level, from their final databases and sign-off reports (`build/handoff/`) |
 | `make final LEVEL=dfs_slice` | a partition to GDS (`dfs_classifier` likewise); `make final-image` draws it |
 | `make top-final` | partition views from the routed partitions, then the top to GDS; `top-image`, `top-congestion` draw it |
 | `make top-sources` | the top's IR-drop feed points for `signoff`, from its floorplan |

@@ -22,6 +22,8 @@ make place LEVEL=dfs_classifier
 | `check-floorplan` | `scripts/check_floorplan.py` on the placed level | `reports/check_floorplan_place.json` |
 | `post-route` | repair of slew, setup and hold on the routed database with the unchanged cells locked, incremental route of the changed nets, extraction and GDS, in up to two rounds (`flow/post_route.mk`) | `POST_ROUTE_BUILD/final.*` (default `build/post_route/<level>`) |
 | `post-route-eco` | the same at the ECO revision's 10 ps hold uncertainty and 90 ps transition | as above |
+| `eco-dfs_slice`, `eco-dfs_classifier`, `eco-partitions` | the ECO revision of a partition: `post-route` at 10 ps hold uncertainty and 90 ps on its final database (`flow/eco.mk`) | `build/<level>_eco/final.*` |
+| `eco-dfs_top` | the partitions' ECO views, then the top's ECO round on its final database with those views, the ECO layouts merged | `build/dfs_top_eco/final.*`, `build/dfs_top_eco/views/` |
 | `handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and the sign-off report of every level (`flow/handoff.mk`) | `build/handoff/<revision>/<level>/` |
 
 `LEVEL` selects `flow/<level>/config.mk`. `BUILD` moves the output (for a trial run), and `RTL_DIRS` lists folders searched for modules before `rtl/`. The slice runs with 8 threads and the classifier with 4. `ci-place` and `place` share the intermediate ORFS files of a level, so they must not run at the same time on one `BUILD`.
