@@ -37,7 +37,8 @@ since ed955c3 changes no input of the partitions' base stages.
 Base revision from a clean checkout
 -----------------------------------
 
-The summary of ``make signoff`` in the release clone::
+The summary of ``make signoff`` in the release clone, in two columns and
+without the log paths::
 
    PASS build-dfs_slice              PASS layout-figures-dfs_top
    PASS build-dfs_classifier         PASS layout-check
@@ -316,12 +317,117 @@ Sign-off of the two ECO configurations, each with its ``[frozen]`` table on
 the base database and ``equiv`` against the base netlist::
 
    SIGNOFF PASS dfs_slice_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-   figures: setup_slack_ns=0.017345 hold_slack_ns=0.002528 eco_added_resized_pct=0.0415 eco_moved_pct=0
+   figures (abridged): setup_slack_ns=0.017345 hold_slack_ns=0.002528 eco_added_resized_pct=0.041496 eco_moved_pct=0
    SIGNOFF PASS dfs_classifier_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-   figures: setup_slack_ns=0.053642 hold_slack_ns=0.002104 eco_added_resized_pct=0.323 eco_moved_pct=0.0069
+   figures (abridged): setup_slack_ns=0.053642 hold_slack_ns=0.002104 eco_added_resized_pct=0.32305 eco_moved_pct=0.0068733
 
 The ECO partitions' worst data transitions in sign-off are 85.3 ps (slice)
 and 87.9 ps (classifier) against 90 ps. Their scan shift simulations and
 layout figures pass (``make eco-scan-shift``, ``make eco-layout-figures``).
 No RTL or test change was needed for the ECO, so there is no ``eco/``
 patch.
+
+The top's ECO revision (run 42) ran ``make eco-dfs_top`` on the final
+database of run 41, with views written from the ECO partitions (one corner
+a session, the SDC copy with the ECO's variables) and their layouts merged.
+Its first round found 346 nets over 90 ps and 39 hold endpoints, and added
+466 buffers and resized 16 cells; the second left 2 transitions over the
+limit::
+
+   2 round(s)
+   added           502    4.350
+   resized          21    0.182
+   moved             9    0.078
+   of 11539 logic cells, 0 routing markers and 0 antenna nets after the last round
+                              before      after
+   setup_wns_slow (ps)         -28.0      -28.0
+   hold_wns_fast (ps)           -2.7        2.1
+   worst_slew (ps)             113.2       93.3
+   setup_violations               15         15
+   hold_violations                20          0
+   slew_violations               324          2
+
+Hold at 10 ps is met and no routing marker is left, but 523 cells added or
+resized are 4.53% of the top's cells, over the ECO's 4%, and two nets stay
+over 90 ps. The base top repairs transitions to 120 ps, and its strip and
+channel wires, whose base transitions lie between 90 and 120 ps, need a
+buffer each at 90 ps. The trial ECO of run 32 had estimated 2.06%. A base
+top repaired closer to 90 ps on its long wires would leave the ECO within
+its share; this is not done. The setup misses are the ``rpt_ready`` paths
+of the base.
+
+Sign-off of both top revisions, the top's base run repeated once the
+partitions' sign-off folders were linked into its clone, since the first
+run failed ``levels`` (no run of its own had judged the partitions' GDS)
+and so also left the partitions' power out of ``power`` and ``ir``::
+
+   SIGNOFF OPEN dfs_top (not signed off): 26 passed; open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   figures (abridged): power_mw=137.9 setup_slack_ns=-0.028677 hold_slack_ns=0.002163
+   SIGNOFF FAIL dfs_top_eco (not signed off): 25 passed; failed: slack, clocks, electrical, goals; not applicable: lock, antenna, rebuilt, faults, record
+   figures (abridged): setup_slack_ns=-0.026934 hold_slack_ns=0.00194 eco_added_resized_pct=4.5325 eco_moved_pct=0.077996
+
+The ECO run of the top started before its pending rows were written, so
+its misses read FAIL rather than OPEN. ``frozen`` and ``equiv`` pass on it,
+and hold at FF is +1.9 ps at 10 ps uncertainty.
+
+Own checks on both revisions
+----------------------------
+
+``make signoff-checks`` ran in the top's clone on the final set (the
+partitions of runs 36 and 37 and their ECO runs 39 and 40, the tops of runs
+41 and 42), base and ECO side by side (the summary in two columns, figures
+added in parentheses)::
+
+   PASS reset-x                      PASS eco-counts-dfs_slice
+   PASS reset-x-bad                  PASS eco-counts-dfs_classifier
+   PASS scan-shift-dfs_slice         FAIL eco-counts-dfs_top (4.532%)
+   PASS scan-shift-dfs_classifier    PASS scan-shift-dfs_slice_eco
+   PASS scan-shift-dfs_top           PASS scan-shift-dfs_classifier_eco
+   PASS scan-shift-bad               PASS scan-shift-dfs_top_eco
+   PASS layout-figures (all three)   PASS layout-figures (all three ECO)
+   PASS layout-check                 PASS layout-check-eco
+   PASS layout-check-bad             FAIL flat-timing-eco (-14.2 ps)
+   PASS eco-trial-dfs_slice
+   FAIL eco-trial-dfs_classifier
+   FAIL eco-trial-dfs_top
+   FAIL eco-trial-bad
+   PASS eco-counts-same
+   PASS eco-counts-bad
+   FAIL flat-timing (-5.4 ps)
+   PASS flat-timing-bad
+   PASS flat-timing-period-bad
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout check
+     - base
+     - ECO
+   * - SLVT share (slice, classifier, top)
+     - 11.2%, 6.4%, 9.7%
+     - 11.2%, 6.4%, 9.8%
+   * - hold buffers, share of cell area
+     - 6.10%, 5.64%, 6.42%
+     - 6.10%, 5.62%, 6.38%
+   * - partition utilization, routed
+     - 59.3%, 59.5%
+     - 59.3%, 59.6%
+   * - top channels
+     - 7.008 to 7.032 um
+     - same
+
+Flat timing of the ECO revision reads 14.2 ps short on the same lane path
+as the base (``u_lane_capture.smp_q[56]`` to ``u_slice2/smp_q_q[8]``), with
+hold met at 10 ps (+2.1 ps at FF). Hand-off views of both revisions were
+written with ``make handoff`` for the partitions in the ECO clone and for
+the top in the top's clone; they are not committed.
+
+Not done
+--------
+
+- One ``make signoff`` through both revisions from a single checkout. The
+  commands above are the ones that ``make signoff`` now runs, but they ran
+  in three clones and at three commits.
+- The top's setup on ``rpt_ready``, the port skew of ``cfg_out_valid``, the
+  top ECO's 4% share and its two transitions, and flat timing into the
+  slices (rows in ``signoff/pending``).

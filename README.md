@@ -43,7 +43,7 @@ test change was needed for the ECO revision.
 | `dfs_top` | not signed off: SIGNOFF OPEN (26 checks pass; `slack` and `clocks` open on their `signoff/pending` rows: setup at SS -28.7 ps on 16 `rpt_ready` paths, one port register 57.8 ps ahead of the mean). Run 38, from the clean `make signoff`, failed on hold, clock slew and port skew at the west column | 41 (38) |
 | `dfs_slice_eco` | SIGNOFF PASS (28 checks) | 39 |
 | `dfs_classifier_eco` | SIGNOFF PASS (28 checks) | 40 |
-| `dfs_top_eco` | not signed off: SIGNOFF FAIL on `slack` (setup -26.9 ps, the base's `rpt_ready` paths), `electrical` (2 pins at 93.3 and 91.5 ps against 90 ps), `clocks` (the base's port register) and the ECO's 4% goal (4.53% added or resized); rows in `signoff/pending` since | 42 |
+| `dfs_top_eco` | not signed off: SIGNOFF FAIL on `slack` (setup -26.9 ps, the base's `rpt_ready` paths), `electrical` (2 pins at 93.3 and 91.5 ps against 90 ps), `clocks` (the base's port register) and the ECO's 4% goal (4.53% added or resized); rows now in `signoff/pending` | 42 |
 
 In every `signoff` run above, `lock` is not applicable, because the
 clean clones have no locked limits beside them.
@@ -51,7 +51,7 @@ clean clones have no locked limits beside them.
 | target | specification | base | ECO | runs |
 |---|---|---|---|---|
 | core clock, setup at SS with 5% OCV and 28 ps uncertainty | 941 ps | `dfs_slice` +17.6 ps, `dfs_classifier` +56.2 ps, `dfs_top` -28.7 ps (16 `rpt_ready` paths) | `dfs_slice` +17.3 ps, `dfs_classifier` +53.6 ps, `dfs_top` -26.9 ps (14 `rpt_ready` paths) | 36, 37, 41; 39, 40, 42 |
-| hold at SS and FF | met at 5 ps (base) and 10 ps (ECO) uncertainty | +6.0, +6.9, +2.2 ps at FF | +2.5, +2.1, TOP_ECO_HOLD ps at FF | as above |
+| hold at SS and FF | met at 5 ps (base) and 10 ps (ECO) uncertainty | +6.0, +6.9, +2.2 ps at FF | +2.5, +2.1, +1.9 ps at FF | as above |
 | data transition | 120 ps (base), 90 ps (ECO) | 95.3, 100.0, 113.2 ps | 85.3, 87.9, 93.3 ps (2 pins over 90) ps | as above |
 | ECO cells added or resized, moved | at most 4%, 2% | - | slice 0.041% / 0%, classifier 0.323% / 0.007%, top top 4.53% / 0.078% (over 4%) | 39, 40, 42 |
 | flat setup and hold, paths between registers | met | func SS setup -5.4 ps on 1 lane path into `u_slice2` (-8.6 ps on 4 with run 38, where the top's sign-off on the views read +18.6 ps); hold met; every driver annotated | func SS setup -14.2 ps on 2 lane paths into `u_slice2`; hold met at 10 ps (+2.1 ps at FF); every driver annotated | 36, 37, 41 (38); 39, 40, 42 |
@@ -66,9 +66,9 @@ clean clones have no locked limits beside them.
 | histogram readout, first beat to last | 64 cycles | 64 (request to first beat: 5) | | testbench `workload` |
 | partition utilization at the start | 54% | 55.2% (slice), 55.8% (classifier) from the layout; 59.3% and 59.5% routed | 59.3% and 59.6% routed | 36, 37, 39, 40 |
 | top channels | under 12 um | 7.008 to 7.032 um | same | 41 |
-| clock-pin slew at TT (sign-off) | 60 ps | 46.6 (slice), 51.4 (classifier), 21.5 (top) | 46.6, 51.4, TOP_ECO_CLOCK_SLEW | as above |
+| clock-pin slew at TT (sign-off) | 60 ps | 46.6 (slice), 51.4 (classifier), 21.5 (top) | 46.6, 51.4, 20.8 | as above |
 | port registers around their mean | 5% of the period (47.05 ps) | met in the partitions; top: `u_ring_node.cfg_out_valid` 57.8 ps ahead at SS | met in the partitions; top: `cfg_out_valid` 57.7 ps ahead at SS | as above |
-| static IR drop per rail | 1% per partition, 2% at the top | slice 0.64%, classifier 0.56%, top 1.55% (worst rail) | slice 0.64%, classifier 0.56%, top TOP_ECO_IR | as above |
+| static IR drop per rail | 1% per partition, 2% at the top | slice 0.64%, classifier 0.56%, top 1.55% (worst rail) | slice 0.64%, classifier 0.56%, top 1.55% | as above |
 | SLVT share per level | at most 28% | 11.2% (slice), 6.4% (classifier), 9.7% (top) | 11.2%, 6.4%, 9.8% | layout check |
 | hold buffers per level | under 8% of cell area | 6.10% (slice), 5.64% (classifier), 6.42% (top) | 6.10%, 5.62%, 6.38% | layout check |
 | DRC, routing markers | none | 0 at every level (`drc`, `routing` pass) | 0 at every level | as above |
