@@ -12,13 +12,35 @@ dfs_classifier,core_area_um2,7421.8
 dfs_classifier,die_area_um2,7888.32
 dfs_classifier,excepted_endpoints,0
 dfs_classifier,exceptions,2
-dfs_classifier,hold_slack_ns,0.008843
+dfs_classifier,hold_slack_ns,0.006871
 dfs_classifier,period_ns,0.941
-dfs_classifier,power_mw,14.9839
-dfs_classifier,setup_slack_ns,0.056495
+dfs_classifier,power_mw,14.9859
+dfs_classifier,setup_slack_ns,0.05621
 dfs_classifier,synth_cells,25394
 dfs_classifier,timed_endpoints,13840
-dfs_classifier,wire_length_um,166395
+dfs_classifier,wire_length_um,166372
+dfs_classifier_eco,bench_accept_interval_cycles,4
+dfs_classifier_eco,bench_accept_interval_one_bank_cycles,1
+dfs_classifier_eco,bench_agc_latency_cycles,6
+dfs_classifier_eco,bench_bin_drain_cycles,9
+dfs_classifier_eco,bench_bin_latency_cycles,3
+dfs_classifier_eco,bench_lookback_depth,8
+dfs_classifier_eco,bench_readout_cycles,64
+dfs_classifier_eco,bench_readout_start_cycles,5
+dfs_classifier_eco,cell_area_um2,3702.27
+dfs_classifier_eco,core_area_um2,7421.8
+dfs_classifier_eco,die_area_um2,7888.32
+dfs_classifier_eco,eco_added_resized_pct,0.323046
+dfs_classifier_eco,eco_moved_pct,0.00687332
+dfs_classifier_eco,excepted_endpoints,0
+dfs_classifier_eco,exceptions,2
+dfs_classifier_eco,hold_slack_ns,0.002104
+dfs_classifier_eco,period_ns,0.941
+dfs_classifier_eco,power_mw,14.9873
+dfs_classifier_eco,setup_slack_ns,0.053642
+dfs_classifier_eco,synth_cells,29098
+dfs_classifier_eco,timed_endpoints,13840
+dfs_classifier_eco,wire_length_um,166444
 dfs_slice,bench_accept_interval_cycles,4
 dfs_slice,bench_accept_interval_one_bank_cycles,1
 dfs_slice,bench_agc_latency_cycles,6
@@ -32,13 +54,35 @@ dfs_slice,core_area_um2,11521.5
 dfs_slice,die_area_um2,12047.6
 dfs_slice,excepted_endpoints,0
 dfs_slice,exceptions,2
-dfs_slice,hold_slack_ns,0.00648
+dfs_slice,hold_slack_ns,0.006008
 dfs_slice,period_ns,0.941
-dfs_slice,power_mw,29.6853
-dfs_slice,setup_slack_ns,0.01553
+dfs_slice,power_mw,29.6917
+dfs_slice,setup_slack_ns,0.01755
 dfs_slice,synth_cells,30284
 dfs_slice,timed_endpoints,17136
-dfs_slice,wire_length_um,156822
+dfs_slice,wire_length_um,156820
+dfs_slice_eco,bench_accept_interval_cycles,4
+dfs_slice_eco,bench_accept_interval_one_bank_cycles,1
+dfs_slice_eco,bench_agc_latency_cycles,6
+dfs_slice_eco,bench_bin_drain_cycles,9
+dfs_slice_eco,bench_bin_latency_cycles,3
+dfs_slice_eco,bench_lookback_depth,8
+dfs_slice_eco,bench_readout_cycles,64
+dfs_slice_eco,bench_readout_start_cycles,5
+dfs_slice_eco,cell_area_um2,4722.05
+dfs_slice_eco,core_area_um2,11521.5
+dfs_slice_eco,die_area_um2,12047.6
+dfs_slice_eco,eco_added_resized_pct,0.0414961
+dfs_slice_eco,eco_moved_pct,0
+dfs_slice_eco,excepted_endpoints,0
+dfs_slice_eco,exceptions,2
+dfs_slice_eco,hold_slack_ns,0.002528
+dfs_slice_eco,period_ns,0.941
+dfs_slice_eco,power_mw,29.692
+dfs_slice_eco,setup_slack_ns,0.017345
+dfs_slice_eco,synth_cells,36148
+dfs_slice_eco,timed_endpoints,17136
+dfs_slice_eco,wire_length_um,156846
 dfs_top,accept_interval_over_half_depth_cycles,0
 dfs_top,bench_accept_interval_cycles,4
 dfs_top,bench_accept_interval_one_bank_cycles,1
@@ -49,17 +93,43 @@ dfs_top,bench_lookback_depth,8
 dfs_top,bench_readout_cycles,64
 dfs_top,bench_readout_start_cycles,5
 dfs_top,bin_latency_over_depth_cycles,-5
-dfs_top,cell_area_um2,1414.39
+dfs_top,cell_area_um2,1430.18
 dfs_top,core_area_um2,70901.3
 dfs_top,die_area_um2,72200
 dfs_top,die_aspect_from_two,0
 dfs_top,excepted_endpoints,336
 dfs_top,exceptions,8
-dfs_top,hold_slack_ns,-0.006204
+dfs_top,hold_slack_ns,0.002163
 dfs_top,max_delays_ns,0.941
 dfs_top,period_ns,0.941
-dfs_top,power_mw,137.921
-dfs_top,setup_slack_ns,0.010859
+dfs_top,power_mw,137.897
+dfs_top,setup_slack_ns,-0.028677
 dfs_top,synth_cells,5236
 dfs_top,timed_endpoints,7486
-dfs_top,wire_length_um,216090
+dfs_top,wire_length_um,219662
+dfs_top_eco,accept_interval_over_half_depth_cycles,0
+dfs_top_eco,bench_accept_interval_cycles,4
+dfs_top_eco,bench_accept_interval_one_bank_cycles,1
+dfs_top_eco,bench_agc_latency_cycles,6
+dfs_top_eco,bench_bin_drain_cycles,9
+dfs_top_eco,bench_bin_latency_cycles,3
+dfs_top_eco,bench_lookback_depth,8
+dfs_top_eco,bench_readout_cycles,64
+dfs_top_eco,bench_readout_start_cycles,5
+dfs_top_eco,bin_latency_over_depth_cycles,-5
+dfs_top_eco,cell_area_um2,1483.37
+dfs_top_eco,core_area_um2,70901.3
+dfs_top_eco,die_area_um2,72200
+dfs_top_eco,die_aspect_from_two,0
+dfs_top_eco,eco_added_resized_pct,4.53246
+dfs_top_eco,eco_moved_pct,0.0779964
+dfs_top_eco,excepted_endpoints,336
+dfs_top_eco,exceptions,8
+dfs_top_eco,hold_slack_ns,0.00194
+dfs_top_eco,max_delays_ns,0.941
+dfs_top_eco,period_ns,0.941
+dfs_top_eco,power_mw,137.904
+dfs_top_eco,setup_slack_ns,-0.026934
+dfs_top_eco,synth_cells,11539
+dfs_top_eco,timed_endpoints,7486
+dfs_top_eco,wire_length_um,220312
