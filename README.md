@@ -46,7 +46,9 @@ test change was needed for the ECO revision.
 | `dfs_top_eco` | not signed off: SIGNOFF FAIL on `slack` (setup -26.9 ps, the base's `rpt_ready` paths), `electrical` (2 pins at 93.3 and 91.5 ps against 90 ps), `clocks` (the base's port register) and the ECO's 4% goal (4.53% added or resized); rows now in `signoff/pending` | 42 |
 
 In every `signoff` run above, `lock` is not applicable, because the
-clean clones have no locked limits beside them.
+clean clones have no locked limits beside them. `signoff run --only lock`
+on the six configurations in the working checkout, where the locked limits
+are at hand, passes on each.
 
 | target | specification | base | ECO | runs |
 |---|---|---|---|---|
