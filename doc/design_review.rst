@@ -255,8 +255,9 @@ each.
      - The branches are balanced with the port driven as it will be and
        with big-buffer delay stages, and hold repair at the top may use the
        HB1 and HB2 delay cells.
-     - the layout check's hold-buffer area on the final database of the
-       signed-off run
+     - the layout check's hold-buffer area on the final database: 6.42%
+       in run 41 and 6.38% in its ECO revision, run 42 (the top is not
+       signed off)
    * - DR-22
      - medium
      - The slice missed setup at SS by 6.9 ps from ``u_lookback.stamp[0]``,
@@ -264,7 +265,7 @@ each.
        17).
      - Each entry has its own copy of the select, and setup is repaired
        15 ps past the limit at the tree and at global route.
-     - run 21 (SIGNOFF PASS, setup +16.7 ps at SS)
+     - run 21 (SIGNOFF PASS, setup +16.7 ps at SS); run 36 (+17.6 ps)
    * - DR-23
      - medium
      - A post-route repair with incremental routing left 833,000
