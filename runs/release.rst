@@ -34,8 +34,9 @@ Commit ed955c3 put the ECO revision into ``make`` (``flow/eco.mk``) and into
 partitions' ECO runs read the base databases of runs 36 and 37 unchanged,
 since ed955c3 changes no input of the partitions' base stages. The top's
 clone was moved to f663f41, which changes only documents, records and
-``signoff/pending``, before the second sign-off of run 41, the top's ECO
-sign-off and the checks.
+``signoff/pending`` and the default of ``HANDOFF_REVISIONS``, before the
+second sign-off of run 41, the top's ECO sign-off and the ECO checks; the
+base checks had started two minutes earlier.
 
 Base revision from a clean checkout
 -----------------------------------
