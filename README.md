@@ -54,8 +54,8 @@ are at hand, passes on each.
 |---|---|---|---|---|
 | core clock, setup at SS with 5% OCV and 28 ps uncertainty | 941 ps | `dfs_slice` +17.6 ps, `dfs_classifier` +56.2 ps, `dfs_top` -28.7 ps (16 `rpt_ready` paths) | `dfs_slice` +17.3 ps, `dfs_classifier` +53.6 ps, `dfs_top` -26.9 ps (14 `rpt_ready` paths) | 36, 37, 41; 39, 40, 42 |
 | hold at SS and FF | met at 5 ps (base) and 10 ps (ECO) uncertainty | +6.0, +6.9, +2.2 ps at FF | +2.5, +2.1, +1.9 ps at FF | as above |
-| data transition | 120 ps (base), 90 ps (ECO) | 95.3, 100.0, 113.2 ps | 85.3, 87.9, 93.3 ps (2 pins over 90) ps | as above |
-| ECO cells added or resized, moved | at most 4%, 2% | - | slice 0.041% / 0%, classifier 0.323% / 0.007%, top top 4.53% / 0.078% (over 4%) | 39, 40, 42 |
+| data transition | 120 ps (base), 90 ps (ECO) | 95.3, 100.0, 113.2 ps | 85.3, 87.9, 93.3 ps (2 pins over 90) | as above |
+| ECO cells added or resized, moved | at most 4%, 2% | - | slice 0.041% / 0%, classifier 0.323% / 0.007%, top 4.53% / 0.078% (over 4%) | 39, 40, 42 |
 | flat setup and hold, paths between registers | met | func SS setup -5.4 ps on 1 lane path into `u_slice2` (-8.6 ps on 4 with run 38, where the top's sign-off on the views read +18.6 ps); hold met; every driver annotated | func SS setup -14.2 ps on 2 lane paths into `u_slice2`; hold met at 10 ps (+2.1 ps at FF); every driver annotated | 36, 37, 41 (38); 39, 40, 42 |
 | `dfs_slice` cells | about 23,000 | 30,284 at synthesis, 36,148 routed | 36,163 | 36, 39 |
 | `dfs_classifier` cells | about 20,000 | 25,394 at synthesis, 29,098 routed | 29,189 | 37, 40 |
