@@ -171,6 +171,7 @@ TOP_CONFIG = flow/dfs_top/config.mk
 TOP_FLOW = flow/dfs_top
 TOP_VIEWS = $(TOP_BUILD)/views
 TOP_SDC = constraints/dfs_top.sdc
+TOP_FLOW_SDC = $(TOP_FLOW)/flow.sdc
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/dfs_top/base
 TOP_PARTITIONS = dfs_slice dfs_classifier
 TOP_CORES = 8
@@ -283,7 +284,7 @@ run-top-place:
 # clock tree from the south edge to the partitions and strips, then repair at both corners
 top-cts: top-place
 	$(STAGE) --name dfs_top/cts --stamp $(TOP_BUILD)/cts.stamp \
-		--inputs $(TOP_BUILD)/place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl \
+		--inputs $(TOP_BUILD)/place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl \
 		flow/scripts/cts_post.tcl \
 		flow/scripts/timing_summary.tcl $(TOP_VIEW_FILES) \
 		--outputs $(TOP_BUILD)/cts.odb --values "$(TOP_DONT_USE)" -- $(MAKE) --no-print-directory run-top-cts
@@ -299,13 +300,15 @@ run-top-cts:
 top-route: top-cts
 	$(STAGE) --name dfs_top/route --stamp $(TOP_BUILD)/route.stamp \
 		--inputs $(TOP_BUILD)/cts.odb $(TOP_CONFIG) $(TOP_FLOW)/global_route_pre.tcl flow/scripts/global_route_pre.tcl \
-		$(TOP_FLOW)/global_route_post.tcl \
+		$(TOP_FLOW)/global_route_post.tcl $(TOP_FLOW)/hold_split.tcl \
 		flow/scripts/global_route_post.tcl flow/scripts/detail_route_pre.tcl flow/scripts/timing_summary.tcl \
 		--outputs $(TOP_BUILD)/route.odb --values "$(TOP_DONT_USE)" -- $(MAKE) --no-print-directory run-top-route
 
 run-top-route:
 	$(TOP_ORFS) clean_route
-	$(TOP_ORFS) do-route
+	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS_RUN)hold_split.tcl RUN_LOG_NAME_STEM=5_1_hold_split
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/route.odb
 	python3 flow/scripts/route_summary.py $(TOP_BUILD)/logs/asap7/dfs_top/base | tee $(TOP_BUILD)/reports/route_summary.txt
 
@@ -324,15 +327,20 @@ run-top-route:
 TOP_POST_ROUTE = $(TOP_BUILD)/post_route
 TOP_POST_ROUTE_SETUP_MARGIN = 8
 TOP_POST_ROUTE_HOLD_MARGIN = 2
+# Extraction reads the strips' and channels' long wires slower than the global
+# routes did, and run 42 found 324 of them over 90 ps, so the round repairs
+# transitions with the flow's own slew margin.
+TOP_POST_ROUTE_SLEW_MARGIN = 29
 
 top-final: top-route
 	$(STAGE) --name dfs_top/final --stamp $(TOP_BUILD)/final.stamp \
-		--inputs $(TOP_BUILD)/route.odb $(TOP_CONFIG) flow/scripts/final_timing.tcl flow/scripts/timing_summary.tcl \
+		--inputs $(TOP_BUILD)/route.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_FLOW_SDC) \
+		flow/scripts/final_timing.tcl flow/scripts/timing_summary.tcl \
 		$(foreach p,$(TOP_PARTITIONS),build/$(p)/final.gds) flow/post_route.mk \
 		$(addprefix flow/scripts/,post_route.tcl post_route_extract.tcl post_route_figures.tcl post_route_report.tcl) \
 		--outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v \
 		--values "$(TOP_DONT_USE)" $(TOP_POST_ROUTE_SETUP_MARGIN) $(TOP_POST_ROUTE_HOLD_MARGIN) \
-		-- $(MAKE) --no-print-directory run-top-final
+		$(TOP_POST_ROUTE_SLEW_MARGIN) -- $(MAKE) --no-print-directory run-top-final
 
 run-top-final:
 	$(TOP_ORFS) clean_finish
@@ -342,6 +350,7 @@ run-top-final:
 	DFS_VIEWS=$(abspath $(TOP_VIEWS)) POST_ROUTE_SKIP_SETUP=1 $(MAKE) --no-print-directory -f flow/post_route.mk post-route \
 		LEVEL=dfs_top POST_ROUTE_BUILD=$(TOP_POST_ROUTE) POST_ROUTE_ODB=$(TOP_RESULTS)/6_routed.odb \
 		POST_ROUTE_SPEF=$(TOP_RESULTS)/6_routed.spef POST_ROUTE_ROUNDS=1 POST_ROUTE_CORES=$(TOP_CORES) \
+		POST_ROUTE_SDC=$(TOP_FLOW_SDC) POST_ROUTE_SLEW_MARGIN=$(TOP_POST_ROUTE_SLEW_MARGIN) \
 		POST_ROUTE_SETUP_MARGIN=$(TOP_POST_ROUTE_SETUP_MARGIN) POST_ROUTE_HOLD_MARGIN=$(TOP_POST_ROUTE_HOLD_MARGIN) \
 		| tee $(TOP_BUILD)/reports/post_route.txt
 	for suffix in odb gds spef v sdc; do cp $(TOP_POST_ROUTE)/final.$$suffix $(TOP_RESULTS)/6_final.$$suffix; done

@@ -14,7 +14,8 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 if {![info exists hold_uncertainty]} {
   set hold_uncertainty 5
 }
-set_clock_uncertainty -setup 28 [all_clocks]
+set setup_uncertainty 28
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # on-chip variation

@@ -77,7 +77,7 @@ run-eco-views:
 eco-dfs_top: eco-views
 	test -f $(TOP_BUILD)/final.odb -a -f $(TOP_BUILD)/final.spef || { echo "eco-dfs_top: no base database, run make top-final first"; exit 2; }
 	$(STAGE) --name dfs_top_eco --stamp $(ECO_TOP)/eco.stamp \
-		--inputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_SDC) $(TOP_CONFIG) $(ECO_VIEW_FILES) \
+		--inputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_SDC) $(TOP_FLOW_SDC) $(TOP_CONFIG) $(ECO_VIEW_FILES) \
 		$(ECO_PARTITION_GDS) $(ECO_SCRIPTS) \
 		--outputs $(foreach s,$(ECO_OUTPUTS),$(ECO_TOP)/final.$(s)) \
 		--values "$(TOP_DONT_USE)" $(ECO_HOLD_UNCERTAINTY) $(ECO_MAX_SLEW) $(TOP_CORES) \
@@ -89,7 +89,7 @@ run-eco-top:
 		$(MAKE) --no-print-directory -f flow/post_route.mk post-route LEVEL=dfs_top POST_ROUTE_BUILD=$(ECO_TOP) \
 		POST_ROUTE_ODB=$(TOP_BUILD)/final.odb POST_ROUTE_SPEF=$(TOP_BUILD)/final.spef \
 		POST_ROUTE_HOLD_UNCERTAINTY=$(ECO_HOLD_UNCERTAINTY) POST_ROUTE_MAX_SLEW=$(ECO_MAX_SLEW) \
-		POST_ROUTE_CORES=$(TOP_CORES) POST_ROUTE_SETUP_MARGIN=$(TOP_POST_ROUTE_SETUP_MARGIN) \
+		POST_ROUTE_CORES=$(TOP_CORES) POST_ROUTE_SDC=$(TOP_FLOW_SDC) POST_ROUTE_SETUP_MARGIN=$(TOP_POST_ROUTE_SETUP_MARGIN) \
 		POST_ROUTE_HOLD_MARGIN=$(TOP_POST_ROUTE_HOLD_MARGIN) | tee $(ECO_TOP)/summary.txt
 
 # the project's own checks on the ECO revision, in folders of their own

@@ -82,7 +82,8 @@ export DFS_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export DFS_TRUNK_DELAY = BUFx12_ASAP7_75t_R
 export DFS_TRUNK_TOLERANCE = 8
 export DFS_WEST_LEAD = 15
-export DFS_FLOW_SDC = $(SDC_FILE)
+export DFS_FLOW_SDC = $(DFS_TOP_FLOW)/flow.sdc
+export DFS_PARTITION_SETUP_MARGIN = 30
 export HOLD_SLACK_MARGIN = 5
 # setup is repaired 15 ps past the limit, as in the partitions
 export SETUP_SLACK_MARGIN = 15
@@ -91,6 +92,10 @@ export DFS_CLOCK_PORT_BUFFER = BUFx12_ASAP7_75t_L
 
 # routing
 export DFS_ROUTE_HOLD_MARGIN = 22
+# delay cells in front of single endpoints, and their delay at SS, which the
+# endpoint's setup slack must leave over the margin
+export DFS_HOLD_DELAY_CELL = HB1xp67_ASAP7_75t_R
+export DFS_HOLD_DELAY_SS = 35
 export PRE_GLOBAL_ROUTE_TCL = $(DFS_TOP_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DFS_TOP_FLOW)/global_route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(DFS_SCRIPTS)/detail_route_pre.tcl

@@ -233,6 +233,25 @@ balance clk_trunk_north [registers_below clk_north] $target
 # DFS_WEST_LEAD ahead at SS, which its inputs' 270 ps of setup slack allows.
 balance clk_trunk_west [registers_below clk_west] [expr { $target - $::env(DFS_WEST_LEAD) }]
 balance clk_trunk_south_regs [registers_below clk_south_regs_root] $target
+
+# A tap kept for registers that have no other tap near them has no tree below
+# it, so in run 41 the ring node's cfg_out_valid was clocked 57.8 ps ahead of
+# the port registers' mean at SS. Such a tap is delayed to its strip's target.
+foreach net [$block getNets] {
+  if { ![regexp {^clk_(south|west)_tap_[0-9]+$} [$net getName] -> strip] } {
+    continue
+  }
+  set pins [registers_below [$net getName]]
+  if { [llength $pins] == 0 || [llength $pins] >= $::env(DFS_TAP_MIN_SINKS) } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set tap_target [expr { $strip == "west" ? $target - $::env(DFS_WEST_LEAD) : $target }]
+      balance [[$iterm getInst] getName] $pins $tap_target
+    }
+  }
+}
 detailed_placement
 
 source $::env(DFS_SCRIPTS)/cts_post.tcl
