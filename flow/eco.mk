@@ -74,6 +74,10 @@ run-eco-views:
 # The top as in its base final stage (setup left to the hold repair's margin,
 # since the flow SDC's free scan_en paths stop a setup repair), in up to two
 # rounds, on the ECO views, with the ECO layouts merged into the GDS.
+# Transitions are repaired to 81 ps, because the incremental route of the
+# changed nets moved untouched ones by up to 5 ps (place9062/A, from under the
+# 85.5 ps target to 90.65 ps).
+TOP_ECO_SLEW_MARGIN = 10
 eco-dfs_top: eco-views
 	test -f $(TOP_BUILD)/final.odb -a -f $(TOP_BUILD)/final.spef || { echo "eco-dfs_top: no base database, run make top-final first"; exit 2; }
 	$(STAGE) --name dfs_top_eco --stamp $(ECO_TOP)/eco.stamp \
@@ -81,15 +85,17 @@ eco-dfs_top: eco-views
 		$(ECO_PARTITION_GDS) $(ECO_SCRIPTS) \
 		--outputs $(foreach s,$(ECO_OUTPUTS),$(ECO_TOP)/final.$(s)) \
 		--values "$(TOP_DONT_USE)" $(ECO_HOLD_UNCERTAINTY) $(ECO_MAX_SLEW) $(TOP_CORES) \
-		$(TOP_POST_ROUTE_SETUP_MARGIN) $(TOP_POST_ROUTE_HOLD_MARGIN) \
+		$(TOP_POST_ROUTE_SETUP_MARGIN) $(TOP_POST_ROUTE_HOLD_MARGIN) $(TOP_ECO_SLEW_MARGIN) \
 		-- $(MAKE) --no-print-directory run-eco-top
 
 run-eco-top:
 	DFS_VIEWS=$(abspath $(ECO_VIEWS)) DFS_PARTITION_GDS="$(abspath $(ECO_PARTITION_GDS))" POST_ROUTE_SKIP_SETUP=1 \
+		POST_ROUTE_PORT_BUFFERS=1 \
 		$(MAKE) --no-print-directory -f flow/post_route.mk post-route LEVEL=dfs_top POST_ROUTE_BUILD=$(ECO_TOP) \
 		POST_ROUTE_ODB=$(TOP_BUILD)/final.odb POST_ROUTE_SPEF=$(TOP_BUILD)/final.spef \
 		POST_ROUTE_HOLD_UNCERTAINTY=$(ECO_HOLD_UNCERTAINTY) POST_ROUTE_MAX_SLEW=$(ECO_MAX_SLEW) \
-		POST_ROUTE_CORES=$(TOP_CORES) POST_ROUTE_SDC=$(TOP_FLOW_SDC) POST_ROUTE_SETUP_MARGIN=$(TOP_POST_ROUTE_SETUP_MARGIN) \
+		POST_ROUTE_CORES=$(TOP_CORES) POST_ROUTE_SDC=$(TOP_FLOW_SDC) POST_ROUTE_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+		POST_ROUTE_SETUP_MARGIN=$(TOP_POST_ROUTE_SETUP_MARGIN) \
 		POST_ROUTE_HOLD_MARGIN=$(TOP_POST_ROUTE_HOLD_MARGIN) | tee $(ECO_TOP)/summary.txt
 
 # the project's own checks on the ECO revision, in folders of their own

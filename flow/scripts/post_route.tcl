@@ -123,6 +123,43 @@ foreach net [$block getNets] {
 
 # repair: slew, setup, hold
 repair_design -slew_margin $::env(POST_ROUTE_SLEW_MARGIN) -verbose
+
+# A port buffer that stands away from its pin is left over the target by
+# repair_design (the top's output1687, 33 um from rpt_data[44], at 92.1 ps
+# in its ECO revision), so where POST_ROUTE_PORT_BUFFERS is 1 it is upsized
+# until the port meets the target.
+set slew_target [expr { $::max_transition * (1.0 - $::env(POST_ROUTE_SLEW_MARGIN) / 100.0) }]
+set port_buffers_upsized 0
+set output_ports {}
+if { [info exists ::env(POST_ROUTE_PORT_BUFFERS)] && $::env(POST_ROUTE_PORT_BUFFERS) == 1 } {
+  set output_ports [get_ports -filter "direction == output"]
+}
+foreach port $output_ports {
+  set pin [sta::get_port_pin $port]
+  if { [get_property $pin slew_max] <= $slew_target } {
+    continue
+  }
+  set driver "NULL"
+  foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "NULL" || ![regexp {^BUFx[0-9]+f?(_.*)$} [[$driver getMaster] getName] -> suffix] } {
+    continue
+  }
+  foreach size {BUFx3 BUFx4 BUFx4f BUFx6f BUFx8} {
+    if { [[$driver getMaster] getName] eq "$size$suffix" } {
+      continue
+    }
+    replace_cell [$driver getName] $size$suffix
+    incr port_buffers_upsized
+    if { [get_property $pin slew_max] <= $slew_target } {
+      break
+    }
+  }
+}
+puts "post_route: $port_buffers_upsized port buffer sizes tried against the $slew_target ps target"
 # The top's flow SDC times scan_en, which sign-off holds by case analysis, and
 # a setup repair on those paths stopped with GRT-0013, so it can be left out.
 if { ![info exists ::env(POST_ROUTE_SKIP_SETUP)] || $::env(POST_ROUTE_SKIP_SETUP) != 1 } {
