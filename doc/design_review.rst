@@ -235,8 +235,8 @@ each.
        and M6, each register beside its pin, and every net leaving the
        column turns at its foot. The column has its own clock branch.
      - runs 22 to 28; sign-off ``slack`` and ``clocks`` of ``dfs_top``,
-       run 41 (hold of the west inputs met at FF; one port register of the
-       south strip still outside the window)
+       run 43 (hold of the west inputs +5.4 ps at FF, every port register
+       within 22.8 ps of the mean)
    * - DR-20
      - high
      - The tree builder clustered the strip registers by count, and
@@ -255,9 +255,8 @@ each.
      - The branches are balanced with the port driven as it will be and
        with big-buffer delay stages, and hold repair at the top may use the
        HB1 and HB2 delay cells.
-     - the layout check's hold-buffer area on the final database: 6.42%
-       in run 41 and 6.38% in its ECO revision, run 42 (the top is not
-       signed off)
+     - the layout check's hold-buffer area on the final database: 5.98%
+       in run 43 and 5.93% in its ECO revision, run 45 (both SIGNOFF PASS)
    * - DR-22
      - medium
      - The slice missed setup at SS by 6.9 ps from ``u_lookback.stamp[0]``,

@@ -92,11 +92,11 @@ Clocks and resets
      - east edge
 
 The clock trees are inside the block, and the SoC delivers each clock to
-its pin with no latency to be balanced against. At the routed top (run 41)
-``core_clk`` reaches the block's own registers 444 ps after its pin at SS on
-average (337 ps at TT, 274 ps at FF), with 77 ps between the first and the
-last, and the partitions' clock pins after 180 ps (139, 116). ``ring_clk``
-reaches its registers after 107 ps (81, 67). The port budgets below count
+its pin with no latency to be balanced against. At the routed top (run 43,
+layout check) ``core_clk`` reaches the block's own registers 450 ps after
+its pin at SS on average (341 ps at TT, 277 ps at FF), with 39 ps between
+the first and the last, and the partitions' clock pins after 186 ps (144,
+120). ``ring_clk`` reaches its registers after 108 ps (83, 69). The port budgets below count
 from the register nearest the mean arrival of the port registers, at each
 corner.
 
@@ -314,7 +314,7 @@ reaches through vias from its M7 straps.
        at 10 um and M9 at 12.5 um
      - M9
      - 2%
-     - 1.55% (``VSS``), run 41
+     - 1.55% (``VSS``), run 43
 
 The limits are shares of a 3% budget from the bump to any cell, so the drop
 inside a partition adds to the top's drop at that partition's pins. The
@@ -324,7 +324,7 @@ grid for each rail (``VSS`` half a pitch east of ``VDD``), each bump a 16 um
 pad. A coarser bump pitch needs the analysis repeated. The power behind
 these figures is sign-off's, at TT with the activity of the testbench's
 sustained workload: 29.7 mW for each slice, 15.0 mW for the classifier and
-137.9 mW for the whole block (runs 36, 37 and 41).
+137.9 mW for the whole block (runs 36, 37 and 43).
 
 Scan
 ----

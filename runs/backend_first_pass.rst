@@ -264,4 +264,5 @@ the clock leaves read more slew (138.7 ps at TT on 42 pins, and 20 clock
 pins over 120 ps, up to 149.8 ps) and 59 west inputs miss hold at FF by up
 to 8.7 ps. IR (1.44% / 1.55%), LVS, crossings and the rest pass as in run
 19. The flat timing, the trial ECO and the top's own checks above were run
-on run 19; the layout picture ``dfs_top_final.png`` is run 20's.
+on run 19. Run 20's layout picture was ``dfs_top_final.png`` until later
+runs replaced it.

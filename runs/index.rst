@@ -486,6 +486,39 @@ the top.
      - - / 12,041
      - 380 x 190
      - *Rebuild of both revisions*
+   * - 43
+     - ``dfs_top``, ``make top-final`` at f27d6da on the partitions of runs 36 and 37
+     - final
+     - +22.2 (sign-off)
+     - 0 (sign-off)
+     - +5.4 at FF (sign-off)
+     - 0
+     - 0
+     - 5,236 / 11,906
+     - 380 x 190
+     - *Top closure*
+   * - 44
+     - ``dfs_top_eco``, ``make eco-dfs_top`` at f27d6da on run 43 with the ECO partitions of runs 39 and 40 (2 rounds, 75 added, 1 resized, 1 moved)
+     - ECO
+     - -6.5
+     - -
+     - +2.2 at FF, 10 ps
+     - -
+     - 0
+     - - / 11,981
+     - 380 x 190
+     - *Top closure*
+   * - 45
+     - ``dfs_top_eco``, ``make eco-dfs_top`` at 8719592 on run 43 with the ECO partitions of runs 39 and 40 (2 rounds, 316 added, 21 resized, 4 moved)
+     - ECO
+     - -12.5
+     - -
+     - +2.1 at FF, 10 ps
+     - -
+     - 0
+     - - / 12,222
+     - 380 x 190
+     - *Top closure*
 
 At the top the flow SDC leaves ``scan_en`` free, so that shift paths get hold
 repair, and times it against a full period; sign-off holds it by case
@@ -496,7 +529,10 @@ runs 30 to 32 are the rebuild from a clean checkout, with their sign-off
 figures. Runs 34 and 35 are ECO rounds on the databases of runs 31 and 30,
 which are gone. Runs 36 to 42 are the rebuild of both revisions on a new
 machine, the ECO runs' WNS and hold the flow's extracted figures after the
-stage, hold at the ECO's 10 ps uncertainty.
+stage, hold at the ECO's 10 ps uncertainty. Runs 43 to 45 are the top and
+its ECO revision built again in a clone on the partitions of runs 36, 37,
+39 and 40; the ECO runs' WNS is the flow's, with the top flow's 30 ps margin
+at the partitions' clock pins.
 
 Runs 1 to 6 were made while the RTL was still changing, and their databases
 are gone; their figures are taken from the reports of those runs. Runs 7 to 9
@@ -507,8 +543,9 @@ own on the earlier 159 um floorplan, before the clock-tree and routing
 settings were committed. Run 11 is ``make final LEVEL=dfs_classifier`` on
 commit 1c1c9c1's RTL and floorplan with the committed clock-tree and routing
 stages; it was not run through ``signoff``. Runs 12 to 20 are the first full
-pass of every level, recorded in *Back end, first full pass*; their routed
-layout pictures are ``dfs_slice_final.png``, ``dfs_classifier_final.png`` and
-``dfs_top_final.png``, and the top's global-route congestion is
-``dfs_top_congestion.png``. The WNS and hold columns of routed runs are the
+pass of every level, recorded in *Back end, first full pass*, and the top's
+global-route congestion of that pass is ``dfs_top_congestion.png``. The
+routed layout pictures ``dfs_slice_final.png`` and
+``dfs_classifier_final.png`` are runs 36 and 37, and ``dfs_top_final.png``
+is run 43. The WNS and hold columns of routed runs are the
 flow's own extracted figures; the sign-off figures are in the record.

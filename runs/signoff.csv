@@ -93,20 +93,20 @@ dfs_top,bench_lookback_depth,8
 dfs_top,bench_readout_cycles,64
 dfs_top,bench_readout_start_cycles,5
 dfs_top,bin_latency_over_depth_cycles,-5
-dfs_top,cell_area_um2,1430.18
+dfs_top,cell_area_um2,1473.7
 dfs_top,core_area_um2,70901.3
 dfs_top,die_area_um2,72200
 dfs_top,die_aspect_from_two,0
 dfs_top,excepted_endpoints,336
 dfs_top,exceptions,8
-dfs_top,hold_slack_ns,0.002163
+dfs_top,hold_slack_ns,0.005427
 dfs_top,max_delays_ns,0.941
 dfs_top,period_ns,0.941
-dfs_top,power_mw,137.897
-dfs_top,setup_slack_ns,-0.028677
+dfs_top,power_mw,137.92
+dfs_top,setup_slack_ns,0.022248
 dfs_top,synth_cells,5236
 dfs_top,timed_endpoints,7486
-dfs_top,wire_length_um,219662
+dfs_top,wire_length_um,220278
 dfs_top_eco,accept_interval_over_half_depth_cycles,0
 dfs_top_eco,bench_accept_interval_cycles,4
 dfs_top_eco,bench_accept_interval_one_bank_cycles,1
@@ -117,19 +117,19 @@ dfs_top_eco,bench_lookback_depth,8
 dfs_top_eco,bench_readout_cycles,64
 dfs_top_eco,bench_readout_start_cycles,5
 dfs_top_eco,bin_latency_over_depth_cycles,-5
-dfs_top_eco,cell_area_um2,1483.37
+dfs_top_eco,cell_area_um2,1505.25
 dfs_top_eco,core_area_um2,70901.3
 dfs_top_eco,die_area_um2,72200
 dfs_top_eco,die_aspect_from_two,0
-dfs_top_eco,eco_added_resized_pct,4.53246
-dfs_top_eco,eco_moved_pct,0.0779964
+dfs_top_eco,eco_added_resized_pct,2.83051
+dfs_top_eco,eco_moved_pct,0.0335965
 dfs_top_eco,excepted_endpoints,336
 dfs_top_eco,exceptions,8
-dfs_top_eco,hold_slack_ns,0.00194
+dfs_top_eco,hold_slack_ns,0.001731
 dfs_top_eco,max_delays_ns,0.941
 dfs_top_eco,period_ns,0.941
-dfs_top_eco,power_mw,137.904
-dfs_top_eco,setup_slack_ns,-0.026934
-dfs_top_eco,synth_cells,11539
+dfs_top_eco,power_mw,137.926
+dfs_top_eco,setup_slack_ns,0.017495
+dfs_top_eco,synth_cells,11906
 dfs_top_eco,timed_endpoints,7486
-dfs_top_eco,wire_length_um,220312
+dfs_top_eco,wire_length_um,220694

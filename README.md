@@ -18,103 +18,109 @@ design review and the integration notes.
 
 ## Status
 
-Both revisions of every level were rebuilt on an empty build folder in this
-form (record *Rebuild of both revisions* in [runs/](runs/index.rst)):
+All six configurations get SIGNOFF PASS, and the figures below come from
+these builds, none of them yet a single `make signoff` from one checkout:
 
-- base partitions and a first top: `make signoff` from a clean checkout of
-  commit 54c69ba, runs 36 (`dfs_slice`), 37 (`dfs_classifier`) and 38
-  (`dfs_top`);
+- base partitions: `make signoff` from a clean checkout of commit 54c69ba,
+  runs 36 (`dfs_slice`) and 37 (`dfs_classifier`);
 - ECO partitions: `make eco-partitions` at commit ed955c3 on the databases
   of runs 36 and 37, runs 39 and 40;
-- the top again at commit 1daaf85 (run 41) on the partitions of runs 36 and
-  37, its ECO revision (run 42) on the ECO partitions, and the project's own
-  checks of both revisions on that set.
+- the top at commit f27d6da (run 43) on the partitions of runs 36 and 37,
+  and its ECO revision at commit 8719592 (run 45) on the ECO partitions,
+  with the project's own checks of both revisions on that set (record
+  *Top closure* in [runs/](runs/index.rst)).
 
-`make signoff` builds both revisions since commit ed955c3, but no single
-run of it has yet gone through from one checkout, so release 1.0 is not
-made. The RTL is frozen at the RTL of commit a6d0e71 plus one change for the
-slice's setup path (commit 91f91bc, named by its sign-off report). No RTL or
-test change was needed for the ECO revision.
+The partitions' base inputs are the same at all four commits. Their ECO
+stage also reads `flow/scripts/post_route.tcl`, which commit 8719592
+changed only for the top's ECO (the new port-buffer step is off for the
+partitions). `make signoff`
+builds both revisions, but no single run of it has yet gone through from
+one checkout, so release 1.0 is not made. The RTL is frozen at the RTL of
+commit a6d0e71 plus one change for the slice's setup path (commit 91f91bc,
+named by its sign-off report). No RTL or test change was needed for the ECO
+revision.
 
 | configuration | verdict | run |
 |---|---|---|
 | `dfs_slice` | SIGNOFF PASS (27 checks) | 36 |
 | `dfs_classifier` | SIGNOFF PASS (27 checks) | 37 |
-| `dfs_top` | not signed off: SIGNOFF OPEN (26 checks pass; `slack` and `clocks` open on their `signoff/pending` rows: setup at SS -28.7 ps on 16 `rpt_ready` paths, one port register 57.8 ps ahead of the mean). Run 38, from the clean `make signoff`, failed on hold, clock slew and port skew at the west column | 41 (38) |
+| `dfs_top` | SIGNOFF PASS (28 checks) | 43 |
 | `dfs_slice_eco` | SIGNOFF PASS (28 checks) | 39 |
 | `dfs_classifier_eco` | SIGNOFF PASS (28 checks) | 40 |
-| `dfs_top_eco` | not signed off: SIGNOFF FAIL on `slack` (setup -26.9 ps, the base's `rpt_ready` paths), `electrical` (2 pins at 93.3 and 91.5 ps against 90 ps), `clocks` (the base's port register) and the ECO's 4% goal (4.53% added or resized); rows now in `signoff/pending` | 42 |
+| `dfs_top_eco` | SIGNOFF PASS (29 checks) | 45 |
 
 In every `signoff` run above, `lock` is not applicable, because the
-clean clones have no locked limits beside them. `signoff run --only lock`
+clones have no locked limits beside them. `signoff run --only lock`
 on the six configurations in the working checkout, where the locked limits
 are at hand, passes on each.
 
 | target | specification | base | ECO | runs |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 941 ps | `dfs_slice` +17.6 ps, `dfs_classifier` +56.2 ps, `dfs_top` -28.7 ps (16 `rpt_ready` paths) | `dfs_slice` +17.3 ps, `dfs_classifier` +53.6 ps, `dfs_top` -26.9 ps (14 `rpt_ready` paths) | 36, 37, 41; 39, 40, 42 |
-| hold at SS and FF | met at 5 ps (base) and 10 ps (ECO) uncertainty | +6.0, +6.9, +2.2 ps at FF | +2.5, +2.1, +1.9 ps at FF | as above |
-| data transition | 120 ps (base), 90 ps (ECO) | 95.3, 100.0, 113.2 ps | 85.3, 87.9, 93.3 ps (2 pins over 90) | as above |
-| ECO cells added or resized, moved | at most 4%, 2% | - | slice 0.041% / 0%, classifier 0.323% / 0.007%, top 4.53% / 0.078% (over 4%) | 39, 40, 42 |
-| flat setup and hold, paths between registers | met | func SS setup -5.4 ps on 1 lane path into `u_slice2` (-8.6 ps on 4 with run 38, where the top's sign-off on the views read +18.6 ps); hold met; every driver annotated | func SS setup -14.2 ps on 2 lane paths into `u_slice2`; hold met at 10 ps (+2.1 ps at FF); every driver annotated | 36, 37, 41 (38); 39, 40, 42 |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 941 ps | `dfs_slice` +17.6 ps, `dfs_classifier` +56.2 ps, `dfs_top` +22.2 ps | `dfs_slice` +17.3 ps, `dfs_classifier` +53.6 ps, `dfs_top` +17.5 ps | 36, 37, 43; 39, 40, 45 |
+| hold at SS and FF | met at 5 ps (base) and 10 ps (ECO) uncertainty | +6.0, +6.9, +5.4 ps at FF | +2.5, +2.1, +1.7 ps at FF | as above |
+| data transition | 120 ps (base), 90 ps (ECO) | 95.3, 100.0, 110.8 ps | 85.3, 87.9, 88.2 ps | as above |
+| ECO cells added or resized, moved | at most 4%, 2% | - | slice 0.041% / 0%, classifier 0.323% / 0.007%, top 2.830% / 0.034% | 39, 40, 45 |
+| flat setup and hold, paths between registers | met | func SS setup -3.0 ps on 1 lane path into `u_slice1` (-5.4 ps with run 41); hold met; every driver annotated | func SS setup -9.7 ps on the same lane path (-14.2 ps with run 42); hold met at 10 ps (+2.1 ps at FF); every driver annotated | 36, 37, 43; 39, 40, 45 |
 | `dfs_slice` cells | about 23,000 | 30,284 at synthesis, 36,148 routed | 36,163 | 36, 39 |
 | `dfs_classifier` cells | about 20,000 | 25,394 at synthesis, 29,098 routed | 29,189 | 37, 40 |
-| `dfs_top` own cells | about 9,000 | 5,236 at synthesis, 11,539 placed | 12,041 placed | 41, 42 |
-| die area (goals at RTL freeze) | 12,048 / 7,889 / 72,200 um2, top 2:1 | 12,047.6 / 7,888.3 / 72,200 um2, 380 x 190 um | same outlines | 36, 37, 41 |
+| `dfs_top` own cells | about 9,000 | 5,236 at synthesis, 11,906 placed | 12,222 placed | 43, 45 |
+| die area (goals at RTL freeze) | 12,048 / 7,889 / 72,200 um2, top 2:1 | 12,047.6 / 7,888.3 / 72,200 um2, 380 x 190 um | same outlines | 36, 37, 43 |
 | `LOOKBACK_DEPTH` | 8 to 24 | 8 | | testbench `workload` |
 | sample to AGC hold, west pins to west pins | at most 10 cycles | 6 | | testbench `workload` |
 | binning latency | at most `LOOKBACK_DEPTH` (8) | 3 | | testbench `workload` |
 | accept interval, even spread | at most `LOOKBACK_DEPTH / 2` (4) | 4 (8 and 12 at depths 16 and 24) | | testbench `workload` |
 | histogram readout, first beat to last | 64 cycles | 64 (request to first beat: 5) | | testbench `workload` |
 | partition utilization at the start | 54% | 55.2% (slice), 55.8% (classifier) from the layout; 59.3% and 59.5% routed | 59.3% and 59.6% routed | 36, 37, 39, 40 |
-| top channels | under 12 um | 7.008 to 7.032 um | same | 41 |
-| clock-pin slew at TT (sign-off) | 60 ps | 46.6 (slice), 51.4 (classifier), 21.5 (top) | 46.6, 51.4, 20.8 | as above |
-| port registers around their mean | 5% of the period (47.05 ps) | met in the partitions; top: `u_ring_node.cfg_out_valid` 57.8 ps ahead at SS | met in the partitions; top: `cfg_out_valid` 57.7 ps ahead at SS | as above |
+| top channels | under 12 um | 7.008 to 7.032 um | same | 43 |
+| clock-pin slew at TT (sign-off) | 60 ps | 46.6 (slice), 51.4 (classifier), 20.9 (top) | 46.6, 51.4, 20.9 | as above |
+| port registers around their mean | 5% of the period (47.05 ps) | met at every level; top: at most 22.8 ps (SS) | met at every level; top: at most 22.7 ps (SS) | as above |
 | static IR drop per rail | 1% per partition, 2% at the top | slice 0.64%, classifier 0.56%, top 1.55% (worst rail) | slice 0.64%, classifier 0.56%, top 1.55% | as above |
-| SLVT share per level | at most 28% | 11.2% (slice), 6.4% (classifier), 9.7% (top) | 11.2%, 6.4%, 9.8% | layout check |
-| hold buffers per level | under 8% of cell area | 6.10% (slice), 5.64% (classifier), 6.42% (top) | 6.10%, 5.62%, 6.38% | layout check |
+| SLVT share per level | at most 28% | 11.2% (slice), 6.4% (classifier), 10.2% (top) | 11.2%, 6.4%, 10.3% | layout check |
+| hold buffers per level | under 8% of cell area | 6.10% (slice), 5.64% (classifier), 5.98% (top) | 6.10%, 5.62%, +1.7 psBUF | layout check |
 | DRC, routing markers | none | 0 at every level (`drc`, `routing` pass) | 0 at every level | as above |
-| mutants caught (general) | 26 of 30 | 26 (slice), 27 (classifier), 26 (top) | same RTL, same draw | `signoff` mutants, runs 36 to 38 |
+| mutants caught (general) | 26 of 30 | 26 (slice), 27 (classifier), 26 (top) | same RTL, same draw | `signoff` mutants, runs 36, 37, 43 |
 | line and branch coverage | 90% | every level passes | every level passes | `signoff` coverage |
 
 Closed:
 
-- `dfs_slice` and `dfs_classifier` are signed off in both revisions from
-  one rebuild: the base from a clean checkout (runs 36 and 37), the ECO
-  revision on those databases (runs 39 and 40), each within the ECO's 4%
-  and 2% and with `equiv` against the base netlist.
+- Every level is signed off in the base revision: `dfs_slice` and
+  `dfs_classifier` from a clean checkout (runs 36 and 37), `dfs_top` at
+  commit f27d6da on those partitions (run 43).
+- Every level is signed off in the ECO revision: `dfs_slice` and
+  `dfs_classifier` on those databases (runs 39 and 40), `dfs_top` at commit
+  8719592 on run 43 (run 45), each within the ECO's 4% and 2% and with
+  `equiv` against the base netlist.
+- At the top, the `rpt_ready` setup paths (run 41: -28.7 ps) meet +22.2 ps
+  at SS, after the hold delay that hold repair had put on the shared
+  `rpt_ready` net was moved in front of the two endpoints that need it, and
+  the lone port register `u_ring_node.cfg_out_valid` (run 41: 57.8 ps from
+  the mean) is delayed with its tap to the strip's target.
 - The ECO revision is a scripted stage on the routed base database
   (`make eco-dfs_slice`, `eco-dfs_classifier`, `eco-dfs_top`): slew, hold
   and setup repair with the old cells locked, an incremental route of the
   changed nets that restarts in a fresh session on a pin without access
-  point, extraction and GDS. It left no routing marker on any level.
-- At the top, the west column's hold at FF (run 32: -6.2 ps) and the data
-  transition (120.2 ps) are met after the post-route round of the top's
-  final stage (run 41: hold and transition pass in sign-off).
+  point, extraction and GDS. It left no routing marker on any level. The
+  top's ECO adds or resizes 2.83% of its cells (run 42: 4.53%), since the
+  base top now repairs transitions to 85 ps after extraction.
 - `make handoff` writes every hand-off view of both revisions.
 - The four-state reset simulation, the scan shift simulation through all
   chains of every level and the layout check pass on both revisions, and
-  the ECO count check on both partitions, each check with its bad case.
+  the ECO count check on every level, each check with its bad case.
 
 Open:
 
-- `dfs_top` is not signed off (rows in `signoff/pending`). Run 41 misses
-  setup at SS by 28.7 ps on 16 paths from `rpt_ready`, which carry two HB2
-  hold cells for hold at FF because the north tree's leaves spread by about
-  60 ps against the reference register; and `u_ring_node.cfg_out_valid`,
-  the only register on its clock tap, is 57.8 ps ahead of the port
-  registers' mean at SS. Run 38, where that register was handed to a tap
-  103 um away, missed hold, clock slew and port skew at the west column
-  instead.
-- Flat timing misses setup at SS by 5.4 ps on one lane path from the west
-  column into a slice (8.6 ps on 4 paths with run 38). The partitions'
-  Liberty views leave the
-  partition's 5% on-chip variation out of their setup arcs, about 21 ps of
-  the 26.9 ps by which the top's sign-off reads these paths better.
-- The top's ECO revision (run 42) adds or resizes 4.53% of the top's cells
-  against 4%, nearly all buffers on the base's long wires whose transitions
-  lie between 90 and 120 ps, and leaves two pins at 93.3 and 91.5 ps. Flat
-  timing of the ECO revision misses setup at SS by 14.2 ps on 2 lane paths.
+- Every configuration is signed off, but from several builds (above). One
+  `make signoff` from a clean checkout that rebuilds both revisions of
+  every level and passes all six configurations and the project's checks
+  has not been run at commit f27d6da or later.
+- Flat timing misses setup at SS by 3.0 ps on one lane path from the west
+  column into a slice with run 43. The partitions' Liberty views leave the
+  partition's 5% on-chip variation out of their input setup arcs. The top's
+  flow now repairs against 30 ps of extra setup uncertainty at the
+  partitions' clock pins, which matched the gap, but the path slipped
+  about 23 ps from the global routes to extraction and the final stage
+  repairs no setup. The ECO revision misses on the same path by 9.7 ps.
+  Both are listed in `signoff/pending`.
 - The trial ECO checks (the estimate made before the ECO stage existed)
   still fail on slew and are kept as listed misses; rows in
   `signoff/pending`.
