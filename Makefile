@@ -319,9 +319,10 @@ run-top-route:
 # The flow's own repair counts its port budgets from the register that was
 # nearest the mean clock arrival when the tree was built; after routing that
 # register sat 7.7 ps later than the mean at FF, and run 32 missed hold on 53
-# west inputs by up to 6.2 ps although the flow read them met. Setup is not
-# repaired in the round (the flow SDC's free scan_en paths stop it), and the
-# hold repair keeps a setup margin, since the west inputs' window is narrow.
+# west inputs by up to 6.2 ps although the flow read them met. Setup is
+# repaired with scan_en held low, since a setup repair on the flow SDC's free
+# scan_en paths stopped with GRT-0013, and the hold repair keeps a setup
+# margin, since the west inputs' window is narrow.
 # The round's outputs replace the flow's 6_final files, which stay as
 # 6_routed.*, so that sign-off and every later check read the repaired layout.
 TOP_POST_ROUTE = $(TOP_BUILD)/post_route
@@ -347,7 +348,7 @@ run-top-final:
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 	for suffix in odb gds spef v sdc; do cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_RESULTS)/6_routed.$$suffix; done
-	DFS_VIEWS=$(abspath $(TOP_VIEWS)) POST_ROUTE_SKIP_SETUP=1 $(MAKE) --no-print-directory -f flow/post_route.mk post-route \
+	DFS_VIEWS=$(abspath $(TOP_VIEWS)) POST_ROUTE_SETUP_HELD=scan_en $(MAKE) --no-print-directory -f flow/post_route.mk post-route \
 		LEVEL=dfs_top POST_ROUTE_BUILD=$(TOP_POST_ROUTE) POST_ROUTE_ODB=$(TOP_RESULTS)/6_routed.odb \
 		POST_ROUTE_SPEF=$(TOP_RESULTS)/6_routed.spef POST_ROUTE_ROUNDS=1 POST_ROUTE_CORES=$(TOP_CORES) \
 		POST_ROUTE_SDC=$(TOP_FLOW_SDC) POST_ROUTE_SLEW_MARGIN=$(TOP_POST_ROUTE_SLEW_MARGIN) \

@@ -71,9 +71,9 @@ run-eco-views:
 	$(foreach p,$(ECO_PARTITIONS),$(foreach corner,$(TOP_VIEW_CORNERS),$(call eco_view,$(p),$(corner))))
 	cat $(ECO_VIEWS)/*.stage
 
-# The top as in its base final stage (setup left to the hold repair's margin,
-# since the flow SDC's free scan_en paths stop a setup repair), in up to two
-# rounds, on the ECO views, with the ECO layouts merged into the GDS.
+# The top as in its base final stage (setup repaired with scan_en held low),
+# in up to two rounds, on the ECO views, with the ECO layouts merged into the
+# GDS.
 # Transitions are repaired to 81 ps, because the incremental route of the
 # changed nets moved untouched ones by up to 5 ps (place9062/A, from under the
 # 85.5 ps target to 90.65 ps).
@@ -89,7 +89,7 @@ eco-dfs_top: eco-views
 		-- $(MAKE) --no-print-directory run-eco-top
 
 run-eco-top:
-	DFS_VIEWS=$(abspath $(ECO_VIEWS)) DFS_PARTITION_GDS="$(abspath $(ECO_PARTITION_GDS))" POST_ROUTE_SKIP_SETUP=1 \
+	DFS_VIEWS=$(abspath $(ECO_VIEWS)) DFS_PARTITION_GDS="$(abspath $(ECO_PARTITION_GDS))" POST_ROUTE_SETUP_HELD=scan_en \
 		POST_ROUTE_PORT_BUFFERS=1 \
 		$(MAKE) --no-print-directory -f flow/post_route.mk post-route LEVEL=dfs_top POST_ROUTE_BUILD=$(ECO_TOP) \
 		POST_ROUTE_ODB=$(TOP_BUILD)/final.odb POST_ROUTE_SPEF=$(TOP_BUILD)/final.spef \

@@ -519,6 +519,28 @@ the top.
      - - / 12,222
      - 380 x 190
      - *Top closure*
+   * - 46
+     - ``dfs_top_eco``, ``make eco-dfs_top`` at 42e0a81 with the setup repair after extraction, on run 43 (1 round, 280 added, 20 resized, 4 moved, 1 removed)
+     - ECO
+     - +21.7 (sign-off)
+     - -
+     - +1.7 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 12,185
+     - 380 x 190
+     - *Top closure*
+   * - 47
+     - ``dfs_top``, final stage at 42e0a81 with the setup repair after extraction, on run 43's routed database
+     - final
+     - +22.3 (sign-off)
+     - 0 (sign-off)
+     - +5.6 at FF (sign-off)
+     - 0
+     - 0
+     - 5,236 / 11,905
+     - 380 x 190
+     - *Top closure*
 
 At the top the flow SDC leaves ``scan_en`` free, so that shift paths get hold
 repair, and times it against a full period; sign-off holds it by case

@@ -227,3 +227,47 @@ except flat timing:
 
 It is the base's lane path, 6.7 ps slower after the ECO's changes, for the
 same cause, and stays in ``signoff/pending``.
+
+Setup repair after extraction
+-----------------------------
+
+The flat timing miss is the slip of one lane path from the global routes to
+extraction, and the post-route round of the top left setup alone because a
+setup repair on the flow SDC's free ``scan_en`` paths had stopped with
+GRT-0013. The round now repairs setup with ``scan_en`` held low by case
+analysis (``POST_ROUTE_SETUP_HELD``) and releases it before the hold
+repair, in the base's final stage and in the top's ECO.
+
+Run 46 is the top's ECO with that step on run 43, in a clone at commit
+42e0a81 with the change applied. The setup repair found the one lane path
+under its 8 ps margin (-0.1 ps with the 30 ps partition margin), removed one
+buffer and resized two, and the stage ended after one round:
+
+::
+
+   cells_added 280  cells_resized 20  cells_moved 4  cells_removed 1  drc_markers 0
+   setup_wns_slow_after_ps 5.8 (flow, with the partition margin)   worst_slew_after_ps 86.4
+   PASS func SS setup reg-to-reg: WNS +14.6 ps, TNS 0.0 ps, 0 violating endpoints (flat timing)
+   PASS added and resized 280 + 20 of 11906 cells = 2.520% (limit 4%), 1 removed (ECO counts)
+
+``signoff run --only frozen,slack,electrical,clocks`` on run 46 passes:
+setup +21.7 ps at SS, hold +1.7 ps at FF, worst transition 86.4 ps, and no
+port register over its window. The other checks were not run on it, so the
+signed-off ECO revision stays run 45.
+
+Run 47 is the base top's final stage with that step, from run 43's routed
+database in a clone of the same commit. The setup repair found the same
+path (-0.1 ps in the flow), removed one buffer and resized two:
+
+::
+
+   setup_wns_slow_after_ps 5.9 (flow, with the partition margin; run 43: -6.6)
+   PASS func SS setup reg-to-reg: WNS +15.6 ps, TNS 0.0 ps, 0 violating endpoints (flat timing)
+   PASS func FF hold reg-to-reg: WNS +6.0 ps
+
+``signoff run --only slack,electrical,clocks`` on run 47 passes: setup
++22.3 ps at SS, hold +5.6 ps at FF, worst transition 110.9 ps, every port
+register within 22.8 ps of the mean. Runs 46 and 47 were not signed off in
+full and are not each other's base (run 46 stands on run 43), so flat
+timing stays listed until one ``make signoff`` builds both revisions with
+this step.

@@ -160,10 +160,21 @@ foreach port $output_ports {
   }
 }
 puts "post_route: $port_buffers_upsized port buffer sizes tried against the $slew_target ps target"
+
 # The top's flow SDC times scan_en, which sign-off holds by case analysis, and
-# a setup repair on those paths stopped with GRT-0013, so it can be left out.
+# a setup repair on those paths stopped with GRT-0013. The ports named in
+# POST_ROUTE_SETUP_HELD are held low for the setup repair alone, and
+# POST_ROUTE_SKIP_SETUP=1 leaves it out.
+set setup_held {}
+if { [info exists ::env(POST_ROUTE_SETUP_HELD)] && $::env(POST_ROUTE_SETUP_HELD) ne "" } {
+  set setup_held [get_ports $::env(POST_ROUTE_SETUP_HELD)]
+  set_case_analysis 0 $setup_held
+}
 if { ![info exists ::env(POST_ROUTE_SKIP_SETUP)] || $::env(POST_ROUTE_SKIP_SETUP) != 1 } {
   repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -skip_last_gasp -verbose
+}
+if { [llength $setup_held] > 0 } {
+  unset_case_analysis $setup_held
 }
 repair_timing -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN) -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) \
   -verbose

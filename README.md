@@ -119,8 +119,12 @@ Open:
   flow now repairs against 30 ps of extra setup uncertainty at the
   partitions' clock pins, which matched the gap, but the path slipped
   about 23 ps from the global routes to extraction and the final stage
-  repairs no setup. The ECO revision misses on the same path by 9.7 ps.
-  Both are listed in `signoff/pending`.
+  repaired no setup. The ECO revision misses on the same path by 9.7 ps.
+  Both are listed in `signoff/pending`. The post-route round now repairs
+  setup with `scan_en` held low, and with it flat timing passes on the
+  base (+15.6 ps, run 47) and the ECO revision (+14.6 ps, run 46), which
+  passed the `slack`, `electrical` and `clocks` checks but were not signed
+  off in full.
 - The trial ECO checks (the estimate made before the ECO stage existed)
   still fail on slew and are kept as listed misses; rows in
   `signoff/pending`.
