@@ -4,6 +4,10 @@
 
 SIGNOFF_OUT = build/signoff_make
 SIGNOFF_PARTITIONS = dfs_slice dfs_classifier
+# Each step is a make of its own without the jobserver: with it, a step's
+# targets (top-final and top-image, eco-trial and eco-trial-check) could run
+# side by side, and the image was drawn before the database existed.
+STEP_MAKE = $(MAKE) --no-print-directory -j 1
 
 define signoff_step
 	@mkdir -p $(SIGNOFF_OUT)
@@ -14,72 +18,87 @@ define signoff_step
 endef
 
 .PHONY: signoff signoff-build signoff-runs signoff-checks signoff-checks-base signoff-checks-eco \
-	signoff-runs-partitions signoff-runs-top \
+	signoff-partitions-eco signoff-runs-partitions signoff-run-dfs_top signoff-run-dfs_top_eco \
 	$(addprefix signoff-build-,$(SIGNOFF_PARTITIONS) dfs_top $(addprefix eco-,$(SIGNOFF_PARTITIONS) dfs_top))
 
 signoff:
 	@rm -rf $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory signoff-build signoff-runs signoff-checks
+	$(MAKE) --no-print-directory signoff-build
+	$(MAKE) --no-print-directory -j 3 signoff-run-dfs_top_eco signoff-checks-base signoff-checks-eco
 	@cat $(SIGNOFF_OUT)/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt
 
-# Both revisions of every level. The base partitions build side by side (8
-# and 4 threads); then the base top (8) beside the partitions' ECO rounds (3
-# each); then the top's ECO round (8) beside the partitions' sign-off runs (6).
+# Both revisions of every level, with the sign-off runs as soon as their
+# databases exist, at about 14 threads throughout:
+# - the base partitions side by side (8 and 4 threads);
+# - the base top (8) beside the partitions' ECO rounds (3 each), and then
+#   beside the partitions' sign-off runs (6), base and ECO;
+# - the top's ECO round (8) beside the base top's sign-off run (6);
+# - then (target signoff) the ECO top's sign-off run (7) beside the
+#   project's checks on both revisions (4 at most each).
+# The partitions sign off before the top, whose levels check reads their
+# verdicts.
 signoff-build:
 	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-build-,$(SIGNOFF_PARTITIONS))
-	$(MAKE) --no-print-directory -j 3 signoff-build-dfs_top $(addprefix signoff-build-eco-,$(SIGNOFF_PARTITIONS))
-	$(MAKE) --no-print-directory -j 2 signoff-build-eco-dfs_top signoff-runs-partitions
+	$(MAKE) --no-print-directory -j 2 signoff-build-dfs_top signoff-partitions-eco
+	$(MAKE) --no-print-directory -j 2 signoff-build-eco-dfs_top signoff-run-dfs_top
 
 $(addprefix signoff-build-,$(SIGNOFF_PARTITIONS)): signoff-build-%:
-	$(call signoff_step,build-$*,$(MAKE) --no-print-directory -j 1 final final-image LEVEL=$*)
+	$(call signoff_step,build-$*,$(STEP_MAKE) final final-image LEVEL=$*)
 
 signoff-build-dfs_top:
-	$(call signoff_step,build-dfs_top,$(MAKE) --no-print-directory top-final top-image)
+	$(call signoff_step,build-dfs_top,$(STEP_MAKE) top-final top-image)
 
 $(addprefix signoff-build-eco-,$(SIGNOFF_PARTITIONS) dfs_top): signoff-build-eco-%:
-	$(call signoff_step,build-$*_eco,$(MAKE) --no-print-directory eco-$*)
+	$(call signoff_step,build-$*_eco,$(STEP_MAKE) eco-$*)
 
-# partitions first, since the top's levels check reads their verdicts
+signoff-partitions-eco:
+	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-build-eco-,$(SIGNOFF_PARTITIONS))
+	$(MAKE) --no-print-directory -j 1 signoff-runs-partitions
+
 signoff-runs-partitions:
 	$(foreach p,$(SIGNOFF_PARTITIONS),$(foreach r,$(p) $(p)_eco,$(call signoff_step,signoff-$(r),signoff run signoff/$(r).toml -j 6 --record)))
 
-signoff-runs-top:
-	$(foreach r,dfs_top dfs_top_eco,$(call signoff_step,signoff-$(r),signoff run signoff/$(r).toml -j 12 --record))
+signoff-run-dfs_top:
+	$(call signoff_step,signoff-dfs_top,signoff run signoff/dfs_top.toml -j 6 --record)
 
-signoff-runs: signoff-runs-top
+signoff-run-dfs_top_eco:
+	$(call signoff_step,signoff-dfs_top_eco,signoff run signoff/dfs_top_eco.toml -j 7 --record)
+
+# every sign-off run, on databases that are already built
+signoff-runs: signoff-runs-partitions signoff-run-dfs_top signoff-run-dfs_top_eco
 
 # the two revisions' checks side by side, each in folders of its own
 signoff-checks:
 	$(MAKE) --no-print-directory -j 2 signoff-checks-base signoff-checks-eco
 
 signoff-checks-base:
-	$(call signoff_step,reset-x,$(MAKE) --no-print-directory reset-x)
-	$(call signoff_step,reset-x-bad,$(MAKE) --no-print-directory reset-x-bad)
-	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,scan-shift-$(l),$(MAKE) --no-print-directory scan-shift LEVEL=$(l)))
-	$(call signoff_step,scan-shift-bad,$(MAKE) --no-print-directory scan-shift-bad)
-	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,layout-figures-$(l),$(MAKE) --no-print-directory layout-figures LEVEL=$(l)))
-	$(call signoff_step,layout-check,$(MAKE) --no-print-directory layout-check)
-	$(call signoff_step,layout-check-bad,$(MAKE) --no-print-directory layout-check-bad)
-	$(foreach l,$(SIGNOFF_PARTITIONS),$(call signoff_step,eco-trial-$(l),$(MAKE) --no-print-directory eco-trial eco-trial-check LEVEL=$(l) \
+	$(call signoff_step,reset-x,$(STEP_MAKE) reset-x)
+	$(call signoff_step,reset-x-bad,$(STEP_MAKE) reset-x-bad)
+	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,scan-shift-$(l),$(STEP_MAKE) scan-shift LEVEL=$(l)))
+	$(call signoff_step,scan-shift-bad,$(STEP_MAKE) scan-shift-bad)
+	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,layout-figures-$(l),$(STEP_MAKE) layout-figures LEVEL=$(l)))
+	$(call signoff_step,layout-check,$(STEP_MAKE) layout-check)
+	$(call signoff_step,layout-check-bad,$(STEP_MAKE) layout-check-bad)
+	$(foreach l,$(SIGNOFF_PARTITIONS),$(call signoff_step,eco-trial-$(l),$(STEP_MAKE) eco-trial eco-trial-check LEVEL=$(l) \
 		ODB=build/$(l)/route.odb SPEF=build/$(l)/final.spef))
-	$(call signoff_step,eco-trial-dfs_top,$(MAKE) --no-print-directory eco-trial eco-trial-check LEVEL=dfs_top \
+	$(call signoff_step,eco-trial-dfs_top,$(STEP_MAKE) eco-trial eco-trial-check LEVEL=dfs_top \
 		ODB=build/dfs_top/route.odb SPEF=build/dfs_top/results/asap7/dfs_top/base/6_routed.spef)
-	$(call signoff_step,eco-trial-bad,$(MAKE) --no-print-directory eco-trial-bad LEVEL=dfs_classifier)
-	$(call signoff_step,eco-counts-same,$(MAKE) --no-print-directory eco-counts-same LEVEL=dfs_classifier)
-	$(call signoff_step,eco-counts-bad,$(MAKE) --no-print-directory eco-counts-bad LEVEL=dfs_classifier)
-	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
-	$(call signoff_step,flat-timing-bad,$(MAKE) --no-print-directory flat-timing-bad)
-	$(call signoff_step,flat-timing-period-bad,! $(MAKE) --no-print-directory flat-timing FLAT_BUILD=build/flat_timing_bad \
+	$(call signoff_step,eco-trial-bad,$(STEP_MAKE) eco-trial-bad LEVEL=dfs_classifier)
+	$(call signoff_step,eco-counts-same,$(STEP_MAKE) eco-counts-same LEVEL=dfs_classifier)
+	$(call signoff_step,eco-counts-bad,$(STEP_MAKE) eco-counts-bad LEVEL=dfs_classifier)
+	$(call signoff_step,flat-timing,$(STEP_MAKE) flat-timing)
+	$(call signoff_step,flat-timing-bad,$(STEP_MAKE) flat-timing-bad)
+	$(call signoff_step,flat-timing-period-bad,! $(STEP_MAKE) flat-timing FLAT_BUILD=build/flat_timing_bad \
 		FLAT_CORE_PERIOD=850 FLAT_MODES=func)
 
 # the ECO revision: its counts against the base, scan shift, layout figures and flat timing
 signoff-checks-eco:
-	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,eco-counts-$(l),$(MAKE) --no-print-directory eco-counts LEVEL=$(l)))
-	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,scan-shift-$(l)_eco,$(MAKE) --no-print-directory eco-scan-shift LEVEL=$(l)))
-	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,layout-figures-$(l)_eco,$(MAKE) --no-print-directory eco-layout-figures LEVEL=$(l)))
-	$(call signoff_step,layout-check-eco,$(MAKE) --no-print-directory eco-layout-check)
-	$(call signoff_step,flat-timing-eco,$(MAKE) --no-print-directory eco-flat-timing)
+	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,eco-counts-$(l),$(STEP_MAKE) eco-counts LEVEL=$(l)))
+	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,scan-shift-$(l)_eco,$(STEP_MAKE) eco-scan-shift LEVEL=$(l)))
+	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,layout-figures-$(l)_eco,$(STEP_MAKE) eco-layout-figures LEVEL=$(l)))
+	$(call signoff_step,layout-check-eco,$(STEP_MAKE) eco-layout-check)
+	$(call signoff_step,flat-timing-eco,$(STEP_MAKE) eco-flat-timing)
 
 ECO_COUNTS_OUT = build/eco_counts
 

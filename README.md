@@ -76,7 +76,7 @@ are at hand, passes on each.
 | port registers around their mean | 5% of the period (47.05 ps) | met at every level; top: at most 22.8 ps (SS) | met at every level; top: at most 22.7 ps (SS) | as above |
 | static IR drop per rail | 1% per partition, 2% at the top | slice 0.64%, classifier 0.56%, top 1.55% (worst rail) | slice 0.64%, classifier 0.56%, top 1.55% | as above |
 | SLVT share per level | at most 28% | 11.2% (slice), 6.4% (classifier), 10.2% (top) | 11.2%, 6.4%, 10.3% | layout check |
-| hold buffers per level | under 8% of cell area | 6.10% (slice), 5.64% (classifier), 5.98% (top) | 6.10%, 5.62%, +1.7 psBUF | layout check |
+| hold buffers per level | under 8% of cell area | 6.10% (slice), 5.64% (classifier), 5.98% (top) | 6.10%, 5.62%, 5.93% | layout check |
 | DRC, routing markers | none | 0 at every level (`drc`, `routing` pass) | 0 at every level | as above |
 | mutants caught (general) | 26 of 30 | 26 (slice), 27 (classifier), 26 (top) | same RTL, same draw | `signoff` mutants, runs 36, 37, 43 |
 | line and branch coverage | 90% | every level passes | every level passes | `signoff` coverage |
