@@ -541,6 +541,72 @@ the top.
      - 5,236 / 11,905
      - 380 x 190
      - *Top closure*
+   * - 48
+     - all levels, clean checkout of 13228ef, ``make signoff``: partitions built, the top's step failed on its picture (ORD-0007, drawn beside the build), stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - *Make signoff from one checkout*
+   * - 49
+     - ``dfs_slice``, clean checkout of 4c7acfd, ``make signoff``
+     - final
+     - +17.2
+     - 0
+     - +6.0 at FF
+     - 0
+     - 0
+     - 30,284 / 36,148
+     - 72.576 x 166
+     - *Make signoff from one checkout*
+   * - 50
+     - ``dfs_classifier``, clean checkout of 4c7acfd, ``make signoff``
+     - final
+     - +62.0
+     - 0
+     - +9.3 at FF
+     - 0
+     - 0
+     - 25,394 / 29,097
+     - 47.52 x 166
+     - *Make signoff from one checkout*
+   * - 51
+     - ``dfs_slice_eco``, same ``make signoff``, on run 49 (21 added)
+     - ECO
+     - +17.2
+     - 0
+     - +2.3 at FF, 10 ps
+     - -
+     - 0
+     - - / 36,169
+     - 72.576 x 166
+     - *Make signoff from one checkout*
+   * - 52
+     - ``dfs_classifier_eco``, same ``make signoff``, on run 50 (1 round, 101 added, 2 resized, 1 moved)
+     - ECO
+     - +64.5
+     - 0
+     - +3.3 at FF, 10 ps
+     - -
+     - 0
+     - - / 29,198
+     - 47.52 x 166
+     - *Make signoff from one checkout*
+   * - 53
+     - ``dfs_top``, same ``make signoff``, on runs 49 and 50: detailed route left one short (VSS and ``net10233`` on M3) from its 35th iteration on
+     - route
+     - -
+     - -
+     - -
+     - 0
+     - 1 (router)
+     - 5,236 / -
+     - 380 x 190
+     - *Make signoff from one checkout*
 
 At the top the flow SDC leaves ``scan_en`` free, so that shift paths get hold
 repair, and times it against a full period; sign-off holds it by case
@@ -554,7 +620,8 @@ machine, the ECO runs' WNS and hold the flow's extracted figures after the
 stage, hold at the ECO's 10 ps uncertainty. Runs 43 to 45 are the top and
 its ECO revision built again in a clone on the partitions of runs 36, 37,
 39 and 40; the ECO runs' WNS is the flow's, with the top flow's 30 ps margin
-at the partitions' clock pins.
+at the partitions' clock pins. Runs 48 to 53 are ``make signoff`` from a
+fresh clone with an empty build folder.
 
 Runs 1 to 6 were made while the RTL was still changing, and their databases
 are gone; their figures are taken from the reports of those runs. Runs 7 to 9

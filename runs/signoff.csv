@@ -7,18 +7,18 @@ dfs_classifier,bench_bin_latency_cycles,3
 dfs_classifier,bench_lookback_depth,8
 dfs_classifier,bench_readout_cycles,64
 dfs_classifier,bench_readout_start_cycles,5
-dfs_classifier,cell_area_um2,3691.17
+dfs_classifier,cell_area_um2,3691.1
 dfs_classifier,core_area_um2,7421.8
 dfs_classifier,die_area_um2,7888.32
 dfs_classifier,excepted_endpoints,0
 dfs_classifier,exceptions,2
-dfs_classifier,hold_slack_ns,0.006871
+dfs_classifier,hold_slack_ns,0.009254
 dfs_classifier,period_ns,0.941
-dfs_classifier,power_mw,14.9859
-dfs_classifier,setup_slack_ns,0.05621
+dfs_classifier,power_mw,14.9834
+dfs_classifier,setup_slack_ns,0.064495
 dfs_classifier,synth_cells,25394
 dfs_classifier,timed_endpoints,13840
-dfs_classifier,wire_length_um,166372
+dfs_classifier,wire_length_um,166377
 dfs_classifier_eco,bench_accept_interval_cycles,4
 dfs_classifier_eco,bench_accept_interval_one_bank_cycles,1
 dfs_classifier_eco,bench_agc_latency_cycles,6
@@ -27,20 +27,20 @@ dfs_classifier_eco,bench_bin_latency_cycles,3
 dfs_classifier_eco,bench_lookback_depth,8
 dfs_classifier_eco,bench_readout_cycles,64
 dfs_classifier_eco,bench_readout_start_cycles,5
-dfs_classifier_eco,cell_area_um2,3702.27
+dfs_classifier_eco,cell_area_um2,3703.12
 dfs_classifier_eco,core_area_um2,7421.8
 dfs_classifier_eco,die_area_um2,7888.32
-dfs_classifier_eco,eco_added_resized_pct,0.323046
-dfs_classifier_eco,eco_moved_pct,0.00687332
+dfs_classifier_eco,eco_added_resized_pct,0.353988
+dfs_classifier_eco,eco_moved_pct,0.00343678
 dfs_classifier_eco,excepted_endpoints,0
 dfs_classifier_eco,exceptions,2
-dfs_classifier_eco,hold_slack_ns,0.002104
+dfs_classifier_eco,hold_slack_ns,0.003316
 dfs_classifier_eco,period_ns,0.941
-dfs_classifier_eco,power_mw,14.9873
-dfs_classifier_eco,setup_slack_ns,0.053642
-dfs_classifier_eco,synth_cells,29098
+dfs_classifier_eco,power_mw,14.984
+dfs_classifier_eco,setup_slack_ns,0.064362
+dfs_classifier_eco,synth_cells,29097
 dfs_classifier_eco,timed_endpoints,13840
-dfs_classifier_eco,wire_length_um,166444
+dfs_classifier_eco,wire_length_um,166441
 dfs_slice,bench_accept_interval_cycles,4
 dfs_slice,bench_accept_interval_one_bank_cycles,1
 dfs_slice,bench_agc_latency_cycles,6
@@ -54,13 +54,13 @@ dfs_slice,core_area_um2,11521.5
 dfs_slice,die_area_um2,12047.6
 dfs_slice,excepted_endpoints,0
 dfs_slice,exceptions,2
-dfs_slice,hold_slack_ns,0.006008
+dfs_slice,hold_slack_ns,0.005961
 dfs_slice,period_ns,0.941
-dfs_slice,power_mw,29.6917
-dfs_slice,setup_slack_ns,0.01755
+dfs_slice,power_mw,29.6825
+dfs_slice,setup_slack_ns,0.017186
 dfs_slice,synth_cells,30284
 dfs_slice,timed_endpoints,17136
-dfs_slice,wire_length_um,156820
+dfs_slice,wire_length_um,156802
 dfs_slice_eco,bench_accept_interval_cycles,4
 dfs_slice_eco,bench_accept_interval_one_bank_cycles,1
 dfs_slice_eco,bench_agc_latency_cycles,6
@@ -69,20 +69,20 @@ dfs_slice_eco,bench_bin_latency_cycles,3
 dfs_slice_eco,bench_lookback_depth,8
 dfs_slice_eco,bench_readout_cycles,64
 dfs_slice_eco,bench_readout_start_cycles,5
-dfs_slice_eco,cell_area_um2,4722.05
+dfs_slice_eco,cell_area_um2,4722.16
 dfs_slice_eco,core_area_um2,11521.5
 dfs_slice_eco,die_area_um2,12047.6
-dfs_slice_eco,eco_added_resized_pct,0.0414961
+dfs_slice_eco,eco_added_resized_pct,0.0580945
 dfs_slice_eco,eco_moved_pct,0
 dfs_slice_eco,excepted_endpoints,0
 dfs_slice_eco,exceptions,2
-dfs_slice_eco,hold_slack_ns,0.002528
+dfs_slice_eco,hold_slack_ns,0.002302
 dfs_slice_eco,period_ns,0.941
-dfs_slice_eco,power_mw,29.692
-dfs_slice_eco,setup_slack_ns,0.017345
+dfs_slice_eco,power_mw,29.6826
+dfs_slice_eco,setup_slack_ns,0.017215
 dfs_slice_eco,synth_cells,36148
 dfs_slice_eco,timed_endpoints,17136
-dfs_slice_eco,wire_length_um,156846
+dfs_slice_eco,wire_length_um,156821
 dfs_top,accept_interval_over_half_depth_cycles,0
 dfs_top,bench_accept_interval_cycles,4
 dfs_top,bench_accept_interval_one_bank_cycles,1

@@ -30,6 +30,19 @@ these builds, none of them yet a single `make signoff` from one checkout:
   with the project's own checks of both revisions on that set (record
   *Top closure* in [runs/](runs/index.rst)).
 
+`make signoff` from a fresh clone of commit 4c7acfd with an empty build
+folder (runs 49 to 53, record *Make signoff from one checkout*) gave SIGNOFF
+PASS on `dfs_slice`, `dfs_classifier`, `dfs_slice_eco` and
+`dfs_classifier_eco` (setup at SS +17.2 and +64.5 ps, hold at FF +6.0 and
++9.3 ps in the base, +2.3 and +3.3 ps at 10 ps in the ECO revision). Its
+base top had not finished: the detailed router kept one short (VSS and a
+logic net on M3, under a grid strap near the north edge) from its 35th
+iteration on, with iterations of up to half an hour. The tables below still
+come from the earlier builds, which form one consistent set. An earlier
+attempt at 13228ef (run 48) built the partitions and stopped at the top,
+whose picture was drawn beside its build under make's jobserver; commit
+4c7acfd runs each step without it.
+
 The partitions' base inputs are the same at all four commits. Their ECO
 stage also reads `flow/scripts/post_route.tcl`, which commit 8719592
 changed only for the top's ECO (the new port-buffer step is off for the
@@ -112,7 +125,9 @@ Open:
 - Every configuration is signed off, but from several builds (above). One
   `make signoff` from a clean checkout that rebuilds both revisions of
   every level and passes all six configurations and the project's checks
-  has not been run at commit f27d6da or later.
+  has not gone through at commit f27d6da or later: at 4c7acfd the four
+  partition configurations passed (runs 49 to 52), and the base top's
+  detailed route had not converged (run 53).
 - Flat timing misses setup at SS by 3.0 ps on one lane path from the west
   column into a slice with run 43. The partitions' Liberty views leave the
   partition's 5% on-chip variation out of their input setup arcs. The top's
