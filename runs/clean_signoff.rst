@@ -145,3 +145,61 @@ edge; the short is on M3 beside a ``VSS`` via stack of the grid. The
 router's stubborn-tile iterations there took up to 16 minutes each (the
 43rd: 15 min 51 s), against 1.5 to 4.5 minutes before, so the stage ran
 for over two hours. The flow's limit is 64 iterations.
+
+At 05:50 the route was in its 56th iteration, still with the one short; the
+52nd iteration alone took over an hour. In run 43 the same place held the
+last shorts too (``_0220_`` against ``VDD`` at 210.0, 184.9 um on M3 after
+the 25th and 30th iterations), and they cleared at the 33rd. In run 53 the
+25th iteration's report has six of its seven shorts within 1.7 um of that
+strap pair (x = 208.7 to 210.4 um, y = 181 to 186 um):
+
+::
+
+   violation type: Short  srcs: net:_3462_ net:VDD     (210.1680, 181.1530) on Layer M3
+   violation type: Short  srcs: net:VDD net:net12183   (210.0600, 182.2330) on Layer M3
+   violation type: Short  srcs: net:VDD net:net13945   (210.1320, 183.8530) on Layer M3
+   violation type: Short  srcs: net:VSS net:net12611   (209.0160, 183.0430) on Layer M3
+   violation type: Short  srcs: net:VSS net:net10233   (209.0880, 183.0430) on Layer M3
+   violation type: Short  srcs: net:_4479_ net:VDD     (210.2760, 185.4730) on Layer M3
+
+The top's grid joins every M2 rail to the M7 straps (pitch 10.8 um, a VDD
+and a VSS strap 0.576 um apart) with a via stack, so no M3 or M4 track is
+free under a strap pair, and 745 of the 3,646 cells of the north strip
+stand under one (run 53 after placement). The pair above the classifier's
+north edge has the densest logic under it. Since placement and routing are
+not bit-reproducible from one clone to the next, the router may or may not
+clear these shorts in a given build.
+
+Run 54: strap blockages in the north strip (trial, not committed)
+-------------------------------------------------------------------
+
+In a clone at 46004d5 on the partitions of runs 49 and 50, soft placement
+blockages under the 37 strap pairs of the north strip (from the global
+placer's hook, removed after global placement) left 340 of the strip's
+3,103 cells under a strap, against 745 of 3,646. The flow's setup after
+the tree was -20.8 ps at SS against -9.2 ps in run 53, and after the global
+route step -43.7 ps against -63.3 ps (both with the flow SDC's free
+``scan_en`` paths and the 30 ps margin at the partitions' clock pins).
+
+Its hold split then crashed on the first delay cell::
+
+   hold_split: delay cell at u_lane_capture.smp_q[44]$_DFF_P_/D (1.578, 122.163) on SDFHx1_ASAP7_75t_L
+   Signal 8 received
+    2# dpl::Opendp::pointOffMacro(dpl::Node const&)
+    3# dpl::Opendp::legalCellPos(odb::dbInst*)
+    4# rsz::Resizer::insertBufferPostProcess(odb::dbInst*)
+
+``insert_buffer`` legalizes each new cell with the detailed placer, which a
+``detailed_placement`` call sets up. The hold split calls it after removing
+hold buffers, and runs 43 and 53 each removed some (1 and 24) before their
+delay cells (4 and 61), so the crash never showed; run 54 removed none. The
+crash does not depend on the blockages: it stayed with them removed and
+with the delay cell moved 2 um into the core. ``hold_split.tcl`` now runs
+``detailed_placement`` at the start of each round of delay cells. On run
+54's global routes it then moved nothing (total displacement 0.0 um) and
+placed 2 delay cells::
+
+   hold_split: 0 hold buffers on setup-critical paths removed, 2 delay cells at endpoints, 115 endpoints under the 22 ps hold margin
+
+Run 54's detailed route was started after that and had not ended when this
+record was written; the strap blockages are not part of the flow.

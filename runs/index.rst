@@ -607,6 +607,17 @@ the top.
      - 5,236 / -
      - 380 x 190
      - *Make signoff from one checkout*
+   * - 54
+     - ``dfs_top`` trial on the partitions of runs 49 and 50: soft blockages under the north strip's strap pairs; the hold split crashed (fixed), route not finished
+     - global route
+     - -43.7 (flow SDC)
+     - -
+     - +6.3 at FF (flow)
+     - -
+     - -
+     - 5,236 / -
+     - 380 x 190
+     - *Make signoff from one checkout*
 
 At the top the flow SDC leaves ``scan_en`` free, so that shift paths get hold
 repair, and times it against a full period; sign-off holds it by case
@@ -621,7 +632,8 @@ stage, hold at the ECO's 10 ps uncertainty. Runs 43 to 45 are the top and
 its ECO revision built again in a clone on the partitions of runs 36, 37,
 39 and 40; the ECO runs' WNS is the flow's, with the top flow's 30 ps margin
 at the partitions' clock pins. Runs 48 to 53 are ``make signoff`` from a
-fresh clone with an empty build folder.
+fresh clone with an empty build folder; run 54 is a trial on its
+partitions.
 
 Runs 1 to 6 were made while the RTL was still changing, and their databases
 are gone; their figures are taken from the reports of those runs. Runs 7 to 9

@@ -72,6 +72,11 @@ for { set pass 1 } { $pass <= 6 } { incr pass } {
     }
   }
   global_route -start_incremental
+  # insert_buffer legalizes each delay cell, and its legalizer crashed
+  # (SIGFPE in pointOffMacro) until a detailed placement had set it up, as
+  # the removal above does only when it removes a buffer; on the legal
+  # placement it moves nothing
+  detailed_placement
   set inserted 0
   foreach iterm $iterms {
     if { $iterm == "NULL" } {

@@ -128,6 +128,16 @@ Open:
   has not gone through at commit f27d6da or later: at 4c7acfd the four
   partition configurations passed (runs 49 to 52), and the base top's
   detailed route had not converged (run 53).
+- The top's detailed route converges slowly or not at all under the M7
+  strap pairs of the north strip, where the grid's via stacks leave no M3
+  or M4 track and logic is packed beneath: run 43 cleared its last shorts
+  there at the 33rd iteration, run 53 kept one from the 35th to past the
+  56th. Placement and routing differ from one clone to the next, so a
+  rebuild may land on either side. A trial with soft blockages under those
+  pairs (run 54) had not finished routing; it is not part of the flow.
+- The top's hold split crashed on its first delay cell whenever it had
+  removed no hold buffer before (run 54); it now sets up the legalizer
+  first. The fix is not yet in a signed-off build.
 - Flat timing misses setup at SS by 3.0 ps on one lane path from the west
   column into a slice with run 43. The partitions' Liberty views leave the
   partition's 5% on-chip variation out of their input setup arcs. The top's
