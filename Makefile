@@ -177,6 +177,8 @@ TOP_PARTITIONS = dfs_slice dfs_classifier
 TOP_CORES = 8
 TOP_SOUTH_STRIP = 14
 TOP_CHANNEL = 7
+# the trial strap blockages of flow/dfs_top/strap_blockages.tcl, off
+TOP_STRAP_BLOCKAGES = 0
 
 # The top frees the HB1 and HB2 delay cells, which the platform bars with the
 # other *xp* cells, for hold repair on its west inputs: HB2xp67 gives 18.2 ps
@@ -190,7 +192,8 @@ TOP_DONT_USE = *x1p*_ASAP7* $(foreach family,$(TOP_XP_FAMILIES),$(family)*xp*_AS
 TOP_ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) DFS_BUILD=$(abspath $(TOP_BUILD)) \
 	DFS_VIEWS=$(abspath $(TOP_VIEWS)) SDC_FILE=$(abspath $(TOP_SDC)) NUM_CORES=$(TOP_CORES) \
-	DFS_SOUTH_STRIP=$(TOP_SOUTH_STRIP) DFS_CHANNEL=$(TOP_CHANNEL) DONT_USE_CELLS='$(TOP_DONT_USE)'
+	DFS_SOUTH_STRIP=$(TOP_SOUTH_STRIP) DFS_CHANNEL=$(TOP_CHANNEL) DFS_STRAP_BLOCKAGES=$(TOP_STRAP_BLOCKAGES) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_ORFS_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW))/
 
 # a partition's views come from its routed database with its parasitics; TOP_VIEW_STAGE=cts or place
@@ -266,10 +269,11 @@ run-top-floorplan:
 top-place: top-floorplan
 	$(STAGE) --name dfs_top/place --stamp $(TOP_BUILD)/place.stamp \
 		--inputs $(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) $(TOP_FLOW)/parasitics.tcl flow/scripts/parasitics.tcl \
-		$(addprefix $(TOP_FLOW)/,global_place_pre.tcl scan_enable_release.tcl global_place_post.tcl west_registers.tcl \
-		scan_stitch.tcl place_repair.tcl \
+		$(addprefix $(TOP_FLOW)/,global_place_pre.tcl strap_blockages.tcl scan_enable_release.tcl global_place_post.tcl \
+		west_registers.tcl scan_stitch.tcl place_repair.tcl \
 		place_report.tcl image.tcl) \
-		--outputs $(TOP_BUILD)/place.odb --values "$(TOP_DONT_USE)" -- $(MAKE) --no-print-directory run-top-place
+		--outputs $(TOP_BUILD)/place.odb --values "$(TOP_DONT_USE)" $(TOP_STRAP_BLOCKAGES) \
+		-- $(MAKE) --no-print-directory run-top-place
 
 run-top-place:
 	$(TOP_ORFS) clean_place

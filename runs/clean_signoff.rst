@@ -6,7 +6,7 @@ with an empty build folder, started in the background at the start of a
 session: run 48 at commit 13228ef, runs 49 to 54 at commit 4c7acfd.
 
 Run 48: the top's step drew its picture before it was built
-------------------------------------------------------------
+-----------------------------------------------------------
 
 At 13228ef the two partitions built in 47 minutes (slice and classifier side
 by side, 8 and 4 threads). The top's step then failed after its views::
@@ -146,8 +146,9 @@ router's stubborn-tile iterations there took up to 16 minutes each (the
 43rd: 15 min 51 s), against 1.5 to 4.5 minutes before, so the stage ran
 for over two hours. The flow's limit is 64 iterations.
 
-At 05:50 the route was in its 56th iteration, still with the one short; the
-52nd iteration alone took over an hour. In run 43 the same place held the
+The run was stopped at 05:51 in the route's 56th iteration, still with the
+one short; the 52nd iteration alone took over an hour, and the stage had
+run for three hours. In run 43 the same place held the
 last shorts too (``_0220_`` against ``VDD`` at 210.0, 184.9 um on M3 after
 the 25th and 30th iterations), and they cleared at the 33rd. In run 53 the
 25th iteration's report has six of its seven shorts within 1.7 um of that
@@ -170,10 +171,11 @@ north edge has the densest logic under it. Since placement and routing are
 not bit-reproducible from one clone to the next, the router may or may not
 clear these shorts in a given build.
 
-Run 54: strap blockages in the north strip (trial, not committed)
--------------------------------------------------------------------
+Run 54: strap blockages in the north strip (trial, off by default)
+------------------------------------------------------------------
 
-In a clone at 46004d5 on the partitions of runs 49 and 50, soft placement
+In a clone at 46004d5 on the partitions of runs 49 and 50 (the same
+scripts as ``TOP_STRAP_BLOCKAGES=1`` now), soft placement
 blockages under the 37 strap pairs of the north strip (from the global
 placer's hook, removed after global placement) left 340 of the strip's
 3,103 cells under a strap, against 745 of 3,646. The flow's setup after
@@ -202,4 +204,6 @@ placed 2 delay cells::
    hold_split: 0 hold buffers on setup-critical paths removed, 2 delay cells at endpoints, 115 endpoints under the 22 ps hold margin
 
 Run 54's detailed route was started after that and had not ended when this
-record was written; the strap blockages are not part of the flow.
+record was written. The blockages are in the repository as a trial, off
+unless ``make TOP_STRAP_BLOCKAGES=1`` (``flow/dfs_top/strap_blockages.tcl``),
+so that run 54 can be built again; the flow as released does not use them.

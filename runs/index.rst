@@ -597,7 +597,7 @@ the top.
      - 47.52 x 166
      - *Make signoff from one checkout*
    * - 53
-     - ``dfs_top``, same ``make signoff``, on runs 49 and 50: detailed route left one short (VSS and ``net10233`` on M3) from its 35th iteration on
+     - ``dfs_top``, same ``make signoff``, on runs 49 and 50: detailed route kept one short (VSS and ``net10233`` on M3) from its 35th iteration on, stopped in the 56th
      - route
      - -
      - -

@@ -35,9 +35,10 @@ folder (runs 49 to 53, record *Make signoff from one checkout*) gave SIGNOFF
 PASS on `dfs_slice`, `dfs_classifier`, `dfs_slice_eco` and
 `dfs_classifier_eco` (setup at SS +17.2 and +64.5 ps, hold at FF +6.0 and
 +9.3 ps in the base, +2.3 and +3.3 ps at 10 ps in the ECO revision). Its
-base top had not finished: the detailed router kept one short (VSS and a
+base top did not finish: the detailed router kept one short (VSS and a
 logic net on M3, under a grid strap near the north edge) from its 35th
-iteration on, with iterations of up to half an hour. The tables below still
+iteration on, with iterations of up to an hour, and the run was stopped in
+the 56th. The tables below still
 come from the earlier builds, which form one consistent set. An earlier
 attempt at 13228ef (run 48) built the partitions and stopped at the top,
 whose picture was drawn beside its build under make's jobserver; commit
@@ -131,10 +132,11 @@ Open:
 - The top's detailed route converges slowly or not at all under the M7
   strap pairs of the north strip, where the grid's via stacks leave no M3
   or M4 track and logic is packed beneath: run 43 cleared its last shorts
-  there at the 33rd iteration, run 53 kept one from the 35th to past the
-  56th. Placement and routing differ from one clone to the next, so a
+  there at the 33rd iteration, run 53 kept one from the 35th until it was
+  stopped in the 56th, after three hours. Placement and routing differ from one clone to the next, so a
   rebuild may land on either side. A trial with soft blockages under those
-  pairs (run 54) had not finished routing; it is not part of the flow.
+  pairs (run 54, `make TOP_STRAP_BLOCKAGES=1`, off by default) had not
+  finished routing.
 - The top's hold split crashed on its first delay cell whenever it had
   removed no hold buffer before (run 54); it now sets up the legalizer
   first. The fix is not yet in a signed-off build.
