@@ -203,7 +203,17 @@ placed 2 delay cells::
 
    hold_split: 0 hold buffers on setup-critical paths removed, 2 delay cells at endpoints, 115 endpoints under the 22 ps hold margin
 
-Run 54's detailed route was started after that and had not ended when this
-record was written. The blockages are in the repository as a trial, off
+Run 54's detailed route then converged at the 21st iteration, and the whole
+route stage took 35.5 minutes at 6 threads, against about 70 minutes at 8
+in run 43 and three hours without an end in run 53::
+
+   violations by iteration: 4666 816 772 97 31 28 28 12 4 4 4 2 2 1 1 1 1 1 1 1 1 0
+   violations after iteration 21: 0
+   wire length 222900 um, vias 130676
+   dfs_top/route: done in 35.5 min
+
+One build is no proof that the blockages cure the stubborn shorts, and run
+54's final stage and sign-off were not run when this record was written.
+The blockages are in the repository as a trial, off
 unless ``make TOP_STRAP_BLOCKAGES=1`` (``flow/dfs_top/strap_blockages.tcl``),
 so that run 54 can be built again; the flow as released does not use them.

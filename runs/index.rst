@@ -608,13 +608,13 @@ the top.
      - 380 x 190
      - *Make signoff from one checkout*
    * - 54
-     - ``dfs_top`` trial on the partitions of runs 49 and 50: soft blockages under the north strip's strap pairs; the hold split crashed (fixed), route not finished
-     - global route
-     - -43.7 (flow SDC)
+     - ``dfs_top`` trial on the partitions of runs 49 and 50: soft blockages under the north strip's strap pairs; the hold split crashed (fixed); detailed route converged at its 21st iteration
+     - route
+     - -43.7 (flow SDC, global route)
      - -
-     - +6.3 at FF (flow)
-     - -
-     - -
+     - +6.3 at FF (flow, global route)
+     - 0
+     - 0 (router)
      - 5,236 / -
      - 380 x 190
      - *Make signoff from one checkout*

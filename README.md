@@ -135,8 +135,9 @@ Open:
   there at the 33rd iteration, run 53 kept one from the 35th until it was
   stopped in the 56th, after three hours. Placement and routing differ from one clone to the next, so a
   rebuild may land on either side. A trial with soft blockages under those
-  pairs (run 54, `make TOP_STRAP_BLOCKAGES=1`, off by default) had not
-  finished routing.
+  pairs (run 54, `make TOP_STRAP_BLOCKAGES=1`, off by default) routed
+  clean at the 21st iteration, in half the time of run 43; its final stage
+  and sign-off have not been run.
 - The top's hold split crashed on its first delay cell whenever it had
   removed no hold buffer before (run 54); it now sets up the legalizer
   first. The fix is not yet in a signed-off build.
