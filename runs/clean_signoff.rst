@@ -212,8 +212,18 @@ in run 43 and three hours without an end in run 53::
    wire length 222900 um, vias 130676
    dfs_top/route: done in 35.5 min
 
-One build is no proof that the blockages cure the stubborn shorts, and run
-54's final stage and sign-off were not run when this record was written.
-The blockages are in the repository as a trial, off
+Its final stage then took 16.1 minutes (run 43: about 64), and ``signoff``
+on it, with the sign-off folders of runs 49 and 50 linked in for the levels
+check, passed::
+
+   SIGNOFF PASS dfs_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+with setup at SS +37.5 ps (run 43: +22.2), hold at FF +1.2 ps (+5.4), worst
+data transition 111.7 ps at ``place10506/A`` (110.8), worst register clock
+pin 20.9 ps at TT, port registers within 12.0 ps of their mean (22.8),
+static IR drop 1.55%, 11,999 placed cells, and ``record`` within 2% of
+runs 43's figures. Its ECO revision was not built. One build is no proof
+that the blockages cure the stubborn shorts, and its hold at FF has less
+margin than run 43's. The blockages are in the repository as a trial, off
 unless ``make TOP_STRAP_BLOCKAGES=1`` (``flow/dfs_top/strap_blockages.tcl``),
 so that run 54 can be built again; the flow as released does not use them.

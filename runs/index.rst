@@ -608,14 +608,14 @@ the top.
      - 380 x 190
      - *Make signoff from one checkout*
    * - 54
-     - ``dfs_top`` trial on the partitions of runs 49 and 50: soft blockages under the north strip's strap pairs; the hold split crashed (fixed); detailed route converged at its 21st iteration
-     - route
-     - -43.7 (flow SDC, global route)
-     - -
-     - +6.3 at FF (flow, global route)
+     - ``dfs_top`` trial on the partitions of runs 49 and 50: soft blockages under the north strip's strap pairs; the hold split crashed (fixed); detailed route converged at its 21st iteration; SIGNOFF PASS (29 checks)
+     - final
+     - +37.5 (sign-off)
+     - 0 (sign-off)
+     - +1.2 at FF (sign-off)
      - 0
      - 0 (router)
-     - 5,236 / -
+     - 5,236 / 11,999
      - 380 x 190
      - *Make signoff from one checkout*
 
