@@ -222,7 +222,7 @@ with setup at SS +37.5 ps (run 43: +22.2), hold at FF +1.2 ps (+5.4), worst
 data transition 111.7 ps at ``place10506/A`` (110.8), worst register clock
 pin 20.9 ps at TT, port registers within 12.0 ps of their mean (22.8),
 static IR drop 1.55%, 11,999 placed cells, and ``record`` within 2% of
-runs 43's figures. Its ECO revision was not built. One build is no proof
+run 43's figures. Its ECO revision was not built. One build is no proof
 that the blockages cure the stubborn shorts, and its hold at FF has less
 margin than run 43's. The blockages are in the repository as a trial, off
 unless ``make TOP_STRAP_BLOCKAGES=1`` (``flow/dfs_top/strap_blockages.tcl``),
