@@ -177,8 +177,11 @@ TOP_PARTITIONS = dfs_slice dfs_classifier
 TOP_CORES = 8
 TOP_SOUTH_STRIP = 14
 TOP_CHANNEL = 7
-# the trial strap blockages of flow/dfs_top/strap_blockages.tcl, off
-TOP_STRAP_BLOCKAGES = 0
+# Soft placement blockages under the north strip's M7 strap pairs during
+# global placement (flow/dfs_top/strap_blockages.tcl). Without them, run 53's
+# detailed route kept one M3 short under a strap pair from its 35th iteration
+# on; with them, run 54 converged at its 21st iteration and signed off.
+TOP_STRAP_BLOCKAGES = 1
 
 # The top frees the HB1 and HB2 delay cells, which the platform bars with the
 # other *xp* cells, for hold repair on its west inputs: HB2xp67 gives 18.2 ps

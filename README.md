@@ -135,7 +135,7 @@ Open:
   there at the 33rd iteration, run 53 kept one from the 35th until it was
   stopped in the 56th, after three hours. Placement and routing differ from one clone to the next, so a
   rebuild may land on either side. A trial with soft blockages under those
-  pairs (run 54, `make TOP_STRAP_BLOCKAGES=1`, off by default) routed
+  pairs (run 54, `TOP_STRAP_BLOCKAGES = 1`, now the default) routed
   clean at the 21st iteration, in half the time of run 43, and got SIGNOFF
   PASS (setup +37.5 ps at SS, hold +1.2 ps at FF); its ECO revision was
   not built.
