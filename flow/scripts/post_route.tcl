@@ -170,8 +170,13 @@ if { [info exists ::env(POST_ROUTE_SETUP_HELD)] && $::env(POST_ROUTE_SETUP_HELD)
   set setup_held [get_ports $::env(POST_ROUTE_SETUP_HELD)]
   set_case_analysis 0 $setup_held
 }
+# No buffer is removed on the routed database: the slew repair above has
+# already run, and a removed buffer joins two routed nets into one long wire.
+# In run 60 the setup repair removed place10622 and left 140 um from a BUFx6f
+# to one INVx2 (_5210_/A at 215 ps after the repair, 165.6 ps extracted,
+# against 120 ps), which failed the top's sign-off.
 if { ![info exists ::env(POST_ROUTE_SKIP_SETUP)] || $::env(POST_ROUTE_SKIP_SETUP) != 1 } {
-  repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -skip_last_gasp -verbose
+  repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal -verbose
 }
 if { [llength $setup_held] > 0 } {
   unset_case_analysis $setup_held
