@@ -618,6 +618,83 @@ the top.
      - 5,236 / 11,999
      - 380 x 190
      - *Make signoff from one checkout*
+   * - 55
+     - ``dfs_top_eco`` on run 54 and the ECO partitions of runs 51 and 52, ``make eco-dfs_top`` at 3 threads (2 rounds, 329 added, 37 resized, 6 moved)
+     - ECO
+     - -9.1 (flow, 30 ps margin)
+     - -
+     - +2.6 at FF, 10 ps (flow)
+     - -
+     - 0 (router)
+     - - / 12,326
+     - 380 x 190
+     - *Release 1.0*
+   * - 56
+     - ``dfs_slice``, clean checkout of 0196df3, ``make signoff``; SIGNOFF PASS
+     - final
+     - +15.2 (sign-off)
+     - 0
+     - +6.0 at FF (sign-off)
+     - 0
+     - 0
+     - 30,284 / 36,148
+     - 72.576 x 166
+     - *Release 1.0*
+   * - 57
+     - ``dfs_classifier``, same ``make signoff``; SIGNOFF PASS
+     - final
+     - +59.1 (sign-off)
+     - 0
+     - +7.9 at FF (sign-off)
+     - 0
+     - 0
+     - 25,394 / 29,098
+     - 47.52 x 166
+     - *Release 1.0*
+   * - 58
+     - ``dfs_slice_eco``, same ``make signoff``, on run 56 (25 added); SIGNOFF PASS
+     - ECO
+     - +14.8 (sign-off)
+     - 0
+     - +2.7 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 36,173
+     - 72.576 x 166
+     - *Release 1.0*
+   * - 59
+     - ``dfs_classifier_eco``, same ``make signoff``, on run 57 (100 added, 4 resized, 2 moved); SIGNOFF PASS
+     - ECO
+     - +59.7 (sign-off)
+     - 0
+     - +2.9 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 29,198
+     - 47.52 x 166
+     - *Release 1.0*
+   * - 60
+     - ``dfs_top``, same ``make signoff``, on runs 56 and 57: detailed route converged at its 9th iteration; SIGNOFF FAIL on ``electrical`` (``_5210_/A`` at 165.6 ps, a buffer removed by the post-route setup repair)
+     - final
+     - +17.7 (sign-off)
+     - 0
+     - +0.2 at FF (sign-off)
+     - 0
+     - 0 (router)
+     - 5,236 / 12,177
+     - 380 x 190
+     - *Release 1.0*
+   * - 61
+     - ``dfs_top_eco``, same ``make signoff``, on run 60 and runs 58 and 59 (288 added, 31 resized, 6 moved); SIGNOFF PASS
+     - ECO
+     - +16.0 (sign-off)
+     - 0
+     - +0.5 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 12,459
+     - 380 x 190
+     - *Release 1.0*
 
 At the top the flow SDC leaves ``scan_en`` free, so that shift paths get hold
 repair, and times it against a full period; sign-off holds it by case
@@ -633,7 +710,9 @@ its ECO revision built again in a clone on the partitions of runs 36, 37,
 39 and 40; the ECO runs' WNS is the flow's, with the top flow's 30 ps margin
 at the partitions' clock pins. Runs 48 to 53 are ``make signoff`` from a
 fresh clone with an empty build folder; run 54 is a trial on its
-partitions.
+partitions. Run 55 is the ECO revision of run 54's top. Runs 56 to 61 and
+62 to 67 are ``make signoff`` from fresh clones for release 1.0, each
+configuration's figures from its ``signoff`` run.
 
 Runs 1 to 6 were made while the RTL was still changing, and their databases
 are gone; their figures are taken from the reports of those runs. Runs 7 to 9

@@ -30,6 +30,15 @@ these builds, none of them yet a single `make signoff` from one checkout:
   with the project's own checks of both revisions on that set (record
   *Top closure* in [runs/](runs/index.rst)).
 
+`make signoff` from a fresh clone of commit 0196df3 (runs 56 to 61, record
+*Release 1.0*) gave SIGNOFF PASS on five of the six configurations and
+passed every project check but the listed trial-ECO misses, flat timing
+included (setup at SS +14.8 ps, ECO +13.9 ps). The base top failed on one
+pin's transition (`_5210_/A` at 165.6 ps against 120 ps), left by the
+post-route setup repair's removal of a buffer; commit ed5f4a0 stops buffer
+removal after routing, and its own `make signoff` from a fresh clone is
+runs 62 to 67.
+
 `make signoff` from a fresh clone of commit 4c7acfd with an empty build
 folder (runs 49 to 53, record *Make signoff from one checkout*) gave SIGNOFF
 PASS on `dfs_slice`, `dfs_classifier`, `dfs_slice_eco` and
