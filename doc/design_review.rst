@@ -236,7 +236,8 @@ each.
        column turns at its foot. The column has its own clock branch.
      - runs 22 to 28; sign-off ``slack`` and ``clocks`` of ``dfs_top``,
        run 43 (hold of the west inputs +5.4 ps at FF, every port register
-       within 22.8 ps of the mean)
+       within 22.8 ps of the mean) and release 1.0, run 66 (+1.7 ps at FF,
+       within 22.1 ps)
    * - DR-20
      - high
      - The tree builder clustered the strip registers by count, and
@@ -247,7 +248,8 @@ each.
        south strip (8 taps), leaves of 30 um below them, and any wider leaf
        split in the post-tree hook.
      - run 28 (worst register clock pin 69.8 ps at SS on the global
-       routes); sign-off ``clocks`` and ``electrical`` of ``dfs_top``
+       routes); sign-off ``clocks`` and ``electrical`` of ``dfs_top``,
+       release 1.0, run 66 (worst register clock pin 21.2 ps at TT)
    * - DR-21
      - medium
      - Hold buffers took 8.0% of the top's cell area (run 20), over the 8%
@@ -256,7 +258,8 @@ each.
        with big-buffer delay stages, and hold repair at the top may use the
        HB1 and HB2 delay cells.
      - the layout check's hold-buffer area on the final database: 5.98%
-       in run 43 and 5.93% in its ECO revision, run 45 (both SIGNOFF PASS)
+       in run 43 and 5.93% in its ECO revision, run 45 (both SIGNOFF PASS);
+       release 1.0: 5.78% in run 66 and 5.92% in run 67
    * - DR-22
      - medium
      - The slice missed setup at SS by 6.9 ps from ``u_lookback.stamp[0]``,
@@ -264,7 +267,8 @@ each.
        17).
      - Each entry has its own copy of the select, and setup is repaired
        15 ps past the limit at the tree and at global route.
-     - run 21 (SIGNOFF PASS, setup +16.7 ps at SS); run 36 (+17.6 ps)
+     - run 21 (SIGNOFF PASS, setup +16.7 ps at SS); run 36 (+17.6 ps);
+       release 1.0, run 62 (+15.1 ps)
    * - DR-23
      - medium
      - A post-route repair with incremental routing left 833,000
@@ -273,13 +277,17 @@ each.
      - A scripted post-route stage that locks the old cells, destroys only
        the wires of changed nets and routes them incrementally.
      - the record *Post-route repair stage* in runs/; runs 39 to 42 (the
-       ECO revision of every level, no routing marker left)
+       ECO revision of every level, no routing marker left); release 1.0,
+       runs 64, 65 and 67, after the stage stopped removing buffers (run
+       60, record *Release 1.0*)
    * - DR-24
      - medium
      - Flat timing passed while 1,365 drivers had no parasitics.
      - A driver without a load gets a zero-wire model, and any other driver
        without full parasitics fails the check.
-     - ``make flat-timing-bad`` (one classifier net removed from its SPEF)
+     - ``make flat-timing-bad`` (one classifier net removed from its SPEF);
+       ``make flat-timing`` and ``eco-flat-timing`` pass in release 1.0
+       with every driver annotated
    * - DR-25
      - low
      - The top's mutant check caught 25 of 30 against a bar of 26. One

@@ -92,11 +92,12 @@ Clocks and resets
      - east edge
 
 The clock trees are inside the block, and the SoC delivers each clock to
-its pin with no latency to be balanced against. At the routed top (run 43,
-layout check) ``core_clk`` reaches the block's own registers 450 ps after
-its pin at SS on average (341 ps at TT, 277 ps at FF), with 39 ps between
-the first and the last, and the partitions' clock pins after 186 ps (144,
-120). ``ring_clk`` reaches its registers after 108 ps (83, 69). The port budgets below count
+its pin with no latency to be balanced against. At the routed top of
+release 1.0 (run 66, layout check) ``core_clk`` reaches the block's own
+registers 450 ps after its pin at SS on average (341 ps at TT, 277 ps at
+FF), with 27 ps between the first and the last at SS, and the partitions'
+clock pins after 179 ps (138, 114). ``ring_clk`` reaches its registers
+after 108 ps (82, 68). The port budgets below count
 from the register nearest the mean arrival of the port registers, at each
 corner.
 
@@ -303,18 +304,18 @@ reaches through vias from its M7 straps.
        2.7 um over the SRAMs
      - M6
      - 1%
-     - 0.64% (``VDD``), run 36
+     - 0.64% (``VDD``), run 62
    * - ``dfs_classifier``
      - as the slice
      - M6
      - 1%
-     - 0.56% (``VSS``), run 37
+     - 0.55% (``VSS``), run 63
    * - ``dfs_top``
      - M1 and M2 rails in the strips and channels, M7 straps at 10.8 um, M8
        at 10 um and M9 at 12.5 um
      - M9
      - 2%
-     - 1.55% (``VSS``), run 43
+     - 1.55% (``VSS``), run 66
 
 The limits are shares of a 3% budget from the bump to any cell, so the drop
 inside a partition adds to the top's drop at that partition's pins. The
@@ -324,7 +325,7 @@ grid for each rail (``VSS`` half a pitch east of ``VDD``), each bump a 16 um
 pad. A coarser bump pitch needs the analysis repeated. The power behind
 these figures is sign-off's, at TT with the activity of the testbench's
 sustained workload: 29.7 mW for each slice, 15.0 mW for the classifier and
-137.9 mW for the whole block (runs 36, 37 and 43).
+138.0 mW for the whole block (runs 62, 63 and 66, release 1.0).
 
 Scan
 ----

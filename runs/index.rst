@@ -695,6 +695,72 @@ the top.
      - - / 12,459
      - 380 x 190
      - *Release 1.0*
+   * - 62
+     - ``dfs_slice``, clean checkout of ed5f4a0, ``make signoff`` (release 1.0); SIGNOFF PASS
+     - final
+     - +15.1 (sign-off)
+     - 0
+     - +6.4 at FF (sign-off)
+     - 0
+     - 0
+     - 30,284 / 36,148
+     - 72.576 x 166
+     - *Release 1.0*
+   * - 63
+     - ``dfs_classifier``, same ``make signoff``; SIGNOFF PASS
+     - final
+     - +48.6 (sign-off)
+     - 0
+     - +8.2 at FF (sign-off)
+     - 0
+     - 0
+     - 25,394 / 29,099
+     - 47.52 x 166
+     - *Release 1.0*
+   * - 64
+     - ``dfs_slice_eco``, same ``make signoff``, on run 62 (28 added); SIGNOFF PASS
+     - ECO
+     - +14.8 (sign-off)
+     - 0
+     - +3.7 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 36,176
+     - 72.576 x 166
+     - *Release 1.0*
+   * - 65
+     - ``dfs_classifier_eco``, same ``make signoff``, on run 63 (98 added, 4 resized, 2 moved); SIGNOFF PASS
+     - ECO
+     - +49.3 (sign-off)
+     - 0
+     - +3.2 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 29,197
+     - 47.52 x 166
+     - *Release 1.0*
+   * - 66
+     - ``dfs_top``, same ``make signoff``, on runs 62 and 63: detailed route converged at its 32nd iteration; SIGNOFF PASS
+     - final
+     - +8.5 (sign-off)
+     - 0
+     - +1.7 at FF (sign-off)
+     - 0
+     - 0
+     - 5,236 / 12,158
+     - 380 x 190
+     - *Release 1.0*
+   * - 67
+     - ``dfs_top_eco``, same ``make signoff``, on run 66 and runs 64 and 65 (229 added, 33 resized, 5 moved); SIGNOFF PASS
+     - ECO
+     - +10.9 (sign-off)
+     - 0
+     - +1.4 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 12,387
+     - 380 x 190
+     - *Release 1.0*
 
 At the top the flow SDC leaves ``scan_en`` free, so that shift paths get hold
 repair, and times it against a full period; sign-off holds it by case
@@ -726,6 +792,6 @@ stages; it was not run through ``signoff``. Runs 12 to 20 are the first full
 pass of every level, recorded in *Back end, first full pass*, and the top's
 global-route congestion of that pass is ``dfs_top_congestion.png``. The
 routed layout pictures ``dfs_slice_final.png`` and
-``dfs_classifier_final.png`` are runs 36 and 37, and ``dfs_top_final.png``
-is run 43. The WNS and hold columns of routed runs are the
+``dfs_classifier_final.png`` are runs 62 and 63, and ``dfs_top_final.png``
+is run 66 (release 1.0). The WNS and hold columns of routed runs are the
 flow's own extracted figures; the sign-off figures are in the record.

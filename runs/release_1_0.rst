@@ -215,3 +215,191 @@ Figures of runs 56 to 61
      - 25 added (0.069%), 0 moved
      - 100 added, 4 resized (0.357%), 2 moved (0.007%)
      - 288 added, 31 resized (2.620%), 6 moved (0.049%), 6 removed
+
+Runs 62 to 67: make signoff at ed5f4a0 (release 1.0)
+-----------------------------------------------------
+
+``make signoff`` in a fresh clone of commit ed5f4a0 with an empty build
+folder ran from 10:20 to 13:17 (2 h 57 min), beside the end of runs 56 to 61 and the
+trial above for its first 45 minutes: the partitions built by 11:05, their
+ECO revisions by 11:43, the base top by 12:08 and its ECO revision by
+12:52. The top's detailed route converged at its 32nd iteration (38.1
+minutes for the route stage), after one to three violations from the
+11th iteration on::
+
+   violations by iteration: 4750 743 718 170 98 35 24 7 7 5 5 3 3 3 3 3 3 3 3 3 2 2 2 2 2 2 1 1 1 1 1 0
+   violations after iteration 32: 0
+   wire length 226066 um, vias 127665
+
+Its summary, in two columns and without the log paths::
+
+   PASS build-dfs_slice                PASS scan-shift-bad
+   PASS build-dfs_classifier           PASS layout-figures-dfs_slice_eco
+   PASS build-dfs_slice_eco            PASS layout-figures-dfs_slice
+   PASS build-dfs_classifier_eco       PASS layout-figures-dfs_classifier_eco
+   PASS signoff-dfs_slice              PASS layout-figures-dfs_top_eco
+   PASS build-dfs_top                  PASS layout-check-eco
+   PASS signoff-dfs_slice_eco          PASS layout-figures-dfs_classifier
+   PASS signoff-dfs_classifier         PASS layout-figures-dfs_top
+   PASS signoff-dfs_classifier_eco     PASS layout-check
+   PASS build-dfs_top_eco              PASS layout-check-bad
+   PASS signoff-dfs_top                PASS eco-trial-dfs_slice
+   PASS eco-counts-dfs_slice           FAIL eco-trial-dfs_classifier
+   PASS reset-x                        FAIL eco-trial-dfs_top
+   PASS eco-counts-dfs_classifier      FAIL eco-trial-bad
+   PASS reset-x-bad                    PASS eco-counts-same
+   PASS eco-counts-dfs_top             PASS eco-counts-bad
+   PASS scan-shift-dfs_slice_eco       PASS flat-timing-eco
+   PASS scan-shift-dfs_slice           PASS flat-timing
+   PASS scan-shift-dfs_classifier_eco  PASS flat-timing-bad
+   PASS scan-shift-dfs_classifier      PASS flat-timing-period-bad
+   PASS scan-shift-dfs_top             PASS signoff-dfs_top_eco
+   PASS scan-shift-dfs_top_eco
+
+::
+
+   SIGNOFF PASS dfs_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dfs_classifier: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dfs_slice_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dfs_classifier_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dfs_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS dfs_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+``lock`` is not applicable in a clone, which has no locked limits beside
+it; ``levels`` has no lower level to read at a partition. The three
+``eco-trial`` failures are the listed misses of the trial repair without
+routing (worst data slew after the trial's repair 92.9 ps on the classifier
+and 98.8 ps on the top, against 90 ps; the bad case counts the real
+report's failure too).
+
+The project's own checks on both revisions:
+
+- four-state reset simulation and its bad case: pass;
+- scan shift through every chain of every level, both revisions, and the
+  bad case: pass;
+- layout check, both revisions, and its bad case: pass (hold buffers
+  6.10%, 5.64% and 5.78% of the cell area in the base, 6.10%, 5.63% and
+  5.92% in the ECO revision; SLVT share 11.2%, 6.4% and 9.9%, ECO 11.2%,
+  6.4% and 10.0%; top channels 7.008 to 7.032 um);
+- ECO counts: added or resized 28 + 0 (0.077%), 98 + 4 (0.351%) and
+  229 + 33 (2.155%) of the slice's, classifier's and top's cells, moved 0,
+  2 (0.007%) and 5 (0.041%), no macro changed; the base against itself and
+  the bad copies as expected;
+- flat timing, every driver annotated (187,074 and 187,556)::
+
+   base  PASS func SS setup reg-to-reg: WNS +1.2 ps, TNS 0.0 ps, 0 violating endpoints, worst path top to u_slice2
+   base  PASS func FF hold reg-to-reg: WNS +6.4 ps, TNS 0.0 ps, 0 violating endpoints, worst path u_slice0 to u_slice0
+   ECO   PASS func SS setup reg-to-reg: WNS +11.6 ps, TNS 0.0 ps, 0 violating endpoints, worst path top to u_slice2
+   ECO   PASS func FF hold reg-to-reg: WNS +3.2 ps, TNS 0.0 ps, 0 violating endpoints, worst path u_classifier to u_classifier
+
+Flat setup at SS in the base is +1.2 ps, on a path from the top into
+``u_slice2``: it meets the target with little margin, and the ECO revision
+reads +11.6 ps on the same kind of path.
+
+Figures of runs 62 to 67
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - ``dfs_slice`` (62)
+     - ``dfs_classifier`` (63)
+     - ``dfs_top`` (66)
+     - ``dfs_slice_eco`` (64)
+     - ``dfs_classifier_eco`` (65)
+     - ``dfs_top_eco`` (67)
+   * - verdict
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - checks passed
+     - 27
+     - 27
+     - 28
+     - 28
+     - 28
+     - 29
+   * - setup WNS at SS, func (ps)
+     - +15.1
+     - +48.6
+     - +8.5
+     - +14.8
+     - +49.3
+     - +10.9
+   * - hold WNS at FF (ps), uncertainty
+     - +6.4, 5 ps
+     - +8.2, 5 ps
+     - +1.7, 5 ps
+     - +3.7, 10 ps
+     - +3.2, 10 ps
+     - +1.4, 10 ps
+   * - worst data transition (ps), limit
+     - 94.1, 120
+     - 102.9, 120
+     - 102.9, 120
+     - 85.3, 90
+     - 85.4, 90
+     - 82.1, 90
+   * - worst register clock pin at TT (ps)
+     - 46.6
+     - 48.8
+     - 21.2
+     - 46.6
+     - 48.8
+     - 21.2
+   * - port registers around their mean, worst corner (ps), limit 47.05
+     - 18.3
+     - 16.8
+     - 22.1
+     - 18.2
+     - 16.6
+     - 22.1
+   * - static IR drop, worst rail
+     - 0.64%
+     - 0.55%
+     - 1.55%
+     - 0.64%
+     - 0.55%
+     - 1.55%
+   * - power at TT, workload (mW)
+     - 29.7
+     - 15.0
+     - 138.0
+     - 29.7
+     - 15.0
+     - 138.0
+   * - placed cells
+     - 36,148
+     - 29,099
+     - 12,158
+     - 36,176
+     - 29,197
+     - 12,387
+   * - ECO cells added or resized, moved
+     - -
+     - -
+     - -
+     - 28 added (0.077%), 0 moved
+     - 98 added, 4 resized (0.351%), 2 moved (0.007%)
+     - 229 added, 33 resized (2.155%), 5 moved (0.041%)
+   * - mutants caught
+     - 26 of 30
+     - 27 of 30
+     - 26 of 30
+     - 26 of 30
+     - 27 of 30
+     - 26 of 30
+
+Against runs 56 to 61 the base top lost setup (+8.5 ps against +17.7 ps at
+SS, worst on ``rpt_ready`` to ``u_report_merge.rpt_data[30]``) and gained
+hold (+1.7 ps against +0.2 ps at FF, worst on the west input ``fe_q[91]``),
+and its ECO revision needed fewer cells (2.155% against 2.620%). Setup at
+SS in the base top is under the +10 ps aimed at, and hold at FF on the west
+inputs has under 2 ps of margin at both revisions; both pass sign-off.
+
+``signoff run --only lock`` on the six configurations in the working
+checkout, where the locked limits are at hand, is in the README.

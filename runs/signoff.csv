@@ -7,18 +7,18 @@ dfs_classifier,bench_bin_latency_cycles,3
 dfs_classifier,bench_lookback_depth,8
 dfs_classifier,bench_readout_cycles,64
 dfs_classifier,bench_readout_start_cycles,5
-dfs_classifier,cell_area_um2,3691.1
+dfs_classifier,cell_area_um2,3691.25
 dfs_classifier,core_area_um2,7421.8
 dfs_classifier,die_area_um2,7888.32
 dfs_classifier,excepted_endpoints,0
 dfs_classifier,exceptions,2
-dfs_classifier,hold_slack_ns,0.009254
+dfs_classifier,hold_slack_ns,0.008246
 dfs_classifier,period_ns,0.941
-dfs_classifier,power_mw,14.9834
-dfs_classifier,setup_slack_ns,0.064495
+dfs_classifier,power_mw,14.9853
+dfs_classifier,setup_slack_ns,0.048643
 dfs_classifier,synth_cells,25394
 dfs_classifier,timed_endpoints,13840
-dfs_classifier,wire_length_um,166377
+dfs_classifier,wire_length_um,166450
 dfs_classifier_eco,bench_accept_interval_cycles,4
 dfs_classifier_eco,bench_accept_interval_one_bank_cycles,1
 dfs_classifier_eco,bench_agc_latency_cycles,6
@@ -27,20 +27,20 @@ dfs_classifier_eco,bench_bin_latency_cycles,3
 dfs_classifier_eco,bench_lookback_depth,8
 dfs_classifier_eco,bench_readout_cycles,64
 dfs_classifier_eco,bench_readout_start_cycles,5
-dfs_classifier_eco,cell_area_um2,3703.12
+dfs_classifier_eco,cell_area_um2,3702.84
 dfs_classifier_eco,core_area_um2,7421.8
 dfs_classifier_eco,die_area_um2,7888.32
-dfs_classifier_eco,eco_added_resized_pct,0.353988
-dfs_classifier_eco,eco_moved_pct,0.00343678
+dfs_classifier_eco,eco_added_resized_pct,0.350528
+dfs_classifier_eco,eco_moved_pct,0.00687309
 dfs_classifier_eco,excepted_endpoints,0
 dfs_classifier_eco,exceptions,2
-dfs_classifier_eco,hold_slack_ns,0.003316
+dfs_classifier_eco,hold_slack_ns,0.00321
 dfs_classifier_eco,period_ns,0.941
-dfs_classifier_eco,power_mw,14.984
-dfs_classifier_eco,setup_slack_ns,0.064362
-dfs_classifier_eco,synth_cells,29097
+dfs_classifier_eco,power_mw,14.9861
+dfs_classifier_eco,setup_slack_ns,0.049292
+dfs_classifier_eco,synth_cells,29099
 dfs_classifier_eco,timed_endpoints,13840
-dfs_classifier_eco,wire_length_um,166441
+dfs_classifier_eco,wire_length_um,166510
 dfs_slice,bench_accept_interval_cycles,4
 dfs_slice,bench_accept_interval_one_bank_cycles,1
 dfs_slice,bench_agc_latency_cycles,6
@@ -54,13 +54,13 @@ dfs_slice,core_area_um2,11521.5
 dfs_slice,die_area_um2,12047.6
 dfs_slice,excepted_endpoints,0
 dfs_slice,exceptions,2
-dfs_slice,hold_slack_ns,0.005961
+dfs_slice,hold_slack_ns,0.006406
 dfs_slice,period_ns,0.941
-dfs_slice,power_mw,29.6825
-dfs_slice,setup_slack_ns,0.017186
+dfs_slice,power_mw,29.6904
+dfs_slice,setup_slack_ns,0.015082
 dfs_slice,synth_cells,30284
 dfs_slice,timed_endpoints,17136
-dfs_slice,wire_length_um,156802
+dfs_slice,wire_length_um,156869
 dfs_slice_eco,bench_accept_interval_cycles,4
 dfs_slice_eco,bench_accept_interval_one_bank_cycles,1
 dfs_slice_eco,bench_agc_latency_cycles,6
@@ -69,20 +69,20 @@ dfs_slice_eco,bench_bin_latency_cycles,3
 dfs_slice_eco,bench_lookback_depth,8
 dfs_slice_eco,bench_readout_cycles,64
 dfs_slice_eco,bench_readout_start_cycles,5
-dfs_slice_eco,cell_area_um2,4722.16
+dfs_slice_eco,cell_area_um2,4723.37
 dfs_slice_eco,core_area_um2,11521.5
 dfs_slice_eco,die_area_um2,12047.6
-dfs_slice_eco,eco_added_resized_pct,0.0580945
+dfs_slice_eco,eco_added_resized_pct,0.0774593
 dfs_slice_eco,eco_moved_pct,0
 dfs_slice_eco,excepted_endpoints,0
 dfs_slice_eco,exceptions,2
-dfs_slice_eco,hold_slack_ns,0.002302
+dfs_slice_eco,hold_slack_ns,0.003714
 dfs_slice_eco,period_ns,0.941
-dfs_slice_eco,power_mw,29.6826
-dfs_slice_eco,setup_slack_ns,0.017215
+dfs_slice_eco,power_mw,29.6908
+dfs_slice_eco,setup_slack_ns,0.014788
 dfs_slice_eco,synth_cells,36148
 dfs_slice_eco,timed_endpoints,17136
-dfs_slice_eco,wire_length_um,156821
+dfs_slice_eco,wire_length_um,156891
 dfs_top,accept_interval_over_half_depth_cycles,0
 dfs_top,bench_accept_interval_cycles,4
 dfs_top,bench_accept_interval_one_bank_cycles,1
@@ -93,20 +93,20 @@ dfs_top,bench_lookback_depth,8
 dfs_top,bench_readout_cycles,64
 dfs_top,bench_readout_start_cycles,5
 dfs_top,bin_latency_over_depth_cycles,-5
-dfs_top,cell_area_um2,1473.7
+dfs_top,cell_area_um2,1493.5
 dfs_top,core_area_um2,70901.3
 dfs_top,die_area_um2,72200
 dfs_top,die_aspect_from_two,0
 dfs_top,excepted_endpoints,336
 dfs_top,exceptions,8
-dfs_top,hold_slack_ns,0.005427
+dfs_top,hold_slack_ns,0.001677
 dfs_top,max_delays_ns,0.941
 dfs_top,period_ns,0.941
-dfs_top,power_mw,137.92
-dfs_top,setup_slack_ns,0.022248
+dfs_top,power_mw,137.976
+dfs_top,setup_slack_ns,0.008453
 dfs_top,synth_cells,5236
 dfs_top,timed_endpoints,7486
-dfs_top,wire_length_um,220278
+dfs_top,wire_length_um,226507
 dfs_top_eco,accept_interval_over_half_depth_cycles,0
 dfs_top_eco,bench_accept_interval_cycles,4
 dfs_top_eco,bench_accept_interval_one_bank_cycles,1
@@ -117,19 +117,19 @@ dfs_top_eco,bench_lookback_depth,8
 dfs_top_eco,bench_readout_cycles,64
 dfs_top_eco,bench_readout_start_cycles,5
 dfs_top_eco,bin_latency_over_depth_cycles,-5
-dfs_top_eco,cell_area_um2,1505.25
+dfs_top_eco,cell_area_um2,1515.88
 dfs_top_eco,core_area_um2,70901.3
 dfs_top_eco,die_area_um2,72200
 dfs_top_eco,die_aspect_from_two,0
-dfs_top_eco,eco_added_resized_pct,2.83051
-dfs_top_eco,eco_moved_pct,0.0335965
+dfs_top_eco,eco_added_resized_pct,2.15496
+dfs_top_eco,eco_moved_pct,0.0411252
 dfs_top_eco,excepted_endpoints,336
 dfs_top_eco,exceptions,8
-dfs_top_eco,hold_slack_ns,0.001731
+dfs_top_eco,hold_slack_ns,0.001424
 dfs_top_eco,max_delays_ns,0.941
 dfs_top_eco,period_ns,0.941
-dfs_top_eco,power_mw,137.926
-dfs_top_eco,setup_slack_ns,0.017495
-dfs_top_eco,synth_cells,11906
+dfs_top_eco,power_mw,137.98
+dfs_top_eco,setup_slack_ns,0.010905
+dfs_top_eco,synth_cells,12158
 dfs_top_eco,timed_endpoints,7486
-dfs_top_eco,wire_length_um,220694
+dfs_top_eco,wire_length_um,226752
