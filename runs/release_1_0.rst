@@ -403,3 +403,7 @@ inputs has under 2 ps of margin at both revisions; both pass sign-off.
 
 ``signoff run --only lock`` on the six configurations in the working
 checkout, where the locked limits are at hand, is in the README.
+
+``make handoff`` then ran in the same clone on the release databases and
+ended without error, writing the views of both revisions of every level
+under ``build/handoff/base`` and ``build/handoff/eco``.

@@ -90,8 +90,13 @@ Closed:
   run 60 a removed buffer left a 140 um wire at 165.6 ps, the only failure
   of the first release attempt (runs 56 to 61 at commit 0196df3, five of
   six configurations passed).
-- `make handoff` writes every hand-off view of both revisions (not rerun on
-  the release build).
+- `make handoff` writes every hand-off view of both revisions; on the
+  release build it ran after `make signoff` and ended without error (GDS,
+  LEF, Liberty and SPEF per corner, netlist, SDC per mode and corner, and
+  the sign-off report, for each level and revision). The views are not
+  committed.
+- The test command (`bash .ci/run`, with an empty home folder) passes on
+  the release record's commit 9e646ef.
 
 Open:
 
