@@ -81,9 +81,9 @@ signoff-checks-base:
 	$(call signoff_step,layout-check,$(STEP_MAKE) layout-check)
 	$(call signoff_step,layout-check-bad,$(STEP_MAKE) layout-check-bad)
 	$(foreach l,$(SIGNOFF_PARTITIONS),$(call signoff_step,eco-trial-$(l),$(STEP_MAKE) eco-trial eco-trial-check LEVEL=$(l) \
-		ODB=build/$(l)/route.odb SPEF=build/$(l)/final.spef))
+		ODB=build/$(l)/final.odb SPEF=build/$(l)/final.spef))
 	$(call signoff_step,eco-trial-dfs_top,$(STEP_MAKE) eco-trial eco-trial-check LEVEL=dfs_top \
-		ODB=build/dfs_top/route.odb SPEF=build/dfs_top/results/asap7/dfs_top/base/6_routed.spef)
+		ODB=build/dfs_top/final.odb SPEF=build/dfs_top/final.spef)
 	$(call signoff_step,eco-trial-bad,$(STEP_MAKE) eco-trial-bad LEVEL=dfs_classifier)
 	$(call signoff_step,eco-counts-same,$(STEP_MAKE) eco-counts-same LEVEL=dfs_classifier)
 	$(call signoff_step,eco-counts-bad,$(STEP_MAKE) eco-counts-bad LEVEL=dfs_classifier)

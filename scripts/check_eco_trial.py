@@ -72,8 +72,12 @@ def judge(values):
                   f"clock tree cells resized or moved: {counts['clock_tree_cells_changed']}"))
     items.append((counts["hold_violations_after"] == 0,
                   f"hold violations left after repair: {counts['hold_violations_after']}"))
-    items.append((counts["setup_violations_after"] == 0,
-                  f"setup violations after repair: {counts['setup_violations_after']}"))
+    if "setup_violations_held" in values:
+        setup = int(values["setup_violations_held"])
+        items.append((setup == 0, f"setup violations after repair, {values.get('setup_held', 'ports')} held low: {setup}"))
+    else:
+        items.append((counts["setup_violations_after"] == 0,
+                      f"setup violations after repair: {counts['setup_violations_after']}"))
     items.append((figures["worst_slew_after_ps"] <= MAX_TRANSITION,
                   f"worst data slew after repair {figures['worst_slew_after_ps']:.1f} ps "
                   f"(limit {MAX_TRANSITION:g} ps)"))

@@ -1,59 +1,37 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(DFS_SCRIPTS)/post_route_figures.tcl
 set start_time [clock seconds]
 
-# database, both corners and the extraction
+# database, both corners and the parasitics
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_ODB)
+read_db $::env(POST_ROUTE_ODB)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(LAYER_PARASITICS_FILE)
 
-# The placement estimate is loaded first and the extraction read over it, so
-# nets that the repair changes are estimated again from placement while every
-# other net keeps its extracted parasitics.
-estimate_parasitics -placement
+# fill cells out
+set block [ord::get_db_block]
+set spacers 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] == "CORE_SPACER" } {
+    incr spacers
+  }
+}
+remove_fillers
+
+# parasitics as in the post-route stage
+# The global route estimate goes under the extraction, so nets that the repair
+# changes are estimated from their incremental global routes, as the stage
+# estimates them before it routes.
+global_route -start_incremental
+utl::teeStringBegin
+estimate_parasitics -global_routing
+set estimate_log [utl::teeStringEnd]
 foreach corner [sta::scenes] {
-  read_spef -corner $corner $::env(ECO_SPEF)
+  read_spef -corner $corner $::env(POST_ROUTE_SPEF)
 }
+post_route_constraints
 
-# ECO revision constraints
-set ::clock_tree_built 1
-set max_transition 90
-source $::env(ECO_SDC)
-set_clock_uncertainty -hold 10 [all_clocks]
-set_propagated_clock [all_clocks]
-
-proc timing_figures { when } {
-  set figures {}
-  foreach name [sta::scenes] {
-    set scene [sta::find_scene $name]
-    dict set figures setup_wns_${name}_${when}_ps [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-    dict set figures hold_wns_${name}_${when}_ps [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-  }
-  dict set figures setup_violations_$when [sta::endpoint_violation_count max]
-  dict set figures hold_violations_$when [sta::endpoint_violation_count min]
-
-  # worst slew on data pins, both corners
-  set worst 0.0
-  set worst_pin none
-  set pins [get_pins -hierarchical *]
-  foreach port [get_ports *] {
-    lappend pins [sta::get_port_pin $port]
-  }
-  foreach pin $pins {
-    if { [sta::is_clock $pin] } {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    if { $slew > $worst } {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
-    }
-  }
-  dict set figures worst_slew_${when}_ps $worst
-  dict set figures worst_slew_pin_$when $worst_pin
-  dict set figures slew_violations_$when [sta::max_slew_violation_count]
-  return $figures
-}
+set figures [timing_figures before]
 
 proc logic_cells { block } {
   set cells {}
@@ -67,15 +45,24 @@ proc logic_cells { block } {
   }
   return $cells
 }
-
-set figures [timing_figures before]
-set block [ord::get_db_block]
 set before [logic_cells $block]
+set before_masters {}
+foreach inst [$block getInsts] {
+  dict set before_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# nets without a global route, left out as in the stage
+set unrouted_nets {}
+foreach {line name} [regexp -all -inline {EST-0026\] Missing route to pin \S+ in net (\S+)\.} $estimate_log] {
+  dict set unrouted_nets $name 1
+}
+foreach name [dict keys $unrouted_nets] {
+  set_dont_touch [get_nets $name]
+}
 
 # clock tree held in place
-# Its nets are dont_touch and its buffers, gates and dummy loads (clkload*) are
-# locked. The cells are not dont_touch, because the slew repair may still
-# buffer a clock gate's enable.
+# Its nets are dont_touch. Its cells are not, because the slew repair may
+# still buffer a clock gate's enable.
 set clock_cells {}
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" } {
@@ -90,39 +77,95 @@ foreach net [$block getNets] {
     }
   }
 }
-foreach name [dict keys $clock_cells] {
-  [$block findInst $name] setPlacementStatus LOCKED
-}
 
-# repair
-set spacers 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] == "CORE_SPACER" } {
-    incr spacers
+# repair: slew, setup, hold, as in flow/scripts/post_route.tcl
+repair_design -slew_margin $::env(POST_ROUTE_SLEW_MARGIN) -verbose
+
+# port buffers upsized to the target, as in the stage
+set slew_target [expr { $::max_transition * (1.0 - $::env(POST_ROUTE_SLEW_MARGIN) / 100.0) }]
+set port_buffers_upsized 0
+set output_ports {}
+if { [info exists ::env(POST_ROUTE_PORT_BUFFERS)] && $::env(POST_ROUTE_PORT_BUFFERS) == 1 } {
+  set output_ports [get_ports -filter "direction == output"]
+}
+foreach port $output_ports {
+  set pin [sta::get_port_pin $port]
+  if { [get_property $pin slew_max] <= $slew_target } {
+    continue
+  }
+  set driver "NULL"
+  foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "NULL" || ![regexp {^BUFx[0-9]+f?(_.*)$} [[$driver getMaster] getName] -> suffix] } {
+    continue
+  }
+  foreach size {BUFx3 BUFx4 BUFx4f BUFx6f BUFx8} {
+    if { [[$driver getMaster] getName] eq "$size$suffix" } {
+      continue
+    }
+    replace_cell [$driver getName] $size$suffix
+    incr port_buffers_upsized
+    if { [get_property $pin slew_max] <= $slew_target } {
+      break
+    }
   }
 }
-remove_fillers
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+puts "eco_trial: $port_buffers_upsized port buffer sizes tried against the $slew_target ps target"
 
-# Old cells that the repair left alone are locked while the new and resized
-# ones are legalized, because a free detailed placement moved 3.8% of the top.
-set held {}
+# setup with the held ports low, then hold
+set setup_held {}
+if { [info exists ::env(POST_ROUTE_SETUP_HELD)] && $::env(POST_ROUTE_SETUP_HELD) ne "" } {
+  set setup_held [get_ports $::env(POST_ROUTE_SETUP_HELD)]
+  set_case_analysis 0 $setup_held
+}
+if { ![info exists ::env(POST_ROUTE_SKIP_SETUP)] || $::env(POST_ROUTE_SKIP_SETUP) != 1 } {
+  repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal -verbose
+}
+if { [llength $setup_held] > 0 } {
+  unset_case_analysis $setup_held
+}
+repair_timing -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN) -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) \
+  -verbose
+
+set figures [dict merge $figures [timing_figures repaired]]
+
+# legalize new and resized cells only
+# Old cells that the repair left alone are locked, because a free detailed
+# placement moved 3.8% of the top.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
-    && [$inst getPlacementStatus] == "PLACED" } {
+  if { [dict exists $before_masters $name] && [dict get $before_masters $name] eq [[$inst getMaster] getName] } {
+    lappend locked [list $inst [$inst getPlacementStatus]]
     $inst setPlacementStatus LOCKED
-    lappend held $inst
   }
 }
 detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+foreach item $locked {
+  lassign $item inst status
+  $inst setPlacementStatus $status
 }
 check_placement -verbose
 
 set figures [dict merge $figures [timing_figures after]]
+report_checks -path_delay max -group_path_count 10 -format end
+
+# Setup is judged again with the held ports low, as in the stage's setup
+# repair and in sign-off, which never times scan_en free (functional mode
+# holds it low, shift mode high at 10 ns). Free, the top's u_lane_capture SE
+# pins read up to -6.1 ps after the repair.
+if { [llength $setup_held] > 0 } {
+  set_case_analysis 0 $setup_held
+  dict for {key value} [timing_figures held] {
+    if { [string match setup_* $key] } {
+      dict set figures $key $value
+    }
+  }
+  unset_case_analysis $setup_held
+}
 set after [logic_cells $block]
 
 # changes against the routed database
@@ -171,16 +214,21 @@ close $changes
 set cells [dict size $before]
 set report [open $::env(ECO_REPORT) w]
 puts $report "design [current_design]"
-puts $report "database $::env(ECO_ODB)"
-puts $report "spef $::env(ECO_SPEF)"
+puts $report "database $::env(POST_ROUTE_ODB)"
+puts $report "spef $::env(POST_ROUTE_SPEF)"
+puts $report "sdc $::env(POST_ROUTE_SDC)"
 puts $report "corners [sta::scenes]"
-puts $report "hold_uncertainty_ps 10"
-puts $report "max_transition_ps 90"
-puts $report "slew_margin_percent $::env(ECO_SLEW_MARGIN)"
-puts $report "hold_margin_ps $::env(ECO_HOLD_MARGIN)"
+puts $report "hold_uncertainty_ps $::env(POST_ROUTE_HOLD_UNCERTAINTY)"
+puts $report "max_transition_ps $::env(POST_ROUTE_MAX_SLEW)"
+puts $report "slew_margin_percent $::env(POST_ROUTE_SLEW_MARGIN)"
+puts $report "setup_margin_ps $::env(POST_ROUTE_SETUP_MARGIN)"
+puts $report "hold_margin_ps $::env(POST_ROUTE_HOLD_MARGIN)"
+puts $report "setup_held [expr { [llength $setup_held] ? $::env(POST_ROUTE_SETUP_HELD) : "none" }]"
+puts $report "port_buffer_sizes_tried $port_buffers_upsized"
 puts $report "routed no"
-puts $report "not_run global and detailed route of the changed nets, extraction, fill, antenna repair, signoff"
-puts $report "parasitics_after extracted, placement estimate on changed nets"
+puts $report "not_run fill, global and detailed route of the changed nets, extraction, antenna repair, signoff"
+puts $report "parasitics_after extracted, incremental global route estimate on changed nets"
+puts $report "nets_without_global_route [dict size $unrouted_nets] [dict keys $unrouted_nets]"
 puts $report "logic_cells $cells"
 puts $report "clock_tree_cells [dict size $clock_cells]"
 puts $report "spacers_removed $spacers"
@@ -194,11 +242,6 @@ puts $report [format "added_resized_percent %.3f" [expr { 100.0 * ($added + $res
 puts $report [format "moved_percent %.3f" [expr { 100.0 * $moved / $cells }]]
 puts $report "added_resized_limit_percent 4"
 puts $report "moved_limit_percent 2"
-dict for {key value} $figures {
-  if { [string is double -strict $value] && ![string is integer -strict $value] } {
-    set value [format %.1f $value]
-  }
-  puts $report "$key $value"
-}
+write_figures $report $figures
 puts $report "run_time_s [expr { [clock seconds] - $start_time }]"
 close $report
