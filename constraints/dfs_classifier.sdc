@@ -48,6 +48,15 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# hold budgets on the pins that the top drives, as in the slice
+set hold_budgets {
+  hist0_req_ready 15 hist1_req_ready 15 hist2_req_ready 15 hist3_req_ready 15
+  retune_done 60
+}
+foreach {group budget} $hold_budgets {
+  set_input_delay {*}$outside -min $budget [get_ports $group]
+}
+
 # scan enable
 # scan_en settles many cycles before a capture edge, so the whole period is
 # left to its tree inside. The func and shift files hold it by case analysis.

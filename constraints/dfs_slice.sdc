@@ -48,6 +48,22 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# hold budgets on the pins that the top drives
+# Each is the top's shortest arrival at FF after this slice's mean clock
+# arrival, less 20 ps, and for the lane capture's pins less the 10 ps that the
+# west column's larger lead takes at FF. The top's views carry the rest of
+# the hold, so delay that only the slice nearest the west needs is the top's.
+set hold_budgets {
+  smp_i 30 smp_q 30 smp_valid 30
+  dwell_valid 50 dwell_slot 50
+  hist_req_valid 55 hist_req_slot 55 hist_req_clear 55
+  evt_ready 20
+  cfg_in_valid 10 cfg_in_write 10 cfg_in_addr 10 cfg_in_wdata 10 cfg_in_rdata 10 cfg_in_hit 10
+}
+foreach {group budget} $hold_budgets {
+  set_input_delay {*}$outside -min $budget [get_ports ${group}*]
+}
+
 # scan enable
 # scan_en settles many cycles before a capture edge, so the whole period is
 # left to its tree inside. The func and shift files hold it by case analysis.
