@@ -177,10 +177,12 @@ TOP_PARTITIONS = dfs_slice dfs_classifier
 TOP_CORES = 8
 TOP_SOUTH_STRIP = 14
 TOP_CHANNEL = 7
-# Soft placement blockages under the north strip's M7 strap pairs during
-# global placement (flow/dfs_top/strap_blockages.tcl). Without them, run 53's
-# detailed route kept one M3 short under a strap pair from its 35th iteration
-# on; with them, run 54 converged at its 21st iteration and signed off.
+# Soft placement blockages under the strips' M7 strap pairs during global
+# placement (flow/dfs_top/strap_blockages.tcl). Without them, run 53's
+# detailed route kept one M3 short under a north strip pair from its 35th
+# iteration on. With the north strip's pairs blocked, runs 54 and 66
+# converged at their 21st and 32nd iterations, run 66 on shorts under a south
+# strip pair, which is now blocked as well.
 TOP_STRAP_BLOCKAGES = 1
 
 # The top frees the HB1 and HB2 delay cells, which the platform bars with the
@@ -334,7 +336,9 @@ run-top-route:
 # 6_routed.*, so that sign-off and every later check read the repaired layout.
 TOP_POST_ROUTE = $(TOP_BUILD)/post_route
 TOP_POST_ROUTE_SETUP_MARGIN = 8
-TOP_POST_ROUTE_HOLD_MARGIN = 2
+# The round's incremental route took back up to 1.2 ps of the hold that its
+# repair had met at 2 ps (runs 62 and 67: +1.7 and +1.4 ps at sign-off).
+TOP_POST_ROUTE_HOLD_MARGIN = 6
 # Extraction reads the strips' and channels' long wires slower than the global
 # routes did, and run 42 found 324 of them over 90 ps, so the round repairs
 # transitions with the flow's own slew margin.

@@ -22,7 +22,8 @@ POST_ROUTE_MAX_SLEW ?=
 # it ended worse than where it started (-6.2 ps, after +2.5 ps on the way).
 POST_ROUTE_SLEW_MARGIN ?= 5
 POST_ROUTE_SETUP_MARGIN ?= 0
-POST_ROUTE_HOLD_MARGIN ?= 2
+# at 2 ps the slice's ECO revision signed off at +2.7 ps (run 58)
+POST_ROUTE_HOLD_MARGIN ?= 5
 
 # New wires couple into untouched neighbours, which only the extraction after
 # routing shows, so a second round repairs what the first one left.

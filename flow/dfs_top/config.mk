@@ -81,9 +81,15 @@ export DFS_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 # to 0.7, which left the column's registers 42 ps late at FF.
 export DFS_TRUNK_DELAY = BUFx12_ASAP7_75t_R
 export DFS_TRUNK_TOLERANCE = 8
-export DFS_WEST_LEAD = 15
+# The west column is clocked 30 ps ahead of the partitions at SS (about 21 ps
+# at FF). Every picosecond of lead at FF spares about 2.2 ps at SS of the HB2
+# delay cells that hold repair puts on the west inputs, for 1.4 ps of setup at
+# SS, so a larger lead widens the window. At 15 ps the release 1.0 rebuild
+# held the west inputs by +0.6 ps at FF with +25.5 ps of setup at SS. The
+# lane paths to the slices gain the same lead.
+export DFS_WEST_LEAD = 30
 export DFS_FLOW_SDC = $(DFS_TOP_FLOW)/flow.sdc
-export DFS_PARTITION_SETUP_MARGIN = 30
+export DFS_PARTITION_SETUP_MARGIN = 40
 export HOLD_SLACK_MARGIN = 5
 # setup is repaired 15 ps past the limit, as in the partitions
 export SETUP_SLACK_MARGIN = 15
