@@ -3,6 +3,10 @@
 # and the summary lists each one.
 
 SIGNOFF_OUT = build/signoff_make
+# The sign-off runs compare their main figures with runs/signoff.csv. After a
+# change that moves them, SIGNOFF_RECORD=--record renews the file instead, and
+# the renewed file is committed ahead of the next release run.
+SIGNOFF_RECORD ?=
 SIGNOFF_PARTITIONS = dfs_slice dfs_classifier
 # Each step is a make of its own without the jobserver: with it, a step's
 # targets (top-final and top-image, eco-trial and eco-trial-check) could run
@@ -57,13 +61,13 @@ signoff-partitions-eco:
 	$(MAKE) --no-print-directory -j 1 signoff-runs-partitions
 
 signoff-runs-partitions:
-	$(foreach p,$(SIGNOFF_PARTITIONS),$(foreach r,$(p) $(p)_eco,$(call signoff_step,signoff-$(r),signoff run signoff/$(r).toml -j 6 --record)))
+	$(foreach p,$(SIGNOFF_PARTITIONS),$(foreach r,$(p) $(p)_eco,$(call signoff_step,signoff-$(r),signoff run signoff/$(r).toml -j 6 $(SIGNOFF_RECORD))))
 
 signoff-run-dfs_top:
-	$(call signoff_step,signoff-dfs_top,signoff run signoff/dfs_top.toml -j 6 --record)
+	$(call signoff_step,signoff-dfs_top,signoff run signoff/dfs_top.toml -j 6 $(SIGNOFF_RECORD))
 
 signoff-run-dfs_top_eco:
-	$(call signoff_step,signoff-dfs_top_eco,signoff run signoff/dfs_top_eco.toml -j 7 --record)
+	$(call signoff_step,signoff-dfs_top_eco,signoff run signoff/dfs_top_eco.toml -j 7 $(SIGNOFF_RECORD))
 
 # every sign-off run, on databases that are already built
 signoff-runs: signoff-runs-partitions signoff-run-dfs_top signoff-run-dfs_top_eco

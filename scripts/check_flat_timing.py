@@ -61,6 +61,8 @@ def main():
     parser.add_argument("folder", type=Path, help="folder with MODE_CORNER.txt from flow/scripts/flat_timing.tcl")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--report", type=Path, required=True, help="JSON file for the figures")
+    parser.add_argument("--setup-margin", type=float, default=10.0, help="least reg-to-reg setup slack at SS (ps)")
+    parser.add_argument("--hold-margin", type=float, default=3.0, help="least reg-to-reg hold slack (ps)")
     args = parser.parse_args()
 
     items = []
@@ -128,7 +130,8 @@ def main():
                 if crossings:
                     between = (f", worst between levels {crossings[0]['slack_ps']:+.1f} ps "
                                f"({crossings[0]['from']} to {crossings[0]['to']})")
-                item(wns >= 0, f"{name} {check} reg-to-reg: WNS {wns:+.1f} ps, "
+                margin = args.setup_margin if check == "setup" else args.hold_margin
+                item(wns >= margin, f"{name} {check} reg-to-reg: WNS {wns:+.1f} ps (at least {margin:+g}), "
                                f"TNS {figures[f'{judged}_tns_ps']:.1f} ps, "
                                f"{figures[f'{judged}_violations']:.0f} violating endpoints{where}{between}")
 
