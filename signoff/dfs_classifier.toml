@@ -17,13 +17,42 @@ sdc = ["constraints/dfs_classifier_shift.sdc"]
 [timing]
 max_slew_ns = 0.120
 
-# partition pins, 60% of the period outside
+# partition pins, 60% of the period outside, and the hold budgets of the
+# inputs that the top drives (percent of 941 ps: 60 and 15 ps)
 [[timing.port]]
 name = "*"
-input_pct = [0, 60]
+input_pct = [6.38, 60]
 output_pct = [0, 60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.port]]
+name = "hist*_req_ready"
+input_pct = [1.60, 60]
+
+[[timing.port]]
+name = "hist*_rsp_*"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "ts_value*"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "det_ready"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "cfg_in_*"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "core_rst_n"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 60]
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -35,13 +35,62 @@ max_slew_ns = 0.090
 name = "core_clk"
 uncertainty_ns = [0.010, 0.028]
 
-# partition pins, 60% of the period outside
+# partition pins, 60% of the period outside, and the hold budgets of the
+# inputs that the top drives (percent of 941 ps: 55, 50, 30, 20 and 10 ps)
 [[timing.port]]
 name = "*"
-input_pct = [0, 60]
+input_pct = [5.85, 60]
 output_pct = [0, 60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.port]]
+name = "dwell_*"
+input_pct = [5.32, 60]
+
+[[timing.port]]
+name = "smp_i*"
+input_pct = [3.19, 60]
+
+[[timing.port]]
+name = "smp_q*"
+input_pct = [3.19, 60]
+
+[[timing.port]]
+name = "smp_valid*"
+input_pct = [3.19, 60]
+
+[[timing.port]]
+name = "evt_ready"
+input_pct = [2.13, 60]
+
+[[timing.port]]
+name = "cfg_in_*"
+input_pct = [1.07, 60]
+
+[[timing.port]]
+name = "smp_retune_*"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "ts_value*"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "txb_blank"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "slice_index*"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "core_rst_n"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 60]
 
 [[macro]]
 name = "fakeram_256x64"
