@@ -1640,6 +1640,32 @@ module dfs_top_tb;
     reg_expect(10'(TOP_ID), ID_VALUE, '1);
   endtask
 
+  // core reset while a lane is in wait-low
+  // Lane 1 is ended by force at a MAX_WIDTH of 2 and held above its trailing threshold through the
+  // reset, so a lane that left the reset in wait-low would miss the pulse at the first sample.
+  task automatic core_reset_in_wait_low();
+    drive_item_t item;
+    longint first;
+
+    reg_write(slice_addr(0, 'h03), 32'd2);
+    item.kind = STIM_SAMPLE;
+    item.lane = 1;
+    item.i = PULSE_I;
+    item.q = 0;
+    first = cycle + 8;
+    for (int n = 0; n < 4; n++) begin
+      item.at = first + 27 * n;
+      schedule_drive(item);
+    end
+    wait_until_cycle(first + 27 * 3 + 10);
+    pulse_core_reset();
+    forget_simple_events();
+
+    directed_pulse(1, core_release_edge + INIT_CYCLES);
+    wait_until_cycle(core_release_edge + INIT_CYCLES + 27 * (PULSE_WIDTH + 1));
+    check_simple_events(1'b1);
+  endtask
+
   // ring reset swept over a ring-to-core transfer
   task automatic ring_reset_sweep();
     logic [31:0] value;
@@ -1724,6 +1750,62 @@ module dfs_top_tb;
     traffic_on = 1'b0;
   endtask
 
+  // classifier dwells
+  localparam int CLS_CTRL = 'h00;
+  localparam int CLS_NUM_POS = 'h01;
+  localparam int CLS_DWELL_CYCLES = 'h02;
+  localparam int CLS_STATUS = 'h43;
+
+  function automatic logic [9:0] plan_addr(int position, int half);
+    return 10'(6 * 128 + 2 * position + half);
+  endfunction
+
+  task automatic cls_wait_idle();
+    logic [31:0] value;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read(cls_addr(CLS_STATUS), value);
+      tries++;
+    end while (value[1] && tries < 200);
+    if (value[1])
+      fail("classifier STATUS.busy stays 1");
+  endtask
+
+  // A fe_retune_done 3 cycles before fe_retune_valid reaches the pins starts the dwell, so the retune
+  // after it comes sooner by those 3 cycles and the bench's retune delay, not by DWELL_CYCLES.
+  task automatic early_done_dwell();
+    int first;
+    longint gap;
+    longint expected;
+
+    reg_write(plan_addr(0, 0), 32'h0100_0100);
+    reg_write(plan_addr(0, 1), 32'h0100_0100);
+    reg_write(cls_addr(CLS_NUM_POS), 32'd1);
+    reg_write(cls_addr(CLS_DWELL_CYCLES), 32'd1000);
+    first = retune_count;
+    reg_write(cls_addr(CLS_CTRL), 32'd1);
+
+    while (retune_count < first + 3)
+      @(negedge core_clk);
+    gap = retune_cycle[first + 2] - retune_cycle[first + 1];
+    if (retune_cycle[first + 1] - retune_cycle[first] != gap)
+      fail($sformatf("idle dwells %0d and %0d cycles apart", retune_cycle[first + 1] - retune_cycle[first], gap));
+    spurious_done_at = retune_cycle[first + 2] + gap - 3;
+
+    while (retune_count < first + 5)
+      @(negedge core_clk);
+    reg_write(cls_addr(CLS_CTRL), 32'd0);
+    if (retune_cycle[first + 3] - retune_cycle[first + 2] != gap)
+      fail($sformatf("retune came %0d cycles after the last, expected %0d",
+                     retune_cycle[first + 3] - retune_cycle[first + 2], gap));
+    expected = gap - longint'(retune_delay) - 3;
+    if (retune_cycle[first + 4] - retune_cycle[first + 3] != expected)
+      fail($sformatf("dwell started 3 cycles before its retune ended after %0d cycles, expected %0d",
+                     retune_cycle[first + 4] - retune_cycle[first + 3], expected));
+    cls_wait_idle();
+  endtask
+
   // pass-through and requests during an access
   task automatic ring_protocol();
     logic [31:0] value;
@@ -1766,6 +1848,7 @@ module dfs_top_tb;
     case (test_name)
       "reset_core": begin
         core_reset_in_traffic();
+        core_reset_in_wait_low();
         core_reset_held();
         core_reset_sweep();
       end
@@ -1773,6 +1856,7 @@ module dfs_top_tb;
         ring_protocol();
         ring_reset_in_traffic();
         ring_reset_sweep();
+        early_done_dwell();
       end
       "reset_both": both_resets();
       default: begin
