@@ -23,7 +23,13 @@ RESULTS = $(BUILD)/results/asap7/$(LEVEL)/base
 LOGS = $(BUILD)/logs/asap7/$(LEVEL)/base
 REPORTS = $(BUILD)/reports
 
-ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Global placement numbers the database's objects in an order that follows
+# the heap's addresses, and the repairs after it visit them in that order, so
+# two clones of one commit built different slices (first at 4_1_cts, from
+# 3_3_place_gp's object order). With address randomization off the flow
+# repeats exactly in checkouts whose paths have the same length.
+PINNED ?= setarch $(shell uname -m) -R
+ORFS = $(PINNED) env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(BUILD)) DFS_BUILD=$(abspath $(BUILD)) \
 	DFS_RTL_DIRS="$(abspath $(RTL_DIRS))" SDC_FILE=$(abspath $(SDC)) NUM_CORES=$(CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
@@ -194,7 +200,7 @@ TOP_XP_FAMILIES = A2O1A1I A2O1A1O1I AOI HA INV MAJI NAND NOR O2A1O1I OAI XNOR XO
 TOP_DONT_USE = *x1p*_ASAP7* $(foreach family,$(TOP_XP_FAMILIES),$(family)*xp*_ASAP7*) HB3xp67_ASAP7* HB4xp67_ASAP7* \
 	SDF* ICG* DFFHQx4* DFFLQx4*
 
-TOP_ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(PINNED) env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_BUILD)) DFS_BUILD=$(abspath $(TOP_BUILD)) \
 	DFS_VIEWS=$(abspath $(TOP_VIEWS)) SDC_FILE=$(abspath $(TOP_SDC)) NUM_CORES=$(TOP_CORES) \
 	DFS_SOUTH_STRIP=$(TOP_SOUTH_STRIP) DFS_CHANNEL=$(TOP_CHANNEL) DFS_STRAP_BLOCKAGES=$(TOP_STRAP_BLOCKAGES) \
@@ -210,7 +216,7 @@ TOP_VIEW_CORNERS = slow typ fast
 TOP_VIEW_FILES = $(foreach p,$(TOP_PARTITIONS),$(TOP_VIEWS)/$(p).lef $(foreach c,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/$(p)_$(c).lib))
 
 define top_view
-	env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(PINNED) env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 		DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(TOP_VIEWS)/work/$(1)) \
 		DFS_BUILD=$(abspath build/$(1)) DFS_VIEWS=$(abspath $(TOP_VIEWS)) NUM_CORES=$(TOP_CORES) \
 		DFS_VIEW_SOURCE=$(abspath $(call top_view_source,$(1))) DFS_VIEW_STAGE=$(TOP_VIEW_STAGE) \

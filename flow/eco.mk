@@ -48,7 +48,7 @@ run-eco-partition:
 # abstract and timing views of the partitions' ECO databases, one corner a
 # session, from an SDC copy with the ECO's hold uncertainty and limit set
 define eco_view
-	env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(PINNED) env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 		DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(ECO_VIEWS)/work/$(1)) \
 		DFS_BUILD=$(abspath build/$(1)) DFS_VIEWS=$(abspath $(ECO_VIEWS)) NUM_CORES=$(TOP_CORES) \
 		DFS_VIEW_SOURCE=$(abspath build/$(1)_eco/final.odb) DFS_VIEW_STAGE=final \
