@@ -28,7 +28,9 @@ REPORTS = $(BUILD)/reports
 # two clones of one commit built different slices (first at 4_1_cts, from
 # 3_3_place_gp's object order). With address randomization off the flow
 # repeats exactly in checkouts whose paths have the same length.
-PINNED ?= setarch $(shell uname -m) -R
+# The environment counts too, so the one command-line setting of make
+# signoff and the shell's previous folder are left out of it.
+PINNED ?= setarch $(shell uname -m) -R env -u SIGNOFF_RECORD -u OLDPWD
 ORFS = $(PINNED) env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(BUILD)) DFS_BUILD=$(abspath $(BUILD)) \
 	DFS_RTL_DIRS="$(abspath $(RTL_DIRS))" SDC_FILE=$(abspath $(SDC)) NUM_CORES=$(CORES) \
