@@ -739,6 +739,67 @@ and the configuration chain are such hops, and the links are the longest.
 The sample wires to the slices are top-to-partition paths and have 565 ps.
 The scan ports of the top take the same 60% in both modes.
 
+The minimum input delay of a partition pin is its hold budget. The top's
+paths to the partitions are long, so the data reaches a partition pin well
+after the partition's mean clock arrival. A partition held to a 0 ps
+minimum pads each of those inputs with hold buffers that flat timing shows
+to be unneeded, and on the lane paths into the slices that padding (four or
+five buffers, about 190 ps at SS) was what the setup margin lacked. Each
+input group that the top drives therefore has a budget of the top's
+shortest arrival at FF after the partition's mean clock arrival, less 20 ps.
+The lane capture's pins lose another 10 ps, since the west column's lead
+(see Clocking) moves their data that much earlier at FF. The arrivals are
+flat timing's of release 1.0 (run 66 with runs 62 and 63). FF is the
+binding corner, because every arrival was larger at SS. Groups whose shortest
+arrival leaves less than 10 ps keep 0 ps. The top's views carry every
+partition's hold requirement, so the top's repair pads a pin whose data
+arrives before its budget, and delay that only the slice nearest the west
+column needs is placed in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition inputs
+     - shortest arrival at FF (instance)
+     - budget
+   * - ``smp_i``, ``smp_q``, ``smp_valid``
+     - 60.8 ps (``u_slice0``)
+     - 30 ps
+   * - ``smp_retune_start``, ``smp_retune_done``
+     - 26.3 ps (``u_slice0``)
+     - 0 ps
+   * - ``dwell_valid``, ``dwell_slot``
+     - 71.8 ps (``u_slice2``)
+     - 50 ps
+   * - ``hist_req_valid``, ``hist_req_slot``, ``hist_req_clear``
+     - 78.4 ps (``u_slice2``)
+     - 55 ps
+   * - ``evt_ready``
+     - 41.7 ps (``u_slice2``)
+     - 20 ps
+   * - ``cfg_in_*`` of a slice
+     - 30.8 ps (``u_slice0``)
+     - 10 ps
+   * - ``ts_value``, ``txb_blank`` of a slice
+     - -12.6 ps, 15.7 ps (``u_slice2``)
+     - 0 ps
+   * - ``histN_req_ready`` of the classifier
+     - 37.4 ps
+     - 15 ps
+   * - ``retune_done`` of the classifier
+     - 94.6 ps
+     - 60 ps
+   * - other classifier inputs (``histN_rsp_*``, ``det_ready``, ``cfg_in_*``, ``ts_value``)
+     - 3.5 ps (``hist1_rsp``) to -16.7 ps
+     - 0 ps
+
+The views leave out a partition's own on-chip variation and give one
+insertion delay for all its registers, so they read a path into a partition
+better than flat timing does. On the lane paths of release 1.0 the gap was
+15 to 35 ps (``u_slice2``, ``u_slice3``), and the top's flow repairs with
+40 ps of extra setup uncertainty at the partitions' clock pins, which its
+sign-off does not carry.
+
 Clocking
 --------
 
@@ -777,11 +838,20 @@ thin for the builder's own clustering, which formed leaves of up to 190 um.
 The partitions' registers are clocked at their pin arrival plus their
 insertion delay, about 470 ps at SS. Delay stages of BUFx12 ahead of the
 south, west and north roots bring the mean arrival of each branch's registers
-to that figure, the west column's 15 ps earlier. The column's branch carries
+to that figure, the west column's 30 ps earlier. The column's branch carries
 the most trunk wire, whose delay does not shrink from SS to FF as cell delay
 does, so at FF it falls behind the others. Big-buffer delay stages keep that
-spread small, and the 15 ps lead at SS leaves room for hold repair on the
-west inputs, whose budget inside the block is about 270 ps. Each partition builds its
+spread small. The lead sets the west inputs' window. A west input's hold at
+FF needs the wire, its delay cells and the lead to cover the capture flop's
+hold, and its setup at SS must fit the same delay cells and the lead into
+the 270 ps. A picosecond of lead at FF is about 1.4 ps of lead at SS and
+spares about 2.2 ps at SS of delay cells, so a larger lead widens the window
+until the inputs need no delay cells. At 15 ps the release 1.0 rebuild
+held the inputs by +0.6 ps at FF with +25.5 ps of setup. The lead also
+launches the lane paths to the slices earlier, against the capture
+registers in the slices that their long unshared clock paths derate apart.
+The port registers' spread around their mean (22 ps at FF in run 66, limit
+47 ps) bounds it. Each partition builds its
 own tree, and the SRAM clock pins are put on a register leaf of that tree,
 never on a leaf that feeds clock gates, which would clock an SRAM 150 to
 210 ps early. ``ring_clk`` enters at the south end of the east edge beside
@@ -913,9 +983,10 @@ cells of the placed slice, nearly all of the 1,262 cells (4%) that the ECO may
 change before any slew repair. The lower density in the dispatch logic,
 beside the bank pins and in the north strip leaves space for the buffers that
 the ECO inserts where the four links converge and where the increments meet
-the banks. A trial ECO is run on the first routed
-database of each level, and its cells added, resized and moved are counted
-against the 4% and 2% limits before freeze.
+the banks. A trial ECO, the ECO stage's repair with its settings on a level's final
+database short of the route, is run on every release build, and its cells
+added, resized and moved are counted against the 4% and 2% limits and its
+worst data transition against 90 ps.
 
 Open figures
 ------------

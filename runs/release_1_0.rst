@@ -407,3 +407,35 @@ checkout, where the locked limits are at hand, is in the README.
 ``make handoff`` then ran in the same clone on the release databases and
 ended without error, writing the views of both revisions of every level
 under ``build/handoff/base`` and ``build/handoff/eco``.
+
+Release 1.0 rebuilt on another machine
+--------------------------------------
+
+A second ``make signoff`` from a fresh clone of 41b3ffc (the same build
+inputs as ed5f4a0), with the locked limits beside it, ran on another
+machine of the same kind from 13:51 to 17:15 (3 h 24 min). Its build
+folder is not on this machine, so only these lines of its summary and
+reports are quoted::
+
+   SIGNOFF PASS dfs_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dfs_classifier: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dfs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS dfs_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dfs_classifier_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dfs_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   FAIL flat-timing-eco
+     FAIL func SS setup reg-to-reg: WNS -0.2 ps, TNS -0.2 ps, 1 violating endpoints, worst path top to u_slice2
+     reg_to_reg_setup_worst -0.2 top u_slice2 u_lane_capture.smp_i[56]$_DFF_P_/QN u_slice2/smp_i_q[8]$_DFF_P_/D
+   PASS flat-timing (base): func SS setup +1.4 ps, worst u_lane_capture.smp_i[50] to u_slice2/smp_i_q[2]
+   dfs_top   hold/func/FF  0.000596 ns, fe_q[11] to u_lane_capture.smp_q[11]$_DFF_P_/D
+   dfs_top   setup/func/SS 0.025459 ns, fe_q[75] to u_lane_capture.smp_q[75]$_DFF_P_/D
+   dfs_top_eco  setup +11.4 ps, hold +1.9 ps, ECO added or resized 2.755%, moved 0.033%
+   dfs_slice setup +17.7 ps (run 62: +15.1), hold +5.6 ps (+6.4), wire 156,803 um (156,869)
+   dfs_classifier setup +55.7 ps (+48.6), hold +7.9 ps (+8.2)
+   top detailed route: 0 violations after iteration 33, 1 to 3 left from iteration 21 on
+
+So release 1.0 rebuilt is not signed off by the project's own definition:
+the ECO revision's flat setup missed by 0.2 ps, and the base top's
+west-input hold held by 0.6 ps. Every sign-off configuration passed, and
+``record`` was not applied, because ``make signoff`` ran each sign-off with
+``--record``. The causes and their fixes are in the record *Release 1.1*.
