@@ -30,7 +30,13 @@ REPORTS = $(BUILD)/reports
 # repeats exactly in checkouts whose paths have the same length.
 # The environment counts too, so the one command-line setting of make
 # signoff and the shell's previous folder are left out of it.
-PINNED ?= setarch $(shell uname -m) -R env -u SIGNOFF_RECORD -u OLDPWD
+# Where the kernel refuses the setting (some container sandboxes), the flow
+# runs without it and says so.
+PIN_ARCH := $(shell setarch $$(uname -m) -R true 2>/dev/null && uname -m)
+ifeq ($(PIN_ARCH),)
+$(warning setarch -R is refused here, so tool runs keep address randomization and may not repeat exactly)
+endif
+PINNED ?= $(if $(PIN_ARCH),setarch $(PIN_ARCH) -R) env -u SIGNOFF_RECORD -u OLDPWD
 ORFS = $(PINNED) env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(BUILD)) DFS_BUILD=$(abspath $(BUILD)) \
 	DFS_RTL_DIRS="$(abspath $(RTL_DIRS))" SDC_FILE=$(abspath $(SDC)) NUM_CORES=$(CORES) \

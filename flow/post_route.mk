@@ -79,7 +79,7 @@ ROUND_MACROS = $(shell sed -n 's/^DFS_MACROS *= *//p' $(POST_ROUTE_CONFIG))
 ROUND_FAST_LIBS = $(foreach m,$(ROUND_MACROS),$(ROUND_BUILD)/lib/$(m)_fast.lib)
 ROUND_PARASITICS = $(if $(ROUND_SPEF),$(abspath $(ROUND_SPEF)),$(abspath $(ROUND_RESULTS))/5_3_source.spef)
 ROUND_DONT_USE = $(shell sed -n 's/^DONT_USE *= *//p' Makefile)
-PINNED ?= setarch $(shell uname -m) -R env -u SIGNOFF_RECORD -u OLDPWD
+PINNED ?= $(if $(shell setarch $$(uname -m) -R true 2>/dev/null && echo 1),setarch $(shell uname -m) -R) env -u SIGNOFF_RECORD -u OLDPWD
 ROUND_ORFS = $(PINNED) env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(POST_ROUTE_CONFIG)) WORK_HOME=$(abspath $(ROUND_BUILD)) \
 	DFS_BUILD=$(abspath $(ROUND_BUILD)) SDC_FILE=$(abspath $(POST_ROUTE_SDC)) NUM_CORES=$(POST_ROUTE_CORES) \
