@@ -16,6 +16,8 @@ module dfs_top_tb;
   localparam int TOP_SCRATCH = 'h02;
   localparam int SLICE_ID = 'h00;
   localparam int SLICE_EVT_DROP = 'h08;
+  localparam int SLICE_BIN_LOST = 'h09;
+  localparam int SLICE_BIN_SHIFT = 'h07;
   localparam int SLICE_PERF_BIN_LAT = 'h0A;
   localparam int SLICE_PERF_BIN_DRAIN = 'h0B;
   localparam int SLICE_PERF_ACCEPT = 'h0C;
@@ -1666,6 +1668,66 @@ module dfs_top_tb;
     check_simple_events(1'b1);
   endtask
 
+  // bins held at 0xFFFF
+  // Lane 0 pulses every 8 cycles and bins are 16 cycles wide, so the intervals of 32 and 40 cycles
+  // both land in bin 2, the low half of a word in bank 2, and take it past 65535 in 260,000 cycles.
+  task automatic bin_saturation();
+    localparam int SPACING = 8;
+    localparam int EVENTS = 32832;
+    drive_item_t item;
+    longint first;
+    int reported;
+    int expected[256];
+    int bin;
+    logic [31:0] value;
+
+    pulse_core_reset();
+    forget_simple_events();
+    wait_initialized();
+    watchdog_cycles = cycle + longint'(SPACING * EVENTS) + 20_000;
+    reg_write(slice_addr(0, SLICE_BIN_SHIFT), 32'd4);
+
+    item.kind = STIM_SAMPLE;
+    item.lane = 0;
+    item.q = 0;
+    first = cycle + 16;
+    reported = 0;
+    for (int n = 0; n < EVENTS; n++) begin
+      wait_until_cycle(first + longint'(SPACING * n) - 2);
+      item.at = first + longint'(SPACING * n);
+      item.i = PULSE_I;
+      schedule_drive(item);
+      item.at += SPACING / 2;
+      item.i = 3;
+      schedule_drive(item);
+      if (rx_size(0) >= 1024) begin
+        reported += rx_size(0);
+        rx_clear(0);
+      end
+    end
+    wait_cycles(400);
+    reported += rx_size(0);
+    rx_clear(0);
+    if (reported != EVENTS)
+      fail($sformatf("slice 0 reported %0d of %0d pulses of the saturation train", reported, EVENTS));
+
+    for (int b = 0; b < 256; b++)
+      expected[b] = 0;
+    for (int k = 1; k <= depth; k++) begin
+      bin = SPACING * k >> 4;
+      expected[bin] += EVENTS - k;
+    end
+    for (int b = 0; b <= SPACING * depth >> 4; b++) begin
+      if (expected[b] > 65535)
+        expected[b] = 65535;
+      reg_write(slice_addr(0, SLICE_HIST_ADDR), 32'(b));
+      reg_read(slice_addr(0, SLICE_HIST_DATA), value);
+      if (value[15:0] !== 16'(expected[b]))
+        fail($sformatf("slice 0 slot 0 bin %0d holds %0d after the saturation train, expected %0d", b,
+                       value[15:0], expected[b]));
+    end
+  endtask
+
   // ring reset swept over a ring-to-core transfer
   task automatic ring_reset_sweep();
     logic [31:0] value;
@@ -1754,6 +1816,7 @@ module dfs_top_tb;
   localparam int CLS_CTRL = 'h00;
   localparam int CLS_NUM_POS = 'h01;
   localparam int CLS_DWELL_CYCLES = 'h02;
+  localparam int CLS_MANUAL = 'h07;
   localparam int CLS_STATUS = 'h43;
 
   function automatic logic [9:0] plan_addr(int position, int half);
@@ -1804,6 +1867,84 @@ module dfs_top_tb;
       fail($sformatf("dwell started 3 cycles before its retune ended after %0d cycles, expected %0d",
                      retune_cycle[first + 4] - retune_cycle[first + 3], expected));
     cls_wait_idle();
+  endtask
+
+  // an event lost to a full backlog stays out of its lane's registers
+  // A readout holds binning while eight events fill the backlog and a ninth, on lane 1, is lost. The
+  // last of the eight is lane 0's, and lane 1 then bins again with no reload between, so no interval
+  // to the lost event may be binned.
+  task automatic backlog_lost_event();
+    localparam int HOLD_LEAD = 35;
+    drive_item_t item;
+    longint first;
+    longint lost_ts;
+    longint next_ts;
+    logic [31:0] value;
+
+    pulse_core_reset();
+    forget_simple_events();
+    wait_initialized();
+    reg_write(slice_addr(0, SLICE_BIN_SHIFT), 32'd3);
+
+    item.kind = STIM_SAMPLE;
+    item.q = 0;
+
+    // six events ahead, so that the eighth held one sits in backlog entry 5
+    first = cycle + 16;
+    for (int n = 0; n < 6; n++) begin
+      item.lane = 1 - n % 2;
+      item.at = first + 8 * n;
+      item.i = PULSE_I;
+      schedule_drive(item);
+      item.at += 4;
+      item.i = 3;
+      schedule_drive(item);
+    end
+    wait_until_cycle(first + 1400);
+
+    fork
+      reg_write(cls_addr(CLS_MANUAL), 32'h100);
+    join_none
+    while (!own_outstanding)
+      @(negedge core_clk);
+    // The first readout holds binning from 29 cycles after the MANUAL write leaves the bench, for 65
+    // cycles, and these events reach the queue 10 to 43 cycles after HOLD_LEAD.
+    first = own_sent_cycle + HOLD_LEAD;
+    for (int n = 0; n < 9; n++) begin
+      item.lane = n == 8 ? 1 : 1 - n % 2;
+      item.at = first + 4 * n;
+      item.i = PULSE_I;
+      schedule_drive(item);
+      item.at += 4;
+      item.i = 3;
+      schedule_drive(item);
+    end
+    lost_ts = first + 32;
+    next_ts = lost_ts + 800;
+    item.lane = 1;
+    item.at = next_ts;
+    item.i = PULSE_I;
+    schedule_drive(item);
+    item.at += 4;
+    item.i = 3;
+    schedule_drive(item);
+    wait_until_cycle(next_ts + 200);
+    cls_wait_idle();
+
+    reg_read(slice_addr(0, SLICE_BIN_LOST), value);
+    if (value[15:0] != 16'd1)
+      fail($sformatf("BIN_LOST of slice 0 is %0d after nine events behind the readout, expected 1", value[15:0]));
+    reg_write(slice_addr(0, SLICE_HIST_ADDR), 32'h100 + 32'((next_ts - lost_ts) >> 3));
+    reg_read(slice_addr(0, SLICE_HIST_DATA), value);
+    if (value[15:0] != 16'd0)
+      fail($sformatf("slot 1 bin %0d holds %0d, an interval to the event lost in the backlog",
+                     (next_ts - lost_ts) >> 3, value[15:0]));
+    reg_write(slice_addr(0, SLICE_HIST_ADDR), 32'h100 + 32'((next_ts - lost_ts + 8) >> 3));
+    reg_read(slice_addr(0, SLICE_HIST_DATA), value);
+    if (value[15:0] != 16'd1)
+      fail($sformatf("slot 1 bin %0d holds %0d, expected the one interval to the last binned lane 1 event",
+                     (next_ts - lost_ts + 8) >> 3, value[15:0]));
+    forget_simple_events();
   endtask
 
   // pass-through and requests during an access
@@ -1864,6 +2005,10 @@ module dfs_top_tb;
         scramble_idle = test_name != "workload";
         load_case(test_name);
         run_script();
+        if (test_name == "binning")
+          bin_saturation();
+        if (test_name == "readout")
+          backlog_lost_event();
       end
     endcase
 
