@@ -87,6 +87,46 @@ foreach clock [all_clocks] {
     set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+
+    # The classifier's tree root stands 105 um from the pin, and that wire
+    # read 92.6 ps at SS after the ECO's route, over the ECO's 90 ps limit,
+    # which the ECO can't repair on a frozen tree. Loads farther than the
+    # reach get a repeater halfway to them.
+    if { ![info exists ::env(DFS_CLOCK_PORT_REACH)] } {
+      continue
+    }
+    set reach [ord::microns_to_dbu $::env(DFS_CLOCK_PORT_REACH)]
+    set far {}
+    foreach iterm [$root getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        if { abs($load_x - $x) + abs($load_y - $y) > $reach } {
+          lappend far $iterm
+        }
+      }
+    }
+    if { [llength $far] == 0 } {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+    }
+    set repeater [odb::dbInst_create $block $master clkbuf_port_${name}_repeater]
+    set far_net [odb::dbNet_create $block clknet_port_${name}_far]
+    $far_net setSigType CLOCK
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    [$repeater findITerm A] connect $root
+    [$repeater findITerm Y] connect $far_net
+    $repeater setLocation [expr { ($x + $sum_x / [llength $far]) / 2 }] [expr { ($y + $sum_y / [llength $far]) / 2 }]
+    $repeater setPlacementStatus PLACED
+    puts "cts_post: [llength $far] loads of $name beyond $::env(DFS_CLOCK_PORT_REACH) um on a repeater"
   }
 }
 
