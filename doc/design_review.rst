@@ -286,8 +286,9 @@ each.
      - A driver without a load gets a zero-wire model, and any other driver
        without full parasitics fails the check.
      - ``make flat-timing-bad`` (one classifier net removed from its SPEF);
-       ``make flat-timing`` and ``eco-flat-timing`` pass in release 1.0
-       with every driver annotated
+       ``make flat-timing`` and ``eco-flat-timing`` with every driver
+       annotated, in release 1.0 and runs 68 to 73 (a rebuild of release 1.0
+       missed the ECO's by 0.2 ps, DR-32)
    * - DR-25
      - low
      - The top's mutant check caught 25 of 30 against a bar of 26. One
@@ -371,3 +372,188 @@ and a new testbench case.
      - plan, slice look-back, and DR-05 (an entry past the largest binned
        interval is invalid)
      - open, RTL unchanged; the specification states the behaviour
+
+Review of release 1.0
+---------------------
+
+A rebuild of release 1.0 on another machine (record *Release 1.0*) missed
+flat setup in the ECO revision and held the west inputs with under 1 ps.
+Reading its paths, and the release build's, found the causes below. The
+record *Release 1.1* in runs/ gives the figures of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-32
+     - high
+     - Flat setup at SS in the ECO revision of the rebuild was -0.2 ps, from
+       ``u_lane_capture.smp_i[56]`` to ``u_slice2/smp_i_q[8]``. About
+       190 ps of that path were the slice's own hold buffers on its sample
+       input, there because the slice held every input to a 0 ps minimum,
+       while flat hold into the slices' sample registers had at least
+       115 ps at FF (release 1.0).
+     - Each partition input group that the top drives has a hold budget of
+       the top's shortest arrival at FF less 20 ps (the plan, Partition
+       pins), 30 ps on the sample inputs. The top's views carry the rest.
+     - flat timing of runs 68 to 73 at +10 ps: setup at SS +15.1 ps (base)
+       and +14.7 ps (ECO), lane paths +39.9 and +41.3 ps
+   * - DR-33
+     - medium
+     - The lane capture registers were clocked 58 ps after the capture
+       register in ``u_slice2`` at SS (472.8 against 414.6 ps, run 66). Both
+       clock paths are about 450 ps long and share only the port buffer, so
+       5% OCV on each side made most of it, against the longest data path
+       of the block.
+     - The west column's lead rises from 15 to 30 ps at SS, set from the
+       west-input window and the lane paths together (the plan, Clocking).
+     - run 72, with the lane paths of DR-32 and the west inputs of DR-35
+   * - DR-34
+     - medium
+     - The top's sign-off read the lane paths through the slices' views
+       15 to 35 ps better than flat timing (31.5 against 1.2 ps on
+       ``smp_i[52]`` to ``u_slice2``, run 66). The views carry neither the
+       slice's own OCV (9 ps on its 195 ps of input padding, 14 ps on its
+       258 ps of clock tree) nor the leaf's offset from the mean insertion.
+     - The top's flow repairs with 40 ps of setup uncertainty at the
+       partitions' clock pins, from that gap, and the padding that made
+       most of it is gone (DR-32).
+     - run 72: 20.5 ps on the same path (+60.4 ps in the view, +39.9 ps
+       flat)
+   * - DR-35
+     - medium
+     - The base top's west inputs held by +0.6 ps at FF (``fe_q[11]``)
+       with +25.5 ps of setup at SS in the rebuild, and by +1.7 ps in run
+       66. The post-route round repaired hold to 2 ps and its incremental
+       route took some back.
+     - The larger lead (DR-33) spares delay cells on the west inputs, and
+       the round repairs hold to 6 ps at the top and 5 ps in the
+       partitions' ECO rounds.
+     - sign-off ``slack`` of runs 72 and 73: +9.1 and +3.6 ps at FF,
+       +32.5 and +33.3 ps at SS
+   * - DR-36
+     - medium
+     - Two fresh clones of one commit built different slices. Their
+       databases were equal in every instance, location and net after
+       global placement but not in object order, and the hold repair after
+       the clock tree then placed different buffers (``4_1_cts``).
+     - The order follows the heap's addresses. Every flow run that writes a
+       database runs with address randomization off and without the
+       record setting in its environment, and repeats exactly in
+       checkouts whose paths have the same length.
+     - two clones of 68d4863 byte-equal through the tree stage; run 68
+       and another build of its commit byte-equal through ``4_cts``
+       (record *Release 1.1*)
+   * - DR-37
+     - medium
+     - ``make signoff`` ran every sign-off with ``--record``, so ``record``
+       never applied and the rebuild's drift was not seen.
+     - ``make signoff`` compares with ``runs/signoff.csv``, and
+       ``SIGNOFF_RECORD=--record`` renews it as a step of its own.
+     - runs 68 to 73 renewed the file; no comparing run yet
+   * - DR-38
+     - low
+     - The top's detailed route ended on M3 shorts against the VDD via
+       stacks under a south strip strap pair (x = 253 um, beside
+       ``u_timestamp``) from its 10th iteration to its 31st (run 66).
+     - The south strip's strap pairs get the north strip's soft placement
+       blockages.
+     - run 72 (converged at its 8th iteration)
+   * - DR-39
+     - low
+     - The trial ECO repaired to 90 ps with no margin, from placement
+       estimates, on the top's unrepaired route database, and stopped at
+       92.9 and 98.8 ps where the stage it estimates reached 85.4 and
+       82.1 ps.
+     - The trial runs the post-route stage's repair with its settings on
+       the final database, short of the route.
+     - ``eco-trial-*`` in runs 68 to 73 (85.4, 85.5 and 82.1 ps) and
+       ``eco-trial-bad``, all passing
+   * - DR-40
+     - low
+     - ``signoff``'s mutants left four survivors of the general draw at the
+       slice and the top and three at the classifier, and three of the
+       control draw at the slice.
+     - Four tests kill four of them: a core reset during wait-low (slice
+       91), a dwell started by an early ``fe_retune_done`` (classifier 23),
+       a bin held at 0xFFFF after 32,832 pulses (slice 29) and an event
+       lost to a full backlog, left out of binning (slice 15). The other
+       twelve can change no output that the specification fixes (below).
+     - ``signoff`` mutants of runs 68, 69 and 72, and of the bench at
+       da46d44: 28, 28 and 26 of 30
+   * - DR-41
+     - medium
+     - The classifier's clock port buffer drives the 105 um wire to its tree
+       root alone, which read 92.6 ps at SS after the ECO's route (run 71),
+       over the ECO's 90 ps limit on a tree the ECO must leave unchanged.
+     - Loads of a partition's port buffer beyond 80 um get a repeater
+       halfway to them (the classifier; the slice's root is 70 um away).
+     - COVER41
+
+Mutants that can change no specified output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - level, mutant
+     - change
+     - why no specified output can differ
+   * - slice 1
+     - ``slice_readout``: the slot capture condition inverted
+     - The classifier sends each request as a one-cycle valid and then
+       holds the slot and clear lines, and the drain lasts at least a
+       cycle, so the slot is taken again before the first read.
+   * - slice 24
+     - ``slice_event_queue``: the sweep timer also runs during the age step
+     - The expiry sweep starts its next slot a cycle sooner. Expired entries
+       must only leave a slot's count within 2^20 cycles, and a reload marks
+       an expired entry invalid whatever the count says.
+   * - slice 93
+     - ``slice_event_queue``: an empty reload not seen as empty
+     - The reload spends one more idle cycle, with nothing sent to binning.
+       No reload time is specified (``PERF_ACCEPT`` leaves out intervals
+       with a clear, and ``PERF_BIN_LAT`` starts at the event's transfer).
+   * - slice 100
+     - ``dfs_slice``: ``dwell_valid_q`` without reset
+     - The classifier and the slices share the distributed reset of at
+       least 8 cycles, and the classifier's ``dwell_valid`` is low from the
+       second of them.
+   * - classifier 12
+     - ``cls_confidence``: a constant bit in the idle match of ``step_q``
+     - ``step_q`` is already 0 whenever the unit is idle.
+   * - classifier 20
+     - ``dfs_classifier``: bit 0 of ``link_req_slot_q`` toggles while no
+       request is valid
+     - A slice reads the slot only with a valid, when the value is right.
+   * - classifier 105
+     - ``dfs_classifier``: ``dwell_slot`` loaded every cycle
+     - The slices read ``dwell_slot`` only with ``dwell_valid``, when the
+       value is the same.
+   * - top 8
+     - ``u_slice1.u_regs.access_wdata[12]`` inverted after the write
+     - The write has taken the data by then, and the field is only echoed
+       in a response that nothing downstream reads.
+   * - top 11
+     - ``u_slice1.u_readout.start_count[6]`` stuck at 0
+     - The bit rises only 64 cycles after a request, and the first beat
+       comes at most about 5 + 4 x ``LOOKBACK_DEPTH`` cycles after it (37
+       cycles at the built depth of 8 in a filled-backlog sweep).
+   * - top 20
+     - queue SRAM ``wdata[59]`` of ``u_slice0`` stuck at 1
+     - The queue reads bits 58 to 27 of the word only.
+   * - top 29
+     - ``chirp_wide[3]`` stuck at 0 in ``chirp_wide < -16``
+     - For a 6-bit signed value the comparison depends on bits 5 and 4
+       only (all 64 values compared).
+   * - top 90
+     - ``slice_event_queue``: the look-back load clamp inverted
+     - Extra older loads are shifted out before the event arrives, or empty
+       steps are skipped, so the registers end the same and only the
+       unspecified reload time changes.

@@ -761,6 +761,72 @@ the top.
      - - / 12,387
      - 380 x 190
      - *Release 1.0*
+   * - 68
+     - ``dfs_slice``, fresh clone of dc7d616 at a 17-character path, ``make signoff SIGNOFF_RECORD=--record``; SIGNOFF PASS
+     - final
+     - +15.2 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0
+     - 30,284 / 35,945
+     - 72.576 x 166
+     - *Release 1.1*
+   * - 69
+     - ``dfs_classifier``, same ``make signoff``; SIGNOFF PASS
+     - final
+     - +63.9 (sign-off)
+     - 0
+     - +6.8 at FF (sign-off)
+     - 0
+     - 0
+     - 25,394 / 29,099
+     - 47.52 x 166
+     - *Release 1.1*
+   * - 70
+     - ``dfs_slice_eco``, same ``make signoff``, on run 68 (28 added); SIGNOFF PASS
+     - ECO
+     - +14.8 (sign-off)
+     - 0
+     - +4.9 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 35,973
+     - 72.576 x 166
+     - *Release 1.1*
+   * - 71
+     - ``dfs_classifier_eco``, same ``make signoff``, on run 69 (104 added, 3 resized); SIGNOFF FAIL (electrical: ``clkbuf_0_core_clk/A`` 92.6 ps against 90 ps)
+     - ECO
+     - +61.1 (sign-off)
+     - 0
+     - +5.1 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 29,203
+     - 47.52 x 166
+     - *Release 1.1*
+   * - 72
+     - ``dfs_top``, same ``make signoff``, on runs 68 and 69: detailed route converged at its 8th iteration; SIGNOFF PASS
+     - final
+     - +21.1 (sign-off)
+     - 0
+     - +9.1 at FF (sign-off)
+     - 0
+     - 0
+     - 5,236 / 12,024
+     - 380 x 190
+     - *Release 1.1*
+   * - 73
+     - ``dfs_top_eco``, same ``make signoff``, on run 72 and runs 70 and 71 (209 added, 23 resized, 7 moved); SIGNOFF FAIL (levels: run 71)
+     - ECO
+     - +16.5 (sign-off)
+     - 0
+     - +3.6 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 12,233
+     - 380 x 190
+     - *Release 1.1*
 
 At the top the flow SDC leaves ``scan_en`` free, so that shift paths get hold
 repair, and times it against a full period; sign-off holds it by case
@@ -778,7 +844,8 @@ at the partitions' clock pins. Runs 48 to 53 are ``make signoff`` from a
 fresh clone with an empty build folder; run 54 is a trial on its
 partitions. Run 55 is the ECO revision of run 54's top. Runs 56 to 61 and
 62 to 67 are ``make signoff`` from fresh clones for release 1.0, each
-configuration's figures from its ``signoff`` run.
+configuration's figures from its ``signoff`` run. Runs 68 to 73 are the
+``make signoff`` that renewed ``runs/signoff.csv`` for release 1.1.
 
 Runs 1 to 6 were made while the RTL was still changing, and their databases
 are gone; their figures are taken from the reports of those runs. Runs 7 to 9
@@ -792,6 +859,6 @@ stages; it was not run through ``signoff``. Runs 12 to 20 are the first full
 pass of every level, recorded in *Back end, first full pass*, and the top's
 global-route congestion of that pass is ``dfs_top_congestion.png``. The
 routed layout pictures ``dfs_slice_final.png`` and
-``dfs_classifier_final.png`` are runs 62 and 63, and ``dfs_top_final.png``
-is run 66 (release 1.0). The WNS and hold columns of routed runs are the
+``dfs_classifier_final.png`` are runs 68 and 69, and ``dfs_top_final.png``
+is run 72. The WNS and hold columns of routed runs are the
 flow's own extracted figures; the sign-off figures are in the record.

@@ -1,0 +1,234 @@
+Release 1.1
+===========
+
+Release 1.0 rebuilt on another machine missed flat setup by 0.2 ps in the
+ECO revision and held the base top's west inputs by 0.6 ps (record *Release
+1.0*). Release 1.1 removes the causes without an RTL change. Runs 68 to 73
+are one ``make signoff SIGNOFF_RECORD=--record`` from a fresh clone of
+commit dc7d616 with an empty build folder, which renewed
+``runs/signoff.csv``. It ran from 18:26 to 21:44 (3 h 18 min), with the
+locked limits beside the clone. It is not the release run, since it renewed
+the record instead of comparing with it.
+
+Causes and fixes
+----------------
+
+The lane path that missed, read in the flat session of release 1.0 (run 66
+with runs 62 and 63, func, SS)::
+
+   clkbuf_3_6__f_clk_west_tap_1/Y                      472.6   lane capture clock
+   u_lane_capture.smp_i[52]$_DFF_P_/QN                 534.9
+   top wires, turn inverters and repeaters            1120.0   at the u_slice2 pin
+   u_slice2/hold19222, hold16403, hold15110, hold16404, input4196, hold15111
+                                                      1315.1   at u_slice2/smp_i_q[4]/D
+   u_slice2/clkbuf_leaf_96_core_clk_regs/Y            1353.4   capture clock
+   clock uncertainty -28.0, CRPR +5.9, setup -17.2     slack +1.2
+
+Three costs stood on it:
+
+- The slice's own hold buffers, 195 ps at SS from its pin to the register.
+  The slice held every input to a 0 ps minimum, while the top's shortest
+  arrival at a sample pin was 60.8 ps after the slice's mean clock arrival
+  at FF (``u_slice0``) and flat hold on the sample registers was at least
+  115 ps. Each input group that the top drives now has a hold budget of its
+  shortest arrival less 20 ps (*Design plan*, Partition pins). The slice's
+  tree-stage hold repair inserted 1,494 buffers against 1,753, and its hold
+  buffers fell from 6.10% to 5.79% of its cell area.
+- The clock skew. Launch and capture clock paths are about 450 ps each and
+  share only the port buffer, so 5% OCV on both sides put the lane capture
+  58 ps after ``u_slice2``'s capture register. The west column's lead rises
+  from 15 to 30 ps at SS, which also widens the west inputs' window (below).
+- The views' optimism. The top's sign-off read this path 30.3 ps better
+  through the slice's view (+31.5 ps) than flat timing did. The view leaves
+  out the slice's OCV on its 195 ps of input padding (9 ps) and on its
+  258 ps of clock tree (14 ps), and gives one insertion delay where this
+  leaf was early. The top's flow now repairs with 40 ps of setup uncertainty
+  at the partitions' clock pins. In run 72 the gap on the same path is
+  20.5 ps (+60.4 ps in the view, +39.9 ps flat), since the padding is gone.
+
+The west inputs' window is set by the lead. With 30 ps of lead the base top
+holds them by +9.1 ps at FF with +32.5 ps of setup at SS, against +0.6 and
++25.5 ps in the rebuild of release 1.0. The post-route round repairs hold to
+6 ps at the top and 5 ps in the partitions' ECO rounds, where it repaired to
+2 ps.
+
+The other findings of the rebuild:
+
+- ``make signoff`` ran every sign-off with ``--record``, so ``record`` never
+  applied. It now compares, and ``SIGNOFF_RECORD=--record`` renews the file.
+- The trial ECO stopped at 92.9 and 98.8 ps of data transition, since it
+  repaired with no margin, from placement estimates, on the top's route
+  database. It now runs the post-route stage's repair with its settings on
+  the final database, short of the route.
+- Run 66's detailed route ended on M3 shorts against the VDD via stacks
+  under a south strip strap pair (x = 253 um, beside ``u_timestamp``), from
+  its 10th iteration to its 31st. The south strip's strap pairs now get the
+  north strip's soft placement blockages, and run 72 converged at its 8th
+  iteration.
+
+Repeatability
+-------------
+
+Two fresh clones of one set of slice inputs (runs 56 and 62, equal stage
+hashes) built different slices. Their databases were equal in every
+instance, location and net through placement, and their first content
+difference was the hold buffers of the tree stage (``4_1_cts``). The
+binary databases already differed after global placement (``3_3_place_gp``)
+in the order of the database's free object slots, which later steps fill,
+so the same objects got other ids and the repair visited them in another
+order. The clock-tree step repeated exactly from one input in any folder.
+Global placement repeated exactly in one folder under ``setarch -R`` and in
+two folders whose paths have the same length, and differed with address
+randomization on, with paths of other lengths, or with one more environment
+variable. The cause is in OpenROAD, whose source is not on this machine.
+
+Every flow run that writes a database now runs with address randomization
+off and without ``SIGNOFF_RECORD`` and ``OLDPWD`` in its environment. Two
+fresh clones of commit 68d4863 at paths of 17 characters gave byte-equal
+files through the tree stage. The slice of run 68 and a build of the same
+commit by ``make final LEVEL=dfs_slice`` in another 17-character clone are
+byte-equal through ``4_cts``. Their global-route databases are equal in
+content but 20 bytes apart in size, in the pin access lists; that build's
+detailed route is compared in the last section.
+
+Results
+-------
+
+``make signoff`` ended with status 2 on two failures::
+
+   SIGNOFF PASS dfs_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dfs_classifier: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dfs_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL dfs_classifier_eco (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dfs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL dfs_top_eco (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+   fail slew/func/SS: 1 pins over; worst clkbuf_0_core_clk/A 0.09261 ns (at most 0.09)
+
+The other 37 steps (the six builds and the project's checks) passed, among
+them all three trial ECOs and flat timing on both revisions.
+``dfs_top_eco`` failed only on ``levels``, which reads run 71's verdict.
+
+The classifier's tree root stands 105 um from its clock pin, and the port
+buffer drives that wire alone. In release 1.0 it read under 85.4 ps, and
+here 92.6 ps at SS after the ECO's route, over the ECO's 90 ps limit on a
+tree that the ECO must leave unchanged. The flow's ECO round reported it
+(``post-route: 1 violations left after the last round``), and the trial ECO,
+which judges data pins, did not. Commit 6b7ed26 puts loads of the port
+buffer beyond 80 um on a repeater halfway to them, in the classifier alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - ``dfs_slice`` (68)
+     - ``dfs_classifier`` (69)
+     - ``dfs_top`` (72)
+     - ``dfs_slice_eco`` (70)
+     - ``dfs_classifier_eco`` (71)
+     - ``dfs_top_eco`` (73)
+   * - verdict
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+     - FAIL (electrical)
+     - FAIL (levels)
+   * - setup WNS at SS, func (ps)
+     - +15.2
+     - +63.9
+     - +21.1
+     - +14.8
+     - +61.1
+     - +16.5
+   * - hold WNS at FF (ps), uncertainty
+     - +6.1, 5 ps
+     - +6.8, 5 ps
+     - +9.1, 5 ps
+     - +4.9, 10 ps
+     - +5.1, 10 ps
+     - +3.6, 10 ps
+   * - west inputs, hold at FF and setup at SS (ps)
+     - -
+     - -
+     - +9.1, +32.5
+     - -
+     - -
+     - +3.6, +33.3
+   * - worst transition (ps), limit
+     - 94.1, 120
+     - 102.8, 120
+     - 98.8, 120
+     - 85.3, 90
+     - 92.6 (clock root), 90
+     - 88.3, 90
+   * - port registers around their mean, worst corner (ps), limit 47.05
+     - 18.6
+     - 19.3
+     - 27.4
+     - 18.7
+     - 19.1
+     - 25.5
+   * - hold buffers, share of cell area (layout check)
+     - 5.79%
+     - 5.65%
+     - 5.62%
+     - 5.81%
+     - 5.64%
+     - 5.58%
+   * - placed cells
+     - 35,945
+     - 29,099
+     - 12,024
+     - 35,973
+     - 29,203
+     - 12,233
+   * - ECO cells added or resized, moved
+     - -
+     - -
+     - -
+     - 28 added (0.078%), 0 moved
+     - 104 added, 3 resized (0.368%), 0 moved
+     - 209 added, 23 resized (1.929%), 7 moved (0.058%)
+   * - mutants caught, general and control
+     - 26 of 30, 18 of 20
+     - 28 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+     - same
+     - same
+     - same
+
+Flat timing, every driver annotated, paths between registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - setup at SS (worst, between levels)
+     - hold at FF (worst, between levels)
+   * - base (runs 68, 69, 72)
+     - +15.1 ps (inside ``u_slice3``), +39.9 ps (top to ``u_slice2``)
+     - +6.1 ps (inside ``u_slice0``), +30.3 ps
+   * - ECO (runs 70, 71, 73)
+     - +14.7 ps (inside ``u_slice3``), +41.3 ps (top to ``u_slice2``)
+     - +4.9 ps at 10 ps (inside ``u_slice1``), +29.3 ps
+
+The check now asks for +10 ps of setup and +3 ps of hold, and fails release
+1.0's base revision (+1.2 ps). The trial ECOs gave 85.4 ps (slice), 85.5 ps
+(classifier) and 82.1 ps (top) of data transition, and the counts of the
+stage's first round.
+
+The mutants figures are those of the bench at dc7d616, with the tests for
+slice 91 and classifier 23. The tests for slice 15 and 29 came after it
+(commit da46d44); ``signoff run --only bench,mutants`` on that bench caught
+28 of 30 at the slice, with the top unchanged.
+
+Not done
+--------
+
+- The release run itself, ``make signoff`` comparing with the renewed
+  ``runs/signoff.csv``, was not run.
+- The repeater fix was checked on one classifier build only (last section);
+  the top and its ECO revision were not rebuilt on it, so their rows in
+  ``runs/signoff.csv`` come from runs 72 and 73, on the classifier without
+  the repeater.

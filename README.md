@@ -10,7 +10,7 @@ dwell position. The block is built in ASAP7 at 1.0625 GHz (941 ps) with
 OpenROAD-flow-scripts, as a top level with four copies of one hardened slice
 and one hardened classifier-scheduler, 22 SRAMs in all.
 
-![dfs_top routed, run 66 (release 1.0)](runs/dfs_top_final.png)
+![dfs_top routed, run 72](runs/dfs_top_final.png)
 
 The specification is in [doc/](doc/index.rst): the design plan with its
 floorplan and clocking, the interfaces and registers, the slice units, the
@@ -18,103 +18,91 @@ design review and the integration notes.
 
 ## Status
 
-Release 1.0 is commit ed5f4a0. `make signoff` from a fresh clone of it with
-an empty build folder (runs 62 to 67, record *Release 1.0* in
-[runs/](runs/index.rst)) rebuilt both revisions of every level from the
-sources to GDS in 2 h 57 min and gave SIGNOFF PASS on all six
-configurations. Every figure in this section comes from that run, at that
-commit. The RTL is the RTL frozen at commit a6d0e71 plus one change for the
-slice's setup path (commit 91f91bc, named by its sign-off report). No RTL
-or test change was needed for the ECO revision.
+Release 1.0 is commit ed5f4a0 (tag `release-1.0`). `make signoff` from a
+fresh clone of it (runs 62 to 67, record *Release 1.0* in
+[runs/](runs/index.rst)) gave SIGNOFF PASS on all six configurations, and
+the project's own checks passed except the three trial ECOs. A second
+`make signoff` of the same build inputs on another machine also gave
+SIGNOFF PASS on all six, but the ECO revision's flat setup missed by 0.2 ps
+(`flat-timing-eco`) and the base top held its west inputs by 0.6 ps, so that
+rebuild is not signed off by the project's own definition. Its lines are
+quoted in the record *Release 1.0*.
 
-| configuration | verdict | run |
+Release 1.1 is not made yet. It removes the causes of those margins without
+an RTL change (record *Release 1.1*): hold budgets on the partition inputs
+that the top drives, so the slices no longer pad the lane paths; a 30 ps
+lead of the west column's clock; hold repair to 6 ps after routing; flow
+runs that repeat exactly; `make signoff` comparing with
+`runs/signoff.csv`; and a trial ECO that runs the ECO stage's repair. Runs
+68 to 73, one `make signoff SIGNOFF_RECORD=--record` from a fresh clone of
+commit dc7d616 (3 h 18 min), renewed `runs/signoff.csv`:
+
+| configuration | release 1.0 (ed5f4a0) | runs 68 to 73 (dc7d616) |
 |---|---|---|
-| `dfs_slice` | SIGNOFF PASS (27 checks) | 62 |
-| `dfs_classifier` | SIGNOFF PASS (27 checks) | 63 |
-| `dfs_top` | SIGNOFF PASS (28 checks) | 66 |
-| `dfs_slice_eco` | SIGNOFF PASS (28 checks) | 64 |
-| `dfs_classifier_eco` | SIGNOFF PASS (28 checks) | 65 |
-| `dfs_top_eco` | SIGNOFF PASS (29 checks) | 67 |
+| `dfs_slice` | SIGNOFF PASS (62) | SIGNOFF PASS (68) |
+| `dfs_classifier` | SIGNOFF PASS (63) | SIGNOFF PASS (69) |
+| `dfs_top` | SIGNOFF PASS (66) | SIGNOFF PASS (72) |
+| `dfs_slice_eco` | SIGNOFF PASS (64) | SIGNOFF PASS (70) |
+| `dfs_classifier_eco` | SIGNOFF PASS (65) | SIGNOFF FAIL (71): electrical, `clkbuf_0_core_clk/A` 92.6 ps against 90 ps |
+| `dfs_top_eco` | SIGNOFF PASS (67) | SIGNOFF FAIL (73): levels, from run 71 alone |
 
-In that clone `lock` is not applicable, because a clone has no locked
-limits beside it; `signoff run --only lock` on the six configurations in
-the working checkout, where the locked limits are at hand, passes on each.
-The project's own checks passed on both revisions in the same run: the
-four-state reset simulation, the scan shift simulation through every chain
-of every level, the layout check, the ECO counts and flat timing, each with
-its bad case. The three trial-ECO checks failed, as listed misses (below).
+In runs 68 to 73 every project check passed, the trial ECOs and flat timing
+at its new margins included, and `lock` passed with the locked limits beside
+the clone. The one failure is the classifier's clock wire from its pin to
+its tree root (105 um), which the ECO may not repair. Commit 6b7ed26 puts a
+repeater on it; see *Open* for what has been checked of it.
 
-| target | specification | base (slice, classifier, top) | ECO (slice, classifier, top) | runs |
-|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 941 ps | `dfs_slice` +15.1 ps, `dfs_classifier` +48.6 ps, `dfs_top` +8.5 ps | `dfs_slice` +14.8 ps, `dfs_classifier` +49.3 ps, `dfs_top` +10.9 ps | 62, 63, 66; 64, 65, 67 |
-| hold at SS and FF | met at 5 ps (base) and 10 ps (ECO) uncertainty | +6.4, +8.2, +1.7 ps at FF | +3.7, +3.2, +1.4 ps at FF | as above |
-| data transition | 120 ps (base), 90 ps (ECO) | 94.1, 102.9, 102.9 ps | 85.3, 85.4, 82.1 ps | as above |
-| ECO cells added or resized, moved | at most 4%, 2% | - | slice 28 added, 0 resized (0.077%), 0 moved (0.000%); classifier 98 added, 4 resized (0.351%), 2 moved (0.007%); top 229 added, 33 resized (2.155%), 5 moved (0.041%) | 64, 65, 67 |
-| flat setup and hold, paths between registers | met | func SS setup +1.2 ps, FF hold +6.4 ps; all 187,056 drivers annotated | func SS setup +11.6 ps, FF hold +3.2 ps at 10 ps; all 187,495 drivers annotated | 62, 63, 66; 64, 65, 67 (`make flat-timing`, `eco-flat-timing`) |
-| `dfs_slice` cells | about 23,000 | 30,284 at synthesis, 36,148 routed | 36,176 | 62, 64 |
-| `dfs_classifier` cells | about 20,000 | 25,394 at synthesis, 29,099 routed | 29,197 | 63, 65 |
-| `dfs_top` own cells | about 9,000 | 5,236 at synthesis, 12,158 placed | 12,387 placed | 66, 67 |
-| die area (goals at RTL freeze) | 12,048 / 7,889 / 72,200 um2, top 2:1 | 12,047.6 / 7,888.3 / 72,200 um2, 380 x 190 um | same outlines | 62, 63, 66 |
-| `LOOKBACK_DEPTH` | 8 to 24 | 8 |  | testbench `workload` |
-| sample to AGC hold, west pins to west pins | at most 10 cycles | 6 |  | testbench `workload` |
-| binning latency | at most `LOOKBACK_DEPTH` (8) | 3 |  | testbench `workload` |
-| accept interval, even spread | at most `LOOKBACK_DEPTH / 2` (4) | 4 (8 and 12 at depths 16 and 24) |  | testbench `workload` |
-| histogram readout, first beat to last | 64 cycles | 64 (request to first beat: 5) |  | testbench `workload` |
-| partition utilization at the start | 54% | 55.2% (slice), 55.8% (classifier) from the layout; 59.3% and 59.5% routed | 59.3% and 59.6% routed | layout check, 62, 63 |
-| top channels | under 12 um | 7.008 to 7.032 um | same | layout check |
-| clock-pin slew at TT (sign-off) | 60 ps | 46.6, 48.8, 21.2 ps | 46.6, 48.8, 21.2 ps | 62, 63, 66; 64, 65, 67 |
-| port registers around their mean, worst corner | 5% of the period (47.05 ps) | 18.3, 16.8, 22.1 ps | 18.2, 16.6, 22.1 ps | as above |
-| static IR drop, worst rail | 1% per partition, 2% at the top | 0.64%, 0.55%, 1.55% | 0.64%, 0.55%, 1.55% | as above |
-| SLVT share per level | at most 28% | 11.2%, 6.4%, 9.9% | 11.2%, 6.4%, 10.0% | layout check |
-| hold buffers per level | under 8% of cell area | 6.10%, 5.64%, 5.78% | 6.10%, 5.63%, 5.92% | layout check |
-| DRC, routing markers | none | 0 at every level (`drc`, `routing`) | 0 at every level | 62, 63, 66; 64, 65, 67 |
-| mutants caught (general) | 26 of 30 | 26, 27, 26 | same RTL, same draw | `mutants`, 62, 63, 66 |
-| line and branch coverage | 90% | 99.9% / 99.5%, 99.1% / 98.6%, 99.6% / 99.1% | same RTL | `coverage`, 62, 63, 66 |
+| target | specification | release 1.0, base / ECO (runs 62 to 67) | runs 68 to 73, base / ECO |
+|---|---|---|---|
+| setup at SS, func, 5% OCV, 28 ps uncertainty (slice, classifier, top) | 941 ps | +15.1, +48.6, +8.5 / +14.8, +49.3, +10.9 ps | +15.2, +63.9, +21.1 / +14.8, +61.1, +16.5 ps |
+| hold at FF, 5 ps (base) and 10 ps (ECO) uncertainty | met | +6.4, +8.2, +1.7 / +3.7, +3.2, +1.4 ps | +6.1, +6.8, +9.1 / +4.9, +5.1, +3.6 ps |
+| west inputs of the top, hold at FF / setup at SS | met | +1.7 / +41.8 ps (base), +1.4 / +20.6 ps (ECO) | +9.1 / +32.5 ps (base), +3.6 / +33.3 ps (ECO) |
+| flat timing, paths between registers, setup at SS / hold at FF | met (the project aims at +10 / +3 ps) | +1.2 / +6.4 ps, +11.6 / +3.2 ps | +15.1 / +6.1 ps, +14.7 / +4.9 ps |
+| data transition | 120 ps (base), 90 ps (ECO) | 94.1, 102.9, 102.9 / 85.3, 85.4, 82.1 ps | 94.1, 102.8, 98.8 / 85.3, 92.6 (clock root), 88.3 ps |
+| ECO cells added or resized, moved | at most 4%, 2% | 0.077%, 0.351%, 2.155%; top moved 0.041% | 0.078%, 0.368%, 1.929%; top moved 0.058% |
+| trial ECO, worst data transition | 90 ps | under 90 (passed), 92.9, 98.8 ps | 85.4, 85.5, 82.1 ps |
+| top detailed route | converged | at its 32nd iteration | at its 8th iteration |
+| hold buffers per level | under 8% of cell area | 6.10%, 5.64%, 5.78% / 6.10%, 5.63%, 5.92% | 5.79%, 5.65%, 5.62% / 5.81%, 5.64%, 5.58% |
+| port registers around their mean, worst corner | 47.05 ps | 18.3, 16.8, 22.1 ps | 18.6, 19.3, 27.4 ps |
+| static IR drop, worst rail | 1% per partition, 2% at the top | 0.64%, 0.55%, 1.55% | 0.64%, 0.55%, 1.55% |
+| clock-pin slew at TT | 60 ps | 46.6, 48.8, 21.2 ps | 49.4, 51.4, 20.0 ps |
+| placed cells | about 23,000, 20,000 and 9,000 | 36,148, 29,099, 12,158 | 35,945, 29,099, 12,024 |
+| die area (goals at RTL freeze) | 12,048 / 7,889 / 72,200 um2 | 12,047.6 / 7,888.3 / 72,200 um2 | same outlines |
+| mutants caught (general) | 26 of 30 | 26, 27, 26 | 26, 28, 26 (28 at the slice with the bench at da46d44) |
+| line and branch coverage | 90% | 99.9% / 99.5%, 99.1% / 98.6%, 99.6% / 99.1% | same |
+| `LOOKBACK_DEPTH`, AGC latency, binning latency, accept interval, readout | 8 to 24, 10, 8, 4, 64 cycles | 8, 6, 3, 4, 64 (testbench `workload`) | same |
 
 Closed:
 
-- Both revisions of every level are signed off from one `make signoff`
-  at commit ed5f4a0 (runs 62 to 67).
-- The ECO revision is a scripted stage on the routed base database
-  (`make eco-dfs_slice`, `eco-dfs_classifier`, `eco-dfs_top`): slew, hold
-  and setup repair with the old cells locked, an incremental route of the
-  changed nets that restarts in a fresh session on a pin without access
-  point, extraction and GDS. It left no routing marker on any level, and
-  `equiv` proves each ECO netlist equal to its base.
-- Flat timing across the hierarchy passes on both revisions with every
-  driver annotated.
-- The top's detailed route converges with soft placement blockages under
-  the north strip's M7 strap pairs (runs 54, 60 and 66; without them, run
-  53 did not converge in three hours).
-- The post-route stage no longer removes buffers in its setup repair: in
-  run 60 a removed buffer left a 140 um wire at 165.6 ps, the only failure
-  of the first release attempt (runs 56 to 61 at commit 0196df3, five of
-  six configurations passed).
-- `make handoff` writes every hand-off view of both revisions; on the
-  release build it ran after `make signoff` and ended without error (GDS,
-  LEF, Liberty and SPEF per corner, netlist, SDC per mode and corner, and
-  the sign-off report, for each level and revision). The views are not
-  committed.
-- The test command (`bash .ci/run`, with an empty home folder) passes on
-  the release record's commit 9e646ef.
+- Release 1.0, from its tag, as above.
+- The lane paths into the slices: flat setup between levels +39.9 ps (base)
+  and +41.3 ps (ECO) against +1.2 and +11.6 ps in release 1.0.
+- The west inputs' window, at +3.6 ps of hold or more at FF and +32.5 ps of
+  setup or more at SS on both revisions.
+- Repeatability: the first differing stage of two clones was global
+  placement's object order, which follows heap addresses. With address
+  randomization off, two clones at paths of equal length build byte-equal
+  slices through the clock tree (record *Release 1.1*).
+- The trial ECO estimates the ECO stage and passes on every level.
+- The top's detailed route converges at its 8th iteration, with the south
+  strip's strap pairs blocked.
+- Four more mutant survivors are caught; the other twelve can change no
+  output that the specification fixes (design review, DR-40).
 
 Open:
 
-- Margins are thin in places, though every figure passes: hold at FF on
-  the top's west inputs is +1.7 ps in the base and +1.4 ps in the ECO
-  revision, setup at SS in the base top is +8.5 ps (under the +10 ps aimed
-  at), and flat setup at SS in the base is +1.2 ps on a path from the top
-  into `u_slice2`. The flow is not bit-reproducible from one clone to the
-  next, so a rebuild moves these by a few picoseconds (the base top read
-  +0.2 ps of hold at FF in run 60).
-- The trial ECO checks (the estimate made before the ECO stage existed)
-  still fail on slew (92.9 ps on the classifier, 98.8 ps on the top,
-  against 90 ps) and are kept as listed misses in `signoff/pending`, with
-  their bad case; `make signoff` therefore ends with a non-zero status.
+- Release 1.1 itself: `make signoff` from a fresh clone, comparing with the
+  renewed `runs/signoff.csv`, has not been run. Builds repeat exactly only in
+  checkouts whose paths have the same length as the renewal run's
+  (17 characters), so a release run elsewhere may drift and fail `record`.
+- The classifier's clock repeater (commit 6b7ed26) changes the classifier
+  and, through its views, the top. Its check is described in the record
+  *Release 1.1*. The rows of the classifier, the top and their ECO
+  revisions in `runs/signoff.csv` must be renewed on it before the release
+  run can pass `record`.
 - The interface reading found five places where the frozen RTL departs from
-  the requirements or the plan (DR-27 to DR-31 in the design review), among
-  them the report merge accepting transfers while in reset. They are not
-  fixed.
+  the requirements or the plan (DR-27 to DR-31 in the design review). DR-27
+  and DR-29 are planned as an ECO on the release 1.1 databases.
 - The SDC sets no clock-path transition limit, so no clock-slew script of
   the project's own is run; the clock-pin slew is `signoff`'s `clocks`
   check. Static IR per rail and the AGC latency bound are `signoff`'s own
@@ -131,7 +119,7 @@ project's sign-off and the only judge of a pass.
 |---|---|
 | `bash .ci/run` | the test command: installs pytest and runs `make ci` |
 | `make ci` | model tests, `signoff --only lock,design,bench`, mutants and coverage on every level, `dfs_slice` through global placement with its checks, `signoff --early` on every level, the floorplan check and its bad case |
-| `make signoff` | both revisions of every level from the sources to GDS, `signoff` on all six configurations (partitions first), then the project's own checks on both revisions with their bad inputs; a summary in `build/signoff_make/summary.txt` |
+| `make signoff` | both revisions of every level from the sources to GDS, `signoff` on all six configurations (partitions first, each compared with `runs/signoff.csv`), then the project's own checks on both revisions with their bad inputs; a summary in `build/signoff_make/summary.txt`. `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` instead |
 | `make eco-partitions`, `make eco-dfs_top` | the ECO revision on the base's final databases (`build/<level>_eco/`) |
 | `make handoff` | the hand-off views of both revisions of every level, from their final databases and sign-off reports (`build/handoff/`) |
 | `make final LEVEL=dfs_slice` | a partition to GDS (`dfs_classifier` likewise); `make final-image` draws it |
