@@ -493,7 +493,9 @@ record *Release 1.1* in runs/ gives the figures of each.
        over the ECO's 90 ps limit on a tree the ECO must leave unchanged.
      - Loads of a partition's port buffer beyond 80 um get a repeater
        halfway to them (the classifier; the slice's root is 70 um away).
-     - COVER41
+     - ``make final`` and ``eco-dfs_classifier`` on commit 6b7ed26 with
+       their sign-off runs: both PASS, worst transition 88.3 ps in the ECO
+       revision (record *Release 1.1*)
 
 Mutants that can change no specified output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

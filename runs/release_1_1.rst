@@ -223,12 +223,55 @@ slice 91 and classifier 23. The tests for slice 15 and 29 came after it
 (commit da46d44); ``signoff run --only bench,mutants`` on that bench caught
 28 of 30 at the slice, with the top unchanged.
 
+The repeater, checked
+---------------------
+
+``make final LEVEL=dfs_classifier`` and ``make eco-dfs_classifier`` on
+commit 6b7ed26, in a fresh clone at an 18-character path, then
+``signoff run --record`` on both revisions::
+
+   cts_post: 1 loads of core_clk beyond 80 um on a repeater
+   SIGNOFF PASS dfs_classifier: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dfs_classifier_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   slew/func/SS 0 pins over; worst _24942_/A 0.0883 ns (at most 0.09)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - ``dfs_classifier``
+     - ``dfs_classifier_eco``
+   * - setup WNS at SS, hold WNS at FF (ps)
+     - +67.6, +7.8
+     - +67.5, +5.2 at 10 ps
+   * - worst transition (ps)
+     - 104.5
+     - 88.3
+   * - port registers around their mean (ps), limit 47.05
+     - 36.6
+     - 37.0
+   * - ECO cells added or resized, moved
+     - -
+     - 115 added, 4 resized (0.408%), 1 moved (0.003%)
+
+The repeater drives only the root's branch, so it delays that branch
+against the one left on the port buffer, and the port registers' spread
+rose from 19.3 to 36.6 ps. It still passes. Putting every load of the port
+buffer behind the repeater would keep the tree's balance, and was not tried.
+These two runs' rows replace runs 69 and 71 in ``runs/signoff.csv``.
+
 Not done
 --------
 
 - The release run itself, ``make signoff`` comparing with the renewed
   ``runs/signoff.csv``, was not run.
-- The repeater fix was checked on one classifier build only (last section);
-  the top and its ECO revision were not rebuilt on it, so their rows in
-  ``runs/signoff.csv`` come from runs 72 and 73, on the classifier without
-  the repeater.
+- The top and its ECO revision were not rebuilt on the classifier with the
+  repeater, so their rows in ``runs/signoff.csv`` come from runs 72 and 73.
+- The classifier's rows come from a clone at an 18-character path and the
+  slice's from one at 17 characters, so no single checkout repeats both
+  exactly. A flow that reaches its checkout through a link of fixed length,
+  with a fixed environment, would remove the condition on the path; it was
+  tried on the slice from placement to global route only, and is not
+  committed.
+- The slice of run 68 against the second build of its commit was compared
+  through the tree stage and the global route only.

@@ -7,18 +7,18 @@ dfs_classifier,bench_bin_latency_cycles,3
 dfs_classifier,bench_lookback_depth,8
 dfs_classifier,bench_readout_cycles,64
 dfs_classifier,bench_readout_start_cycles,5
-dfs_classifier,cell_area_um2,3691.15
+dfs_classifier,cell_area_um2,3694.86
 dfs_classifier,core_area_um2,7421.8
 dfs_classifier,die_area_um2,7888.32
 dfs_classifier,excepted_endpoints,0
 dfs_classifier,exceptions,2
-dfs_classifier,hold_slack_ns,0.006833
+dfs_classifier,hold_slack_ns,0.007789
 dfs_classifier,period_ns,0.941
-dfs_classifier,power_mw,14.9853
-dfs_classifier,setup_slack_ns,0.063915
+dfs_classifier,power_mw,14.9905
+dfs_classifier,setup_slack_ns,0.067551
 dfs_classifier,synth_cells,25394
 dfs_classifier,timed_endpoints,13840
-dfs_classifier,wire_length_um,166329
+dfs_classifier,wire_length_um,166377
 dfs_classifier_eco,bench_accept_interval_cycles,4
 dfs_classifier_eco,bench_accept_interval_one_bank_cycles,1
 dfs_classifier_eco,bench_agc_latency_cycles,6
@@ -27,20 +27,20 @@ dfs_classifier_eco,bench_bin_latency_cycles,3
 dfs_classifier_eco,bench_lookback_depth,8
 dfs_classifier_eco,bench_readout_cycles,64
 dfs_classifier_eco,bench_readout_start_cycles,5
-dfs_classifier_eco,cell_area_um2,3703.68
+dfs_classifier_eco,cell_area_um2,3707.88
 dfs_classifier_eco,core_area_um2,7421.8
 dfs_classifier_eco,die_area_um2,7888.32
-dfs_classifier_eco,eco_added_resized_pct,0.36771
-dfs_classifier_eco,eco_moved_pct,0
+dfs_classifier_eco,eco_added_resized_pct,0.408317
+dfs_classifier_eco,eco_moved_pct,0.00343124
 dfs_classifier_eco,excepted_endpoints,0
 dfs_classifier_eco,exceptions,2
-dfs_classifier_eco,hold_slack_ns,0.005093
+dfs_classifier_eco,hold_slack_ns,0.005176
 dfs_classifier_eco,period_ns,0.941
-dfs_classifier_eco,power_mw,14.9861
-dfs_classifier_eco,setup_slack_ns,0.061065
-dfs_classifier_eco,synth_cells,29099
+dfs_classifier_eco,power_mw,14.9905
+dfs_classifier_eco,setup_slack_ns,0.067525
+dfs_classifier_eco,synth_cells,29144
 dfs_classifier_eco,timed_endpoints,13840
-dfs_classifier_eco,wire_length_um,166403
+dfs_classifier_eco,wire_length_um,166461
 dfs_slice,bench_accept_interval_cycles,4
 dfs_slice,bench_accept_interval_one_bank_cycles,1
 dfs_slice,bench_agc_latency_cycles,6

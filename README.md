@@ -50,7 +50,10 @@ In runs 68 to 73 every project check passed, the trial ECOs and flat timing
 at its new margins included, and `lock` passed with the locked limits beside
 the clone. The one failure is the classifier's clock wire from its pin to
 its tree root (105 um), which the ECO may not repair. Commit 6b7ed26 puts a
-repeater on it; see *Open* for what has been checked of it.
+repeater on it. A build of the classifier on that commit, base and ECO, gave
+SIGNOFF PASS on both (worst transition 88.3 ps in the ECO revision, port
+registers within 37.0 ps of their mean against 19.3 ps before), and its
+figures replace runs 69 and 71 in `runs/signoff.csv`.
 
 | target | specification | release 1.0, base / ECO (runs 62 to 67) | runs 68 to 73, base / ECO |
 |---|---|---|---|
@@ -88,6 +91,8 @@ Closed:
   strip's strap pairs blocked.
 - Four more mutant survivors are caught; the other twelve can change no
   output that the specification fixes (design review, DR-40).
+- The test command (`bash .ci/run`, with an empty home folder) passes on
+  commit 1eafbc8.
 
 Open:
 
@@ -95,11 +100,13 @@ Open:
   renewed `runs/signoff.csv`, has not been run. Builds repeat exactly only in
   checkouts whose paths have the same length as the renewal run's
   (17 characters), so a release run elsewhere may drift and fail `record`.
-- The classifier's clock repeater (commit 6b7ed26) changes the classifier
-  and, through its views, the top. Its check is described in the record
-  *Release 1.1*. The rows of the classifier, the top and their ECO
-  revisions in `runs/signoff.csv` must be renewed on it before the release
-  run can pass `record`.
+- The classifier's clock repeater (commit 6b7ed26) changes the top through
+  the classifier's views, and the top was not rebuilt on it, so the top's
+  rows in `runs/signoff.csv` (runs 72 and 73) may not hold in the release
+  run. The classifier's rows come from a clone at an 18-character path, the
+  slice's from 17, so no one checkout repeats both exactly.
+- The repeater drives only the root's branch of the classifier's tree, and
+  the port registers' spread rose from 19.3 to 36.6 ps (limit 47.05 ps).
 - The interface reading found five places where the frozen RTL departs from
   the requirements or the plan (DR-27 to DR-31 in the design review). DR-27
   and DR-29 are planned as an ECO on the release 1.1 databases.
