@@ -447,8 +447,8 @@ record *Release 1.1* in runs/ gives the figures of each.
        record setting in its environment, and repeats exactly in
        checkouts whose paths have the same length.
      - two clones of 68d4863 byte-equal through the tree stage; run 68
-       and another build of its commit byte-equal through ``4_cts``
-       (record *Release 1.1*)
+       and another build of its commit byte-equal in the routed database
+       and equal GDS (record *Release 1.1*)
    * - DR-37
      - medium
      - ``make signoff`` ran every sign-off with ``--record``, so ``record``

@@ -86,10 +86,23 @@ Every flow run that writes a database now runs with address randomization
 off and without ``SIGNOFF_RECORD`` and ``OLDPWD`` in its environment. Two
 fresh clones of commit 68d4863 at paths of 17 characters gave byte-equal
 files through the tree stage. The slice of run 68 and a build of the same
-commit by ``make final LEVEL=dfs_slice`` in another 17-character clone are
-byte-equal through ``4_cts``. Their global-route databases are equal in
-content but 20 bytes apart in size, in the pin access lists; that build's
-detailed route is compared in the last section.
+commit by ``make final LEVEL=dfs_slice`` in another 17-character clone, run
+at a lower priority beside it, are byte-equal through ``4_cts`` and again
+from the detailed route on: ``5_2_route.odb``, ``6_final.odb``, the DEF and
+the netlist are byte-equal, the SPEF differs only in its date line, and
+``strmcmp`` finds the GDS files equal (their bytes differ in the library's
+time stamps). The global-route databases between are equal in content but
+20 bytes apart in size, in the pin access lists, which the detailed route
+does not carry.
+
+``signoff run signoff/dfs_slice.toml`` on that second build, comparing with
+the renewed ``runs/signoff.csv``, applied ``record`` and passed::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS dfs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equalled run 68's (setup 0.015228 ns, hold 0.006124 ns, cell
+area 4705.6 um2).
 
 Results
 -------
@@ -273,5 +286,3 @@ Not done
   with a fixed environment, would remove the condition on the path; it was
   tried on the slice from placement to global route only, and is not
   committed.
-- The slice of run 68 against the second build of its commit was compared
-  through the tree stage and the global route only.

@@ -84,8 +84,11 @@ Closed:
   setup or more at SS on both revisions.
 - Repeatability: the first differing stage of two clones was global
   placement's object order, which follows heap addresses. With address
-  randomization off, two clones at paths of equal length build byte-equal
-  slices through the clock tree (record *Release 1.1*).
+  randomization off, two clones at paths of equal length build the same
+  slice: run 68's routed database, DEF and netlist are byte-equal to a second
+  build's, and its GDS equal by `strmcmp`. `signoff` on that second build,
+  comparing with the renewed `runs/signoff.csv`, gave SIGNOFF PASS with
+  `record` applied (record *Release 1.1*).
 - The trial ECO estimates the ECO stage and passes on every level.
 - The top's detailed route converges at its 8th iteration, with the south
   strip's strap pairs blocked.
