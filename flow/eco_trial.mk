@@ -22,7 +22,7 @@ ECO_TRIAL_HOLD_MARGIN ?= $(if $(ECO_TRIAL_TOP),$(TOP_POST_ROUTE_HOLD_MARGIN),$(P
 ECO_TRIAL_SETUP_HELD = $(if $(ECO_TRIAL_TOP),scan_en)
 ECO_TRIAL_PORT_BUFFERS = $(if $(ECO_TRIAL_TOP),1,0)
 
-.PHONY: eco-trial eco-trial-check eco-trial-bad
+.PHONY: eco-trial eco-trial-session eco-trial-check eco-trial-bad
 
 # the stage's slew, setup and hold repair on a routed database, without the route
 eco-trial:
@@ -33,6 +33,30 @@ eco-trial:
 	mkdir -p $(ECO_TRIAL_OUT)
 	rm -f $(ECO_TRIAL_OUT)/report.txt $(ECO_TRIAL_OUT)/changes.txt
 	$(if $(ECO_TRIAL_FAST_LIBS),$(MAKE) --no-print-directory -f Makefile LEVEL=$(LEVEL) BUILD=$(ECO_TRIAL_OUT) $(ECO_TRIAL_FAST_LIBS))
+	: > $(ECO_TRIAL_OUT)/tree_nets.txt
+	done=0; \
+	for attempt in $$(seq 1 $$(($(POST_ROUTE_TREE_RETRIES) + 1))); do \
+	  stem=eco_trial$$(test $$attempt = 1 || echo _$$attempt); \
+	  if $(MAKE) --no-print-directory -f Makefile eco-trial-session LEVEL=$(LEVEL) ODB=$(ODB) SPEF=$(SPEF) \
+	      ECO_TRIAL_OUT=$(ECO_TRIAL_OUT) ECO_TRIAL_STEM=$$stem \
+	      $$(test -s $(ECO_TRIAL_OUT)/tree_nets.txt && echo ECO_TRIAL_TREE_NETS=$(abspath $(ECO_TRIAL_OUT))/tree_nets.txt); then \
+	    done=1; \
+	    break; \
+	  fi; \
+	  log=$(ECO_TRIAL_OUT)/logs/asap7/$(LEVEL)/base/$$stem.log; \
+	  test -f $$log || { echo "eco-trial: session $$attempt failed and left no log $$log"; exit 1; }; \
+	  tree_stop=$$(sed -n "s/^\[ERROR RSZ-0074\] .* and net '\([^']*\)' .*/\1/p" $$log); \
+	  test -n "$$tree_stop" || { echo "eco-trial: session $$attempt failed, not on RSZ-0074"; exit 1; }; \
+	  new_nets=$$(echo "$$tree_stop" | grep -vxF -f $(ECO_TRIAL_OUT)/tree_nets.txt; test $$? -le 1); \
+	  echo "eco-trial: session $$attempt stopped with RSZ-0074 on" $$tree_stop; \
+	  test -n "$$new_nets" || { echo "eco-trial: RSZ-0074 again on a net already kept out of the repair"; exit 1; }; \
+	  echo "$$new_nets" >> $(ECO_TRIAL_OUT)/tree_nets.txt; \
+	done; \
+	test $$done = 1
+	test -s $(ECO_TRIAL_OUT)/report.txt
+
+# one session of the trial; a later one names the nets that stopped earlier ones
+eco-trial-session:
 	env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 		DESIGN_CONFIG=$(abspath $(ECO_TRIAL_CONFIG)) WORK_HOME=$(abspath $(ECO_TRIAL_OUT)) \
 		DFS_BUILD=$(abspath $(ECO_TRIAL_OUT)) DFS_VIEWS=$(abspath $(ECO_TRIAL_VIEWS)) NUM_CORES=$(ECO_TRIAL_CORES) \
@@ -43,8 +67,8 @@ eco-trial:
 		POST_ROUTE_HOLD_MARGIN=$(ECO_TRIAL_HOLD_MARGIN) POST_ROUTE_SETUP_HELD=$(ECO_TRIAL_SETUP_HELD) \
 		POST_ROUTE_PORT_BUFFERS=$(ECO_TRIAL_PORT_BUFFERS) \
 		ECO_REPORT=$(abspath $(ECO_TRIAL_OUT))/report.txt ECO_CHANGES=$(abspath $(ECO_TRIAL_OUT))/changes.txt \
-		run RUN_SCRIPT=$(abspath flow/scripts/eco_trial.tcl) RUN_LOG_NAME_STEM=eco_trial
-	test -s $(ECO_TRIAL_OUT)/report.txt
+		$(if $(ECO_TRIAL_TREE_NETS),POST_ROUTE_TREE_NETS=$(ECO_TRIAL_TREE_NETS)) \
+		run RUN_SCRIPT=$(abspath flow/scripts/eco_trial.tcl) RUN_LOG_NAME_STEM=$(ECO_TRIAL_STEM)
 
 # the report against the ECO's limits
 eco-trial-check:

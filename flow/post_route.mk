@@ -35,6 +35,11 @@ POST_ROUTE_ROUNDS ?= 2
 # new net is named, one last session destroys every signal wire.
 POST_ROUTE_ACCESS_RETRIES ?= 2
 
+# A repair that stops on a net whose global route misses a pin (RSZ-0074) is
+# started again from the round's input database in a fresh session, with the
+# named nets kept out of the repair, up to this many times.
+POST_ROUTE_TREE_RETRIES ?= 3
+
 # whether a round left no violation after extraction
 POST_ROUTE_CLEAN = awk '$$1 ~ /^(setup|hold|slew)_violations_after$$/ { seen++; if ($$2 !~ /^[0-9]+$$/ || $$2 > 0) left = 1 } \
 	END { exit (seen != 3 || left) }'
@@ -98,20 +103,36 @@ post-route-round:
 	$(if $(ROUND_FAST_LIBS),$(MAKE) --no-print-directory -f Makefile LEVEL=$(LEVEL) BUILD=$(ROUND_BUILD) $(ROUND_FAST_LIBS))
 	$(if $(ROUND_SPEF),,$(ROUND_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_3_post_route_extract)
 	: > $(ROUND_BUILD)/access_nets.txt
-	reroute_all=0; routed=0; \
-	for attempt in $$(seq 1 $$(($(POST_ROUTE_ACCESS_RETRIES) + 2))); do \
+	: > $(ROUND_BUILD)/tree_nets.txt
+	reroute_all=0; routed=0; access_attempt=0; tree_attempt=0; \
+	for attempt in $$(seq 1 $$(($(POST_ROUTE_ACCESS_RETRIES) + $(POST_ROUTE_TREE_RETRIES) + 2))); do \
 	  rm -f $(ROUND_BUILD)/access_stop.txt; \
-	  if $(ROUND_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/post_route.tcl) \
-	      RUN_LOG_NAME_STEM=5_4_post_route$$(test $$attempt = 1 || echo _$$attempt) \
-	      POST_ROUTE_ATTEMPT=$$attempt POST_ROUTE_REROUTE_ALL=$$reroute_all; then \
+	  stem=5_4_post_route$$(test $$attempt = 1 || echo _$$attempt); \
+	  if $(ROUND_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/post_route.tcl) RUN_LOG_NAME_STEM=$$stem \
+	      POST_ROUTE_ATTEMPT=$$attempt POST_ROUTE_REROUTE_ALL=$$reroute_all \
+	      $$(test -s $(ROUND_BUILD)/tree_nets.txt && echo POST_ROUTE_TREE_NETS=$(abspath $(ROUND_BUILD))/tree_nets.txt); then \
 	    routed=1; \
 	    break; \
 	  fi; \
-	  test -s $(ROUND_BUILD)/access_stop.txt || { echo "post-route: session $$attempt failed, not on DRT-1231"; exit 1; }; \
+	  log=$(ROUND_BUILD)/logs/asap7/$(LEVEL)/base/$$stem.log; \
+	  test -f $$log || { echo "post-route: session $$attempt failed and left no log $$log"; exit 1; }; \
+	  tree_stop=$$(sed -n "s/^\[ERROR RSZ-0074\] .* and net '\([^']*\)' .*/\1/p" $$log); \
+	  if grep -q 'RSZ-0074' $$log && [ -z "$$tree_stop" ]; then echo "post-route: unparsed RSZ-0074 line in $$log"; exit 1; fi; \
+	  if [ -n "$$tree_stop" ]; then \
+	    new_nets=$$(echo "$$tree_stop" | grep -vxF -f $(ROUND_BUILD)/tree_nets.txt; test $$? -le 1); \
+	    tree_attempt=$$((tree_attempt + 1)); \
+	    echo "post-route: session $$attempt stopped with RSZ-0074 on" $$tree_stop; \
+	    test -n "$$new_nets" || { echo "post-route: RSZ-0074 again on a net already kept out of the repair"; exit 1; }; \
+	    test $$tree_attempt -le $(POST_ROUTE_TREE_RETRIES) || { echo "post-route: RSZ-0074 after $(POST_ROUTE_TREE_RETRIES) restarts"; exit 1; }; \
+	    echo "$$new_nets" >> $(ROUND_BUILD)/tree_nets.txt; \
+	    continue; \
+	  fi; \
+	  test -s $(ROUND_BUILD)/access_stop.txt || { echo "post-route: session $$attempt failed, not on DRT-1231 or RSZ-0074"; exit 1; }; \
 	  test $$reroute_all = 0 || { echo "post-route: DRT-1231 with every signal wire destroyed"; exit 1; }; \
+	  access_attempt=$$((access_attempt + 1)); \
 	  new_nets=$$(grep -vxF -f $(ROUND_BUILD)/access_nets.txt $(ROUND_BUILD)/access_stop.txt; test $$? -le 1); \
 	  echo "post-route: session $$attempt stopped with DRT-1231 on" $$(cat $(ROUND_BUILD)/access_stop.txt); \
-	  if [ -n "$$new_nets" ] && [ $$attempt -le $(POST_ROUTE_ACCESS_RETRIES) ]; then \
+	  if [ -n "$$new_nets" ] && [ $$access_attempt -le $(POST_ROUTE_ACCESS_RETRIES) ]; then \
 	    echo "$$new_nets" >> $(ROUND_BUILD)/access_nets.txt; \
 	  else \
 	    reroute_all=1; \

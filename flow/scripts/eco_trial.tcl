@@ -56,6 +56,20 @@ set unrouted_nets {}
 foreach {line name} [regexp -all -inline {EST-0026\] Missing route to pin \S+ in net (\S+)\.} $estimate_log] {
   dict set unrouted_nets $name 1
 }
+# nets on which the repair stopped an earlier session (RSZ-0074), as in the stage
+if { [info exists ::env(POST_ROUTE_TREE_NETS)] && $::env(POST_ROUTE_TREE_NETS) ne "" } {
+  set file [open $::env(POST_ROUTE_TREE_NETS)]
+  foreach name [split [read $file] "\n"] {
+    if { $name eq "" } {
+      continue
+    }
+    if { [$block findNet $name] eq "NULL" } {
+      error "eco_trial: RSZ-0074 net $name is not in this block"
+    }
+    dict set unrouted_nets $name 1
+  }
+  close $file
+}
 foreach name [dict keys $unrouted_nets] {
   set_dont_touch [get_nets $name]
 }

@@ -97,6 +97,24 @@ set unrouted_nets {}
 foreach {line name} [regexp -all -inline {EST-0026\] Missing route to pin \S+ in net (\S+)\.} $estimate_log] {
   dict set unrouted_nets $name 1
 }
+# The estimator does not always warn: on the top's ECO revision of one build,
+# repair_design stopped with RSZ-0074 on net8850 (a global route to 13 of its
+# 14 pins) with no EST-0026 before it. The round then starts again in a fresh
+# session with the nets that stopped earlier sessions named in
+# POST_ROUTE_TREE_NETS, which is set only then.
+if { [info exists ::env(POST_ROUTE_TREE_NETS)] && $::env(POST_ROUTE_TREE_NETS) ne "" } {
+  set file [open $::env(POST_ROUTE_TREE_NETS)]
+  foreach name [split [read $file] "\n"] {
+    if { $name eq "" } {
+      continue
+    }
+    if { [$block findNet $name] eq "NULL" } {
+      error "post_route: RSZ-0074 net $name is not in this block"
+    }
+    dict set unrouted_nets $name 1
+  }
+  close $file
+}
 foreach name [dict keys $unrouted_nets] {
   set_dont_touch [get_nets $name]
 }
