@@ -496,6 +496,21 @@ record *Release 1.1* in runs/ gives the figures of each.
      - ``make final`` and ``eco-dfs_classifier`` on commit 6b7ed26 with
        their sign-off runs: both PASS, worst transition 88.3 ps in the ECO
        revision (record *Release 1.1*)
+   * - DR-42
+     - medium
+     - With the classifier's repeater, the top's ECO round stopped in
+       ``repair_design`` with RSZ-0074 on ``net8850`` (driver
+       ``place8852/Y``), whose incremental global route reached 13 of its
+       14 pins, with no EST-0026 warning to hold it first. The trial ECO of
+       the top stopped on the same net (the renewal's ``make signoff``,
+       runs 74 to 79).
+     - A session of the post-route stage or of the trial ECO that stops on
+       RSZ-0074 starts again from its input database, with the named nets
+       kept out of the repair as EST-0026 nets already were, up to three
+       times (commit f088ecc).
+     - the top's ECO revision of run 79 (second session of round 1 passed,
+       ``net8850`` held) and ``eco-trial-dfs_top`` on the same databases
+       (2.253%, 80.9 ps)
 
 Mutants that can change no specified output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -827,6 +827,72 @@ the top.
      - - / 12,233
      - 380 x 190
      - *Release 1.1*
+   * - 74
+     - ``dfs_slice``, clone of d544628 at an 18-character path, ``make signoff SIGNOFF_RECORD=--record``; SIGNOFF PASS
+     - final
+     - +15.9 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0
+     - 30,284 / 35,945
+     - 72.576 x 166
+     - *Release 1.1*
+   * - 75
+     - ``dfs_classifier``, same ``make signoff``, stages kept from the clone's build of 6b7ed26 (same inputs); SIGNOFF PASS
+     - final
+     - +67.6 (sign-off)
+     - 0
+     - +7.8 at FF (sign-off)
+     - 0
+     - 0
+     - 25,394 / 29,144
+     - 47.52 x 166
+     - *Release 1.1*
+   * - 76
+     - ``dfs_top``, same ``make signoff``, on runs 74 and 75: detailed route converged at its 7th iteration; SIGNOFF PASS
+     - final
+     - +13.3 (sign-off)
+     - 0
+     - +6.3 at FF (sign-off)
+     - 0
+     - 0
+     - 5,236 / 12,115
+     - 380 x 190
+     - *Release 1.1*
+   * - 77
+     - ``dfs_slice_eco``, same ``make signoff``, on run 74 (31 added); SIGNOFF PASS
+     - ECO
+     - +16.1 (sign-off)
+     - 0
+     - +4.6 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 35,976
+     - 72.576 x 166
+     - *Release 1.1*
+   * - 78
+     - ``dfs_classifier_eco``, same ``make signoff``, on run 75 (115 added, 4 resized, 1 moved); SIGNOFF PASS
+     - ECO
+     - +67.5 (sign-off)
+     - 0
+     - +5.2 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 29,259
+     - 47.52 x 166
+     - *Release 1.1*
+   * - 79
+     - ``dfs_top_eco``, ``make eco-dfs_top`` at f088ecc on a copy of runs 76 to 78 (the renewal's own stopped on RSZ-0074; 282 added, 21 resized, 3 moved); SIGNOFF PASS
+     - ECO
+     - +12.2 (sign-off)
+     - 0
+     - +7.8 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 12,397
+     - 380 x 190
+     - *Release 1.1*
 
 At the top the flow SDC leaves ``scan_en`` free, so that shift paths get hold
 repair, and times it against a full period; sign-off holds it by case
@@ -845,7 +911,9 @@ fresh clone with an empty build folder; run 54 is a trial on its
 partitions. Run 55 is the ECO revision of run 54's top. Runs 56 to 61 and
 62 to 67 are ``make signoff`` from fresh clones for release 1.0, each
 configuration's figures from its ``signoff`` run. Runs 68 to 73 are the
-``make signoff`` that renewed ``runs/signoff.csv`` for release 1.1.
+``make signoff`` that renewed ``runs/signoff.csv`` for release 1.1, and
+runs 74 to 79 the renewal again on the classifier's clock repeater, from
+one clone.
 
 Runs 1 to 6 were made while the RTL was still changing, and their databases
 are gone; their figures are taken from the reports of those runs. Runs 7 to 9

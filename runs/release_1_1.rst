@@ -273,16 +273,124 @@ rose from 19.3 to 36.6 ps. It still passes. Putting every load of the port
 buffer behind the repeater would keep the tree's balance, and was not tried.
 These two runs' rows replace runs 69 and 71 in ``runs/signoff.csv``.
 
+Runs 74 to 79: the record renewed on the repeater
+-------------------------------------------------
+
+The rows of ``runs/signoff.csv`` after runs 68 to 73 came from three builds:
+the slice's from run 68, the classifier's from the repeater's check (a clone
+at an 18-character path) and the top's from runs 72 and 73, built without
+the repeater. No checkout could repeat all of them. Runs 74 to 79 renewed
+every row from one clone at an 18-character path, the one of the repeater's
+check, brought to commit d544628, whose build inputs equal 6b7ed26's:
+``make signoff SIGNOFF_RECORD=--record`` from 22:53 to 01:56. The
+classifier's stages were kept from that clone's earlier build (inputs
+unchanged) and judged again; every other level was built.
+
+A third clone at an 18-character path built the classifier again with
+``make final LEVEL=dfs_classifier`` beside the renewal. It was byte-equal
+to the kept build through ``4_cts``; the DEF and the netlist of the final
+stage were byte-equal and the SPEF differed only in its date line. The
+databases from global route on differed (``5_1_grt.odb`` by 16 bytes in
+size, ``6_final.odb`` in 32 bytes at equal size); what those bytes hold was
+not read.
+
+The top's ECO revision stopped in its first round, 0.5 min in::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place8852/Y' and net 'net8850' at grid (199215, 182115): found route to 13 pins, expected 14
+   post-route: session 1 failed, not on DRT-1231
+
+The estimator had not warned about the net (no EST-0026), so the stage had
+not held it. Commit f088ecc starts such a session again from its input
+database with the named net kept out of the repair, in the post-route stage
+and in the trial ECO (DR-42). ``make eco-dfs_top`` at f088ecc, on a copy of
+the renewal's build folder in another 18-character clone, then built run
+79::
+
+   post-route: session 1 stopped with RSZ-0074 on net8850
+   2 round(s)
+   added           282    2.328
+   resized          21    0.173
+   moved             3    0.025
+   of 12115 logic cells, 0 routing markers and 0 antenna nets after the last round
+
+The trial ECO of the top on the same databases stopped and started again the
+same way, and passed: 253 added and 20 resized (2.253%), 3 moved, worst data
+transition 80.9 ps. Run 79's row in ``runs/signoff.csv`` was recorded by
+``signoff run --record --only`` with the 14 checks that give the recorded
+figures (all 14 passed); the other rows by the renewal's own sign-off runs.
+A full ``signoff run`` of run 79 later gave SIGNOFF PASS (31 passed; not
+applicable: antenna, rebuilt, faults).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - ``dfs_slice`` (74)
+     - ``dfs_classifier`` (75)
+     - ``dfs_top`` (76)
+     - ``dfs_slice_eco`` (77)
+     - ``dfs_classifier_eco`` (78)
+     - ``dfs_top_eco`` (79)
+   * - verdict
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - setup WNS at SS, func (ps)
+     - +15.9
+     - +67.6
+     - +13.3
+     - +16.1
+     - +67.5
+     - +12.2
+   * - hold WNS at FF (ps), uncertainty
+     - +6.1, 5 ps
+     - +7.8, 5 ps
+     - +6.3, 5 ps
+     - +4.6, 10 ps
+     - +5.2, 10 ps
+     - +7.8, 10 ps
+   * - west inputs, hold at FF and setup at SS (ps)
+     - -
+     - -
+     - +6.3 (``fe_q[65]``), +22.4 (``fe_q[75]``)
+     - -
+     - -
+     - +7.8 (``fe_q[86]``), +15.1 (``fe_i[69]``)
+   * - worst transition (ps), limit
+     - 89.7, 120
+     - 104.5, 120
+     - 93.1, 120
+     - 85.3, 90
+     - 88.3, 90
+     - 85.2, 90
+   * - ECO cells added or resized, moved
+     - -
+     - -
+     - -
+     - 31 added (0.086%), 0 moved
+     - 115 added, 4 resized (0.408%), 1 moved (0.003%)
+     - 282 added, 21 resized (2.501%), 3 moved (0.025%)
+
+Flat timing (``make flat-timing`` in the renewal, and ``make
+eco-flat-timing`` on run 79 with runs 77 and 78), paths between
+registers: base setup at SS +15.2 ps (top to ``u_slice1``, also the worst
+between levels), hold at FF +6.1 ps (inside ``u_slice0``; +19.9 ps between
+levels); ECO setup +14.6 ps (top to ``u_slice1``), hold +4.6 ps at 10 ps
+(inside ``u_slice0``; +18.9 ps between levels).
+
 Not done
 --------
 
-- The release run itself, ``make signoff`` comparing with the renewed
-  ``runs/signoff.csv``, was not run.
-- The top and its ECO revision were not rebuilt on the classifier with the
-  repeater, so their rows in ``runs/signoff.csv`` come from runs 72 and 73.
-- The classifier's rows come from a clone at an 18-character path and the
-  slice's from one at 17 characters, so no single checkout repeats both
-  exactly. A flow that reaches its checkout through a link of fixed length,
-  with a fixed environment, would remove the condition on the path; it was
-  tried on the slice from placement to global route only, and is not
-  committed.
+- The release run itself, ``make signoff`` from a fresh clone of commit
+  195c418 (the renewed record) comparing with ``runs/signoff.csv``, was
+  started but has not ended in this record.
+- Builds repeat exactly only in checkouts whose paths have the same length
+  as the renewal's (18 characters). A flow that reaches its checkout through
+  a link of fixed length, with a fixed environment, would remove the
+  condition on the path; it was tried on the slice from placement to global
+  route only, and is not committed.
+- The repeater drives only the root's branch of the classifier's tree, and
+  the port registers' spread is 36.6 ps (limit 47.05 ps).

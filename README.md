@@ -28,70 +28,66 @@ SIGNOFF PASS on all six, but the ECO revision's flat setup missed by 0.2 ps
 rebuild is not signed off by the project's own definition. Its lines are
 quoted in the record *Release 1.0*.
 
-Release 1.1 is not made yet. It removes the causes of those margins without
-an RTL change (record *Release 1.1*): hold budgets on the partition inputs
-that the top drives, so the slices no longer pad the lane paths; a 30 ps
-lead of the west column's clock; hold repair to 6 ps after routing; flow
-runs that repeat exactly; `make signoff` comparing with
-`runs/signoff.csv`; and a trial ECO that runs the ECO stage's repair. Runs
-68 to 73, one `make signoff SIGNOFF_RECORD=--record` from a fresh clone of
-commit dc7d616 (3 h 18 min), renewed `runs/signoff.csv`:
+Release 1.1 is commit 195c418. It removes the causes of those margins
+without an RTL change (record *Release 1.1* in [runs/](runs/index.rst)):
+hold budgets on the partition inputs that the top drives, so the slices no
+longer pad the lane paths; a 30 ps lead of the west column's clock; hold
+repair to 6 ps after routing; a repeater on the classifier's clock wire to
+its tree root; flow runs that repeat exactly; `make signoff` comparing with
+`runs/signoff.csv`; a trial ECO that runs the ECO stage's repair; and a
+restart of a repair session that stops on RSZ-0074.
 
-| configuration | release 1.0 (ed5f4a0) | runs 68 to 73 (dc7d616) |
+`runs/signoff.csv` was renewed by runs 74 to 79 (`make signoff
+SIGNOFF_RECORD=--record` in one clone at an 18-character path, the top's
+ECO revision by `make eco-dfs_top` on that clone's databases). The release
+run, `make signoff` from a fresh clone of 195c418 comparing with that
+record, has not ended in this README.
+
+| configuration | release 1.0 (ed5f4a0) | runs 74 to 79 (d544628 and f088ecc) |
 |---|---|---|
-| `dfs_slice` | SIGNOFF PASS (62) | SIGNOFF PASS (68) |
-| `dfs_classifier` | SIGNOFF PASS (63) | SIGNOFF PASS (69) |
-| `dfs_top` | SIGNOFF PASS (66) | SIGNOFF PASS (72) |
-| `dfs_slice_eco` | SIGNOFF PASS (64) | SIGNOFF PASS (70) |
-| `dfs_classifier_eco` | SIGNOFF PASS (65) | SIGNOFF FAIL (71): electrical, `clkbuf_0_core_clk/A` 92.6 ps against 90 ps |
-| `dfs_top_eco` | SIGNOFF PASS (67) | SIGNOFF FAIL (73): levels, from run 71 alone |
+| `dfs_slice` | SIGNOFF PASS (62) | SIGNOFF PASS (74) |
+| `dfs_classifier` | SIGNOFF PASS (63) | SIGNOFF PASS (75) |
+| `dfs_top` | SIGNOFF PASS (66) | SIGNOFF PASS (76) |
+| `dfs_slice_eco` | SIGNOFF PASS (64) | SIGNOFF PASS (77) |
+| `dfs_classifier_eco` | SIGNOFF PASS (65) | SIGNOFF PASS (78) |
+| `dfs_top_eco` | SIGNOFF PASS (67) | SIGNOFF PASS (79) |
 
-In runs 68 to 73 every project check passed, the trial ECOs and flat timing
-at its new margins included, and `lock` passed with the locked limits beside
-the clone. The one failure is the classifier's clock wire from its pin to
-its tree root (105 um), which the ECO may not repair. Commit 6b7ed26 puts a
-repeater on it. A build of the classifier on that commit, base and ECO, gave
-SIGNOFF PASS on both (worst transition 88.3 ps in the ECO revision, port
-registers within 37.0 ps of their mean against 19.3 ps before), and its
-figures replace runs 69 and 71 in `runs/signoff.csv`.
-
-| target | specification | release 1.0, base / ECO (runs 62 to 67) | runs 68 to 73, base / ECO |
+| target | specification | release 1.0, base / ECO (runs 62 to 67) | runs 74 to 79, base / ECO |
 |---|---|---|---|
-| setup at SS, func, 5% OCV, 28 ps uncertainty (slice, classifier, top) | 941 ps | +15.1, +48.6, +8.5 / +14.8, +49.3, +10.9 ps | +15.2, +63.9, +21.1 / +14.8, +61.1, +16.5 ps |
-| hold at FF, 5 ps (base) and 10 ps (ECO) uncertainty | met | +6.4, +8.2, +1.7 / +3.7, +3.2, +1.4 ps | +6.1, +6.8, +9.1 / +4.9, +5.1, +3.6 ps |
-| west inputs of the top, hold at FF / setup at SS | met | +1.7 / +41.8 ps (base), +1.4 / +20.6 ps (ECO) | +9.1 / +32.5 ps (base), +3.6 / +33.3 ps (ECO) |
-| flat timing, paths between registers, setup at SS / hold at FF | met (the project aims at +10 / +3 ps) | +1.2 / +6.4 ps, +11.6 / +3.2 ps | +15.1 / +6.1 ps, +14.7 / +4.9 ps |
-| data transition | 120 ps (base), 90 ps (ECO) | 94.1, 102.9, 102.9 / 85.3, 85.4, 82.1 ps | 94.1, 102.8, 98.8 / 85.3, 92.6 (clock root), 88.3 ps |
-| ECO cells added or resized, moved | at most 4%, 2% | 0.077%, 0.351%, 2.155%; top moved 0.041% | 0.078%, 0.368%, 1.929%; top moved 0.058% |
-| trial ECO, worst data transition | 90 ps | under 90 (passed), 92.9, 98.8 ps | 85.4, 85.5, 82.1 ps |
-| top detailed route | converged | at its 32nd iteration | at its 8th iteration |
-| hold buffers per level | under 8% of cell area | 6.10%, 5.64%, 5.78% / 6.10%, 5.63%, 5.92% | 5.79%, 5.65%, 5.62% / 5.81%, 5.64%, 5.58% |
-| port registers around their mean, worst corner | 47.05 ps | 18.3, 16.8, 22.1 ps | 18.6, 19.3, 27.4 ps |
+| setup at SS, func, 5% OCV, 28 ps uncertainty (slice, classifier, top) | 941 ps | +15.1, +48.6, +8.5 / +14.8, +49.3, +10.9 ps | +15.9, +67.6, +13.3 / +16.1, +67.5, +12.2 ps |
+| hold at FF, 5 ps (base) and 10 ps (ECO) uncertainty | met | +6.4, +8.2, +1.7 / +3.7, +3.2, +1.4 ps | +6.1, +7.8, +6.3 / +4.6, +5.2, +7.8 ps |
+| west inputs of the top, hold at FF / setup at SS | met (the project aims at +3 / +10 ps) | +1.7 / +41.8 ps (base), +1.4 / +20.6 ps (ECO) | +6.3 / +22.4 ps (base), +7.8 / +15.1 ps (ECO) |
+| flat timing, paths between registers, setup at SS / hold at FF | met (the project aims at +10 / +3 ps) | +1.2 / +6.4 ps, +11.6 / +3.2 ps | +15.2 / +6.1 ps, +14.6 / +4.6 ps |
+| data transition | 120 ps (base), 90 ps (ECO) | 94.1, 102.9, 102.9 / 85.3, 85.4, 82.1 ps | 89.7, 104.5, 93.1 / 85.3, 88.3, 85.2 ps |
+| ECO cells added or resized, moved | at most 4%, 2% | 0.077%, 0.351%, 2.155%; top moved 0.041% | 0.086%, 0.408%, 2.501%; top moved 0.025% |
+| port registers around their mean, worst corner | 47.05 ps | 18.3, 16.8, 22.1 ps | 18.5, 36.6, 17.3 ps |
 | static IR drop, worst rail | 1% per partition, 2% at the top | 0.64%, 0.55%, 1.55% | 0.64%, 0.55%, 1.55% |
-| clock-pin slew at TT | 60 ps | 46.6, 48.8, 21.2 ps | 49.4, 51.4, 20.0 ps |
-| placed cells | about 23,000, 20,000 and 9,000 | 36,148, 29,099, 12,158 | 35,945, 29,099, 12,024 |
 | die area (goals at RTL freeze) | 12,048 / 7,889 / 72,200 um2 | 12,047.6 / 7,888.3 / 72,200 um2 | same outlines |
-| mutants caught (general) | 26 of 30 | 26, 27, 26 | 26, 28, 26 (28 at the slice with the bench at da46d44) |
+| mutants caught (general) | 26 of 30 | 26, 27, 26 | 28, 28, 26 |
 | line and branch coverage | 90% | 99.9% / 99.5%, 99.1% / 98.6%, 99.6% / 99.1% | same |
 | `LOOKBACK_DEPTH`, AGC latency, binning latency, accept interval, readout | 8 to 24, 10, 8, 4, 64 cycles | 8, 6, 3, 4, 64 (testbench `workload`) | same |
+
+Runs 68 to 73 (`make signoff SIGNOFF_RECORD=--record` at dc7d616) are in
+the same record: four of six passed, `dfs_classifier_eco` failed on its
+clock root's transition (92.6 ps against 90 ps) and `dfs_top_eco` on
+`levels` from it, which the repeater fixed.
 
 Closed:
 
 - Release 1.0, from its tag, as above.
-- The lane paths into the slices: flat setup between levels +39.9 ps (base)
-  and +41.3 ps (ECO) against +1.2 and +11.6 ps in release 1.0.
-- The west inputs' window, at +3.6 ps of hold or more at FF and +32.5 ps of
-  setup or more at SS on both revisions.
+- The lane paths into the slices: they are no longer the worst flat paths
+  (+39.9 and +41.3 ps in runs 68 to 73, against +1.2 and +11.6 ps in
+  release 1.0).
+- The west inputs' window, at +6.3 ps of hold or more at FF and +15.1 ps of
+  setup or more at SS on both revisions (runs 76 and 79).
 - Repeatability: the first differing stage of two clones was global
   placement's object order, which follows heap addresses. With address
-  randomization off, two clones at paths of equal length build the same
-  slice: run 68's routed database, DEF and netlist are byte-equal to a second
-  build's, and its GDS equal by `strmcmp`. `signoff` on that second build,
-  comparing with the renewed `runs/signoff.csv`, gave SIGNOFF PASS with
-  `record` applied (record *Release 1.1*).
+  randomization off, clones at paths of equal length build byte-equal
+  routed databases, DEFs and netlists (the slice in record *Release 1.1*,
+  and the slice and classifier of the release run against runs 74 and 75).
 - The trial ECO estimates the ECO stage and passes on every level.
-- The top's detailed route converges at its 8th iteration, with the south
-  strip's strap pairs blocked.
+- The top's detailed route converges at its 7th or 8th iteration, with the
+  south strip's strap pairs blocked.
 - Four more mutant survivors are caught; the other twelve can change no
   output that the specification fixes (design review, DR-40).
 - The test command (`bash .ci/run`, with an empty home folder) passes on
@@ -99,15 +95,10 @@ Closed:
 
 Open:
 
-- Release 1.1 itself: `make signoff` from a fresh clone, comparing with the
-  renewed `runs/signoff.csv`, has not been run. Builds repeat exactly only in
-  checkouts whose paths have the same length as the renewal run's
-  (17 characters), so a release run elsewhere may drift and fail `record`.
-- The classifier's clock repeater (commit 6b7ed26) changes the top through
-  the classifier's views, and the top was not rebuilt on it, so the top's
-  rows in `runs/signoff.csv` (runs 72 and 73) may not hold in the release
-  run. The classifier's rows come from a clone at an 18-character path, the
-  slice's from 17, so no one checkout repeats both exactly.
+- The release run's verdicts (above).
+- Builds repeat exactly only in checkouts whose paths have the same length
+  as the renewal's (18 characters), so a run elsewhere may drift and fail
+  `record`.
 - The repeater drives only the root's branch of the classifier's tree, and
   the port registers' spread rose from 19.3 to 36.6 ps (limit 47.05 ps).
 - The interface reading found five places where the frozen RTL departs from
