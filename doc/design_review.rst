@@ -448,14 +448,17 @@ record *Release 1.1* in runs/ gives the figures of each.
        checkouts whose paths have the same length.
      - two clones of 68d4863 byte-equal through the tree stage; run 68
        and another build of its commit byte-equal in the routed database
-       and equal GDS (record *Release 1.1*)
+       and equal GDS; run 81 and a second build of the classifier on the
+       same machine byte-equal from synthesis to the final database
+       (record *Release 1.1*). Builds on two machines differ (DR-43).
    * - DR-37
      - medium
      - ``make signoff`` ran every sign-off with ``--record``, so ``record``
        never applied and the rebuild's drift was not seen.
      - ``make signoff`` compares with ``runs/signoff.csv``, and
        ``SIGNOFF_RECORD=--record`` renews it as a step of its own.
-     - runs 68 to 73 renewed the file; no comparing run yet
+     - runs 68 to 73 renewed the file; the release run (runs 80 to 85)
+       compared with it and failed ``record`` on the ECO revisions (DR-43)
    * - DR-38
      - low
      - The top's detailed route ended on M3 shorts against the VDD via
@@ -511,6 +514,21 @@ record *Release 1.1* in runs/ gives the figures of each.
      - the top's ECO revision of run 79 (second session of round 1 passed,
        ``net8850`` held) and ``eco-trial-dfs_top`` on the same databases
        (2.253%, 80.9 ps)
+   * - DR-43
+     - medium
+     - The release run on a replaced machine (runs 80 to 85) built every
+       level with other figures than runs 74 to 79 on the machine before,
+       and the ECO rounds then repaired other numbers of cells: 25 against
+       31 at the slice, 129 against 119 at the classifier, 279 against 303
+       at the top. ``record`` allows 2% of each, less than one cell at the
+       slice, so all three ECO revisions failed it. The cause was not
+       found: the earlier machine's databases were gone.
+     - ``runs/signoff.csv`` is renewed from the release run's databases
+       on this machine (commit 4aa9ba4). A release run is only comparable
+       on a machine whose builds equal the record's; open until a release
+       run passes ``record``.
+     - open: ``make signoff`` of 4aa9ba4 on the same machine, started
+       after the renewal, has no result in this review
 
 Mutants that can change no specified output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -893,6 +893,72 @@ the top.
      - - / 12,397
      - 380 x 190
      - *Release 1.1*
+   * - 80
+     - ``dfs_slice``, release run: fresh clone of 45970a0 at an 18-character path on a replaced machine, ``make signoff`` comparing with ``runs/signoff.csv``; SIGNOFF PASS
+     - final
+     - +15.4 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0
+     - 30,284 / 35,945
+     - 72.576 x 166
+     - *Release 1.1*
+   * - 81
+     - ``dfs_classifier``, same ``make signoff``; SIGNOFF PASS
+     - final
+     - +68.7 (sign-off)
+     - 0
+     - +5.4 at FF (sign-off)
+     - 0
+     - 0
+     - 25,394 / 29,143
+     - 47.52 x 166
+     - *Release 1.1*
+   * - 82
+     - ``dfs_top``, same ``make signoff``, on runs 80 and 81: detailed route converged at its 6th iteration; SIGNOFF PASS
+     - final
+     - +22.4 (sign-off)
+     - 0
+     - +6.3 at FF (sign-off)
+     - 0
+     - 0
+     - 5,236 / 12,190
+     - 380 x 190
+     - *Release 1.1*
+   * - 83
+     - ``dfs_slice_eco``, same ``make signoff``, on run 80 (25 added); SIGNOFF FAIL on ``record`` (0.070% against 0.086%)
+     - ECO
+     - +14.9 (sign-off)
+     - 0
+     - +4.8 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 35,970
+     - 72.576 x 166
+     - *Release 1.1*
+   * - 84
+     - ``dfs_classifier_eco``, same ``make signoff``, on run 81 (125 added, 4 resized, 1 moved); SIGNOFF FAIL on ``record`` (0.443% against 0.408%)
+     - ECO
+     - +68.7 (sign-off)
+     - 0
+     - +4.9 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 29,268
+     - 47.52 x 166
+     - *Release 1.1*
+   * - 85
+     - ``dfs_top_eco``, same ``make signoff``, on runs 82 to 84 (246 added, 33 resized, 6 moved); SIGNOFF FAIL on ``record`` (2.289% and 0.049% against 2.501% and 0.025%) and ``levels``
+     - ECO
+     - +16.2 (sign-off)
+     - 0
+     - +6.3 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 12,436
+     - 380 x 190
+     - *Release 1.1*
 
 At the top the flow SDC leaves ``scan_en`` free, so that shift paths get hold
 repair, and times it against a full period; sign-off holds it by case
@@ -913,7 +979,9 @@ partitions. Run 55 is the ECO revision of run 54's top. Runs 56 to 61 and
 configuration's figures from its ``signoff`` run. Runs 68 to 73 are the
 ``make signoff`` that renewed ``runs/signoff.csv`` for release 1.1, and
 runs 74 to 79 the renewal again on the classifier's clock repeater, from
-one clone.
+one clone. Runs 80 to 85 are the release run of release 1.1's build inputs
+(``make signoff`` from a fresh clone of 45970a0) on a replaced machine;
+``runs/signoff.csv`` was then renewed from their databases.
 
 Runs 1 to 6 were made while the RTL was still changing, and their databases
 are gone; their figures are taken from the reports of those runs. Runs 7 to 9
@@ -927,6 +995,6 @@ stages; it was not run through ``signoff``. Runs 12 to 20 are the first full
 pass of every level, recorded in *Back end, first full pass*, and the top's
 global-route congestion of that pass is ``dfs_top_congestion.png``. The
 routed layout pictures ``dfs_slice_final.png`` and
-``dfs_classifier_final.png`` are runs 68 and 69, and ``dfs_top_final.png``
-is run 72. The WNS and hold columns of routed runs are the
+``dfs_classifier_final.png`` are runs 80 and 81, and ``dfs_top_final.png``
+is run 82. The WNS and hold columns of routed runs are the
 flow's own extracted figures; the sign-off figures are in the record.

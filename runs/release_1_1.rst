@@ -381,12 +381,170 @@ between levels), hold at FF +6.1 ps (inside ``u_slice0``; +19.9 ps between
 levels); ECO setup +14.6 ps (top to ``u_slice1``), hold +4.6 ps at 10 ps
 (inside ``u_slice0``; +18.9 ps between levels).
 
+Runs 80 to 85: the release run on a replaced machine
+----------------------------------------------------
+
+The release run started on 195c418 was stopped when its machine was shut
+down, and the machine was replaced (Debian 13.6, AMD EPYC, 15 cores; the
+machine of runs 74 to 79 was not described in this record). The release
+run was then ``make signoff`` from a fresh clone of commit 45970a0, whose
+build inputs equal 195c418's, at an 18-character path, with an empty build
+folder and the locked limits beside it: 03:35 to 08:01 (4 h 26 min), with
+the test command, a second classifier build and the record's renewal
+(below) run beside it at a lower priority. ``make signoff`` ended with
+status 2::
+
+   SIGNOFF PASS dfs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL dfs_slice_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+     fail eco_added_resized_pct: 0.069551, recorded as 0.086243 (within 0.00172)
+   SIGNOFF PASS dfs_classifier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL dfs_classifier_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+     fail eco_added_resized_pct: 0.44264, recorded as 0.40832 (within 0.00817)
+   SIGNOFF PASS dfs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL dfs_top_eco (not signed off): 29 passed; failed: levels, record; not applicable: antenna, rebuilt, faults
+     fail dfs_slice: build/signoff/dfs_slice_eco/report.json says FAIL
+     fail dfs_classifier: build/signoff/dfs_classifier_eco/report.json says FAIL
+     fail eco_added_resized_pct: 2.2888, recorded as 2.501 (within 0.05)
+     fail eco_moved_pct: 0.049221, recorded as 0.024763 (within 0.000495)
+
+Every other step of the 43 in ``build/signoff_make/summary.txt`` passed:
+the partitions' and the top's builds, ECO counts, scan shift and reset
+simulations with their bad cases, layout figures and checks, the three
+trial ECOs and ``eco-trial-bad``, and flat timing on both revisions with
+its two bad cases. ``record`` passed on the three base configurations and
+failed only on the ECO revisions' counts, and ``levels`` failed at the
+ECO top only because the partitions' ECO revisions had failed.
+
+The builds are not those of runs 74 to 79. The slice has the same 35,945
+cells with other figures (setup +15.4 against +15.9 ps, wire 156,173
+against 156,094 um); the classifier has one cell fewer (29,143); the top
+has 12,190 cells against 12,115. Each ECO round then repaired a different
+number of cells: 25 against 31 at the slice, 129 against 119 at the
+classifier, 279 against 303 at the top, and 2% of a count of 25 or 31
+cells is less than one cell. No content difference between the two
+machines' builds could be located, since the databases of runs 74 to 79
+were on the replaced machine. On this machine a second build of the
+classifier (``make final LEVEL=dfs_classifier`` in another fresh
+18-character clone, beside the release run) was byte-equal to run 81 in
+every stage from synthesis to ``6_final.odb``, the DEF and the netlist;
+the SPEF differed only in its date line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - ``dfs_slice`` (80)
+     - ``dfs_classifier`` (81)
+     - ``dfs_top`` (82)
+     - ``dfs_slice_eco`` (83)
+     - ``dfs_classifier_eco`` (84)
+     - ``dfs_top_eco`` (85)
+   * - verdict
+     - PASS
+     - PASS
+     - PASS
+     - FAIL (``record``)
+     - FAIL (``record``)
+     - FAIL (``levels``, ``record``)
+   * - setup WNS at SS, func (ps)
+     - +15.4
+     - +68.7
+     - +22.4
+     - +14.9
+     - +68.7
+     - +16.2
+   * - hold WNS at FF (ps), uncertainty
+     - +6.1, 5 ps
+     - +5.4, 5 ps
+     - +6.3, 5 ps
+     - +4.8, 10 ps
+     - +4.9, 10 ps
+     - +6.3, 10 ps
+   * - west inputs, hold at FF and setup at SS (ps)
+     - -
+     - -
+     - +6.3 (``fe_i[71]``), +23.8 (``fe_q[79]``)
+     - -
+     - -
+     - +6.3 (``fe_i[86]``), +16.2 (``fe_q[60]``)
+   * - worst transition (ps), limit
+     - 102.9, 120
+     - 107.3, 120
+     - 99.5, 120
+     - 85.3, 90
+     - 85.5, 90
+     - 81.6, 90
+   * - port registers around their mean (ps), limit 47.05
+     - 17.7
+     - 35.8
+     - 19.1
+     - 17.3
+     - 36.6
+     - 19.3
+   * - ECO cells added or resized, moved
+     - -
+     - -
+     - -
+     - 25 added (0.070%), 0 moved
+     - 125 added, 4 resized (0.443%), 1 moved (0.003%)
+     - 246 added, 33 resized (2.289%), 6 moved (0.049%)
+   * - static IR drop, worst rail
+     - 0.65%
+     - 0.55%
+     - 1.55%
+     - 0.65%
+     - 0.55%
+     - 1.55%
+
+The west-input margins are the worst func paths from the ``fe_*`` ports in
+``signoff``'s timing tables (``timing/func/FF`` and ``SS``). Mutants caught
+(general draw): 28, 28 and 26 of 30, as in runs 74 to 79; line and branch
+coverage 99.9/99.5%, 99.1/98.6% and 99.6/99.1%.
+
+Flat timing (``make flat-timing`` and ``make eco-flat-timing`` in the
+release run), paths between registers, against the project's +10 ps of
+setup and +3 ps of hold::
+
+   base  func SS setup +15.3 ps (u_slice3 to u_slice3), between levels +21.7 ps (top to u_slice0)
+   base  func FF hold   +5.4 ps (u_classifier), between levels +37.6 ps (top to u_slice2)
+   ECO   func SS setup +14.9 ps (u_slice3 to u_slice3), between levels +36.0 ps (top to u_slice0)
+   ECO   func FF hold   +4.8 ps at 10 ps (u_slice3), between levels +33.7 ps (top to u_slice2)
+
+The top's detailed route converged at its 6th iteration. Its ECO round
+needed no restart (no RSZ-0074) and ended after two rounds with five setup
+endpoints below zero in the flow's own view, which repairs with 40 ps of
+uncertainty at the partitions' clock pins; sign-off reads +16.2 ps. The
+trial ECOs gave 0.070%, 0.432% and 2.051% with 85.3, 85.5 and 81.0 ps of
+data transition.
+
+The record renewed on this machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures moved with the machine, not with a change of the build
+inputs, and no record can be compared across machines whose builds differ.
+``runs/signoff.csv`` was renewed from the release run's databases (commit
+4aa9ba4): ``signoff run --record --only
+size,placement,routing,power,slack,constrained,exceptions,frozen,goals``
+on each of the six configurations, in another clone whose build folder was
+the release run's. These runs judged the same databases and gave the same
+figures as the release run's own sign-off runs. The bench rows and the
+top's bench-derived goals are unchanged (the RTL and the bench are); the
+top's two runs stopped on ``goals`` for want of the bench's figures,
+which they did not run, and were used only for the rows they renewed.
+
+A ``make signoff`` from a fresh clone of 4aa9ba4 at an 18-character path
+was started at 08:01 on the same machine; it is not part of this record.
+
 Not done
 --------
 
-- The release run itself, ``make signoff`` from a fresh clone of commit
-  195c418 (the renewed record) comparing with ``runs/signoff.csv``, was
-  started but has not ended in this record.
+- A release run that passes ``record``: ``make signoff`` from a fresh
+  clone of 4aa9ba4 comparing with the record renewed from runs 80 to 85, on
+  a machine that builds what this one built. Runs 80 to 85 failed
+  ``record`` on the three ECO revisions after the machine was replaced.
+- Builds differ between machines. The cause was not found, since the
+  earlier machine's databases were gone; a record made on one machine
+  cannot be met on another whose builds differ.
 - Builds repeat exactly only in checkouts whose paths have the same length
   as the renewal's (18 characters). A flow that reaches its checkout through
   a link of fixed length, with a fixed environment, would remove the

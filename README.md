@@ -10,7 +10,7 @@ dwell position. The block is built in ASAP7 at 1.0625 GHz (941 ps) with
 OpenROAD-flow-scripts, as a top level with four copies of one hardened slice
 and one hardened classifier-scheduler, 22 SRAMs in all.
 
-![dfs_top routed, run 72](runs/dfs_top_final.png)
+![dfs_top routed, run 82](runs/dfs_top_final.png)
 
 The specification is in [doc/](doc/index.rst): the design plan with its
 floorplan and clocking, the interfaces and registers, the slice units, the
@@ -28,44 +28,51 @@ SIGNOFF PASS on all six, but the ECO revision's flat setup missed by 0.2 ps
 rebuild is not signed off by the project's own definition. Its lines are
 quoted in the record *Release 1.0*.
 
-Release 1.1 is commit 195c418. It removes the causes of those margins
-without an RTL change (record *Release 1.1* in [runs/](runs/index.rst)):
-hold budgets on the partition inputs that the top drives, so the slices no
-longer pad the lane paths; a 30 ps lead of the west column's clock; hold
-repair to 6 ps after routing; a repeater on the classifier's clock wire to
-its tree root; flow runs that repeat exactly; `make signoff` comparing with
+Release 1.1's build inputs are those of commit 195c418 (unchanged up to
+45970a0). It removes the causes of those margins without an RTL change
+(record *Release 1.1* in [runs/](runs/index.rst)): hold budgets on the
+partition inputs that the top drives, so the slices no longer pad the lane
+paths; a 30 ps lead of the west column's clock; hold repair to 6 ps after
+routing; a repeater on the classifier's clock wire to its tree root; flow
+runs that repeat exactly on one machine; `make signoff` comparing with
 `runs/signoff.csv`; a trial ECO that runs the ECO stage's repair; and a
 restart of a repair session that stops on RSZ-0074.
 
-`runs/signoff.csv` was renewed by runs 74 to 79 (`make signoff
-SIGNOFF_RECORD=--record` in one clone at an 18-character path, the top's
-ECO revision by `make eco-dfs_top` on that clone's databases). The release
-run, `make signoff` from a fresh clone of 195c418 comparing with that
-record, has not ended in this README.
+Release 1.1 is not signed off. Its release run (runs 80 to 85, `make
+signoff` from a fresh clone of 45970a0 with an empty build folder, 4 h
+26 min) ran on a machine that had replaced the one on which runs 74 to 79
+renewed `runs/signoff.csv`. It gave SIGNOFF PASS on the three base
+configurations, and every project check passed on both revisions, but the
+three ECO revisions failed `record`: this machine built every level with
+other figures, and the ECO rounds repaired 25, 129 and 279 cells against
+31, 119 and 303 in the record, outside its 2%. `dfs_top_eco` also failed
+`levels` on the two partitions' verdicts. `runs/signoff.csv` was then
+renewed from runs 80 to 85's databases (commit 4aa9ba4); a release run
+that compares with it has no result yet.
 
-| configuration | release 1.0 (ed5f4a0) | runs 74 to 79 (d544628 and f088ecc) |
-|---|---|---|
-| `dfs_slice` | SIGNOFF PASS (62) | SIGNOFF PASS (74) |
-| `dfs_classifier` | SIGNOFF PASS (63) | SIGNOFF PASS (75) |
-| `dfs_top` | SIGNOFF PASS (66) | SIGNOFF PASS (76) |
-| `dfs_slice_eco` | SIGNOFF PASS (64) | SIGNOFF PASS (77) |
-| `dfs_classifier_eco` | SIGNOFF PASS (65) | SIGNOFF PASS (78) |
-| `dfs_top_eco` | SIGNOFF PASS (67) | SIGNOFF PASS (79) |
-
-| target | specification | release 1.0, base / ECO (runs 62 to 67) | runs 74 to 79, base / ECO |
+| configuration | release 1.0 (ed5f4a0) | runs 74 to 79 (record renewal) | release run, runs 80 to 85 (45970a0) |
 |---|---|---|---|
-| setup at SS, func, 5% OCV, 28 ps uncertainty (slice, classifier, top) | 941 ps | +15.1, +48.6, +8.5 / +14.8, +49.3, +10.9 ps | +15.9, +67.6, +13.3 / +16.1, +67.5, +12.2 ps |
-| hold at FF, 5 ps (base) and 10 ps (ECO) uncertainty | met | +6.4, +8.2, +1.7 / +3.7, +3.2, +1.4 ps | +6.1, +7.8, +6.3 / +4.6, +5.2, +7.8 ps |
-| west inputs of the top, hold at FF / setup at SS | met (the project aims at +3 / +10 ps) | +1.7 / +41.8 ps (base), +1.4 / +20.6 ps (ECO) | +6.3 / +22.4 ps (base), +7.8 / +15.1 ps (ECO) |
-| flat timing, paths between registers, setup at SS / hold at FF | met (the project aims at +10 / +3 ps) | +1.2 / +6.4 ps, +11.6 / +3.2 ps | +15.2 / +6.1 ps, +14.6 / +4.6 ps |
-| data transition | 120 ps (base), 90 ps (ECO) | 94.1, 102.9, 102.9 / 85.3, 85.4, 82.1 ps | 89.7, 104.5, 93.1 / 85.3, 88.3, 85.2 ps |
-| ECO cells added or resized, moved | at most 4%, 2% | 0.077%, 0.351%, 2.155%; top moved 0.041% | 0.086%, 0.408%, 2.501%; top moved 0.025% |
-| port registers around their mean, worst corner | 47.05 ps | 18.3, 16.8, 22.1 ps | 18.5, 36.6, 17.3 ps |
-| static IR drop, worst rail | 1% per partition, 2% at the top | 0.64%, 0.55%, 1.55% | 0.64%, 0.55%, 1.55% |
-| die area (goals at RTL freeze) | 12,048 / 7,889 / 72,200 um2 | 12,047.6 / 7,888.3 / 72,200 um2 | same outlines |
-| mutants caught (general) | 26 of 30 | 26, 27, 26 | 28, 28, 26 |
-| line and branch coverage | 90% | 99.9% / 99.5%, 99.1% / 98.6%, 99.6% / 99.1% | same |
-| `LOOKBACK_DEPTH`, AGC latency, binning latency, accept interval, readout | 8 to 24, 10, 8, 4, 64 cycles | 8, 6, 3, 4, 64 (testbench `workload`) | same |
+| `dfs_slice` | SIGNOFF PASS (62) | SIGNOFF PASS (74) | SIGNOFF PASS (80) |
+| `dfs_classifier` | SIGNOFF PASS (63) | SIGNOFF PASS (75) | SIGNOFF PASS (81) |
+| `dfs_top` | SIGNOFF PASS (66) | SIGNOFF PASS (76) | SIGNOFF PASS (82) |
+| `dfs_slice_eco` | SIGNOFF PASS (64) | SIGNOFF PASS (77) | SIGNOFF FAIL, `record` (83) |
+| `dfs_classifier_eco` | SIGNOFF PASS (65) | SIGNOFF PASS (78) | SIGNOFF FAIL, `record` (84) |
+| `dfs_top_eco` | SIGNOFF PASS (67) | SIGNOFF PASS (79) | SIGNOFF FAIL, `levels`, `record` (85) |
+
+| target | specification | release 1.0, base / ECO (runs 62 to 67) | runs 74 to 79, base / ECO | runs 80 to 85, base / ECO |
+|---|---|---|---|---|
+| setup at SS, func, 5% OCV, 28 ps uncertainty (slice, classifier, top) | 941 ps | +15.1, +48.6, +8.5 / +14.8, +49.3, +10.9 ps | +15.9, +67.6, +13.3 / +16.1, +67.5, +12.2 ps | +15.4, +68.7, +22.4 / +14.9, +68.7, +16.2 ps |
+| hold at FF, 5 ps (base) and 10 ps (ECO) uncertainty | met | +6.4, +8.2, +1.7 / +3.7, +3.2, +1.4 ps | +6.1, +7.8, +6.3 / +4.6, +5.2, +7.8 ps | +6.1, +5.4, +6.3 / +4.8, +4.9, +6.3 ps |
+| west inputs of the top, hold at FF / setup at SS | met (the project aims at +3 / +10 ps) | +1.7 / +41.8 ps (base), +1.4 / +20.6 ps (ECO) | +6.3 / +22.4 ps (base), +7.8 / +15.1 ps (ECO) | +6.3 / +23.8 ps (base), +6.3 / +16.2 ps (ECO) |
+| flat timing, paths between registers, setup at SS / hold at FF | met (the project aims at +10 / +3 ps) | +1.2 / +6.4 ps, +11.6 / +3.2 ps | +15.2 / +6.1 ps, +14.6 / +4.6 ps | +15.3 / +5.4 ps, +14.9 / +4.8 ps |
+| data transition | 120 ps (base), 90 ps (ECO) | 94.1, 102.9, 102.9 / 85.3, 85.4, 82.1 ps | 89.7, 104.5, 93.1 / 85.3, 88.3, 85.2 ps | 102.9, 107.3, 99.5 / 85.3, 85.5, 81.6 ps |
+| ECO cells added or resized, moved | at most 4%, 2% | 0.077%, 0.351%, 2.155%; top moved 0.041% | 0.086%, 0.408%, 2.501%; top moved 0.025% | 0.070%, 0.443%, 2.289%; top moved 0.049% |
+| port registers around their mean, worst corner | 47.05 ps | 18.3, 16.8, 22.1 ps | 18.5, 36.6, 17.3 ps | 17.7, 35.8, 19.1 ps |
+| static IR drop, worst rail | 1% per partition, 2% at the top | 0.64%, 0.55%, 1.55% | 0.64%, 0.55%, 1.55% | 0.65%, 0.55%, 1.55% |
+| die area (goals at RTL freeze) | 12,048 / 7,889 / 72,200 um2 | 12,047.6 / 7,888.3 / 72,200 um2 | same outlines | same outlines |
+| mutants caught (general) | 26 of 30 | 26, 27, 26 | 28, 28, 26 | 28, 28, 26 |
+| line and branch coverage | 90% | 99.9% / 99.5%, 99.1% / 98.6%, 99.6% / 99.1% | same | same |
+| `LOOKBACK_DEPTH`, AGC latency, binning latency, accept interval, readout | 8 to 24, 10, 8, 4, 64 cycles | 8, 6, 3, 4, 64 (testbench `workload`) | same | same |
 
 Runs 68 to 73 (`make signoff SIGNOFF_RECORD=--record` at dc7d616) are in
 the same record: four of six passed, `dfs_classifier_eco` failed on its
@@ -79,26 +86,30 @@ Closed:
   (+39.9 and +41.3 ps in runs 68 to 73, against +1.2 and +11.6 ps in
   release 1.0).
 - The west inputs' window, at +6.3 ps of hold or more at FF and +15.1 ps of
-  setup or more at SS on both revisions (runs 76 and 79).
-- Repeatability: the first differing stage of two clones was global
-  placement's object order, which follows heap addresses. With address
-  randomization off, clones at paths of equal length build byte-equal
-  routed databases, DEFs and netlists (the slice in record *Release 1.1*,
-  and the slice and classifier of the release run against runs 74 and 75).
+  setup or more at SS on both revisions (runs 76, 79, 82 and 85).
+- Flat timing at +10 ps of setup and +3 ps of hold on both revisions of
+  three builds (runs 68 to 73, 74 to 79, 80 to 85).
+- Repeatability on one machine: the first differing stage of two clones
+  was global placement's object order, which follows heap addresses. With
+  address randomization off, clones at paths of equal length build
+  byte-equal routed databases, DEFs and netlists (the slice in record
+  *Release 1.1*, and the classifier of the release run against a second
+  build on the same machine).
 - The trial ECO estimates the ECO stage and passes on every level.
-- The top's detailed route converges at its 7th or 8th iteration, with the
+- The top's detailed route converges at its 6th to 8th iteration, with the
   south strip's strap pairs blocked.
 - Four more mutant survivors are caught; the other twelve can change no
   output that the specification fixes (design review, DR-40).
 - The test command (`bash .ci/run`, with an empty home folder) passes on
-  commit 1eafbc8.
+  commit 45970a0, on the machine of runs 80 to 85 (19 min).
 
 Open:
 
-- The release run's verdicts (above).
-- Builds repeat exactly only in checkouts whose paths have the same length
-  as the renewal's (18 characters), so a run elsewhere may drift and fail
-  `record`.
+- A release run that passes `record`: the renewed record (4aa9ba4) is
+  comparable only on a machine whose builds equal runs 80 to 85 (DR-43).
+- Builds differ between machines, for a cause not found, and repeat
+  exactly only in checkouts whose paths have the same length as the
+  record's (18 characters).
 - The repeater drives only the root's branch of the classifier's tree, and
   the port registers' spread rose from 19.3 to 36.6 ps (limit 47.05 ps).
 - The interface reading found five places where the frozen RTL departs from
