@@ -528,7 +528,9 @@ record *Release 1.1* in runs/ gives the figures of each.
        on a machine whose builds equal the record's; open until a release
        run passes ``record``.
      - open: ``make signoff`` of 4aa9ba4 on the same machine, started
-       after the renewal, has no result in this review
+       after the renewal, had built partitions equal to runs 80 and 81 in
+       DEF and netlist (record *Release 1.1*), and no sign-off result in
+       this review
 
 Mutants that can change no specified output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

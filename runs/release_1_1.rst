@@ -533,7 +533,15 @@ top's two runs stopped on ``goals`` for want of the bench's figures,
 which they did not run, and were used only for the rows they renewed.
 
 A ``make signoff`` from a fresh clone of 4aa9ba4 at an 18-character path
-was started at 08:01 on the same machine; it is not part of this record.
+was started at 08:01 on the same machine. It had not ended when this
+record was written; by 09:15 it had built both partitions. Its slice was
+byte-equal to run 80 in ``route.odb``, ``6_final.odb``, the DEF and the
+netlist, and its SPEF differed only in its date line. Its classifier was
+byte-equal to run 81 through ``4_cts``, and its DEF and netlist were
+byte-equal, the SPEF differing only in its date line; its databases from
+global route on differed from run 81's in 32 bytes at equal size (a run of
+numbers counting down by one, 70 apart), with equal routing figures
+(166,368 um of wire, 306,539 vias). What those bytes hold was not read.
 
 Not done
 --------

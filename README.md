@@ -93,8 +93,9 @@ Closed:
   was global placement's object order, which follows heap addresses. With
   address randomization off, clones at paths of equal length build
   byte-equal routed databases, DEFs and netlists (the slice in record
-  *Release 1.1*, and the classifier of the release run against a second
-  build on the same machine).
+  *Release 1.1*, and the slice and classifier of the release run against
+  later builds on the same machine; the classifier's databases from global
+  route on differ in 32 bytes whose content was not read).
 - The trial ECO estimates the ECO stage and passes on every level.
 - The top's detailed route converges at its 6th to 8th iteration, with the
   south strip's strap pairs blocked.
