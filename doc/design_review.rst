@@ -527,10 +527,11 @@ record *Release 1.1* in runs/ gives the figures of each.
        on this machine (commit 4aa9ba4). A release run is only comparable
        on a machine whose builds equal the record's; open until a release
        run passes ``record``.
-     - open: ``make signoff`` of 4aa9ba4 on the same machine, started
-       after the renewal, had built partitions equal to runs 80 and 81 in
-       DEF and netlist (record *Release 1.1*), and no sign-off result in
-       this review
+     - open: runs 86 to 90 (``make signoff`` of 498eb94 on the same
+       machine) passed ``record`` on the five configurations whose
+       sign-off runs ended, on builds equal to runs 80 to 85 in DEF,
+       netlist and SPEF, and were stopped before ``dfs_top_eco``'s verdict
+       (record *Release 1.1*)
 
 Mutants that can change no specified output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

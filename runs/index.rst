@@ -959,6 +959,61 @@ the top.
      - - / 12,436
      - 380 x 190
      - *Release 1.1*
+   * - 86
+     - ``dfs_slice``, release run: fresh clone of 498eb94 at an 18-character path on the machine of runs 80 to 85, ``make signoff`` comparing with ``runs/signoff.csv``, stopped at 14:04 in its last steps; SIGNOFF PASS with ``record``
+     - final
+     - +15.4 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0
+     - 30,284 / 35,945
+     - 72.576 x 166
+     - *Release 1.1*
+   * - 87
+     - ``dfs_classifier``, same ``make signoff``; SIGNOFF PASS
+     - final
+     - +68.7 (sign-off)
+     - 0
+     - +5.4 at FF (sign-off)
+     - 0
+     - 0
+     - 25,394 / 29,143
+     - 47.52 x 166
+     - *Release 1.1*
+   * - 88
+     - ``dfs_top``, same ``make signoff``, on runs 86 and 87; SIGNOFF PASS
+     - final
+     - +22.4 (sign-off)
+     - 0
+     - +6.3 at FF (sign-off)
+     - 0
+     - 0
+     - 5,236 / 12,190
+     - 380 x 190
+     - *Release 1.1*
+   * - 89
+     - ``dfs_slice_eco``, same ``make signoff``, on run 86 (25 added); SIGNOFF PASS
+     - ECO
+     - +14.9 (sign-off)
+     - 0
+     - +4.8 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 35,970
+     - 72.576 x 166
+     - *Release 1.1*
+   * - 90
+     - ``dfs_classifier_eco``, same ``make signoff``, on run 87 (125 added, 4 resized, 1 moved); SIGNOFF PASS. The ECO top was built (246 added, 33 resized, 6 moved, as run 85) and its sign-off run stopped before its verdict
+     - ECO
+     - +68.7 (sign-off)
+     - 0
+     - +4.9 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 29,268
+     - 47.52 x 166
+     - *Release 1.1*
 
 At the top the flow SDC leaves ``scan_en`` free, so that shift paths get hold
 repair, and times it against a full period; sign-off holds it by case
@@ -981,7 +1036,10 @@ configuration's figures from its ``signoff`` run. Runs 68 to 73 are the
 runs 74 to 79 the renewal again on the classifier's clock repeater, from
 one clone. Runs 80 to 85 are the release run of release 1.1's build inputs
 (``make signoff`` from a fresh clone of 45970a0) on a replaced machine;
-``runs/signoff.csv`` was then renewed from their databases.
+``runs/signoff.csv`` was then renewed from their databases. Runs 86 to 90
+are ``make signoff`` from a fresh clone of 498eb94 on the same machine,
+comparing with the renewed file, stopped in its last steps before
+``dfs_top_eco``'s verdict.
 
 Runs 1 to 6 were made while the RTL was still changing, and their databases
 are gone; their figures are taken from the reports of those runs. Runs 7 to 9

@@ -533,23 +533,91 @@ top's two runs stopped on ``goals`` for want of the bench's figures,
 which they did not run, and were used only for the rows they renewed.
 
 A ``make signoff`` from a fresh clone of 4aa9ba4 at an 18-character path
-was started at 08:01 on the same machine. It had not ended when this
-record was written; by 09:15 it had built both partitions. Its slice was
+was started at 08:01 on the same machine. It had not ended when this record
+was first written; by 09:15 it had built both partitions. Its slice was
 byte-equal to run 80 in ``route.odb``, ``6_final.odb``, the DEF and the
 netlist, and its SPEF differed only in its date line. Its classifier was
-byte-equal to run 81 through ``4_cts``, and its DEF and netlist were
-byte-equal, the SPEF differing only in its date line; its databases from
-global route on differed from run 81's in 32 bytes at equal size (a run of
-numbers counting down by one, 70 apart), with equal routing figures
-(166,368 um of wire, 306,539 vias). What those bytes hold was not read.
+byte-equal to run 81 through ``4_cts``, and its DEF and netlist were byte-equal,
+the SPEF differing only in its date line; its databases from global
+route on differed from run 81's in 32 bytes at equal size (a run of numbers
+counting down by one, 70 apart), with equal routing figures (166,368 um of
+wire, 306,539 vias). That run was stopped in the classifier's ECO round,
+before any sign-off run; the round's baseline, changes and net lists were
+equal to run 84's as far as it went.
+
+What the differing bytes hold was read afterwards with a script in
+OpenROAD's Python that lists, for each instance, its location and the index
+of its pin-access pattern, and for each net its global-route guides, its
+wire and the preferred access points of its pins. For the classifier's
+``5_1_grt.odb`` of the two builds the lists differ in two lines only: two
+``BUFx12f_ASAP7_75t_R`` instances of one orientation (``wire17179`` and
+``wire17176``) have their pattern indices 2 and 3 swapped, and every access
+point is equal. The likeliest cause is that the multi-threaded pin-access
+step numbers a master's patterns in the order that it records them;
+OpenROAD's source is not on this machine, so this was not read in it. The
+slice's global-route databases of runs 80 and 86 differ in the same way
+(below).
+
+Runs 86 to 90: the release run on the renewed record, stopped
+-------------------------------------------------------------
+
+``make signoff`` from a fresh clone of commit 498eb94 (build inputs equal
+to 45970a0's; the commits between change ``runs/signoff.csv`` and the
+documents) at an 18-character path, with an empty build folder and the
+locked limits beside it, started at 10:17 on the machine of runs 80 to 85.
+It was stopped at 14:04, 3 h 47 min in, when every run on the machine was
+ended, during its last steps: ``dfs_top_eco``'s sign-off run (started
+13:53, its checks up to ``ir`` passed), ``flat-timing-eco`` (its func runs
+at SS and FF had written their reports), ``flat-timing`` and the two bad
+cases of flat timing had not ended. So it has no summary and no status, and
+it is not the release run. The 38 steps that ended all passed, among them
+the five sign-off runs, with ``record`` applied::
+
+   SIGNOFF PASS dfs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfs_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfs_classifier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfs_classifier_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and the six builds, ECO counts, scan shift and reset with their bad cases,
+layout figures and checks with their bad case, the three trial ECOs with
+``eco-trial-bad``, and ``eco-counts-same`` and ``eco-counts-bad``. Every
+sign-off figure of runs 86 to 90 equals that of runs 80 to 84, in the
+table of runs 80 to 85; the two flat reports that were written read
+ECO func setup +14.9 ps at SS and hold +4.8 ps at FF, as in runs 80 to 85.
+
+The builds equal runs 80 to 85 in content. Compared byte by byte with that
+run's build folder:
+
+- the classifier's every database is byte-equal but the global-route one
+  (``5_1_grt.odb``, 24 bytes shorter): from ``5_2_route.odb`` to
+  ``6_final.odb`` they are equal again, and so are the DEF and the
+  netlist, the SPEF differing in its date line;
+- the slice and the top are byte-equal through ``4_cts``; their DEFs,
+  netlists and ``route.guide`` files are byte-equal and their SPEFs differ
+  in the date line only, but their databases from global route on differ
+  (the slice's ``5_1_grt.odb`` is 20 bytes shorter and its routed database
+  448 bytes longer; the top's global-route database is 88 bytes longer);
+  the instance and net lists above differ at the slice in two lines, two
+  ``BUFx16f_ASAP7_75t_R`` instances (``wire16677`` and ``load_slew16672``)
+  with their pin-access pattern indices 2 and 3 swapped;
+- each ECO round's baseline, change lists, access and tree net lists and
+  final netlist are byte-equal, and its SPEF differs in the date line only;
+  the ECO databases differ as their base databases do.
+
+So on one machine, with address randomization off and paths of equal
+length, the builds now repeat in everything that the sign-off reads (the
+DEF, the netlists, the parasitics), and differ only in the numbering of
+pin-access patterns inside the databases.
 
 Not done
 --------
 
-- A release run that passes ``record``: ``make signoff`` from a fresh
-  clone of 4aa9ba4 comparing with the record renewed from runs 80 to 85, on
-  a machine that builds what this one built. Runs 80 to 85 failed
-  ``record`` on the three ECO revisions after the machine was replaced.
+- A release run that ends: runs 86 to 90 passed ``record`` on the five
+  configurations whose sign-off runs ended, and were stopped before
+  ``dfs_top_eco``'s sign-off run and flat timing had ended. A second
+  ``make signoff`` from a fresh clone of 498eb94 was started at 14:21 on the
+  same machine; its result is not in this record yet.
 - Builds differ between machines. The cause was not found, since the
   earlier machine's databases were gone; a record made on one machine
   cannot be met on another whose builds differ.
@@ -558,5 +626,9 @@ Not done
   a link of fixed length, with a fixed environment, would remove the
   condition on the path; it was tried on the slice from placement to global
   route only, and is not committed.
+- The databases from global route on can differ between two builds in the
+  numbering of pin-access patterns (two instances of one master swapped),
+  while the DEF, the netlists and the parasitics are equal; nothing in the
+  flow pins it.
 - The repeater drives only the root's branch of the classifier's tree, and
   the port registers' spread is 36.6 ps (limit 47.05 ps).

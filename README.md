@@ -47,17 +47,24 @@ three ECO revisions failed `record`: this machine built every level with
 other figures, and the ECO rounds repaired 25, 129 and 279 cells against
 31, 119 and 303 in the record, outside its 2%. `dfs_top_eco` also failed
 `levels` on the two partitions' verdicts. `runs/signoff.csv` was then
-renewed from runs 80 to 85's databases (commit 4aa9ba4); a release run
-that compares with it has no result yet.
+renewed from runs 80 to 85's databases (commit 4aa9ba4). A release run
+that compares with it (runs 86 to 90, `make signoff` from a fresh clone of
+498eb94 on the same machine) gave SIGNOFF PASS with `record` applied on the
+five configurations whose sign-off runs ended, with every figure equal to
+runs 80 to 84, and every project check that ended passed; it was stopped
+at 14:04, 3 h 47 min in, before `dfs_top_eco`'s verdict and flat timing had
+ended, so it has no summary and no status. Its builds equal runs 80 to 85
+in the DEFs, netlists and parasitics. A second release run of 498eb94 was
+started at 14:21 and has no result in this README yet.
 
-| configuration | release 1.0 (ed5f4a0) | runs 74 to 79 (record renewal) | release run, runs 80 to 85 (45970a0) |
-|---|---|---|---|
-| `dfs_slice` | SIGNOFF PASS (62) | SIGNOFF PASS (74) | SIGNOFF PASS (80) |
-| `dfs_classifier` | SIGNOFF PASS (63) | SIGNOFF PASS (75) | SIGNOFF PASS (81) |
-| `dfs_top` | SIGNOFF PASS (66) | SIGNOFF PASS (76) | SIGNOFF PASS (82) |
-| `dfs_slice_eco` | SIGNOFF PASS (64) | SIGNOFF PASS (77) | SIGNOFF FAIL, `record` (83) |
-| `dfs_classifier_eco` | SIGNOFF PASS (65) | SIGNOFF PASS (78) | SIGNOFF FAIL, `record` (84) |
-| `dfs_top_eco` | SIGNOFF PASS (67) | SIGNOFF PASS (79) | SIGNOFF FAIL, `levels`, `record` (85) |
+| configuration | release 1.0 (ed5f4a0) | runs 74 to 79 (record renewal) | release run, runs 80 to 85 (45970a0) | release run, runs 86 to 90 (498eb94), stopped |
+|---|---|---|---|---|
+| `dfs_slice` | SIGNOFF PASS (62) | SIGNOFF PASS (74) | SIGNOFF PASS (80) | SIGNOFF PASS (86) |
+| `dfs_classifier` | SIGNOFF PASS (63) | SIGNOFF PASS (75) | SIGNOFF PASS (81) | SIGNOFF PASS (87) |
+| `dfs_top` | SIGNOFF PASS (66) | SIGNOFF PASS (76) | SIGNOFF PASS (82) | SIGNOFF PASS (88) |
+| `dfs_slice_eco` | SIGNOFF PASS (64) | SIGNOFF PASS (77) | SIGNOFF FAIL, `record` (83) | SIGNOFF PASS (89) |
+| `dfs_classifier_eco` | SIGNOFF PASS (65) | SIGNOFF PASS (78) | SIGNOFF FAIL, `record` (84) | SIGNOFF PASS (90) |
+| `dfs_top_eco` | SIGNOFF PASS (67) | SIGNOFF PASS (79) | SIGNOFF FAIL, `levels`, `record` (85) | built, stopped before its verdict |
 
 | target | specification | release 1.0, base / ECO (runs 62 to 67) | runs 74 to 79, base / ECO | runs 80 to 85, base / ECO |
 |---|---|---|---|---|
@@ -94,8 +101,10 @@ Closed:
   address randomization off, clones at paths of equal length build
   byte-equal routed databases, DEFs and netlists (the slice in record
   *Release 1.1*, and the slice and classifier of the release run against
-  later builds on the same machine; the classifier's databases from global
-  route on differ in 32 bytes whose content was not read).
+  later builds on the same machine; runs 86 to 90 against runs 80 to 85 in
+  the DEFs, netlists and parasitics). The databases from global route on
+  can still differ in the numbering of pin-access patterns (two instances
+  of one master swapped), with the DEFs equal.
 - The trial ECO estimates the ECO stage and passes on every level.
 - The top's detailed route converges at its 6th to 8th iteration, with the
   south strip's strap pairs blocked.
@@ -106,8 +115,10 @@ Closed:
 
 Open:
 
-- A release run that passes `record`: the renewed record (4aa9ba4) is
-  comparable only on a machine whose builds equal runs 80 to 85 (DR-43).
+- A release run that ends and passes: runs 86 to 90 passed `record` on
+  five configurations and were stopped before the sixth's verdict and
+  flat timing (DR-43). The renewed record (4aa9ba4) is comparable only on
+  a machine whose builds equal runs 80 to 85.
 - Builds differ between machines, for a cause not found, and repeat
   exactly only in checkouts whose paths have the same length as the
   record's (18 characters).
