@@ -450,7 +450,10 @@ record *Release 1.1* in runs/ gives the figures of each.
        and another build of its commit byte-equal in the routed database
        and equal GDS; run 81 and a second build of the classifier on the
        same machine byte-equal from synthesis to the final database
-       (record *Release 1.1*). Builds on two machines differ (DR-43).
+       (record *Release 1.1*); runs 80 to 85, 86 to 90 and 91 to 96, three
+       clones, equal in DEF, netlist and SPEF, their databases from global
+       route on differing only in the numbering of pin-access patterns.
+       Builds on two machines differ (DR-43).
    * - DR-37
      - medium
      - ``make signoff`` ran every sign-off with ``--record``, so ``record``
@@ -458,7 +461,9 @@ record *Release 1.1* in runs/ gives the figures of each.
      - ``make signoff`` compares with ``runs/signoff.csv``, and
        ``SIGNOFF_RECORD=--record`` renews it as a step of its own.
      - runs 68 to 73 renewed the file; the release run (runs 80 to 85)
-       compared with it and failed ``record`` on the ECO revisions (DR-43)
+       compared with it and failed ``record`` on the ECO revisions (DR-43);
+       runs 91 to 96 compared with the renewed file and passed it on all
+       six
    * - DR-38
      - low
      - The top's detailed route ended on M3 shorts against the VDD via
@@ -525,13 +530,13 @@ record *Release 1.1* in runs/ gives the figures of each.
        found: the earlier machine's databases were gone.
      - ``runs/signoff.csv`` is renewed from the release run's databases
        on this machine (commit 4aa9ba4). A release run is only comparable
-       on a machine whose builds equal the record's; open until a release
-       run passes ``record``.
-     - open: runs 86 to 90 (``make signoff`` of 498eb94 on the same
-       machine) passed ``record`` on the five configurations whose
-       sign-off runs ended, on builds equal to runs 80 to 85 in DEF,
-       netlist and SPEF, and were stopped before ``dfs_top_eco``'s verdict
-       (record *Release 1.1*)
+       on a machine whose builds equal the record's.
+     - runs 91 to 96 (``make signoff`` of 498eb94 on the same machine,
+       the release run of release 1.1): SIGNOFF PASS on all six with
+       ``record`` applied, on builds equal to runs 80 to 85 in DEF,
+       netlist and SPEF; runs 86 to 90 passed it on five before they were
+       stopped (record *Release 1.1*). Builds on other machines remain
+       open (README)
 
 Mutants that can change no specified output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

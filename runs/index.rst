@@ -1014,6 +1014,72 @@ the top.
      - - / 29,268
      - 47.52 x 166
      - *Release 1.1*
+   * - 91
+     - ``dfs_slice``, release run of release 1.1: fresh clone of 498eb94 at an 18-character path on the machine of runs 80 to 90, ``make signoff`` comparing with ``runs/signoff.csv``, status 0; SIGNOFF PASS with ``record``
+     - final
+     - +15.4 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0
+     - 30,284 / 35,945
+     - 72.576 x 166
+     - *Release 1.1*
+   * - 92
+     - ``dfs_classifier``, same ``make signoff``; SIGNOFF PASS
+     - final
+     - +68.7 (sign-off)
+     - 0
+     - +5.4 at FF (sign-off)
+     - 0
+     - 0
+     - 25,394 / 29,143
+     - 47.52 x 166
+     - *Release 1.1*
+   * - 93
+     - ``dfs_top``, same ``make signoff``, on runs 91 and 92: detailed route converged at its 6th iteration; SIGNOFF PASS
+     - final
+     - +22.4 (sign-off)
+     - 0
+     - +6.3 at FF (sign-off)
+     - 0
+     - 0
+     - 5,236 / 12,190
+     - 380 x 190
+     - *Release 1.1*
+   * - 94
+     - ``dfs_slice_eco``, same ``make signoff``, on run 91 (25 added); SIGNOFF PASS
+     - ECO
+     - +14.9 (sign-off)
+     - 0
+     - +4.8 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 35,970
+     - 72.576 x 166
+     - *Release 1.1*
+   * - 95
+     - ``dfs_classifier_eco``, same ``make signoff``, on run 92 (125 added, 4 resized, 1 moved); SIGNOFF PASS
+     - ECO
+     - +68.7 (sign-off)
+     - 0
+     - +4.9 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 29,268
+     - 47.52 x 166
+     - *Release 1.1*
+   * - 96
+     - ``dfs_top_eco``, same ``make signoff``, on runs 93 to 95 (246 added, 33 resized, 6 moved); SIGNOFF PASS
+     - ECO
+     - +16.2 (sign-off)
+     - 0
+     - +6.3 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 12,436
+     - 380 x 190
+     - *Release 1.1*
 
 At the top the flow SDC leaves ``scan_en`` free, so that shift paths get hold
 repair, and times it against a full period; sign-off holds it by case
@@ -1039,7 +1105,8 @@ one clone. Runs 80 to 85 are the release run of release 1.1's build inputs
 ``runs/signoff.csv`` was then renewed from their databases. Runs 86 to 90
 are ``make signoff`` from a fresh clone of 498eb94 on the same machine,
 comparing with the renewed file, stopped in its last steps before
-``dfs_top_eco``'s verdict.
+``dfs_top_eco``'s verdict. Runs 91 to 96 are release 1.1's release run,
+``make signoff`` from another fresh clone of 498eb94 on that machine.
 
 Runs 1 to 6 were made while the RTL was still changing, and their databases
 are gone; their figures are taken from the reports of those runs. Runs 7 to 9
@@ -1054,5 +1121,5 @@ pass of every level, recorded in *Back end, first full pass*, and the top's
 global-route congestion of that pass is ``dfs_top_congestion.png``. The
 routed layout pictures ``dfs_slice_final.png`` and
 ``dfs_classifier_final.png`` are runs 80 and 81, and ``dfs_top_final.png``
-is run 82. The WNS and hold columns of routed runs are the
+is run 82; the DEFs of runs 91 to 93 are byte-equal to theirs. The WNS and hold columns of routed runs are the
 flow's own extracted figures; the sign-off figures are in the record.

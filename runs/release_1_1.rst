@@ -8,7 +8,9 @@ are one ``make signoff SIGNOFF_RECORD=--record`` from a fresh clone of
 commit dc7d616 with an empty build folder, which renewed
 ``runs/signoff.csv``. It ran from 18:26 to 21:44 (3 h 18 min), with the
 locked limits beside the clone. It is not the release run, since it renewed
-the record instead of comparing with it.
+the record instead of comparing with it. Release 1.1 is commit 498eb94;
+its release run is runs 91 to 96, which passed every step (section *Runs
+91 to 96: the release run*).
 
 Causes and fixes
 ----------------
@@ -610,14 +612,75 @@ length, the builds now repeat in everything that the sign-off reads (the
 DEF, the netlists, the parasitics), and differ only in the numbering of
 pin-access patterns inside the databases.
 
+Runs 91 to 96: the release run
+------------------------------
+
+``make signoff`` from a fresh clone of commit 498eb94 at an 18-character
+path (``/var/cache/rel-116``), with an empty build folder and the locked
+limits beside it, on the machine of runs 80 to 90, started at 14:21, 5 min
+into a session, and ended at 18:00 (3 h 39 min) with status 0. It is
+release 1.1's release run. All 43 steps of ``build/signoff_make/summary.txt``
+passed, and every sign-off run applied ``record``::
+
+   SIGNOFF PASS dfs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfs_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfs_classifier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfs_classifier_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dfs_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``record`` passed 22 of 22 items at each base partition, 24 of 24 at their
+ECO revisions, 26 of 26 at the top and 28 of 28 at the ECO top. The other
+37 steps are the six builds, ECO counts on every level with
+``eco-counts-same`` and ``eco-counts-bad``, scan shift on both revisions of
+every level and reset with their bad cases, layout figures and checks with
+their bad case, the three trial ECOs with ``eco-trial-bad``, and flat
+timing on both revisions with its two bad cases.
+
+Every sign-off figure equals that of runs 80 to 85 (the table of that
+section): setup at SS +15.4, +68.7 and +22.4 ps at the base revision and
++14.9, +68.7 and +16.2 ps at the ECO revision (slice, classifier, top);
+hold at FF +6.1, +5.4 and +6.3 ps at 5 ps and +4.8, +4.9 and +6.3 ps at
+10 ps of uncertainty; worst data transition 102.9, 107.3 and 99.5 ps
+against 120 ps and 85.3, 85.5 and 81.6 ps against 90 ps; port registers
+17.7, 35.8 and 19.1 ps (base) and 17.3, 36.6 and 19.3 ps (ECO) around their
+mean against 47.05 ps; static IR drop 0.65%, 0.55% and 1.55%; ECO cells
+added or resized 0.070%, 0.443% and 2.289%, the top's moved 0.049%.
+
+The west inputs of the top, from ``signoff``'s timing tables (func, worst
+path from an ``fe_*`` port)::
+
+   base  hold at FF +6.3 ps (``fe_i[71]``), setup at SS +23.8 ps (``fe_q[79]``)
+   ECO   hold at FF +6.3 ps (``fe_i[86]``), setup at SS +16.2 ps (``fe_q[60]``)
+
+Flat timing (``make flat-timing`` and ``make eco-flat-timing`` in the
+release run), against the project's +10 ps of setup and +3 ps of hold::
+
+   base  PASS func SS setup reg-to-reg: WNS +15.3 ps (at least +10), worst path u_slice3 to u_slice3, worst between levels +21.7 ps (top to u_slice0)
+   base  PASS func FF hold reg-to-reg: WNS +5.4 ps (at least +3), worst path u_classifier to u_classifier, worst between levels +37.6 ps (top to u_slice2)
+   ECO   PASS func SS setup reg-to-reg: WNS +14.9 ps (at least +10), worst path u_slice3 to u_slice3, worst between levels +36.0 ps (top to u_slice0)
+   ECO   PASS func FF hold reg-to-reg: WNS +4.8 ps (at least +3), worst path u_slice3 to u_slice3, worst between levels +33.7 ps (top to u_slice2)
+
+The top's detailed route converged at its 6th iteration (3,849, 483, 444,
+19, 6, 6 and 0 violations). The trial ECOs read 85.3, 85.5 and 81.0 ps of
+data transition after their repair.
+
+Compared byte by byte with runs 80 to 85's build folder, the DEFs and
+netlists of the three base levels are equal, the top's routed and final
+databases too; each ECO round's baseline, change lists and final netlist
+are equal, and every SPEF differs in its date line only. The slice's and
+the classifier's databases from global route on differ as in runs 86 to 90
+(pin-access pattern numbers). Three builds of one commit's inputs in three
+fresh clones on one machine (runs 80 to 85, 86 to 90, 91 to 96) thus gave
+the same design, and a release run compared with a record made on that
+machine passes it.
+
+``make handoff`` was started in the same clone after the release run; its
+result is given below when it has ended.
+
 Not done
 --------
 
-- A release run that ends: runs 86 to 90 passed ``record`` on the five
-  configurations whose sign-off runs ended, and were stopped before
-  ``dfs_top_eco``'s sign-off run and flat timing had ended. A second
-  ``make signoff`` from a fresh clone of 498eb94 was started at 14:21 on the
-  same machine; its result is not in this record yet.
 - Builds differ between machines. The cause was not found, since the
   earlier machine's databases were gone; a record made on one machine
   cannot be met on another whose builds differ.

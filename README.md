@@ -38,35 +38,37 @@ runs that repeat exactly on one machine; `make signoff` comparing with
 `runs/signoff.csv`; a trial ECO that runs the ECO stage's repair; and a
 restart of a repair session that stops on RSZ-0074.
 
-Release 1.1 is not signed off. Its release run (runs 80 to 85, `make
-signoff` from a fresh clone of 45970a0 with an empty build folder, 4 h
-26 min) ran on a machine that had replaced the one on which runs 74 to 79
-renewed `runs/signoff.csv`. It gave SIGNOFF PASS on the three base
-configurations, and every project check passed on both revisions, but the
-three ECO revisions failed `record`: this machine built every level with
-other figures, and the ECO rounds repaired 25, 129 and 279 cells against
-31, 119 and 303 in the record, outside its 2%. `dfs_top_eco` also failed
-`levels` on the two partitions' verdicts. `runs/signoff.csv` was then
-renewed from runs 80 to 85's databases (commit 4aa9ba4). A release run
-that compares with it (runs 86 to 90, `make signoff` from a fresh clone of
-498eb94 on the same machine) gave SIGNOFF PASS with `record` applied on the
-five configurations whose sign-off runs ended, with every figure equal to
-runs 80 to 84, and every project check that ended passed; it was stopped
-at 14:04, 3 h 47 min in, before `dfs_top_eco`'s verdict and flat timing had
-ended, so it has no summary and no status. Its builds equal runs 80 to 85
-in the DEFs, netlists and parasitics. A second release run of 498eb94 was
-started at 14:21 and has no result in this README yet.
+Release 1.1 is commit 498eb94 (tag `release-1.1`). Its release run (runs
+91 to 96, record *Release 1.1* in [runs/](runs/index.rst)) was `make
+signoff` from a fresh clone of 498eb94 at an 18-character path with an
+empty build folder, comparing with `runs/signoff.csv`: it ran 3 h 39 min,
+gave SIGNOFF PASS on all six configurations with `record` applied, passed
+all 43 steps (flat timing at +14.9 ps of setup and +4.8 ps of hold or more
+on both revisions) and ended with status 0.
 
-| configuration | release 1.0 (ed5f4a0) | runs 74 to 79 (record renewal) | release run, runs 80 to 85 (45970a0) | release run, runs 86 to 90 (498eb94), stopped |
+The record that it met was renewed from runs 80 to 85's databases (commit
+4aa9ba4), the release run of the same build inputs on a machine that had
+replaced the one of runs 74 to 79: there the three ECO revisions had failed
+`record`, since that machine built every level with other figures and the
+ECO rounds repaired 25, 129 and 279 cells against 31, 119 and 303. Runs 86
+to 90, a first release run of 498eb94 on the same machine, passed `record`
+on five configurations and were stopped at 14:04, 3 h 47 min in, before
+`dfs_top_eco`'s verdict and flat timing had ended. The three builds of
+runs 80 to 96 are equal in their DEFs, netlists and parasitics.
+
+| configuration | release 1.0 (ed5f4a0), runs 62 to 67 | release run on the replaced machine, runs 80 to 85 (45970a0) | runs 86 to 90 (498eb94), stopped | release 1.1 (498eb94), runs 91 to 96 |
 |---|---|---|---|---|
-| `dfs_slice` | SIGNOFF PASS (62) | SIGNOFF PASS (74) | SIGNOFF PASS (80) | SIGNOFF PASS (86) |
-| `dfs_classifier` | SIGNOFF PASS (63) | SIGNOFF PASS (75) | SIGNOFF PASS (81) | SIGNOFF PASS (87) |
-| `dfs_top` | SIGNOFF PASS (66) | SIGNOFF PASS (76) | SIGNOFF PASS (82) | SIGNOFF PASS (88) |
-| `dfs_slice_eco` | SIGNOFF PASS (64) | SIGNOFF PASS (77) | SIGNOFF FAIL, `record` (83) | SIGNOFF PASS (89) |
-| `dfs_classifier_eco` | SIGNOFF PASS (65) | SIGNOFF PASS (78) | SIGNOFF FAIL, `record` (84) | SIGNOFF PASS (90) |
-| `dfs_top_eco` | SIGNOFF PASS (67) | SIGNOFF PASS (79) | SIGNOFF FAIL, `levels`, `record` (85) | built, stopped before its verdict |
+| `dfs_slice` | SIGNOFF PASS (62) | SIGNOFF PASS (80) | SIGNOFF PASS (86) | SIGNOFF PASS (91) |
+| `dfs_classifier` | SIGNOFF PASS (63) | SIGNOFF PASS (81) | SIGNOFF PASS (87) | SIGNOFF PASS (92) |
+| `dfs_top` | SIGNOFF PASS (66) | SIGNOFF PASS (82) | SIGNOFF PASS (88) | SIGNOFF PASS (93) |
+| `dfs_slice_eco` | SIGNOFF PASS (64) | SIGNOFF FAIL, `record` (83) | SIGNOFF PASS (89) | SIGNOFF PASS (94) |
+| `dfs_classifier_eco` | SIGNOFF PASS (65) | SIGNOFF FAIL, `record` (84) | SIGNOFF PASS (90) | SIGNOFF PASS (95) |
+| `dfs_top_eco` | SIGNOFF PASS (67) | SIGNOFF FAIL, `levels`, `record` (85) | built, stopped before its verdict | SIGNOFF PASS (96) |
 
-| target | specification | release 1.0, base / ECO (runs 62 to 67) | runs 74 to 79, base / ECO | runs 80 to 85, base / ECO |
+Release 1.0's sign-off runs applied no `record` (it was made with
+`--record`); every run of release 1.1's column applied it.
+
+| target | specification | release 1.0, base / ECO (runs 62 to 67) | runs 74 to 79, base / ECO | release 1.1, runs 91 to 96, base / ECO (runs 80 to 85 and 86 to 90 read the same) |
 |---|---|---|---|---|
 | setup at SS, func, 5% OCV, 28 ps uncertainty (slice, classifier, top) | 941 ps | +15.1, +48.6, +8.5 / +14.8, +49.3, +10.9 ps | +15.9, +67.6, +13.3 / +16.1, +67.5, +12.2 ps | +15.4, +68.7, +22.4 / +14.9, +68.7, +16.2 ps |
 | hold at FF, 5 ps (base) and 10 ps (ECO) uncertainty | met | +6.4, +8.2, +1.7 / +3.7, +3.2, +1.4 ps | +6.1, +7.8, +6.3 / +4.6, +5.2, +7.8 ps | +6.1, +5.4, +6.3 / +4.8, +4.9, +6.3 ps |
@@ -92,17 +94,19 @@ Closed:
 - The lane paths into the slices: they are no longer the worst flat paths
   (+39.9 and +41.3 ps in runs 68 to 73, against +1.2 and +11.6 ps in
   release 1.0).
+- Release 1.1, from its tag: `make signoff` from a fresh clone passes
+  every step with `record` applied (runs 91 to 96).
 - The west inputs' window, at +6.3 ps of hold or more at FF and +15.1 ps of
-  setup or more at SS on both revisions (runs 76, 79, 82 and 85).
+  setup or more at SS on both revisions (runs 76, 79, 82, 85, 93 and 96).
 - Flat timing at +10 ps of setup and +3 ps of hold on both revisions of
-  three builds (runs 68 to 73, 74 to 79, 80 to 85).
+  four builds (runs 68 to 73, 74 to 79, 80 to 85, 91 to 96).
 - Repeatability on one machine: the first differing stage of two clones
   was global placement's object order, which follows heap addresses. With
   address randomization off, clones at paths of equal length build
   byte-equal routed databases, DEFs and netlists (the slice in record
   *Release 1.1*, and the slice and classifier of the release run against
-  later builds on the same machine; runs 86 to 90 against runs 80 to 85 in
-  the DEFs, netlists and parasitics). The databases from global route on
+  later builds on the same machine; runs 86 to 90 and 91 to 96 against
+  runs 80 to 85 in the DEFs, netlists and parasitics). The databases from global route on
   can still differ in the numbering of pin-access patterns (two instances
   of one master swapped), with the DEFs equal.
 - The trial ECO estimates the ECO stage and passes on every level.
@@ -115,13 +119,11 @@ Closed:
 
 Open:
 
-- A release run that ends and passes: runs 86 to 90 passed `record` on
-  five configurations and were stopped before the sixth's verdict and
-  flat timing (DR-43). The renewed record (4aa9ba4) is comparable only on
-  a machine whose builds equal runs 80 to 85.
 - Builds differ between machines, for a cause not found, and repeat
   exactly only in checkouts whose paths have the same length as the
-  record's (18 characters).
+  record's (18 characters). So `runs/signoff.csv` (4aa9ba4) can be met
+  only on a machine whose builds equal runs 80 to 85, at such a path
+  (DR-43).
 - The repeater drives only the root's branch of the classifier's tree, and
   the port registers' spread rose from 19.3 to 36.6 ps (limit 47.05 ps).
 - The interface reading found five places where the frozen RTL departs from
