@@ -675,8 +675,14 @@ fresh clones on one machine (runs 80 to 85, 86 to 90, 91 to 96) thus gave
 the same design, and a release run compared with a record made on that
 machine passes it.
 
-``make handoff`` was started in the same clone after the release run; its
-result is given below when it has ended.
+``make handoff`` then ran in the same clone on the release databases from
+18:01 to 18:18 and ended with status 0, writing the views of both
+revisions of every level under ``build/handoff/base`` and
+``build/handoff/eco`` (GDS, LEF, netlist, Liberty and SPEF at slow, typ
+and fast, the SDC of each mode at each corner, and the sign-off report).
+The test command (``bash .ci/run`` in a fresh clone of 44356c9, whose build
+inputs are 498eb94's, with an empty home folder) ran beside it on the same
+machine and passed in 16 min.
 
 Not done
 --------

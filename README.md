@@ -44,7 +44,8 @@ signoff` from a fresh clone of 498eb94 at an 18-character path with an
 empty build folder, comparing with `runs/signoff.csv`: it ran 3 h 39 min,
 gave SIGNOFF PASS on all six configurations with `record` applied, passed
 all 43 steps (flat timing at +14.9 ps of setup and +4.8 ps of hold or more
-on both revisions) and ended with status 0.
+on both revisions) and ended with status 0. `make handoff` then delivered
+both revisions of every level from its databases.
 
 The record that it met was renewed from runs 80 to 85's databases (commit
 4aa9ba4), the release run of the same build inputs on a machine that had
@@ -95,7 +96,8 @@ Closed:
   (+39.9 and +41.3 ps in runs 68 to 73, against +1.2 and +11.6 ps in
   release 1.0).
 - Release 1.1, from its tag: `make signoff` from a fresh clone passes
-  every step with `record` applied (runs 91 to 96).
+  every step with `record` applied (runs 91 to 96), and `make handoff`
+  delivers it.
 - The west inputs' window, at +6.3 ps of hold or more at FF and +15.1 ps of
   setup or more at SS on both revisions (runs 76, 79, 82, 85, 93 and 96).
 - Flat timing at +10 ps of setup and +3 ps of hold on both revisions of
@@ -106,16 +108,17 @@ Closed:
   byte-equal routed databases, DEFs and netlists (the slice in record
   *Release 1.1*, and the slice and classifier of the release run against
   later builds on the same machine; runs 86 to 90 and 91 to 96 against
-  runs 80 to 85 in the DEFs, netlists and parasitics). The databases from global route on
-  can still differ in the numbering of pin-access patterns (two instances
-  of one master swapped), with the DEFs equal.
+  runs 80 to 85 in the DEFs, netlists and parasitics). The databases from
+  global route on can still differ in the numbering of pin-access patterns
+  (two instances of one master swapped), with the DEFs equal.
 - The trial ECO estimates the ECO stage and passes on every level.
 - The top's detailed route converges at its 6th to 8th iteration, with the
   south strip's strap pairs blocked.
 - Four more mutant survivors are caught; the other twelve can change no
   output that the specification fixes (design review, DR-40).
 - The test command (`bash .ci/run`, with an empty home folder) passes on
-  commit 45970a0, on the machine of runs 80 to 85 (19 min).
+  commit 44356c9, whose build inputs are release 1.1's, on the machine of
+  runs 80 to 96 (16 min).
 
 Open:
 
