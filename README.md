@@ -29,7 +29,7 @@ rebuild is not signed off by the project's own definition. Its lines are
 quoted in the record *Release 1.0*.
 
 Release 1.1's build inputs are those of commit 195c418 (unchanged up to
-45970a0). It removes the causes of those margins without an RTL change
+498eb94). It removes the causes of those margins without an RTL change
 (record *Release 1.1* in [runs/](runs/index.rst)): hold budgets on the
 partition inputs that the top drives, so the slices no longer pad the lane
 paths; a 30 ps lead of the west column's clock; hold repair to 6 ps after
@@ -66,8 +66,8 @@ runs 80 to 96 are equal in their DEFs, netlists and parasitics.
 | `dfs_classifier_eco` | SIGNOFF PASS (65) | SIGNOFF FAIL, `record` (84) | SIGNOFF PASS (90) | SIGNOFF PASS (95) |
 | `dfs_top_eco` | SIGNOFF PASS (67) | SIGNOFF FAIL, `levels`, `record` (85) | built, stopped before its verdict | SIGNOFF PASS (96) |
 
-Release 1.0's sign-off runs applied no `record` (it was made with
-`--record`); every run of release 1.1's column applied it.
+Release 1.0's sign-off runs applied no `record` (`make signoff` then ran
+them with `--record`); every run of release 1.1's column applied it.
 
 | target | specification | release 1.0, base / ECO (runs 62 to 67) | runs 74 to 79, base / ECO | release 1.1, runs 91 to 96, base / ECO (runs 80 to 85 and 86 to 90 read the same) |
 |---|---|---|---|---|
