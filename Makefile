@@ -26,17 +26,12 @@ REPORTS = $(BUILD)/reports
 # Global placement numbers the database's objects in an order that follows
 # the heap's addresses, and the repairs after it visit them in that order, so
 # two clones of one commit built different slices (first at 4_1_cts, from
-# 3_3_place_gp's object order). With address randomization off the flow
-# repeats exactly in checkouts whose paths have the same length.
-# The environment counts too, so the one command-line setting of make
-# signoff and the shell's previous folder are left out of it.
-# Where the kernel refuses the setting (some container sandboxes), the flow
-# runs without it and says so.
-PIN_ARCH := $(shell setarch $$(uname -m) -R true 2>/dev/null && uname -m)
-ifeq ($(PIN_ARCH),)
-$(warning setarch -R is refused here, so tool runs keep address randomization and may not repeat exactly)
-endif
-PINNED ?= $(if $(PIN_ARCH),setarch $(PIN_ARCH) -R) env -u SIGNOFF_RECORD -u OLDPWD
+# 3_3_place_gp's object order), and release 1.1 repeated only in checkouts
+# whose paths had its record's length. Every tool run that writes a database
+# therefore goes through flow/scripts/pinned.sh: the checkout seen at one
+# fixed path in a private mount namespace, a fixed environment, fixed limits
+# and no address randomization.
+PINNED ?= $(CURDIR)/flow/scripts/pinned.sh $(CURDIR)
 ORFS = $(PINNED) env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(BUILD)) DFS_BUILD=$(abspath $(BUILD)) \
 	DFS_RTL_DIRS="$(abspath $(RTL_DIRS))" SDC_FILE=$(abspath $(SDC)) NUM_CORES=$(CORES) \
@@ -363,7 +358,7 @@ top-final: top-route
 		--inputs $(TOP_BUILD)/route.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_FLOW_SDC) \
 		flow/scripts/final_timing.tcl flow/scripts/timing_summary.tcl \
 		$(foreach p,$(TOP_PARTITIONS),build/$(p)/final.gds) flow/post_route.mk \
-		$(addprefix flow/scripts/,post_route.tcl post_route_extract.tcl post_route_figures.tcl post_route_report.tcl) \
+		$(addprefix flow/scripts/,post_route.tcl post_route_extract.tcl post_route_figures.tcl post_route_report.tcl timing_summary.tcl restart_session.sh) \
 		--outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v \
 		--values "$(TOP_DONT_USE)" $(TOP_POST_ROUTE_SETUP_MARGIN) $(TOP_POST_ROUTE_HOLD_MARGIN) \
 		$(TOP_POST_ROUTE_SLEW_MARGIN) -- $(MAKE) --no-print-directory run-top-final

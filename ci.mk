@@ -17,6 +17,7 @@ ci-layout-group: ci-flow ci-early ci-floorplan-check
 
 ci-model:
 	python3 -m pytest -q model/tests
+	tests/flow_scripts/run.sh
 
 # lock, design description and every testbench run, per level; mutants and
 # coverage once the benches pass

@@ -21,7 +21,7 @@ define signoff_step
 
 endef
 
-.PHONY: signoff signoff-build signoff-runs signoff-checks signoff-checks-base signoff-checks-eco \
+.PHONY: signoff signoff-fingerprints signoff-build signoff-runs signoff-checks signoff-checks-base signoff-checks-eco \
 	signoff-partitions-eco signoff-runs-partitions signoff-run-dfs_top signoff-run-dfs_top_eco \
 	$(addprefix signoff-build-,$(SIGNOFF_PARTITIONS) dfs_top $(addprefix eco-,$(SIGNOFF_PARTITIONS) dfs_top))
 
@@ -29,6 +29,7 @@ signoff:
 	@rm -rf $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory signoff-build
 	$(MAKE) --no-print-directory -j 3 signoff-run-dfs_top_eco signoff-checks-base signoff-checks-eco
+	@$(MAKE) --no-print-directory signoff-fingerprints
 	@cat $(SIGNOFF_OUT)/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt
 
@@ -145,3 +146,17 @@ eco-counts-bad:
 	fi
 	cat $(ECO_COUNTS_OUT)/bad/cut.txt
 	grep -q '^FAIL cannot read the inputs' $(ECO_COUNTS_OUT)/bad/cut.txt
+
+# The build's stage fingerprints beside the committed list of the release run
+# (runs/fingerprints.csv), and the first stage of each level that differs
+# from it, so that a rebuild elsewhere says where it left the record. The
+# list informs and is no part of the verdict.
+SIGNOFF_FINGERPRINTS = runs/fingerprints.csv
+signoff-fingerprints:
+	@if python3 flow/scripts/fingerprints.py write build $(SIGNOFF_OUT)/fingerprints.csv -j 6 \
+	    > $(SIGNOFF_OUT)/fingerprints.log 2>&1; then \
+	  python3 flow/scripts/fingerprints.py compare $(SIGNOFF_FINGERPRINTS) $(SIGNOFF_OUT)/fingerprints.csv \
+	    | tee -a $(SIGNOFF_OUT)/fingerprints.log || true; \
+	else \
+	  echo "fingerprints: the build's list could not be written (see $(SIGNOFF_OUT)/fingerprints.log)"; \
+	fi

@@ -857,6 +857,32 @@ never on a leaf that feeds clock gates, which would clock an SRAM 150 to
 210 ps early. ``ring_clk`` enters at the south end of the east edge beside
 the ring node and clocks only its ring side.
 
+Every level builds its tree to one slew target: no clock pin, register,
+macro or tree buffer input, above 80 ps at SS in the routed base build. The
+ECO revision keeps the tree and limits every transition to 90 ps, so a tree
+pin over 90 ps can't be repaired there; the 10 ps between the two is left
+for a rebuild elsewhere (in a rebuild of release 1.1 on another machine the
+slice's worst pin read 76.0 ps, the classifier's 68.9 ps, and the top's
+second worst 71.5 ps). The tree builder buffers its own nets every 40 um. Two nets are
+added after it, and both are built to the same reach:
+
+* At the top, a leaf split for span gets its part buffers fed from the node
+  of the parent's level nearest to them, and where even that lies farther
+  than 40 um, through a repeater halfway. In a rebuild of release 1.1 a part
+  was fed from its leaf's own parent 52 um away, and its input read 94.9 ps
+  at SS.
+* A partition's clock port buffer drives the tree's root alone where the
+  root lies within 80 um of the pin. Beyond that, a repeater halfway to the
+  root takes every load of the port buffer, so that the branches that the
+  tree builder balanced from the port stay balanced (with only the root's
+  branch behind it, the classifier's port registers spread 36.6 ps in
+  release 1.1, against 19.3 ps before).
+
+The clock-tree stage of every level reports its worst clock-pin slew at SS
+(with placement parasitics) with the pin, in ``cts_timing.txt``, and the
+final stage and every post-route and ECO round report it with their own
+extraction. These are build figures; the limits are sign-off's.
+
 Clock gates are used only through ``dfs_clock_gate`` (an ICG with ``SE`` on
 ``scan_en``) and only where a wide register bank loads on an enable, such as
 the look-back entries, the dispatch buffers, the queue's backlog and report

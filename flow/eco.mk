@@ -17,7 +17,7 @@ ECO_VIEW_FILES = $(foreach p,$(ECO_PARTITIONS),$(ECO_VIEWS)/$(p).lef $(foreach c
 ECO_PARTITION_GDS = $(foreach p,$(ECO_PARTITIONS),build/$(p)_eco/final.gds)
 ECO_OUTPUTS = odb gds spef v sdc
 ECO_SCRIPTS = flow/post_route.mk \
-	$(addprefix flow/scripts/,post_route.tcl post_route_extract.tcl post_route_figures.tcl post_route_report.tcl)
+	$(addprefix flow/scripts/,post_route.tcl post_route_extract.tcl post_route_figures.tcl post_route_report.tcl timing_summary.tcl restart_session.sh)
 
 .PHONY: eco eco-partitions eco-views eco-dfs_top $(addprefix eco-,$(ECO_PARTITIONS)) \
 	run-eco-partition run-eco-views run-eco-top

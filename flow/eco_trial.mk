@@ -34,30 +34,17 @@ eco-trial:
 	rm -f $(ECO_TRIAL_OUT)/report.txt $(ECO_TRIAL_OUT)/changes.txt
 	$(if $(ECO_TRIAL_FAST_LIBS),$(MAKE) --no-print-directory -f Makefile LEVEL=$(LEVEL) BUILD=$(ECO_TRIAL_OUT) $(ECO_TRIAL_FAST_LIBS))
 	: > $(ECO_TRIAL_OUT)/tree_nets.txt
-	done=0; \
-	for attempt in $$(seq 1 $$(($(POST_ROUTE_TREE_RETRIES) + 1))); do \
-	  stem=eco_trial$$(test $$attempt = 1 || echo _$$attempt); \
-	  if $(MAKE) --no-print-directory -f Makefile eco-trial-session LEVEL=$(LEVEL) ODB=$(ODB) SPEF=$(SPEF) \
-	      ECO_TRIAL_OUT=$(ECO_TRIAL_OUT) ECO_TRIAL_STEM=$$stem \
-	      $$(test -s $(ECO_TRIAL_OUT)/tree_nets.txt && echo ECO_TRIAL_TREE_NETS=$(abspath $(ECO_TRIAL_OUT))/tree_nets.txt); then \
-	    done=1; \
-	    break; \
-	  fi; \
-	  log=$(ECO_TRIAL_OUT)/logs/asap7/$(LEVEL)/base/$$stem.log; \
-	  test -f $$log || { echo "eco-trial: session $$attempt failed and left no log $$log"; exit 1; }; \
-	  tree_stop=$$(sed -n "s/^\[ERROR RSZ-0074\] .* and net '\([^']*\)' .*/\1/p" $$log); \
-	  test -n "$$tree_stop" || { echo "eco-trial: session $$attempt failed, not on RSZ-0074"; exit 1; }; \
-	  new_nets=$$(echo "$$tree_stop" | grep -vxF -f $(ECO_TRIAL_OUT)/tree_nets.txt; test $$? -le 1); \
-	  echo "eco-trial: session $$attempt stopped with RSZ-0074 on" $$tree_stop; \
-	  test -n "$$new_nets" || { echo "eco-trial: RSZ-0074 again on a net already kept out of the repair"; exit 1; }; \
-	  echo "$$new_nets" >> $(ECO_TRIAL_OUT)/tree_nets.txt; \
-	done; \
-	test $$done = 1
+	flow/scripts/restart_session.sh --name eco-trial --log-dir $(ECO_TRIAL_OUT)/logs/asap7/$(LEVEL)/base \
+	  --stem eco_trial --stem-var ECO_TRIAL_STEM \
+	  --tree-nets $(abspath $(ECO_TRIAL_OUT))/tree_nets.txt --tree-var ECO_TRIAL_TREE_NETS \
+	  --tree-retries $(POST_ROUTE_TREE_RETRIES) \
+	  -- $(MAKE) --no-print-directory -f Makefile eco-trial-session LEVEL=$(LEVEL) ODB=$(ODB) SPEF=$(SPEF) \
+	  ECO_TRIAL_OUT=$(ECO_TRIAL_OUT)
 	test -s $(ECO_TRIAL_OUT)/report.txt
 
 # one session of the trial; a later one names the nets that stopped earlier ones
 eco-trial-session:
-	env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(PINNED) env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 		DESIGN_CONFIG=$(abspath $(ECO_TRIAL_CONFIG)) WORK_HOME=$(abspath $(ECO_TRIAL_OUT)) \
 		DFS_BUILD=$(abspath $(ECO_TRIAL_OUT)) DFS_VIEWS=$(abspath $(ECO_TRIAL_VIEWS)) NUM_CORES=$(ECO_TRIAL_CORES) \
 		DONT_USE_CELLS='$(ECO_TRIAL_DONT_USE)' SDC_FILE=$(abspath $(ECO_TRIAL_SDC)) \

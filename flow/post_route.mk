@@ -84,7 +84,7 @@ ROUND_MACROS = $(shell sed -n 's/^DFS_MACROS *= *//p' $(POST_ROUTE_CONFIG))
 ROUND_FAST_LIBS = $(foreach m,$(ROUND_MACROS),$(ROUND_BUILD)/lib/$(m)_fast.lib)
 ROUND_PARASITICS = $(if $(ROUND_SPEF),$(abspath $(ROUND_SPEF)),$(abspath $(ROUND_RESULTS))/5_3_source.spef)
 ROUND_DONT_USE = $(shell sed -n 's/^DONT_USE *= *//p' Makefile)
-PINNED ?= $(if $(shell setarch $$(uname -m) -R true 2>/dev/null && echo 1),setarch $(shell uname -m) -R) env -u SIGNOFF_RECORD -u OLDPWD
+PINNED ?= $(CURDIR)/flow/scripts/pinned.sh $(CURDIR)
 ROUND_ORFS = $(PINNED) env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(POST_ROUTE_CONFIG)) WORK_HOME=$(abspath $(ROUND_BUILD)) \
 	DFS_BUILD=$(abspath $(ROUND_BUILD)) SDC_FILE=$(abspath $(POST_ROUTE_SDC)) NUM_CORES=$(POST_ROUTE_CORES) \
@@ -104,41 +104,13 @@ post-route-round:
 	$(if $(ROUND_SPEF),,$(ROUND_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/post_route_extract.tcl) RUN_LOG_NAME_STEM=5_3_post_route_extract)
 	: > $(ROUND_BUILD)/access_nets.txt
 	: > $(ROUND_BUILD)/tree_nets.txt
-	reroute_all=0; routed=0; access_attempt=0; tree_attempt=0; \
-	for attempt in $$(seq 1 $$(($(POST_ROUTE_ACCESS_RETRIES) + $(POST_ROUTE_TREE_RETRIES) + 2))); do \
-	  rm -f $(ROUND_BUILD)/access_stop.txt; \
-	  stem=5_4_post_route$$(test $$attempt = 1 || echo _$$attempt); \
-	  if $(ROUND_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/post_route.tcl) RUN_LOG_NAME_STEM=$$stem \
-	      POST_ROUTE_ATTEMPT=$$attempt POST_ROUTE_REROUTE_ALL=$$reroute_all \
-	      $$(test -s $(ROUND_BUILD)/tree_nets.txt && echo POST_ROUTE_TREE_NETS=$(abspath $(ROUND_BUILD))/tree_nets.txt); then \
-	    routed=1; \
-	    break; \
-	  fi; \
-	  log=$(ROUND_BUILD)/logs/asap7/$(LEVEL)/base/$$stem.log; \
-	  test -f $$log || { echo "post-route: session $$attempt failed and left no log $$log"; exit 1; }; \
-	  tree_stop=$$(sed -n "s/^\[ERROR RSZ-0074\] .* and net '\([^']*\)' .*/\1/p" $$log); \
-	  if grep -q 'RSZ-0074' $$log && [ -z "$$tree_stop" ]; then echo "post-route: unparsed RSZ-0074 line in $$log"; exit 1; fi; \
-	  if [ -n "$$tree_stop" ]; then \
-	    new_nets=$$(echo "$$tree_stop" | grep -vxF -f $(ROUND_BUILD)/tree_nets.txt; test $$? -le 1); \
-	    tree_attempt=$$((tree_attempt + 1)); \
-	    echo "post-route: session $$attempt stopped with RSZ-0074 on" $$tree_stop; \
-	    test -n "$$new_nets" || { echo "post-route: RSZ-0074 again on a net already kept out of the repair"; exit 1; }; \
-	    test $$tree_attempt -le $(POST_ROUTE_TREE_RETRIES) || { echo "post-route: RSZ-0074 after $(POST_ROUTE_TREE_RETRIES) restarts"; exit 1; }; \
-	    echo "$$new_nets" >> $(ROUND_BUILD)/tree_nets.txt; \
-	    continue; \
-	  fi; \
-	  test -s $(ROUND_BUILD)/access_stop.txt || { echo "post-route: session $$attempt failed, not on DRT-1231 or RSZ-0074"; exit 1; }; \
-	  test $$reroute_all = 0 || { echo "post-route: DRT-1231 with every signal wire destroyed"; exit 1; }; \
-	  access_attempt=$$((access_attempt + 1)); \
-	  new_nets=$$(grep -vxF -f $(ROUND_BUILD)/access_nets.txt $(ROUND_BUILD)/access_stop.txt; test $$? -le 1); \
-	  echo "post-route: session $$attempt stopped with DRT-1231 on" $$(cat $(ROUND_BUILD)/access_stop.txt); \
-	  if [ -n "$$new_nets" ] && [ $$access_attempt -le $(POST_ROUTE_ACCESS_RETRIES) ]; then \
-	    echo "$$new_nets" >> $(ROUND_BUILD)/access_nets.txt; \
-	  else \
-	    reroute_all=1; \
-	  fi; \
-	done; \
-	test $$routed = 1
+	flow/scripts/restart_session.sh --name post-route --log-dir $(ROUND_BUILD)/logs/asap7/$(LEVEL)/base \
+	  --stem 5_4_post_route --stem-var RUN_LOG_NAME_STEM --attempt-var POST_ROUTE_ATTEMPT \
+	  --tree-nets $(abspath $(ROUND_BUILD))/tree_nets.txt --tree-var POST_ROUTE_TREE_NETS \
+	  --tree-retries $(POST_ROUTE_TREE_RETRIES) \
+	  --access-stop $(ROUND_BUILD)/access_stop.txt --access-nets $(ROUND_BUILD)/access_nets.txt \
+	  --access-retries $(POST_ROUTE_ACCESS_RETRIES) --reroute-var POST_ROUTE_REROUTE_ALL \
+	  -- $(ROUND_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/post_route.tcl)
 	$(MAKE) --no-print-directory -f flow/post_route.mk post-route-check POST_ROUTE_REPORT=$(ROUND_BUILD)/report.txt
 	$(ROUND_ORFS) do-finish
 	$(ROUND_ORFS) do-gds

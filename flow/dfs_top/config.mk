@@ -72,6 +72,9 @@ export DFS_CTS_CLUSTERING ?= -sink_clustering_max_diameter 30 -sink_clustering_s
 export CTS_ARGS = -sink_clustering_enable $(DFS_CTS_CLUSTERING) -repair_clock_nets \
 	-clk_nets {clk_south clk_north ring_clk $(foreach tap,0 1 2 3,clk_west_tap_$(tap)) $(foreach tap,0 1 2 3 4 5 6 7,clk_south_tap_$(tap))}
 export DFS_LEAF_SPAN = 30
+# A split part is fed from the nearest node of its parent's level, through a
+# repeater where that lies farther than the builder's buffer distance.
+export DFS_SPLIT_FEED_REACH = 40
 # a tap with fewer registers than this hands them to the nearest other tap
 export DFS_TAP_MIN_SINKS = 4
 export DFS_TAP_MERGE_SPAN = 40

@@ -91,9 +91,15 @@ proc balance { root_name pins target } {
 # The tree builder clusters the strips' sparse registers by count, and one
 # leaf reached over 100 um of the south strip. A leaf whose registers spread
 # wider is cut along its longer side, and every part after the first gets a
-# copy of the leaf buffer at its centre, fed from the same parent net. The
-# tree builder's dummy loads go with their part, and the wire buffers of its
-# net repair are taken out of the leaf first.
+# copy of the leaf buffer at its centre. The tree builder's dummy loads go
+# with their part, and the wire buffers of its net repair are taken out of
+# the leaf first.
+# A part is fed from the node of the parent's level nearest to it, so that it
+# keeps the leaf's depth in the tree. In a rebuild of release 1.1 a part was
+# fed from the leaf's own parent 52 um away, whose other seven loads lay
+# within 15 um, and its input read 94.9 ps at SS, over the ECO's 90 ps. Where
+# even the nearest node of that level lies farther than the tree builder's
+# buffer distance, the part gets a repeater halfway to it.
 proc split_leaf { net limit } {
   set block [ord::get_db_block]
 
@@ -156,6 +162,7 @@ proc split_leaf { net limit } {
   }
   lappend parts $part
   set feed [[$driver findITerm A] getNet]
+  set feeds [feeds_of_level $feed]
   set master [$driver getMaster]
   set index 0
   foreach part $parts {
@@ -174,7 +181,7 @@ proc split_leaf { net limit } {
       set buffer [odb::dbInst_create $block $master [$driver getName]_part_$index]
       set output [odb::dbNet_create $block [$net getName]_part_$index]
       $output setSigType CLOCK
-      [$buffer findITerm A] connect $feed
+      [$buffer findITerm A] connect [part_feed $feeds $x $y [$buffer getName] $master]
       [$buffer findITerm Y] connect $output
       foreach iterm $part {
         $iterm disconnect
@@ -186,6 +193,69 @@ proc split_leaf { net limit } {
     incr index
   }
   return [expr { [llength $parts] - 1 }]
+}
+
+# the nets of a tree level: those driven by buffers fed from the same net as
+# the driver of this one, or only this net at a tree's root
+proc feeds_of_level { net } {
+  set parent_driver "NULL"
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set parent_driver [$iterm getInst]
+    }
+  }
+  if { $parent_driver == "NULL" || ![string match BUF* [[$parent_driver getMaster] getName]] } {
+    return [list $net]
+  }
+  set grandparent [[$parent_driver findITerm A] getNet]
+  set nets {}
+  foreach iterm [$grandparent getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+      set output [[$inst findITerm Y] getNet]
+      if { $output != "NULL" && [$output getSigType] == "CLOCK" } {
+        lappend nets $output
+      }
+    }
+  }
+  return $nets
+}
+
+# the net of a level whose driver is nearest to (x, y), through a repeater
+# halfway to it where that is farther than the tree's buffer distance
+proc part_feed { feeds x y name master } {
+  set block [ord::get_db_block]
+  set best "NULL"
+  set best_distance 0
+  foreach net $feeds {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lassign [[$iterm getInst] getLocation] feed_x feed_y
+        set distance [expr { abs($feed_x - $x) + abs($feed_y - $y) }]
+        if { $best == "NULL" || $distance < $best_distance } {
+          set best $net
+          set best_distance $distance
+          set best_x $feed_x
+          set best_y $feed_y
+        }
+      }
+    }
+  }
+  set reach [ord::microns_to_dbu $::env(DFS_SPLIT_FEED_REACH)]
+  if { $best_distance <= $reach } {
+    puts [format "cts_post: %s fed from %s, %.1f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
+    return $best
+  }
+  set repeater [odb::dbInst_create $block $master ${name}_repeater]
+  set output [odb::dbNet_create $block ${name}_feed]
+  $output setSigType CLOCK
+  [$repeater findITerm A] connect $best
+  [$repeater findITerm Y] connect $output
+  $repeater setLocation [expr { ($best_x + $x) / 2 }] [expr { ($best_y + $y) / 2 }]
+  $repeater setPlacementStatus PLACED
+  puts [format "cts_post: %s fed from %s, %.1f um away, through a repeater" $name [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+  return $output
 }
 
 proc compare_along { axis a b } {

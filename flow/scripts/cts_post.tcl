@@ -91,7 +91,11 @@ foreach clock [all_clocks] {
     # The classifier's tree root stands 105 um from the pin, and that wire
     # read 92.6 ps at SS after the ECO's route, over the ECO's 90 ps limit,
     # which the ECO can't repair on a frozen tree. Loads farther than the
-    # reach get a repeater halfway to them.
+    # reach get a repeater halfway to them. Every other load of the port
+    # buffer goes behind the repeater too: the tree builder balanced all of
+    # them from the port, and a branch left ahead of the repeater was clocked
+    # a repeater's delay early (release 1.1: the port registers' spread rose
+    # from 19.3 to 36.6 ps when only the root's branch was behind it).
     if { ![info exists ::env(DFS_CLOCK_PORT_REACH)] } {
       continue
     }
@@ -118,7 +122,13 @@ foreach clock [all_clocks] {
     set repeater [odb::dbInst_create $block $master clkbuf_port_${name}_repeater]
     set far_net [odb::dbNet_create $block clknet_port_${name}_far]
     $far_net setSigType CLOCK
-    foreach iterm $far {
+    set loads {}
+    foreach iterm [$root getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
       $iterm disconnect
       $iterm connect $far_net
     }
@@ -126,7 +136,7 @@ foreach clock [all_clocks] {
     [$repeater findITerm Y] connect $far_net
     $repeater setLocation [expr { ($x + $sum_x / [llength $far]) / 2 }] [expr { ($y + $sum_y / [llength $far]) / 2 }]
     $repeater setPlacementStatus PLACED
-    puts "cts_post: [llength $far] loads of $name beyond $::env(DFS_CLOCK_PORT_REACH) um on a repeater"
+    puts "cts_post: [llength $loads] loads of $name on a repeater, [llength $far] of them beyond $::env(DFS_CLOCK_PORT_REACH) um"
   }
 }
 

@@ -1,3 +1,27 @@
+# input pins on clock nets (register and macro clock pins, tree buffers and
+# gates), as {slew pin} pairs, worst first; the slew is the worst of the
+# loaded corners, which is the slow one (SS)
+proc clock_pin_slews {} {
+  set pairs {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [sta::find_pin $name]
+      if { $pin == "NULL" || $pin == "" } {
+        utl::error FLW 974 "timing summary: no timing pin for $name"
+      }
+      lappend pairs [list [get_property $pin slew_max] $name]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $pairs]
+}
+
 proc write_timing_summary { path stage } {
   set out [open $path w]
   puts $out "$stage, times in ps"
@@ -51,6 +75,14 @@ proc write_timing_summary { path stage } {
     set clock_slew [expr { max($clock_slew, [get_property $pin slew_max]) }]
   }
   puts $out [format "worst slew at a register clock pin %.1f" $clock_slew]
+  set pins [clock_pin_slews]
+  if { [llength $pins] == 0 } {
+    utl::error FLW 973 "timing summary: no clock-net load pin found"
+  }
+  lassign [lindex $pins 0] worst worst_pin
+  lassign [lindex $pins 1] next next_pin
+  puts $out [format "worst clock-pin slew at SS %.1f at %s; next %.1f at %s; %d clock-net load pins" \
+    $worst $worst_pin $next $next_pin [llength $pins]]
   puts $out ""
   close $out
 
