@@ -537,6 +537,32 @@ record *Release 1.1* in runs/ gives the figures of each.
        netlist and SPEF; runs 86 to 90 passed it on five before they were
        stopped (record *Release 1.1*). Builds on other machines remain
        open (README)
+   * - DR-44
+     - high
+     - In a rebuild of release 1.1 on another machine, the top's split leaf
+       part ``clkbuf_leaf_31_clk_north_part_1`` was fed from its leaf's
+       parent 52 um away (seven other loads within 15 um) and its input
+       read 94.9 ps at SS in the base top, so ``dfs_top_eco`` failed
+       ``electrical`` (93.8 ps against 90 ps) and ``levels``. This machine's
+       release 1.1 top had a part fed over 53.3 um by the same rule.
+     - A split part is fed from the nearest node of its parent's level, and
+       through a repeater halfway where that lies farther than the tree
+       builder's 40 um buffer distance. Every level builds its tree to
+       80 ps at SS (*Design plan*, Clocking), and every stage report gives
+       the worst clock-pin slew with its pin.
+     - the top's tree stage on run 93's placement (record *Release 1.2*);
+       the renewal's ``make signoff`` at f4fc388 (record *Release 1.2*)
+   * - DR-45
+     - medium
+     - The classifier's port buffer drove its repeater and a delay buffer
+       of the tree; only the root's branch hung behind the repeater, so
+       the port registers' spread rose from 19.3 to 36.6 ps (limit
+       47.05 ps).
+     - Every load of the port buffer goes behind the repeater, so the
+       branches that the tree builder balanced from the port stay balanced.
+     - the classifier's tree stage on run 92's placement (two loads on the
+       repeater); the renewal's ``make signoff`` at f4fc388 (record
+       *Release 1.2*)
 
 Mutants that can change no specified output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,176 @@
+Release 1.2
+===========
+
+Release 1.1 (498eb94) passed every step of ``make signoff`` on the machine
+that recorded ``runs/signoff.csv``. A clean rebuild of the same build inputs
+on another machine of the same kind (Debian 13.6, kernel 6.18.44, AMD EPYC
+family 25 model 1, 15 cores), at an 18-character path with an empty build
+folder, ended with status 2 after 3 h 41 min::
+
+   SIGNOFF PASS dfs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfs_classifier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL dfs_slice_eco (not signed off): 29 passed; failed: record
+     fail eco_added_resized_pct: 0.075115, recorded as 0.069551 (within 0.00139)
+   SIGNOFF FAIL dfs_classifier_eco (not signed off): 29 passed; failed: record
+     fail eco_added_resized_pct: 0.45637, recorded as 0.44265 (within 0.00885)
+     fail eco_moved_pct: 0, recorded as 0.0034314 (within 6.86e-05)
+   SIGNOFF FAIL dfs_top_eco (not signed off): 28 passed; failed: electrical, levels, record
+     fail slew/func/SS: 1 pins over; worst clkbuf_leaf_31_clk_north_part_1/A 0.09379 ns (at most 0.09)
+     fail slew/func/TT: 1 pins over; worst clkbuf_leaf_31_clk_north_part_1/A 0.09024 ns (at most 0.09)
+     fail eco_added_resized_pct: 2.4448, recorded as 2.2888 (within 0.0458)
+     fail eco_moved_pct: 0.032597, recorded as 0.049221 (within 0.000984)
+
+The other 37 steps passed there, flat timing among them (base +14.1 / +6.0
+ps, ECO +13.0 / +5.3 ps). That rebuild's figures, its clock net and its
+stage fingerprints are quoted below from its report; its databases were not
+available here. Release 1.2 has no RTL change and no new function.
+
+Cause 1: a split leaf fed from far away
+---------------------------------------
+
+In that rebuild's base top, ``clkbuf_leaf_31_clk_north_part_1/A`` read
+94.9 ps at SS (limit 120 ps), so the ECO revision, which keeps the tree,
+could not meet 90 ps. The top's post-tree hook splits a leaf wider than
+30 um, and it fed every part from the leaf's own parent net, placing the
+part at the centre of its sinks: 52 um from its driver
+``clkbuf_2_0__f_clk_north``, whose seven other loads lay within 15 um.
+Nothing after the split looked at the parent net.
+
+The same fault stands in this machine's builds, where it did not break the
+limit. On release 1.1's top placement (run 93's ``3_place`` database),
+the hook with the new feed rule (below) reports the parts that the old rule
+fed from the parent net::
+
+   cts_post: clkbuf_leaf_14_clk_north_part_1 fed from clknet_2_3__leaf_clk_north, 9.1 um away
+   cts_post: clkbuf_2_1__f_clk_north_part_1 fed from clknet_0_clk_north, 12.9 um away
+   cts_post: clkbuf_2_3__f_clk_north_part_1 fed from clknet_0_clk_north, 32.8 um away
+   cts_post: clkbuf_2_3__f_clk_north_part_2 fed from clknet_0_clk_north, 53.3 um away, through a repeater
+   cts_post: 3 leaves wider than 30 um split, 4 leaf buffers added
+
+Fix (``flow/dfs_top/cts_post.tcl``): a part is fed from the net of the
+parent's level whose driver is nearest to the part, so it keeps the leaf's
+depth in the tree; where even that driver lies farther than the tree
+builder's buffer distance (40 um, ``DFS_SPLIT_FEED_REACH``), the part gets
+a repeater halfway to it. The plan's *Clocking* section now sets one tree
+target for every level: no clock pin above 80 ps at SS in the routed base
+build, 10 ps under the ECO's 90 ps.
+
+Cause 2: the classifier's port repeater
+---------------------------------------
+
+The classifier's port buffer drove its repeater and a delay buffer of the
+tree (``delaybuf_3_core_clk``); only the root's branch hung behind the
+repeater (run 92's final database)::
+
+   clknet_port_core_clk      driver clkbuf_port_core_clk (26.1, 1.1)
+                             loads  clkbuf_port_core_clk_repeater (21.6, 49.1), delaybuf_3_core_clk (25.3, 41.3)
+   clknet_port_core_clk_far  driver clkbuf_port_core_clk_repeater
+                             loads  clkbuf_0_core_clk (17.2, 96.9)
+
+The tree builder balanced both branches from the port, so the branch ahead
+of the repeater was clocked a repeater's delay early, and the port
+registers' spread rose from 19.3 to 36.6 ps (limit 47.05 ps). Fix
+(``flow/scripts/cts_post.tcl``): every load of the port buffer goes behind
+the repeater. On run 92's placement the hook reports::
+
+   cts_post: 2 loads of core_clk on a repeater, 1 of them beyond 80 um
+
+Clock-pin slew as a build figure
+--------------------------------
+
+Every stage report written by ``write_timing_summary`` (the tree stage's
+``cts_timing.txt``, the global-route and final reports) now gives the worst
+input slew on a clock net at SS with its pin, and every post-route and ECO
+round writes it to its ``report.txt`` (``worst_clock_pin_slew_after_ps``).
+On release 1.1's placements, with the fixes, the tree stage reports
+(placement parasitics)::
+
+   dfs_top:        worst clock-pin slew at SS 72.8 at clk_trunk_riser_0/A; next 64.0 at clk_south_1_1_buffer/A; 1453 clock-net load pins
+   dfs_classifier: worst clock-pin slew at SS 62.4 at clkbuf_leaf_14_u_scheduler.deficit_clk/A; next 62.1 at clkbuf_leaf_15_u_scheduler.deficit_clk/A; 3635 clock-net load pins
+
+Cause 3: builds that follow the machine
+---------------------------------------
+
+Stage fingerprints (``flow/scripts/fingerprints.py``: OpenROAD ``read_db``
+then ``write_def`` on one thread; SHA-256 of the DEF, of its sorted
+``COMPONENTS`` lines and of its sorted ``NETS`` lines) of release 1.1's
+release run here (runs 91 and 92, ``/var/cache/rel-116``) against the
+rebuild's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stages equal in all three hashes
+     - first differing stage
+     - what differs there
+   * - dfs_slice
+     - 1_synth to 3_5_place_dp
+     - 4_1_cts
+     - the DEF and the sorted ``NETS`` lines; the sorted ``COMPONENTS``
+       lines are equal, at 4_1_cts and at every later stage to 6_final
+       (same cells, masters and places), while the wires differ from
+       5_2_route on (156,142 um there, 156,173 um here)
+   * - dfs_classifier
+     - 1_synth to 4_1_cts
+     - 5_1_grt
+     - content: components and nets (the repair after global route placed
+       other cells)
+
+So both partitions entered their first differing stage from byte-equal
+DEFs, and the slice's tree stage produced the same cells in the same places
+with other net lines. A ``NETS`` line lists a net's pins in the order in
+which they were connected, so a line can differ in pin order alone; which
+it is could not be told without that rebuild's DEF.
+
+What was tried on this machine, each from a copy of runs 91 and 92's
+databases at another 18-character path, re-running the slice's tree stage
+(``4_1_cts``, 8 threads) and the classifier's global route stage
+(``5_1_grt``, 4 threads) with release 1.1's flow command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - slice 4_1_cts DEF
+     - classifier 5_1_grt DEF
+   * - release run (runs 91, 92)
+     - ce16dd5336644048
+     - 2a4a3536ccaa6db2
+   * - same environment, other path of 18 characters
+     - ce16dd5336644048
+     - 2a4a3536ccaa6db2
+   * - 320 more bytes of environment, another ``HOME``, another ``TERM``
+     - ce16dd5336644048
+     - 2a4a3536ccaa6db2
+   * - stack limit 512 MB (the kernel places memory mappings 384 MB lower)
+     - ce16dd5336644048
+     - not run
+   * - ``GLIBC_TUNABLES=glibc.malloc.mmap_threshold=33554432`` (blocks under
+       32 MB from the heap, not from their own mappings), on a machine
+       loaded with 27 other threads
+     - ce16dd5336644048
+     - not run
+
+None of these moved the slice's tree stage or the classifier's global
+route on this machine. The path's length did move them (DR-36: clones at
+paths of other lengths built other slices from ``3_3_place_gp`` on). The
+two machines differ in their kernel (7.3.0 here, 6.18.44 there) and in the
+caller's environment (39 variables and 1,336 bytes here, 40 and 1,340
+there); processor model, microcode, glibc 2.41, stack and open-file limits
+are the same. The cause of the difference between machines was not found.
+
+Fix: every tool run that writes a database goes through
+``flow/scripts/pinned.sh``. It binds the checkout at one fixed path
+(``/tmp/gentian-root``) in a private mount namespace and rewrites every
+argument that names the checkout to it, so paths, the working folder and
+``file normalize`` see the same string at any checkout path; it runs the
+tool in a fixed environment of eleven variables with fixed values (``env
+-i``), with fixed stack and open-file limits and address randomization
+off. This removes the dependence on the checkout path that release 1.1
+had (DR-36) and every input from the caller's environment. It was chosen
+over a fixed-length link because a link leaves the real path in the
+working folder and in every path that Tcl normalizes. Where the kernel
+refuses a mount namespace, the run goes on at the checkout's own path and
+says so on its error output. It does not address the kernel.
