@@ -47,6 +47,26 @@ all 43 steps (flat timing at +14.9 ps of setup and +4.8 ps of hold or more
 on both revisions) and ended with status 0. `make handoff` then delivered
 both revisions of every level from its databases.
 
+A clean rebuild of release 1.1 (`make signoff` from a fresh clone of
+f28fdf5, whose build inputs are 498eb94's) on another machine of the same
+kind failed, with status 2 after 3 h 41 min (record *Release 1.2*):
+
+```
+SIGNOFF FAIL dfs_slice_eco (not signed off): 29 passed; failed: record
+  fail eco_added_resized_pct: 0.075115, recorded as 0.069551 (within 0.00139)
+SIGNOFF FAIL dfs_classifier_eco (not signed off): 29 passed; failed: record
+  fail eco_added_resized_pct: 0.45637, recorded as 0.44265 (within 0.00885)
+  fail eco_moved_pct: 0, recorded as 0.0034314 (within 6.86e-05)
+SIGNOFF FAIL dfs_top_eco (not signed off): 28 passed; failed: electrical, levels, record
+  fail slew/func/SS: 1 pins over; worst clkbuf_leaf_31_clk_north_part_1/A 0.09379 ns (at most 0.09)
+  fail slew/func/TT: 1 pins over; worst clkbuf_leaf_31_clk_north_part_1/A 0.09024 ns (at most 0.09)
+  fail eco_added_resized_pct: 2.4448, recorded as 2.2888 (within 0.0458)
+  fail eco_moved_pct: 0.032597, recorded as 0.049221 (within 0.000984)
+```
+
+The three base configurations passed there, and so did the other 37
+steps. So release 1.1 is signed off only on the machine of its record.
+
 The record that it met was renewed from runs 80 to 85's databases (commit
 4aa9ba4), the release run of the same build inputs on a machine that had
 replaced the one of runs 74 to 79: there the three ECO revisions had failed
@@ -149,6 +169,7 @@ project's sign-off and the only judge of a pass.
 | `bash .ci/run` | the test command: installs pytest and runs `make ci` |
 | `make ci` | model tests, `signoff --only lock,design,bench`, mutants and coverage on every level, `dfs_slice` through global placement with its checks, `signoff --early` on every level, the floorplan check and its bad case |
 | `make signoff` | both revisions of every level from the sources to GDS, `signoff` on all six configurations (partitions first, each compared with `runs/signoff.csv`), then the project's own checks on both revisions with their bad inputs; a summary in `build/signoff_make/summary.txt`. `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` instead |
+| `make signoff-fingerprints` | stage fingerprints of the build (`build/signoff_make/fingerprints.csv`, by `flow/scripts/fingerprints.py`) and the first stage of each level that differs from `runs/fingerprints.csv`; `make signoff` ends with it; it informs and is no part of the verdict |
 | `make eco-partitions`, `make eco-dfs_top` | the ECO revision on the base's final databases (`build/<level>_eco/`) |
 | `make handoff` | the hand-off views of both revisions of every level, from their final databases and sign-off reports (`build/handoff/`) |
 | `make final LEVEL=dfs_slice` | a partition to GDS (`dfs_classifier` likewise); `make final-image` draws it |
@@ -164,6 +185,18 @@ project's sign-off and the only judge of a pass.
 
 Every stage writes its database under `build/<level>/` and reruns only when
 the content of its inputs changes. `build/` is not part of the repository.
+
+Every tool run that writes a database goes through `flow/scripts/pinned.sh`:
+the checkout seen at `/tmp/gentian-root` in a private mount namespace, a
+fixed environment of eleven variables, fixed stack and open-file limits and
+no address randomization, so a build does not depend on the checkout's path
+or the caller's environment. A rebuild needs Linux with `unshare` and
+`mount` allowed to the caller (root, or unprivileged user namespaces) and
+`setarch -R`; where either is refused the run goes on and says so on its
+error output, and its build may then differ from the record's. Builds on
+two machines of the same kind still differed in release 1.1 for a cause
+not found (record *Release 1.2*), so `runs/signoff.csv` is met exactly only
+by builds equal to its own.
 
 | folder | contents |
 |---|---|
