@@ -174,3 +174,34 @@ over a fixed-length link because a link leaves the real path in the
 working folder and in every path that Tcl normalizes. Where the kernel
 refuses a mount namespace, the run goes on at the checkout's own path and
 says so on its error output. It does not address the kernel.
+
+Two clones at other paths and environments
+------------------------------------------
+
+Both started from commit f4fc388 at 23:29 on 2026-12-28, on this machine,
+side by side:
+
+- clone A, ``/var/cache/rec-122`` (18 characters), from the working shell
+  (39 variables, 1,336 bytes): ``make signoff SIGNOFF_RECORD=--record``,
+  the renewal (below);
+- clone B, ``/var/cache/gentian-demo/clone-b-pathln40`` (40 characters),
+  from a shell with a 320-byte variable more, ``HOME=/tmp/home-b``,
+  ``TERM=dumb`` and ``PYTHONHASHSEED=123`` (1,760 bytes): ``make -j 2
+  signoff-build-dfs_slice signoff-build-dfs_classifier`` (both PASS, 53
+  min), then ``make -j 2 signoff-build-eco-dfs_slice
+  signoff-build-eco-dfs_classifier``.
+
+``fingerprints.py write`` on both build folders and ``compare``::
+
+   fingerprints: 34 stage databases equal the recorded list up to the first difference of each level
+
+that is, every stage database of both base partitions, ``1_synth`` to
+``6_final`` and ``final``, is equal in all three hashes in the two clones.
+Against release 1.1's release run (runs 91 and 92, checkout path of 18
+characters, before the pinning), the slice is equal through ``5_1_grt``
+and differs from ``5_2_route`` on in its wires only (sorted components
+equal), and the classifier differs from ``4_1_cts`` on, where its port
+repeater now takes every load (cause 2)::
+
+   fingerprints: dfs_slice: first differing stage 5_2_route, in content (def 0fd953be025671ad against recorded f5187436684bfb4b)
+   fingerprints: dfs_classifier: first differing stage 4_1_cts, in content (def a62375eb9b14643d against recorded 2112e005269afd58)
