@@ -95,7 +95,15 @@ ROUND_ORFS = $(PINNED) env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print
 	POST_ROUTE_HOLD_MARGIN=$(POST_ROUTE_HOLD_MARGIN) \
 	POST_ROUTE_OUTPUT=$(abspath $(ROUND_RESULTS))/5_route.odb POST_ROUTE_BASELINE=$(abspath $(POST_ROUTE_BASELINE)) \
 	POST_ROUTE_REPORT=$(abspath $(ROUND_BUILD))/report.txt POST_ROUTE_CHANGES=$(abspath $(ROUND_BUILD))/changes.txt \
-	POST_ROUTE_ACCESS_NETS=$(abspath $(ROUND_BUILD))/access_nets.txt POST_ROUTE_ACCESS_STOP=$(abspath $(ROUND_BUILD))/access_stop.txt
+	POST_ROUTE_ACCESS_NETS=$(abspath $(ROUND_BUILD))/access_nets.txt POST_ROUTE_ACCESS_STOP=$(abspath $(ROUND_BUILD))/access_stop.txt \
+	$(ROUND_PASSED)
+
+# Settings that the callers give this file in the environment (the top's
+# views and partition GDS, the held setup and the port buffers) are named on
+# the tool's command line, since the pinned tool run gets none of the
+# environment.
+ROUND_PASSED = $(foreach v,DFS_VIEWS DFS_PARTITION_GDS POST_ROUTE_SETUP_HELD POST_ROUTE_PORT_BUFFERS POST_ROUTE_SKIP_SETUP,\
+	$(if $(value $(v)),$(v)="$($(v))"))
 
 # one round: repair and route, then the flow's own extraction, timing, GDS and netlist
 post-route-round:
