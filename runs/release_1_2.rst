@@ -205,3 +205,28 @@ repeater now takes every load (cause 2)::
 
    fingerprints: dfs_slice: first differing stage 5_2_route, in content (def 0fd953be025671ad against recorded f5187436684bfb4b)
    fingerprints: dfs_classifier: first differing stage 4_1_cts, in content (def a62375eb9b14643d against recorded 2112e005269afd58)
+
+The renewal: runs 97 to 102
+---------------------------
+
+Clone A's ``make signoff SIGNOFF_RECORD=--record`` (f4fc388, started
+23:29) built both base partitions (PASS) and then failed two steps, and it
+was stopped at 01:05:
+
+- ``build-dfs_slice_eco``: the kernel's out-of-memory killer ended the ECO
+  round's ``openroad`` at 12.4 GB resident. Clone B's two ECO rounds and the
+  clock-slew measurements ran beside the renewal's top and ECO rounds, which
+  oversubscribed the machine's 47 GB. Clone B's ECO rounds were stopped
+  with it; its classifier ECO round had ended.
+- ``build-dfs_top``: the top's post-route round read the partitions' views
+  from ``build/dfs_top/post_route/round1/views``, which does not exist.
+  ``DFS_VIEWS`` had reached the tool through the environment, which the
+  pinned run no longer passes. ``flow/post_route.mk`` now names the
+  settings that its callers give in the environment (views, partition
+  GDS, held setup, port buffers) on the tool's command line (aa37a2b).
+
+``make signoff SIGNOFF_RECORD=--record`` then ran again in clone A at
+aa37a2b from 01:06, with nothing else on the machine. It kept the stages
+whose inputs had not changed (both base partitions, and the top through
+routing) and built the rest again; it is therefore not one clean run, and
+the release run (a fresh clone) is the clean confirmation.
