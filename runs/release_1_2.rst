@@ -230,3 +230,86 @@ aa37a2b from 01:06, with nothing else on the machine. It kept the stages
 whose inputs had not changed (both base partitions, and the top through
 routing) and built the rest again; it is therefore not one clean run, and
 the release run (a fresh clone) is the clean confirmation.
+
+Runs 97 to 102 are its six sign-off runs (``dfs_slice``,
+``dfs_classifier``, ``dfs_top``, then the three ECO revisions), all with
+``--record``, so ``record`` was not applied; ``runs/signoff.csv`` is the
+file that they wrote. Figures are the sign-off runs' (setup at SS and hold
+at FF in ``func``, port registers around their mean at the worst corner,
+the worst data transition of ``electrical`` at SS); the worst clock-pin
+slew is ``flow/scripts/clock_slew.tcl`` on each final database with that
+sign-off run's SS parasitics. Release 1.1 is runs 91 to 96 (this machine),
+measured the same way; the rebuild column is that other machine's report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - figure
+     - release 1.1, runs 91 to 96
+     - rebuild of release 1.1 elsewhere
+     - release 1.2 renewal, runs 97 to 102
+   * - dfs_slice
+     - setup / hold
+     - +15.4 / +6.1 ps
+     - +14.2 / +6.0 ps
+     - +12.2 / +6.0 ps
+   * - dfs_slice
+     - worst clock-pin slew at SS
+     - 73.3 ps, ``clkbuf_leaf_0_core_clk_regs/A``
+     - 76.0 ps, ``clkbuf_leaf_70_core_clk_regs/A``
+     - 77.5 ps, ``clkbuf_leaf_70_core_clk_regs/A``
+   * - dfs_classifier
+     - setup / hold
+     - +68.7 / +5.4 ps
+     - +69.6 / +6.0 ps
+     - +61.5 / +9.6 ps
+   * - dfs_classifier
+     - port registers' spread
+     - 35.8 ps
+     - not reported
+     - 16.7 ps
+   * - dfs_classifier
+     - worst clock-pin slew at SS
+     - 71.2 ps, ``clkbuf_leaf_14_u_scheduler.deficit_clk/A``
+     - 68.9 ps, same pin
+     - 71.3 ps, same pin
+   * - dfs_top
+     - setup / hold
+     - +22.4 / +6.3 ps
+     - +19.7 / +6.5 ps
+     - +18.9 / +6.1 ps
+   * - dfs_top
+     - worst clock-pin slew at SS
+     - 60.1 ps, ``u_classifier/core_clk``
+     - 94.9 ps, ``clkbuf_leaf_31_clk_north_part_1/A``
+     - 78.0 ps, ``u_slice3/core_clk``
+   * - dfs_slice_eco
+     - setup / hold; cells added or resized
+     - +14.9 / +4.8 ps; 0.070%
+     - 0.075%
+     - +11.2 / +4.7 ps; 0.081%
+   * - dfs_slice_eco
+     - worst clock-pin slew at SS; worst transition
+     - 73.3 ps; 85.3 ps
+     - not reported
+     - 77.7 ps; 85.3 ps
+   * - dfs_classifier_eco
+     - setup / hold; cells added or resized, moved
+     - +68.7 / +4.9 ps; 0.443%, 0.003%
+     - 0.456%, 0%
+     - +61.6 / +4.6 ps; 0.327%, 0%
+   * - dfs_classifier_eco
+     - port registers' spread; worst clock-pin slew at SS; worst transition
+     - 36.6 ps; 72.1 ps; 85.5 ps
+     - not reported
+     - 16.5 ps; 71.2 ps; 86.0 ps
+
+Flat timing (``make flat-timing``, ``flat-timing-eco``), reg-to-reg: base
+setup at SS +12.1 ps and hold at FF +6.0 ps; ECO +11.1 ps and +4.7 ps (at
+10 ps); between levels +33.2 / +25.2 ps and +33.5 / +21.3 ps.
+
+The top's partition clock pins read 78.0 ps (``u_slice3``) and 76.5 ps
+(``u_slice0``) at SS, against 60.1 ps in release 1.1, 2 ps under the plan's
+80 ps tree target; the cause of the rise was not read in this session. The
+slice's tree leaves read 77.5 ps. Both stay under the ECO's 90 ps.
