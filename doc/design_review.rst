@@ -536,7 +536,18 @@ record *Release 1.1* in runs/ gives the figures of each.
        ``record`` applied, on builds equal to runs 80 to 85 in DEF,
        netlist and SPEF; runs 86 to 90 passed it on five before they were
        stopped (record *Release 1.1*). Builds on other machines remain
-       open (README)
+       open (README). A rebuild of release 1.1 on another machine of the
+       same kind failed ``record`` on all three ECO revisions; its first
+       differing stages were the slice's ``4_1_cts`` (other ``NETS`` lines,
+       equal sorted components) and the classifier's ``5_1_grt``, entered
+       from byte-equal DEFs. On this machine neither stage moved with 320
+       more bytes of environment, another ``HOME`` and ``TERM``, a 512 MB
+       stack limit or a 32 MB allocator mapping threshold; the kernels
+       differ (7.3.0 and 6.18.44). Every tool run that writes a database
+       now runs pinned (fixed path in a mount namespace, fixed environment
+       and limits), and two clones at 18 and 40 characters from other
+       environments built equal stage databases (record *Release 1.2*);
+       the difference between machines stays open
    * - DR-44
      - high
      - In a rebuild of release 1.1 on another machine, the top's split leaf

@@ -1080,6 +1080,72 @@ the top.
      - - / 12,436
      - 380 x 190
      - *Release 1.1*
+   * - 97
+     - ``dfs_slice``, ``make signoff SIGNOFF_RECORD=--record`` at aa37a2b (the renewal of release 1.2); SIGNOFF PASS
+     - final
+     - +12.2 (sign-off)
+     - 0
+     - +6.0 at FF (sign-off)
+     - 0
+     - 0
+     - 30,284 / 35,945
+     - 72.576 x 166
+     - *Release 1.2*
+   * - 98
+     - ``dfs_classifier``, same ``make signoff``; port registers 16.7 ps around their mean; SIGNOFF PASS
+     - final
+     - +61.5 (sign-off)
+     - 0
+     - +9.6 at FF (sign-off)
+     - 0
+     - 0
+     - 25,394 / 29,022
+     - 47.52 x 166
+     - *Release 1.2*
+   * - 99
+     - ``dfs_top``, same ``make signoff``, on runs 97 and 98; SIGNOFF PASS
+     - final
+     - +18.9 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0
+     - 5,236 / 12,105
+     - 380 x 190
+     - *Release 1.2*
+   * - 100
+     - ``dfs_slice_eco``, same ``make signoff``, on run 97 (29 added); SIGNOFF PASS
+     - ECO
+     - +11.2 (sign-off)
+     - 0
+     - +4.7 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 35,974
+     - 72.576 x 166
+     - *Release 1.2*
+   * - 101
+     - ``dfs_classifier_eco``, same ``make signoff``, on run 98 (92 added, 3 resized); SIGNOFF PASS
+     - ECO
+     - +61.6 (sign-off)
+     - 0
+     - +4.6 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 29,114
+     - 47.52 x 166
+     - *Release 1.2*
+   * - 102
+     - ``dfs_top_eco``, same ``make signoff``, on runs 99 to 101 (319 added, 26 resized, 5 moved); SIGNOFF PASS
+     - ECO
+     - +18.6 (sign-off)
+     - 0
+     - +2.9 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 12,424
+     - 380 x 190
+     - *Release 1.2*
 
 At the top the flow SDC leaves ``scan_en`` free, so that shift paths get hold
 repair, and times it against a full period; sign-off holds it by case
@@ -1107,6 +1173,10 @@ are ``make signoff`` from a fresh clone of 498eb94 on the same machine,
 comparing with the renewed file, stopped in its last steps before
 ``dfs_top_eco``'s verdict. Runs 91 to 96 are release 1.1's release run,
 ``make signoff`` from another fresh clone of 498eb94 on that machine.
+Runs 97 to 102 are the ``make signoff SIGNOFF_RECORD=--record`` that
+renewed ``runs/signoff.csv`` and wrote ``runs/fingerprints.csv`` for
+release 1.2, at aa37a2b, in a second attempt that kept the stages of a
+first one in the same clone (record *Release 1.2*).
 
 Runs 1 to 6 were made while the RTL was still changing, and their databases
 are gone; their figures are taken from the reports of those runs. Runs 7 to 9
@@ -1120,6 +1190,6 @@ stages; it was not run through ``signoff``. Runs 12 to 20 are the first full
 pass of every level, recorded in *Back end, first full pass*, and the top's
 global-route congestion of that pass is ``dfs_top_congestion.png``. The
 routed layout pictures ``dfs_slice_final.png`` and
-``dfs_classifier_final.png`` are runs 80 and 81, and ``dfs_top_final.png``
-is run 82; the DEFs of runs 91 to 93 are byte-equal to theirs. The WNS and hold columns of routed runs are the
+``dfs_classifier_final.png`` are runs 97 and 98, and ``dfs_top_final.png``
+is run 99. The WNS and hold columns of routed runs are the
 flow's own extracted figures; the sign-off figures are in the record.

@@ -10,7 +10,7 @@ dwell position. The block is built in ASAP7 at 1.0625 GHz (941 ps) with
 OpenROAD-flow-scripts, as a top level with four copies of one hardened slice
 and one hardened classifier-scheduler, 22 SRAMs in all.
 
-![dfs_top routed, run 82](runs/dfs_top_final.png)
+![dfs_top routed, run 99](runs/dfs_top_final.png)
 
 The specification is in [doc/](doc/index.rst): the design plan with its
 floorplan and clocking, the interfaces and registers, the slice units, the
@@ -67,6 +67,26 @@ SIGNOFF FAIL dfs_top_eco (not signed off): 28 passed; failed: electrical, levels
 The three base configurations passed there, and so did the other 37
 steps. So release 1.1 is signed off only on the machine of its record.
 
+Release 1.2 (not yet released) removes the causes without an RTL change
+(record *Release 1.2* in [runs/](runs/index.rst)): the top's split clock
+leaves are fed from the nearest node of their level, through a repeater
+past 40 um, under a tree target of 80 ps at SS for every level; every load
+of the classifier's clock port buffer hangs behind its repeater; every tool
+run that writes a database runs pinned (below); the restart loops of the
+post-route and trial ECO stages are one script
+(`flow/scripts/restart_session.sh`); and `make signoff` ends with the
+build's stage fingerprints against `runs/fingerprints.csv`. Its build
+inputs are commit aa37a2b's. `runs/signoff.csv` and `runs/fingerprints.csv`
+were renewed from `make signoff SIGNOFF_RECORD=--record` in one clone at
+aa37a2b (runs 97 to 102): all 43 steps PASS and SIGNOFF PASS on all six
+configurations, in a second attempt that kept the stages of a first one
+(which failed on an out-of-memory kill and on the top's views, both
+explained in the record). A second clone at a 40-character path, from
+another environment, built every stage database of both base partitions
+and of the classifier's ECO round equal to the renewal's. The release
+run from a fresh clone, `make handoff` on it and the test command on the
+release commit are still to come.
+
 The record that it met was renewed from runs 80 to 85's databases (commit
 4aa9ba4), the release run of the same build inputs on a machine that had
 replaced the one of runs 74 to 79: there the three ECO revisions had failed
@@ -77,32 +97,32 @@ on five configurations and were stopped at 14:04, 3 h 47 min in, before
 `dfs_top_eco`'s verdict and flat timing had ended. The three builds of
 runs 80 to 96 are equal in their DEFs, netlists and parasitics.
 
-| configuration | release 1.0 (ed5f4a0), runs 62 to 67 | release run on the replaced machine, runs 80 to 85 (45970a0) | runs 86 to 90 (498eb94), stopped | release 1.1 (498eb94), runs 91 to 96 |
-|---|---|---|---|---|
-| `dfs_slice` | SIGNOFF PASS (62) | SIGNOFF PASS (80) | SIGNOFF PASS (86) | SIGNOFF PASS (91) |
-| `dfs_classifier` | SIGNOFF PASS (63) | SIGNOFF PASS (81) | SIGNOFF PASS (87) | SIGNOFF PASS (92) |
-| `dfs_top` | SIGNOFF PASS (66) | SIGNOFF PASS (82) | SIGNOFF PASS (88) | SIGNOFF PASS (93) |
-| `dfs_slice_eco` | SIGNOFF PASS (64) | SIGNOFF FAIL, `record` (83) | SIGNOFF PASS (89) | SIGNOFF PASS (94) |
-| `dfs_classifier_eco` | SIGNOFF PASS (65) | SIGNOFF FAIL, `record` (84) | SIGNOFF PASS (90) | SIGNOFF PASS (95) |
-| `dfs_top_eco` | SIGNOFF PASS (67) | SIGNOFF FAIL, `levels`, `record` (85) | built, stopped before its verdict | SIGNOFF PASS (96) |
+| configuration | release 1.0 (ed5f4a0), runs 62 to 67 | release run on the replaced machine, runs 80 to 85 (45970a0) | runs 86 to 90 (498eb94), stopped | release 1.1 (498eb94), runs 91 to 96 | release 1.1 rebuilt on another machine | release 1.2 renewal (aa37a2b), runs 97 to 102 |
+|---|---|---|---|---|---|---|
+| `dfs_slice` | SIGNOFF PASS (62) | SIGNOFF PASS (80) | SIGNOFF PASS (86) | SIGNOFF PASS (91) | SIGNOFF PASS | SIGNOFF PASS (97), renewing |
+| `dfs_classifier` | SIGNOFF PASS (63) | SIGNOFF PASS (81) | SIGNOFF PASS (87) | SIGNOFF PASS (92) | SIGNOFF PASS | SIGNOFF PASS (98), renewing |
+| `dfs_top` | SIGNOFF PASS (66) | SIGNOFF PASS (82) | SIGNOFF PASS (88) | SIGNOFF PASS (93) | SIGNOFF PASS | SIGNOFF PASS (99), renewing |
+| `dfs_slice_eco` | SIGNOFF PASS (64) | SIGNOFF FAIL, `record` (83) | SIGNOFF PASS (89) | SIGNOFF PASS (94) | SIGNOFF FAIL, `record` | SIGNOFF PASS (100), renewing |
+| `dfs_classifier_eco` | SIGNOFF PASS (65) | SIGNOFF FAIL, `record` (84) | SIGNOFF PASS (90) | SIGNOFF PASS (95) | SIGNOFF FAIL, `record` | SIGNOFF PASS (101), renewing |
+| `dfs_top_eco` | SIGNOFF PASS (67) | SIGNOFF FAIL, `levels`, `record` (85) | built, stopped before its verdict | SIGNOFF PASS (96) | SIGNOFF FAIL, `electrical`, `levels`, `record` | SIGNOFF PASS (102), renewing |
 
 Release 1.0's sign-off runs applied no `record` (`make signoff` then ran
 them with `--record`); every run of release 1.1's column applied it.
 
-| target | specification | release 1.0, base / ECO (runs 62 to 67) | runs 74 to 79, base / ECO | release 1.1, runs 91 to 96, base / ECO (runs 80 to 85 and 86 to 90 read the same) |
-|---|---|---|---|---|
-| setup at SS, func, 5% OCV, 28 ps uncertainty (slice, classifier, top) | 941 ps | +15.1, +48.6, +8.5 / +14.8, +49.3, +10.9 ps | +15.9, +67.6, +13.3 / +16.1, +67.5, +12.2 ps | +15.4, +68.7, +22.4 / +14.9, +68.7, +16.2 ps |
-| hold at FF, 5 ps (base) and 10 ps (ECO) uncertainty | met | +6.4, +8.2, +1.7 / +3.7, +3.2, +1.4 ps | +6.1, +7.8, +6.3 / +4.6, +5.2, +7.8 ps | +6.1, +5.4, +6.3 / +4.8, +4.9, +6.3 ps |
-| west inputs of the top, hold at FF / setup at SS | met (the project aims at +3 / +10 ps) | +1.7 / +41.8 ps (base), +1.4 / +20.6 ps (ECO) | +6.3 / +22.4 ps (base), +7.8 / +15.1 ps (ECO) | +6.3 / +23.8 ps (base), +6.3 / +16.2 ps (ECO) |
-| flat timing, paths between registers, setup at SS / hold at FF | met (the project aims at +10 / +3 ps) | +1.2 / +6.4 ps, +11.6 / +3.2 ps | +15.2 / +6.1 ps, +14.6 / +4.6 ps | +15.3 / +5.4 ps, +14.9 / +4.8 ps |
-| data transition | 120 ps (base), 90 ps (ECO) | 94.1, 102.9, 102.9 / 85.3, 85.4, 82.1 ps | 89.7, 104.5, 93.1 / 85.3, 88.3, 85.2 ps | 102.9, 107.3, 99.5 / 85.3, 85.5, 81.6 ps |
-| ECO cells added or resized, moved | at most 4%, 2% | 0.077%, 0.351%, 2.155%; top moved 0.041% | 0.086%, 0.408%, 2.501%; top moved 0.025% | 0.070%, 0.443%, 2.289%; top moved 0.049% |
-| port registers around their mean, worst corner | 47.05 ps | 18.3, 16.8, 22.1 ps | 18.5, 36.6, 17.3 ps | 17.7, 35.8, 19.1 ps |
-| static IR drop, worst rail | 1% per partition, 2% at the top | 0.64%, 0.55%, 1.55% | 0.64%, 0.55%, 1.55% | 0.65%, 0.55%, 1.55% |
-| die area (goals at RTL freeze) | 12,048 / 7,889 / 72,200 um2 | 12,047.6 / 7,888.3 / 72,200 um2 | same outlines | same outlines |
-| mutants caught (general) | 26 of 30 | 26, 27, 26 | 28, 28, 26 | 28, 28, 26 |
-| line and branch coverage | 90% | 99.9% / 99.5%, 99.1% / 98.6%, 99.6% / 99.1% | same | same |
-| `LOOKBACK_DEPTH`, AGC latency, binning latency, accept interval, readout | 8 to 24, 10, 8, 4, 64 cycles | 8, 6, 3, 4, 64 (testbench `workload`) | same | same |
+| target | specification | release 1.0, base / ECO (runs 62 to 67) | runs 74 to 79, base / ECO | release 1.1, runs 91 to 96, base / ECO (runs 80 to 85 and 86 to 90 read the same) | release 1.2 renewal, runs 97 to 102, base / ECO |
+|---|---|---|---|---|---|
+| setup at SS, func, 5% OCV, 28 ps uncertainty (slice, classifier, top) | 941 ps | +15.1, +48.6, +8.5 / +14.8, +49.3, +10.9 ps | +15.9, +67.6, +13.3 / +16.1, +67.5, +12.2 ps | +15.4, +68.7, +22.4 / +14.9, +68.7, +16.2 ps | +12.2, +61.5, +18.9 / +11.2, +61.6, +18.6 ps |
+| hold at FF, 5 ps (base) and 10 ps (ECO) uncertainty | met | +6.4, +8.2, +1.7 / +3.7, +3.2, +1.4 ps | +6.1, +7.8, +6.3 / +4.6, +5.2, +7.8 ps | +6.1, +5.4, +6.3 / +4.8, +4.9, +6.3 ps | +6.0, +9.6, +6.1 / +4.7, +4.6, +2.9 ps |
+| west inputs of the top, hold at FF / setup at SS | met (the project aims at +3 / +10 ps) | +1.7 / +41.8 ps (base), +1.4 / +20.6 ps (ECO) | +6.3 / +22.4 ps (base), +7.8 / +15.1 ps (ECO) | +6.3 / +23.8 ps (base), +6.3 / +16.2 ps (ECO) | not read in this session |
+| flat timing, paths between registers, setup at SS / hold at FF | met (the project aims at +10 / +3 ps) | +1.2 / +6.4 ps, +11.6 / +3.2 ps | +15.2 / +6.1 ps, +14.6 / +4.6 ps | +15.3 / +5.4 ps, +14.9 / +4.8 ps | +12.1 / +6.0 ps, +11.1 / +4.7 ps |
+| data transition | 120 ps (base), 90 ps (ECO) | 94.1, 102.9, 102.9 / 85.3, 85.4, 82.1 ps | 89.7, 104.5, 93.1 / 85.3, 88.3, 85.2 ps | 102.9, 107.3, 99.5 / 85.3, 85.5, 81.6 ps | 87.5, 106.4, 101.8 / 85.3, 86.0, 82.4 ps |
+| ECO cells added or resized, moved | at most 4%, 2% | 0.077%, 0.351%, 2.155%; top moved 0.041% | 0.086%, 0.408%, 2.501%; top moved 0.025% | 0.070%, 0.443%, 2.289%; top moved 0.049% | 0.081%, 0.327%, 2.850%; top moved 0.041% |
+| port registers around their mean, worst corner | 47.05 ps | 18.3, 16.8, 22.1 ps | 18.5, 36.6, 17.3 ps | 17.7, 35.8, 19.1 ps | 18.9, 16.7, 23.2 ps |
+| static IR drop, worst rail | 1% per partition, 2% at the top | 0.64%, 0.55%, 1.55% | 0.64%, 0.55%, 1.55% | 0.65%, 0.55%, 1.55% | 0.64%, 0.55%, 1.55% |
+| die area (goals at RTL freeze) | 12,048 / 7,889 / 72,200 um2 | 12,047.6 / 7,888.3 / 72,200 um2 | same outlines | same outlines | same outlines |
+| mutants caught (general) | 26 of 30 | 26, 27, 26 | 28, 28, 26 | 28, 28, 26 | 28, 28, 26 |
+| line and branch coverage | 90% | 99.9% / 99.5%, 99.1% / 98.6%, 99.6% / 99.1% | same | same | same |
+| `LOOKBACK_DEPTH`, AGC latency, binning latency, accept interval, readout | 8 to 24, 10, 8, 4, 64 cycles | 8, 6, 3, 4, 64 (testbench `workload`) | same | same | same |
 
 Runs 68 to 73 (`make signoff SIGNOFF_RECORD=--record` at dc7d616) are in
 the same record: four of six passed, `dfs_classifier_eco` failed on its
@@ -111,6 +131,17 @@ clock root's transition (92.6 ps against 90 ps) and `dfs_top_eco` on
 
 Closed:
 
+- The top's split clock leaves: a part is fed from the nearest node of its
+  level, through a repeater past 40 um (DR-44); the worst clock pin of
+  `dfs_top_eco` reads 72.6 ps at SS in run 102, against 93.8 ps in the
+  rebuild of release 1.1 elsewhere.
+- The classifier's clock tree balance: every load of the port buffer hangs
+  behind its repeater, and the port registers' spread is 16.7 ps (run 98,
+  16.5 ps in run 101) against 35.8 and 36.6 ps in release 1.1 (DR-45).
+- Builds independent of the checkout path and the caller's environment on
+  this machine: two clones at 18 and 40 characters, from shells with other
+  environments, built equal stage databases (both base partitions and the
+  classifier's ECO round, record *Release 1.2*).
 - Release 1.0, from its tag, as above.
 - The lane paths into the slices: they are no longer the worst flat paths
   (+39.9 and +41.3 ps in runs 68 to 73, against +1.2 and +11.6 ps in
@@ -121,7 +152,7 @@ Closed:
 - The west inputs' window, at +6.3 ps of hold or more at FF and +15.1 ps of
   setup or more at SS on both revisions (runs 76, 79, 82, 85, 93 and 96).
 - Flat timing at +10 ps of setup and +3 ps of hold on both revisions of
-  four builds (runs 68 to 73, 74 to 79, 80 to 85, 91 to 96).
+  five builds (runs 68 to 73, 74 to 79, 80 to 85, 91 to 96, 97 to 102).
 - Repeatability on one machine: the first differing stage of two clones
   was global placement's object order, which follows heap addresses. With
   address randomization off, clones at paths of equal length build
@@ -142,18 +173,28 @@ Closed:
 
 Open:
 
-- Builds differ between machines, for a cause not found, and repeat
-  exactly only in checkouts whose paths have the same length as the
-  record's (18 characters). So `runs/signoff.csv` (4aa9ba4) can be met
-  only on a machine whose builds equal runs 80 to 85, at such a path
-  (DR-43).
-- The repeater drives only the root's branch of the classifier's tree, and
-  the port registers' spread rose from 19.3 to 36.6 ps (limit 47.05 ps).
+- Release 1.2's release run (one `make signoff` from a fresh clone at
+  another path and environment, comparing with the renewed
+  `runs/signoff.csv` and `runs/fingerprints.csv`), `make handoff` on it and
+  the test command on its commit have not run. Release 1.1 remains the
+  latest release.
+- Builds on two machines of the same kind differed in release 1.1, first
+  at the slice's tree stage (other net lines, the same cells in the same
+  places) and the classifier's global route, for a cause not found; the
+  environment, the stack limit and the allocator's mapping threshold moved
+  neither stage on this machine. The checkout path and the caller's
+  environment no longer reach the tools, but whether pinned builds repeat
+  on another machine has not been tried, so `runs/signoff.csv` can be met
+  exactly only where the build equals runs 97 to 102 (DR-43).
+- The top's partition clock pins read 78.0 ps at SS in run 99 (60.1 ps in
+  release 1.1), 2 ps under the plan's 80 ps tree target; the cause of the
+  rise was not read.
 - The interface reading found five places where the frozen RTL departs from
   the requirements or the plan (DR-27 to DR-31 in the design review). DR-27
   and DR-29 are planned as an ECO on the release 1.1 databases.
-- The SDC sets no clock-path transition limit, so no clock-slew script of
-  the project's own is run; the clock-pin slew is `signoff`'s `clocks`
+- The SDC sets no clock-path transition limit; the clock-pin slew is
+  judged only by `signoff` (`clocks`, `electrical`), and the flow's own
+  report of it (every stage report and ECO round) is a build figure, not a
   check. Static IR per rail and the AGC latency bound are `signoff`'s own
   checks (`ir`, `goals`), so the project writes no script for them.
 
