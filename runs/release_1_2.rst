@@ -351,6 +351,11 @@ The top's ECO round in clone A ran by hand (``make eco-dfs_top``, 02:01 to
 02:53) beside the partitions' sign-off runs, which the signoff make would
 otherwise have waited for; ``make signoff`` then found it up to date.
 
+The test command, ``bash .ci/run`` with an empty home folder, passed on a
+fresh clone of 11128f2 (build inputs those of aa37a2b) in 16 min 18 s,
+including the cases of ``tests/flow_scripts/run.sh`` for the restart
+script and the fingerprint comparison.
+
 Not run in this session
 -----------------------
 

@@ -84,8 +84,9 @@ configurations, in a second attempt that kept the stages of a first one
 explained in the record). A second clone at a 40-character path, from
 another environment, built every stage database of both base partitions
 and of the classifier's ECO round equal to the renewal's. The release
-run from a fresh clone, `make handoff` on it and the test command on the
-release commit are still to come.
+run from a fresh clone and `make handoff` on it are still to come. The
+test command (`bash .ci/run`, empty home folder) passed on commit 11128f2,
+whose build inputs are aa37a2b's (16 min).
 
 The record that it met was renewed from runs 80 to 85's databases (commit
 4aa9ba4), the release run of the same build inputs on a machine that had
@@ -175,9 +176,8 @@ Open:
 
 - Release 1.2's release run (one `make signoff` from a fresh clone at
   another path and environment, comparing with the renewed
-  `runs/signoff.csv` and `runs/fingerprints.csv`), `make handoff` on it and
-  the test command on its commit have not run. Release 1.1 remains the
-  latest release.
+  `runs/signoff.csv` and `runs/fingerprints.csv`) and `make handoff` on
+  it have not run. Release 1.1 remains the latest release.
 - Builds on two machines of the same kind differed in release 1.1, first
   at the slice's tree stage (other net lines, the same cells in the same
   places) and the classifier's global route, for a cause not found; the
