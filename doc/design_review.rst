@@ -574,6 +574,28 @@ record *Release 1.1* in runs/ gives the figures of each.
      - the classifier's tree stage on run 92's placement (two loads on the
        repeater); the renewal's ``make signoff`` at f4fc388 (record
        *Release 1.2*)
+   * - DR-46
+     - low
+     - The top's partition clock pins read up to 78.0 ps at SS in the
+       renewal (run 99; ``u_slice3/core_clk``, and 76.5 ps at
+       ``u_slice0/core_clk``), against 59.3 ps in release 1.1 (run 93),
+       with the same drivers and loads in the same places on the two south
+       nets that drive the partition pins. Those nets carry no spacing
+       rule.
+       ``clknet_1_1_1_clk_south`` runs on M4 as before, but two
+       configuration nets of the slices (``u_slice3/cfg_in_wdata[8]`` and
+       ``u_slice2/cfg_in_rdata[7]``) now run beside it on the adjacent M4
+       tracks for 52 um and 33 um: 17.3 fF of coupling in the SS parasitics
+       against 9.1 fF, 28.3 fF in all against 22.7 fF.
+       ``clknet_1_0_1_clk_south`` took M2, M3 and M4 where it had M6:
+       2.5 kOhm against 1.1 kOhm. The pins stay under the plan's 80 ps
+       target and the ECO's 90 ps, with less margin for a rebuild.
+     - Not fixed in release 1.2, whose build was already renewed: a
+       double-spacing rule and a lowest layer of M5 on the nets that reach
+       partition clock pins would bound both the coupling and the
+       resistance.
+     - open; read from the renewal's final database and its SS parasitics
+       (record *Release 1.2*)
 
 Mutants that can change no specified output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

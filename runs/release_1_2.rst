@@ -321,8 +321,32 @@ setup at SS +12.1 ps and hold at FF +6.0 ps; ECO +11.1 ps and +4.7 ps (at
 
 The top's partition clock pins read 78.0 ps (``u_slice3``) and 76.5 ps
 (``u_slice0``) at SS, against 60.1 ps in release 1.1, 2 ps under the plan's
-80 ps tree target; the cause of the rise was not read in this session. The
-slice's tree leaves read 77.5 ps. Both stay under the ECO's 90 ps.
+80 ps tree target. The slice's tree leaves read 77.5 ps. Both stay under
+the ECO's 90 ps.
+
+The cause of the top's rise was read in a later session from the final
+databases of runs 99 and 93 (DEF of each, one thread) and their SS
+parasitics. The two nets that reach the partition clock pins have the same
+drivers and loads in the same places in both:
+``clkbuf_1_1_1_clk_south`` drives ``u_slice2``, ``u_slice3`` and
+``u_classifier``, ``clkbuf_1_0_1_clk_south`` drives ``u_slice0`` and
+``u_slice1``, and neither net carries a non-default rule (24 nets of the top
+do, the roots and trunks). In run 99, ``clknet_1_1_1_clk_south`` runs on M4
+as in run 93, but ``net9704`` (``u_slice3/cfg_in_wdata[8]``) lies on the
+adjacent M4 track for 52 um and ``net10813`` (``u_slice2/cfg_in_rdata[7]``)
+for 33 um::
+
+   clknet_1_1_1_clk_south   run 99: 28.3 fF (coupling 17.3 fF), 3.80 kOhm   run 93: 22.7 fF (coupling 9.1 fF), 3.83 kOhm
+   clknet_1_0_1_clk_south   run 99: 19.0 fF, 2.50 kOhm (M2, M3, M4)          run 93: 13.9 fF, 1.13 kOhm (M6, M4)
+
+   worst input slews on clock nets at SS (ps), run 99      run 93
+     78.0 u_slice3/core_clk                                 60.1 u_classifier/core_clk
+     76.5 u_slice0/core_clk                                 59.3 u_slice3/core_clk
+     69.0 u_classifier/core_clk                             59.1 clk_south_1_1_buffer/A
+
+A double-spacing rule and a lowest layer of M5 on the nets that reach the
+partition clock pins would bound both; release 1.2's build was renewed
+before the cause was read, so the fix is left to a later release (DR-46).
 
 The second attempt ran from 01:06 to 03:30 (2 h 24 min, with the stages
 kept from the first) and ended with status 0: all 43 steps PASS, every

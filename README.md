@@ -186,9 +186,12 @@ Open:
   environment no longer reach the tools, but whether pinned builds repeat
   on another machine has not been tried, so `runs/signoff.csv` can be met
   exactly only where the build equals runs 97 to 102 (DR-43).
-- The top's partition clock pins read 78.0 ps at SS in run 99 (60.1 ps in
-  release 1.1), 2 ps under the plan's 80 ps tree target; the cause of the
-  rise was not read.
+- The top's partition clock pins read 78.0 ps at SS in run 99 (59.3 ps at
+  the same pin in release 1.1), 2 ps under the plan's 80 ps tree target.
+  The nets that drive them carry no spacing rule: two configuration nets
+  now run on the adjacent M4 tracks (17.3 fF of coupling against 9.1 fF),
+  and the other south net took M2 to M4 where it had M6 (DR-46). A
+  spacing rule and a lowest layer for those nets are not in release 1.2.
 - The interface reading found five places where the frozen RTL departs from
   the requirements or the plan (DR-27 to DR-31 in the design review). DR-27
   and DR-29 are planned as an ECO on the release 1.1 databases.
