@@ -546,8 +546,11 @@ record *Release 1.1* in runs/ gives the figures of each.
        differ (7.3.0 and 6.18.44). Every tool run that writes a database
        now runs pinned (fixed path in a mount namespace, fixed environment
        and limits), and two clones at 18 and 40 characters from other
-       environments built equal stage databases (record *Release 1.2*);
-       the difference between machines stays open
+       environments built equal stage databases (record *Release 1.2*):
+       release 1.2's release run (runs 103 to 108, 40 characters, another
+       environment) built all 60 stage databases equal to the renewal's
+       (runs 97 to 102, 18 characters) and passed ``record`` on all six.
+       The difference between machines stays open
    * - DR-44
      - high
      - In a rebuild of release 1.1 on another machine, the top's split leaf
@@ -562,7 +565,9 @@ record *Release 1.1* in runs/ gives the figures of each.
        80 ps at SS (*Design plan*, Clocking), and every stage report gives
        the worst clock-pin slew with its pin.
      - the top's tree stage on run 93's placement (record *Release 1.2*);
-       the renewal's ``make signoff`` at f4fc388 (record *Release 1.2*)
+       the renewal (runs 97 to 102) and the release run (runs 103 to 108):
+       ``dfs_top_eco`` passes ``electrical`` with the worst clock pin at
+       72.6 ps at SS (run 102)
    * - DR-45
      - medium
      - The classifier's port buffer drove its repeater and a delay buffer
@@ -572,8 +577,9 @@ record *Release 1.1* in runs/ gives the figures of each.
      - Every load of the port buffer goes behind the repeater, so the
        branches that the tree builder balanced from the port stay balanced.
      - the classifier's tree stage on run 92's placement (two loads on the
-       repeater); the renewal's ``make signoff`` at f4fc388 (record
-       *Release 1.2*)
+       repeater); the renewal (runs 97 to 102) and the release run (runs
+       103 to 108): port registers' spread 16.7 ps in ``dfs_classifier``
+       and 16.5 ps in ``dfs_classifier_eco`` (record *Release 1.2*)
    * - DR-46
      - low
      - The top's partition clock pins read up to 78.0 ps at SS in the

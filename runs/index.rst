@@ -1146,6 +1146,72 @@ the top.
      - - / 12,424
      - 380 x 190
      - *Release 1.2*
+   * - 103
+     - ``dfs_slice``, ``make signoff`` from a fresh clone of 7082eac (the release run of release 1.2, build inputs of aa37a2b), ``record`` applied; every stage database equal to run 97's; SIGNOFF PASS
+     - final
+     - +12.2 (sign-off)
+     - 0
+     - +6.0 at FF (sign-off)
+     - 0
+     - 0
+     - 30,284 / 35,945
+     - 72.576 x 166
+     - *Release 1.2*
+   * - 104
+     - ``dfs_classifier``, same ``make signoff``; port registers 16.7 ps around their mean; SIGNOFF PASS
+     - final
+     - +61.5 (sign-off)
+     - 0
+     - +9.6 at FF (sign-off)
+     - 0
+     - 0
+     - 25,394 / 29,022
+     - 47.52 x 166
+     - *Release 1.2*
+   * - 105
+     - ``dfs_top``, same ``make signoff``, on runs 103 and 104; SIGNOFF PASS
+     - final
+     - +18.9 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0
+     - 5,236 / 12,105
+     - 380 x 190
+     - *Release 1.2*
+   * - 106
+     - ``dfs_slice_eco``, same ``make signoff``, on run 103 (29 added); SIGNOFF PASS
+     - ECO
+     - +11.2 (sign-off)
+     - 0
+     - +4.7 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 35,974
+     - 72.576 x 166
+     - *Release 1.2*
+   * - 107
+     - ``dfs_classifier_eco``, same ``make signoff``, on run 104 (92 added, 3 resized); SIGNOFF PASS
+     - ECO
+     - +61.6 (sign-off)
+     - 0
+     - +4.6 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 29,114
+     - 47.52 x 166
+     - *Release 1.2*
+   * - 108
+     - ``dfs_top_eco``, same ``make signoff``, on runs 105 to 107 (319 added, 26 resized, 5 moved); SIGNOFF PASS
+     - ECO
+     - +18.6 (sign-off)
+     - 0
+     - +2.9 at FF, 10 ps (sign-off)
+     - -
+     - 0
+     - - / 12,424
+     - 380 x 190
+     - *Release 1.2*
 
 At the top the flow SDC leaves ``scan_en`` free, so that shift paths get hold
 repair, and times it against a full period; sign-off holds it by case
@@ -1176,7 +1242,11 @@ comparing with the renewed file, stopped in its last steps before
 Runs 97 to 102 are the ``make signoff SIGNOFF_RECORD=--record`` that
 renewed ``runs/signoff.csv`` and wrote ``runs/fingerprints.csv`` for
 release 1.2, at aa37a2b, in a second attempt that kept the stages of a
-first one in the same clone (record *Release 1.2*).
+first one in the same clone (record *Release 1.2*). Runs 103 to 108 are
+release 1.2's release run, ``make signoff`` from a fresh clone of 7082eac
+at a 40-character path, from another environment, comparing with the
+renewed ``runs/signoff.csv``; every stage database equals runs 97 to 102's
+(``runs/fingerprints.csv``), so their figures are the same.
 
 Runs 1 to 6 were made while the RTL was still changing, and their databases
 are gone; their figures are taken from the reports of those runs. Runs 7 to 9

@@ -380,15 +380,86 @@ fresh clone of 11128f2 (build inputs those of aa37a2b) in 16 min 18 s,
 including the cases of ``tests/flow_scripts/run.sh`` for the restart
 script and the fingerprint comparison.
 
-Not run in this session
------------------------
+The release run: runs 103 to 108
+--------------------------------
 
-- The release run of release 1.2: one ``make signoff`` from a fresh clone
-  at another path length and environment, comparing with the renewed
-  ``runs/signoff.csv`` and ``runs/fingerprints.csv``, then ``make
-  handoff``.
-- Clone B's slice ECO round and its top, both revisions: the equality of
-  those stages between clones at different paths is shown here only for
-  the base partitions and the classifier's ECO round.
+One ``make signoff`` from a fresh clone of 7082eac (build inputs those of
+aa37a2b, the renewal's), at ``/var/cache/gentian-release-1-2-clean-run``
+(40 characters; the renewal's clone had 18), with an empty build folder and
+the locked limits beside it, on the machine of runs 97 to 102. It was
+started by this script, from a shell with another ``HOME``, another value of
+``LANG``, a ``TZ`` and a 768-byte variable that the renewal's shell did not
+have (41 variables and 2,166 bytes, against 39 and 1,336)::
+
+   cd /var/cache/gentian-release-1-2-clean-run
+   export HOME=/var/cache/rel-home-122
+   export LANG=en_US.UTF-8
+   export TZ=Europe/Berlin
+   export GENTIAN_RELEASE_EXTRA='release-1.2-run-0123456789abcdef...'   # 768 bytes
+   time make signoff
+
+Nothing else ran on the machine beside it except single-threaded reads of
+its finished stage databases (``fingerprints.py write -j 1``, three times,
+to see early where it stood). It ran from 04:07 to 07:41 on 2026-12-29
+(3 h 34 min) and ended with status 0. All 43 steps passed, and every
+configuration gave SIGNOFF PASS with ``record`` applied and passed::
+
+   SIGNOFF PASS dfs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfs_classifier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dfs_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfs_classifier_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfs_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its last step compared the build's stage fingerprints with the committed
+list::
+
+   fingerprints: 60 stage databases of build in build/signoff_make/fingerprints.csv
+   fingerprints: all 60 stage databases equal the recorded list
+
+The build's list is byte-equal to ``runs/fingerprints.csv`` (``cmp``), so
+the committed list is also the release run's. Every stage database of
+every level and both revisions, ``1_synth`` to the top's ECO rounds and
+final database, is equal in all three hashes between the clone at 18
+characters (renewal) and the one at 40 (release run), started from shells
+with different environments. This completes what clone B showed for the
+base partitions and the classifier's ECO round.
+
+Runs 103 to 108 are its six sign-off runs. Their figures equal runs 97 to
+102's (setup at SS / hold at FF in ``func``: slice +12.2 / +6.0 ps,
+classifier +61.5 / +9.6 ps, top +18.9 / +6.1 ps; ECO +11.2 / +4.7,
++61.6 / +4.6, +18.6 / +2.9 ps; cells added or resized 0.081%, 0.327%,
+2.850%, top moved 0.041%; port registers' spread 18.9, 16.7, 23.2 ps and
+19.1, 16.5, 23.5 ps; worst data transition at SS 87.5, 106.4, 101.8 ps
+and 85.3, 86.0, 82.4 ps). Flat timing, reg-to-reg in ``func``: base setup
++12.1 ps at SS and hold +6.0 ps at FF, ECO +11.1 and +4.7 ps.
+``flow/scripts/clock_slew.tcl`` on its six final databases with each
+sign-off run's SS parasitics gives the worst clock-pin slew at SS as for
+runs 97 to 102::
+
+   dfs_slice            77.5 clkbuf_leaf_70_core_clk_regs/A
+   dfs_classifier       71.3 clkbuf_leaf_14_u_scheduler.deficit_clk/A
+   dfs_top              78.0 u_slice3/core_clk
+   dfs_slice_eco        77.7 clkbuf_leaf_70_core_clk_regs/A
+   dfs_classifier_eco   71.2 clkbuf_leaf_14_u_scheduler.deficit_clk/A
+   dfs_top_eco          72.6 u_slice0/core_clk
+
+``make handoff`` then ran in the same clone and shell from 07:41 to 07:53
+(12 min, status 0): both revisions of every level, 16 files each (GDS,
+abstract, netlist, Liberty and SPEF at three corners, each mode's SDC at
+three corners, the sign-off report). Beside it, the test command ran on
+another fresh clone of 7082eac, ``env -i`` with only ``PATH``,
+``PDK_ROOT``, ``PDK``, ``FLOW_HOME``, ``PYTHON_EXE`` and an empty ``HOME``::
+
+   ci: every check passed
+   real    12m26.617s
+
+Not run
+-------
+
 - A build on another machine: whether the pinned runs repeat there is not
   known; the difference between the machines was not explained (cause 3).
+- ``make handoff`` writes views through tool runs that are not pinned;
+  it writes no database that a later stage reads.
+- DR-46 (the top's partition clock nets without a spacing rule) is not
+  fixed in this release.

@@ -67,26 +67,32 @@ SIGNOFF FAIL dfs_top_eco (not signed off): 28 passed; failed: electrical, levels
 The three base configurations passed there, and so did the other 37
 steps. So release 1.1 is signed off only on the machine of its record.
 
-Release 1.2 (not yet released) removes the causes without an RTL change
-(record *Release 1.2* in [runs/](runs/index.rst)): the top's split clock
-leaves are fed from the nearest node of their level, through a repeater
-past 40 um, under a tree target of 80 ps at SS for every level; every load
-of the classifier's clock port buffer hangs behind its repeater; every tool
-run that writes a database runs pinned (below); the restart loops of the
-post-route and trial ECO stages are one script
+Release 1.2 is commit 7082eac (tag `release-1.2`). It removes the causes
+without an RTL change (record *Release 1.2* in [runs/](runs/index.rst)):
+the top's split clock leaves are fed from the nearest node of their level,
+through a repeater past 40 um, under a tree target of 80 ps at SS for every
+level; every load of the classifier's clock port buffer hangs behind its
+repeater; every tool run that writes a database runs pinned (below); the
+restart loops of the post-route and trial ECO stages are one script
 (`flow/scripts/restart_session.sh`); and `make signoff` ends with the
 build's stage fingerprints against `runs/fingerprints.csv`. Its build
 inputs are commit aa37a2b's. `runs/signoff.csv` and `runs/fingerprints.csv`
 were renewed from `make signoff SIGNOFF_RECORD=--record` in one clone at
-aa37a2b (runs 97 to 102): all 43 steps PASS and SIGNOFF PASS on all six
-configurations, in a second attempt that kept the stages of a first one
-(which failed on an out-of-memory kill and on the top's views, both
-explained in the record). A second clone at a 40-character path, from
-another environment, built every stage database of both base partitions
-and of the classifier's ECO round equal to the renewal's. The release
-run from a fresh clone and `make handoff` on it are still to come. The
-test command (`bash .ci/run`, empty home folder) passed on commit 11128f2,
-whose build inputs are aa37a2b's (16 min).
+aa37a2b (runs 97 to 102), in a second attempt that kept the stages of a
+first one (which failed on an out-of-memory kill and on the top's views,
+both explained in the record).
+
+Release 1.2's release run (runs 103 to 108) was `make signoff` from a fresh
+clone of 7082eac at a 40-character path (the renewal's had 18), from a
+shell with another `HOME`, `LANG` and `TZ` and a 768-byte variable more,
+with an empty build folder, comparing with the renewed `runs/signoff.csv`:
+it ran 3 h 34 min, gave SIGNOFF PASS on all six configurations with
+`record` applied, passed all 43 steps and ended with status 0. All 60 stage
+databases of both revisions of every level equal the committed fingerprint
+list, which is byte-equal to the list that the run wrote. `make handoff`
+then delivered both revisions of every level from its databases, and the
+test command (`bash .ci/run`, empty home folder) passed on a fresh
+clone of 7082eac (12 min 27 s; `make handoff` 12 min).
 
 The record that it met was renewed from runs 80 to 85's databases (commit
 4aa9ba4), the release run of the same build inputs on a machine that had
@@ -98,19 +104,20 @@ on five configurations and were stopped at 14:04, 3 h 47 min in, before
 `dfs_top_eco`'s verdict and flat timing had ended. The three builds of
 runs 80 to 96 are equal in their DEFs, netlists and parasitics.
 
-| configuration | release 1.0 (ed5f4a0), runs 62 to 67 | release run on the replaced machine, runs 80 to 85 (45970a0) | runs 86 to 90 (498eb94), stopped | release 1.1 (498eb94), runs 91 to 96 | release 1.1 rebuilt on another machine | release 1.2 renewal (aa37a2b), runs 97 to 102 |
-|---|---|---|---|---|---|---|
-| `dfs_slice` | SIGNOFF PASS (62) | SIGNOFF PASS (80) | SIGNOFF PASS (86) | SIGNOFF PASS (91) | SIGNOFF PASS | SIGNOFF PASS (97), renewing |
-| `dfs_classifier` | SIGNOFF PASS (63) | SIGNOFF PASS (81) | SIGNOFF PASS (87) | SIGNOFF PASS (92) | SIGNOFF PASS | SIGNOFF PASS (98), renewing |
-| `dfs_top` | SIGNOFF PASS (66) | SIGNOFF PASS (82) | SIGNOFF PASS (88) | SIGNOFF PASS (93) | SIGNOFF PASS | SIGNOFF PASS (99), renewing |
-| `dfs_slice_eco` | SIGNOFF PASS (64) | SIGNOFF FAIL, `record` (83) | SIGNOFF PASS (89) | SIGNOFF PASS (94) | SIGNOFF FAIL, `record` | SIGNOFF PASS (100), renewing |
-| `dfs_classifier_eco` | SIGNOFF PASS (65) | SIGNOFF FAIL, `record` (84) | SIGNOFF PASS (90) | SIGNOFF PASS (95) | SIGNOFF FAIL, `record` | SIGNOFF PASS (101), renewing |
-| `dfs_top_eco` | SIGNOFF PASS (67) | SIGNOFF FAIL, `levels`, `record` (85) | built, stopped before its verdict | SIGNOFF PASS (96) | SIGNOFF FAIL, `electrical`, `levels`, `record` | SIGNOFF PASS (102), renewing |
+| configuration | release 1.0 (ed5f4a0), runs 62 to 67 | release run on the replaced machine, runs 80 to 85 (45970a0) | runs 86 to 90 (498eb94), stopped | release 1.1 (498eb94), runs 91 to 96 | release 1.1 rebuilt on another machine | release 1.2 renewal (aa37a2b), runs 97 to 102 | release 1.2 (7082eac), runs 103 to 108 |
+|---|---|---|---|---|---|---|---|
+| `dfs_slice` | SIGNOFF PASS (62) | SIGNOFF PASS (80) | SIGNOFF PASS (86) | SIGNOFF PASS (91) | SIGNOFF PASS | SIGNOFF PASS (97), renewing | SIGNOFF PASS (103) |
+| `dfs_classifier` | SIGNOFF PASS (63) | SIGNOFF PASS (81) | SIGNOFF PASS (87) | SIGNOFF PASS (92) | SIGNOFF PASS | SIGNOFF PASS (98), renewing | SIGNOFF PASS (104) |
+| `dfs_top` | SIGNOFF PASS (66) | SIGNOFF PASS (82) | SIGNOFF PASS (88) | SIGNOFF PASS (93) | SIGNOFF PASS | SIGNOFF PASS (99), renewing | SIGNOFF PASS (105) |
+| `dfs_slice_eco` | SIGNOFF PASS (64) | SIGNOFF FAIL, `record` (83) | SIGNOFF PASS (89) | SIGNOFF PASS (94) | SIGNOFF FAIL, `record` | SIGNOFF PASS (100), renewing | SIGNOFF PASS (106) |
+| `dfs_classifier_eco` | SIGNOFF PASS (65) | SIGNOFF FAIL, `record` (84) | SIGNOFF PASS (90) | SIGNOFF PASS (95) | SIGNOFF FAIL, `record` | SIGNOFF PASS (101), renewing | SIGNOFF PASS (107) |
+| `dfs_top_eco` | SIGNOFF PASS (67) | SIGNOFF FAIL, `levels`, `record` (85) | built, stopped before its verdict | SIGNOFF PASS (96) | SIGNOFF FAIL, `electrical`, `levels`, `record` | SIGNOFF PASS (102), renewing | SIGNOFF PASS (108) |
 
 Release 1.0's sign-off runs applied no `record` (`make signoff` then ran
-them with `--record`); every run of release 1.1's column applied it.
+them with `--record`); every run of release 1.1's and release 1.2's
+columns applied it.
 
-| target | specification | release 1.0, base / ECO (runs 62 to 67) | runs 74 to 79, base / ECO | release 1.1, runs 91 to 96, base / ECO (runs 80 to 85 and 86 to 90 read the same) | release 1.2 renewal, runs 97 to 102, base / ECO |
+| target | specification | release 1.0, base / ECO (runs 62 to 67) | runs 74 to 79, base / ECO | release 1.1, runs 91 to 96, base / ECO (runs 80 to 85 and 86 to 90 read the same) | release 1.2, runs 97 to 102 and 103 to 108 (equal builds), base / ECO |
 |---|---|---|---|---|---|
 | setup at SS, func, 5% OCV, 28 ps uncertainty (slice, classifier, top) | 941 ps | +15.1, +48.6, +8.5 / +14.8, +49.3, +10.9 ps | +15.9, +67.6, +13.3 / +16.1, +67.5, +12.2 ps | +15.4, +68.7, +22.4 / +14.9, +68.7, +16.2 ps | +12.2, +61.5, +18.9 / +11.2, +61.6, +18.6 ps |
 | hold at FF, 5 ps (base) and 10 ps (ECO) uncertainty | met | +6.4, +8.2, +1.7 / +3.7, +3.2, +1.4 ps | +6.1, +7.8, +6.3 / +4.6, +5.2, +7.8 ps | +6.1, +5.4, +6.3 / +4.8, +4.9, +6.3 ps | +6.0, +9.6, +6.1 / +4.7, +4.6, +2.9 ps |
@@ -139,10 +146,15 @@ Closed:
 - The classifier's clock tree balance: every load of the port buffer hangs
   behind its repeater, and the port registers' spread is 16.7 ps (run 98,
   16.5 ps in run 101) against 35.8 and 36.6 ps in release 1.1 (DR-45).
+- Release 1.2, from its commit: `make signoff` from a fresh clone passes
+  every step with `record` applied (runs 103 to 108), and `make handoff`
+  delivers it.
 - Builds independent of the checkout path and the caller's environment on
-  this machine: two clones at 18 and 40 characters, from shells with other
-  environments, built equal stage databases (both base partitions and the
-  classifier's ECO round, record *Release 1.2*).
+  this machine: the renewal's clone (18 characters, the working shell) and
+  the release run's (40 characters, another `HOME`, `LANG` and `TZ` and a
+  768-byte variable more) built all 60 stage databases of both revisions
+  of every level equal in their fingerprints, the top's final database
+  among them (record *Release 1.2*).
 - Release 1.0, from its tag, as above.
 - The lane paths into the slices: they are no longer the worst flat paths
   (+39.9 and +41.3 ps in runs 68 to 73, against +1.2 and +11.6 ps in
@@ -174,10 +186,6 @@ Closed:
 
 Open:
 
-- Release 1.2's release run (one `make signoff` from a fresh clone at
-  another path and environment, comparing with the renewed
-  `runs/signoff.csv` and `runs/fingerprints.csv`) and `make handoff` on
-  it have not run. Release 1.1 remains the latest release.
 - Builds on two machines of the same kind differed in release 1.1, first
   at the slice's tree stage (other net lines, the same cells in the same
   places) and the classifier's global route, for a cause not found; the
@@ -185,7 +193,10 @@ Open:
   neither stage on this machine. The checkout path and the caller's
   environment no longer reach the tools, but whether pinned builds repeat
   on another machine has not been tried, so `runs/signoff.csv` can be met
-  exactly only where the build equals runs 97 to 102 (DR-43).
+  exactly only where the build equals runs 97 to 108 (DR-43). A rebuild
+  elsewhere prints the first stage that leaves `runs/fingerprints.csv`.
+- `make handoff` writes its views through tool runs that are not pinned;
+  it writes views only, no database that a later stage reads.
 - The top's partition clock pins read 78.0 ps at SS in run 99 (59.3 ps at
   the same pin in release 1.1), 2 ps under the plan's 80 ps tree target.
   The nets that drive them carry no spacing rule: two configuration nets
@@ -234,10 +245,14 @@ Every tool run that writes a database goes through `flow/scripts/pinned.sh`:
 the checkout seen at `/tmp/gentian-root` in a private mount namespace, a
 fixed environment of eleven variables, fixed stack and open-file limits and
 no address randomization, so a build does not depend on the checkout's path
-or the caller's environment. A rebuild needs Linux with `unshare` and
-`mount` allowed to the caller (root, or unprivileged user namespaces) and
-`setarch -R`; where either is refused the run goes on and says so on its
-error output, and its build may then differ from the record's. Builds on
+or the caller's environment. Beyond a clean checkout and the tools above,
+a rebuild needs Linux with `unshare` and `mount` allowed to the caller
+(root, or unprivileged user namespaces) and `setarch -R`; where either is
+refused the run goes on and says so on its error output, and its build may
+then differ from the record's. Release 1.2's release run took 3 h 34 min
+on 15 cores, about 17 GB of disk under `build/`, and the machine's 47 GB of
+memory with nothing else running (an ECO round was killed for memory when
+other jobs ran beside the renewal). Builds on
 two machines of the same kind still differed in release 1.1 for a cause
 not found (record *Release 1.2*), so `runs/signoff.csv` is met exactly only
 by builds equal to its own.
