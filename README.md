@@ -94,7 +94,7 @@ then delivered both revisions of every level from its databases, and the
 test command (`bash .ci/run`, empty home folder) passed on a fresh
 clone of 7082eac (12 min 27 s; `make handoff` 12 min).
 
-The record that it met was renewed from runs 80 to 85's databases (commit
+The record that release 1.1's release run met was renewed from runs 80 to 85's databases (commit
 4aa9ba4), the release run of the same build inputs on a machine that had
 replaced the one of runs 74 to 79: there the three ECO revisions had failed
 `record`, since that machine built every level with other figures and the
