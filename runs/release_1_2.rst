@@ -454,6 +454,25 @@ another fresh clone of 7082eac, ``env -i`` with only ``PATH``,
    ci: every check passed
    real    12m26.617s
 
+Partition views at the top
+--------------------------
+
+The flow's tool notes were corrected after this release's build was
+renewed: with several corners loaded, a partition's fast timing view gets
+the slow clock-to-output and hides hold misses at the top, and
+``write_timing_model`` counts the clock port's driving cell into every arc.
+``flow/dfs_top/views.tcl`` already writes each corner in a session of its
+own, from a copy of the SDC without ``set_driving_cell``. In the release
+run's views (``build/dfs_top/views``), the first clock-to-output entry of
+each partition reads, at fast, typ and slow::
+
+   dfs_slice        254.5  313.1  417.5 ps
+   dfs_classifier   244.9  299.2  393.3 ps
+
+and none of the six view SDCs sets a driving cell. Flat timing, which links
+the partitions' netlists rather than their views, gave +6.0 ps of hold at
+FF (base) and +4.7 ps (ECO), as above.
+
 Not run
 -------
 
