@@ -80,6 +80,7 @@ signoff-checks:
 signoff-checks-base:
 	$(call signoff_step,reset-x,$(STEP_MAKE) reset-x)
 	$(call signoff_step,reset-x-bad,$(STEP_MAKE) reset-x-bad)
+	$(call signoff_step,bench-bad,$(STEP_MAKE) -f tests/bench.mk bench-bad BENCH_JOBS=4)
 	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,scan-shift-$(l),$(STEP_MAKE) scan-shift LEVEL=$(l)))
 	$(call signoff_step,scan-shift-bad,$(STEP_MAKE) scan-shift-bad)
 	$(foreach l,$(SIGNOFF_PARTITIONS) dfs_top,$(call signoff_step,layout-figures-$(l),$(STEP_MAKE) layout-figures LEVEL=$(l)))

@@ -313,10 +313,12 @@ Interface review at release
 
 A reading of the RTL against the interface specification, to state the
 outcome wherever two requests meet on one register or resource, found five
-places where the frozen RTL departs from the requirements or the plan. The
+places where the RTL departs from the requirements or the plan. The
 specification (*Interfaces and registers*) states the behaviour that the RTL
-has. None is fixed, since the RTL is frozen and each needs a full rebuild
-and a new testbench case.
+has. DR-27 is fixed in the RTL and the layout rebuilt. DR-47, a register
+read that could wait without bound, was found later and is fixed with it.
+The others stay open, since each needs a full rebuild and a new testbench
+case.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +339,12 @@ and a new testbench case.
        at the top's pins.
      - requirements, resets (no port accepts a transfer while the logic
        behind it is in reset)
-     - open, RTL unchanged
+     - fixed: each ready is the merge's open flag gated with its reset
+       input. Covered by the merge's port assertion in the bench's
+       ``reset_core`` run (a core reset with every slice holding a report
+       for the stalled port, then no report after it) and by
+       ``bench-bad``, in which the assertion fires on a copy with the
+       readies taken straight from the flags
    * - DR-28
      - low
      - ``evt_ready`` and ``det_ready`` are used in the cycle they arrive
@@ -372,6 +379,20 @@ and a new testbench case.
      - plan, slice look-back, and DR-05 (an entry past the largest binned
        interval is invalid)
      - open, RTL unchanged; the specification states the behaviour
+   * - DR-47
+     - medium
+     - A ``HIST_DATA`` read waited as long as binning kept its bank busy,
+       and every other register access with it, because the bank took the
+       read only when idle and never held off an increment for it. With
+       both lanes of slice 0 closing a width-1 pulse every 8 cycles into
+       bank 0, the read got no response within 4,000 ring cycles.
+     - specification, register ring (one access at a time, so an access
+       that never ends leaves every register unreachable while pulses
+       arrive)
+     - fixed: a waiting read holds off new increments to its bank, which
+       then drains within 4 cycles. Covered by the bench's ``binning`` run
+       at depths 8, 16 and 24 (the read with traffic against the read of
+       an idle bank)
 
 Review of release 1.0
 ---------------------

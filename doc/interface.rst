@@ -318,9 +318,11 @@ and active low, driven from registers in the top. Each partition registers it
 once more, so a partition enters and leaves reset one cycle after the top's
 own logic.
 
-The report merge holds every ``evt_ready`` and ``det_ready`` high while it is
-in reset. A beat or detection report that a partition transfers in the two
-cycles before its own reset takes effect is discarded.
+Every ``evt_ready`` and ``det_ready`` is low in each cycle in which the report
+merge's reset is asserted, so no beat or detection report transfers while the
+merge is in reset. A report that a partition still holds is cleared by the
+partition's own reset a cycle later. The merge's report slots are empty when
+its reset ends, so it sends no report that it did not take.
 
 ``dfs_slice``
 ~~~~~~~~~~~~~
@@ -1119,11 +1121,13 @@ Resources shared by two requesters
        wait in the queue
    * - histogram banks
      - ``HIST_DATA`` read against binning or readout
-     - the register read waits until the bank has no increment of its own in
-       flight and the readout does not use the port in that cycle. It counts
-       every increment that the bank has taken, and none still held in the
-       dispatch entries. It can fall between the reads of a readout without
-       clear, and waits for the last read of one with clear
+     - while the register read waits, its bank takes no new increment. The
+       read starts at most 5 cycles after it reaches the bank, once the
+       increments already taken are written, unless a readout uses the port.
+       It can fall between the reads of a readout without clear, and waits
+       for the last read of one with clear (at most 64 cycles more). It
+       counts every increment that the bank has taken, and none still held in
+       the dispatch entries
    * - look-back registers
      - retune against queued events of the outgoing slot
      - queued events keep the slot they were detected in and are binned

@@ -105,7 +105,8 @@ word (if changed) and one reading the new one. A readout port
 (``rd_valid``, ``rd_addr``, ``rd_clear``, ``rd_data[31:0]`` one cycle later)
 takes the SRAM from the bank logic once ``bank_idle`` is high. The zero walk
 after reset writes all 256 words (all four banks in parallel) and then raises
-``init_done``. A debug port serves ``HIST_DATA`` when the bank is idle.
+``init_done``. A debug port serves ``HIST_DATA`` when the bank is idle, and
+a waiting debug read holds ``inc_ready`` low so that the bank drains.
 
 Readout
 -------

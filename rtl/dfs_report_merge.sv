@@ -29,27 +29,32 @@ module dfs_report_merge (
   logic               push;
 
   // event assembly
+  // The open flags reset to 1, so that no source requests after reset, and
+  // each ready is gated with the reset input, so that no port takes a beat
+  // while the merge is in reset.
   logic [PAYLOAD-1:0] event_q [SLICES];
   logic [1:0]         beat_q [SLICES];
+  logic [SLICES-1:0]  evt_open_q;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_assemble
     logic        accept;
     logic [15:0] beat;
 
+    assign evt_ready[s] = evt_open_q[s] & core_rst_n;
     assign accept = evt_valid[s] & evt_ready[s];
     assign beat = evt_data[16*s +: 16];
 
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
-        beat_q[s]    <= 2'd0;
-        evt_ready[s] <= 1'b1;
+        beat_q[s]     <= 2'd0;
+        evt_open_q[s] <= 1'b1;
       end else if (accept) begin
         beat_q[s] <= beat_q[s] + 2'd1;
         if (beat_q[s] == 2'd3) begin
-          evt_ready[s] <= 1'b0;
+          evt_open_q[s] <= 1'b0;
         end
       end else if (grant[s]) begin
-        evt_ready[s] <= 1'b1;
+        evt_open_q[s] <= 1'b1;
       end
     end
 
@@ -65,19 +70,22 @@ module dfs_report_merge (
       end
     end
 
-    assign request[s] = ~evt_ready[s];
+    assign request[s] = ~evt_open_q[s];
   end
 
   // detection hold
   logic [PAYLOAD-1:0] detection_q;
+  logic               det_open_q;
+
+  assign det_ready = det_open_q & core_rst_n;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      det_ready <= 1'b1;
+      det_open_q <= 1'b1;
     end else if (det_valid && det_ready) begin
-      det_ready <= 1'b0;
+      det_open_q <= 1'b0;
     end else if (grant[SLICES]) begin
-      det_ready <= 1'b1;
+      det_open_q <= 1'b1;
     end
   end
 
@@ -87,7 +95,29 @@ module dfs_report_merge (
     end
   end
 
-  assign request[SLICES] = ~det_ready;
+  assign request[SLICES] = ~det_open_q;
+
+  // The port check is armed once the first reset has ended, because the
+  // start state is random.
+`ifndef SYNTHESIS
+  bit reset_seen;
+  bit armed;
+
+  initial begin
+    reset_seen = 1'b0;
+    armed      = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
+      armed <= 1'b1;
+    if (armed && !core_rst_n)
+      assert (!(|(evt_valid & evt_ready)) && !(det_valid && det_ready))
+        else $error("report merge took a transfer while in reset");
+  end
+`endif
 
   // round robin
   logic [2:0]         last_q;

@@ -72,8 +72,22 @@ module slice_event_queue #(
     end
   end
 
-  // a lane closes at most one pulse in 4 cycles, so the staged lane 1 event
-  // never meets a new event in its write cycle
+  // A lane closes at most one pulse in 4 cycles, so the staged lane 1 event
+  // never meets a new event in its write cycle. The check is armed by the
+  // first reset, because the start state is random.
+`ifndef SYNTHESIS
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      reset_seen <= 1'b1;
+    else if (reset_seen && staged_valid)
+      assert (!detect0_valid && !detect1_valid)
+        else $error("event queue intake: a new event met the staged lane 1 event");
+  end
+`endif
 
   always_comb begin
     write_valid = staged_valid || detect0_valid || detect1_valid;

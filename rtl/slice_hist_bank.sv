@@ -39,6 +39,7 @@ module slice_hist_bank (
   logic [31:0] word_data;
 
   logic        dbg_pending;
+  logic        dbg_waiting;
   logic        dbg_high;
 
   logic        merge;
@@ -84,9 +85,12 @@ module slice_hist_bank (
     end
   end
 
-  assign consume   = merge || issue_read;
-  assign inc_ready = !walk_active && (!req_valid || consume);
-  assign dbg_start = dbg_req && !dbg_pending && bank_idle && !rd_valid;
+  // A waiting register read holds off new increments, so that the bank
+  // drains within a few cycles and the read never waits on binning traffic.
+  assign consume     = merge || issue_read;
+  assign dbg_waiting = dbg_req && !dbg_pending;
+  assign inc_ready   = !walk_active && !dbg_waiting && (!req_valid || consume);
+  assign dbg_start   = dbg_waiting && bank_idle && !rd_valid;
 
   // request register
   always_ff @(posedge core_clk) begin

@@ -1591,6 +1591,23 @@ module dfs_top_tb;
   endtask
 
   // core reset swept over a ring-to-core transfer
+  // A core reset while every slice holds a report that the stalled port cannot take. No partition
+  // port may complete a transfer in reset (checked at the merge), and no report may follow it.
+  task automatic core_reset_reports_stalled();
+    ready_mode = READY_STALL;
+    traffic_on = 1'b1;
+    pulses_on = 1'b1;
+    wait_cycles(1500);
+    pulse_core_reset();
+    forget_simple_events();
+    pulses_on = 1'b0;
+    traffic_on = 1'b0;
+    ready_mode = READY_ALWAYS;
+    wait_initialized();
+    wait_cycles(400);
+    check_simple_events(1'b0);
+  endtask
+
   task automatic core_reset_sweep();
     logic [31:0] value;
     bit error;
@@ -1726,6 +1743,86 @@ module dfs_top_tb;
         fail($sformatf("slice 0 slot 0 bin %0d holds %0d after the saturation train, expected %0d", b,
                        value[15:0], expected[b]));
     end
+  endtask
+
+  // A HIST_DATA read while binning keeps its bank busy. Both lanes of slice 0 close a width-1 pulse
+  // every spacing cycles, and every interval maps to bank 0, which then needs more port cycles than
+  // it has. The read must be answered within a bound that does not depend on the traffic.
+  task automatic hist_read_in_traffic();
+    localparam int TRAFFIC_CYCLES = 3000;
+    localparam int WAIT_BOUND_RING_CYCLES = 16;
+    int spacing;
+    int shift;
+    int bin;
+    bit binning_traffic;
+    bit error;
+    longint first;
+    longint start;
+    longint idle_wait;
+    longint busy_wait;
+    logic [31:0] busy_value;
+    logic [31:0] final_value;
+
+    spacing = depth <= 8 ? 8 : depth <= 16 ? 32 : 64;
+    shift = spacing == 8 ? 1 : spacing == 32 ? 2 : 3;
+    bin = spacing >> shift;
+
+    pulse_core_reset();
+    forget_simple_events();
+    wait_initialized();
+    reg_write(slice_addr(0, SLICE_BIN_SHIFT), 32'(shift));
+    reg_write(slice_addr(0, SLICE_HIST_ADDR), 32'(bin));
+
+    start = rcycle;
+    reg_read(slice_addr(0, SLICE_HIST_DATA), busy_value);
+    idle_wait = rcycle - start;
+
+    watchdog_cycles = cycle + longint'(TRAFFIC_CYCLES) + 50_000;
+    first = cycle + 16;
+    binning_traffic = 1'b1;
+    fork
+      begin
+        drive_item_t item;
+        item.kind = STIM_SAMPLE;
+        item.q = 0;
+        for (int n = 0; binning_traffic; n++) begin
+          wait_until_cycle(first + longint'(spacing * n) - 2);
+          for (int lane = 0; lane < 2; lane++) begin
+            item.lane = lane;
+            item.at = first + longint'(spacing * n + 2 * lane);
+            item.i = PULSE_I;
+            schedule_drive(item);
+            item.at += spacing / 2;
+            item.i = 1;
+            schedule_drive(item);
+          end
+          if (rx_size(0) >= 1024)
+            rx_clear(0);
+        end
+      end
+      begin
+        wait_until_cycle(first + TRAFFIC_CYCLES);
+        start = rcycle;
+        ring_access(1'b0, slice_addr(0, SLICE_HIST_DATA), '0, busy_value, error);
+        busy_wait = rcycle - start;
+        wait_cycles(200);
+        binning_traffic = 1'b0;
+      end
+    join
+
+    wait_cycles(8000);
+    rx_clear(0);
+    reg_read(slice_addr(0, SLICE_HIST_DATA), final_value);
+    $display("HIST_DATA read of bin %0d: %0d ring cycles idle, %0d with binning traffic", bin, idle_wait,
+             busy_wait);
+    if (error)
+      fail("the HIST_DATA read with binning traffic got no response or an error");
+    else if (busy_wait > idle_wait + WAIT_BOUND_RING_CYCLES)
+      fail($sformatf("the HIST_DATA read with binning traffic took %0d ring cycles, %0d when idle", busy_wait,
+                     idle_wait));
+    if (!error && (busy_value[15:0] == 16'd0 || busy_value[15:0] > final_value[15:0]))
+      fail($sformatf("bin %0d read %0d during the traffic and %0d after it", bin, busy_value[15:0],
+                     final_value[15:0]));
   endtask
 
   // ring reset swept over a ring-to-core transfer
@@ -1989,6 +2086,7 @@ module dfs_top_tb;
     case (test_name)
       "reset_core": begin
         core_reset_in_traffic();
+        core_reset_reports_stalled();
         core_reset_in_wait_low();
         core_reset_held();
         core_reset_sweep();
@@ -2005,8 +2103,10 @@ module dfs_top_tb;
         scramble_idle = test_name != "workload";
         load_case(test_name);
         run_script();
-        if (test_name == "binning")
+        if (test_name == "binning") begin
           bin_saturation();
+          hist_read_in_traffic();
+        end
         if (test_name == "readout")
           backlog_lost_event();
       end

@@ -71,3 +71,41 @@ bench-depths: $(BENCH_ICG)
 	    echo "FAIL the copy built for depth $$depth reports another depth"; status=1; \
 	  fi; \
 	done; exit $$status
+
+# The two port and intake assertions must each fire on a copy that breaks what they guard: the
+# event queue with a staged lane 1 event that never leaves, and the report merge with its readies
+# taken straight from the registers, which reset to 1.
+BENCH_BAD_CASES = queue merge
+BENCH_BAD_queue_FILE = slice_event_queue.sv
+BENCH_BAD_queue_EDIT = s/staged_valid <= detect0_valid && detect1_valid;/staged_valid <= staged_valid || (detect0_valid \&\& detect1_valid);/
+BENCH_BAD_queue_RUN = +test=workload
+BENCH_BAD_queue_MESSAGE = event queue intake: a new event met the staged lane 1 event
+BENCH_BAD_merge_FILE = dfs_report_merge.sv
+BENCH_BAD_merge_EDIT = s/(assign (evt|det)_ready[^=]*= [a-z_]*_open_q(\[s\])?) & core_rst_n;/\1;/
+BENCH_BAD_merge_RUN = +test=reset_core +seed=3 +verilator+rand+reset+2 +verilator+seed+3
+BENCH_BAD_merge_MESSAGE = report merge took a transfer while in reset
+
+.PHONY: bench-bad
+
+bench-bad: $(BENCH_ICG)
+	@set -e; for case in $(BENCH_BAD_CASES); do \
+	  folder=$(BENCH_BUILD)/bad_$$case; rm -rf $$folder; mkdir -p $$folder/rtl; \
+	  cp $(BENCH_RTL) $$folder/rtl/; \
+	  case $$case in \
+	    queue) file='$(BENCH_BAD_queue_FILE)'; edit='$(BENCH_BAD_queue_EDIT)'; run='$(BENCH_BAD_queue_RUN)'; \
+	      message='$(BENCH_BAD_queue_MESSAGE)';; \
+	    merge) file='$(BENCH_BAD_merge_FILE)'; edit='$(BENCH_BAD_merge_EDIT)'; run='$(BENCH_BAD_merge_RUN)'; \
+	      message='$(BENCH_BAD_merge_MESSAGE)';; \
+	  esac; \
+	  sed -i -E "$$edit" $$folder/rtl/$$file; \
+	  if cmp -s $$folder/rtl/$$file rtl/$$file; then echo "FAIL the $$case copy is unchanged"; exit 1; fi; \
+	  diff rtl/$$file $$folder/rtl/$$file || true; \
+	  $(VERILATOR_BENCH) -Mdir $$folder/obj $$(realpath $$folder/rtl/*.sv) $(abspath $(BENCH_MACROS) \
+	    $(BENCH_ICG) $(BENCH_TB)) > $$folder/build.log 2>&1 || { tail -20 $$folder/build.log; exit 1; }; \
+	  if $$folder/obj/bench $$run +period_ns=$(BENCH_PERIOD_NS) > $$folder/run.log 2>&1 \
+	      && tail -1 $$folder/run.log | grep -qx 'BENCH PASS'; then \
+	    echo "FAIL the $$case copy passed $$run"; exit 1; \
+	  fi; \
+	  grep -m1 "Assertion failed.*$$message" $$folder/run.log || { echo "FAIL the $$case copy did not fire its assertion"; tail -5 $$folder/run.log; exit 1; }; \
+	  echo "PASS the $$case assertion fired on its copy"; \
+	done
