@@ -232,8 +232,9 @@ Report port
 Each word carries its type (pulse event or detection) and its source (slice
 0 to 3 or the classifier) in its top bits. Sources are interleaved round
 robin, and the order is kept within each source. The merge takes at most one
-pulse event every 4 cycles from each slice and sends at most one word per
-cycle.
+pulse event every 5 cycles from each slice, so a slice whose pulses close
+faster drops reports even while ``rpt_ready`` is high. It sends at most one
+word per cycle.
 
 A stalled report port never stops detection or binning, and the histograms
 and detections do not depend on it. Each slice buffers 4 pulse events. When
@@ -246,7 +247,7 @@ Software after reset
 --------------------
 
 Every core reset returns all registers to their reset values, and the dwell
-plan must then be loaded again. At reset values no template can raise a
+plan keeps its entries. At reset values no template can raise a
 confidence and the scheduler is off. After every core reset, software must:
 
 .. list-table::
@@ -262,7 +263,8 @@ confidence and the scheduler is off. After every core reset, software must:
        not suit
      - ``DET_CTRL``, ``FLOOR_MIN``, ``MAX_WIDTH``, ``SETTLE``, ``BIN_BASE``,
        ``BIN_SHIFT``
-   * - load the dwell plan, the low word of each entry before its high word
+   * - load the dwell plan after power-up or to change it, the low word of
+       each entry before its high word
      - words ``0x300 + 2p`` and ``0x301 + 2p`` for positions ``p`` below
        ``NUM_POS``
    * - set the schedule

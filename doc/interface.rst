@@ -250,7 +250,9 @@ At most one word is granted a cycle, into a FIFO of 4 words ahead of the
 ``rpt_`` output register. After a core reset the first grant goes to the
 lowest requesting source. No word is granted while the FIFO holds 4 words,
 even in a cycle in which one leaves it. A granted word reaches ``rpt_valid``
-2 cycles after its grant at the earliest.
+2 cycles after its grant at the earliest. The merge takes at most one pulse
+event every 5 cycles from each slice, so a slice whose pulses close faster
+drops reports even while ``rpt_ready`` is high.
 
 A stalled report port never stops detection or binning. Every pulse is queued
 and binned whether or not ``rpt_ready`` is high. Each slice keeps a report
@@ -290,8 +292,9 @@ is consumed. If no request of this node is in progress, it starts a register
 access and its response (``resp = 1``, same ``write``, ``node`` and
 ``addr``; read data or the write data echoed) is sent in the first ring
 cycle after the access in which no packet is passing through. An access is in
-progress from the cycle its request is taken until its response has left. A
-request for node 2 that arrives meanwhile is turned into an error response in
+progress from the cycle its request is taken until the ring cycle whose free
+slot its response takes. A request for node 2 in the next ring cycle starts a
+new access. A request for node 2 that arrives while an access is in progress is turned into an error response in
 place, 2 ring cycles later, with its own ``write``, ``addr`` and ``data``
 fields. The response to a request has ``error = 1`` when the
 address maps to no register, when the core domain is in reset or not yet
@@ -301,10 +304,12 @@ ends with an error returns data 0.
 
 Register accesses enter the core domain through a four-phase request and
 acknowledge handshake; request, address and data are held stable from before
-the request rises until the acknowledge is seen. In the core domain they
+the request rises until the acknowledge is seen. Accesses to regions 1 to 7
 travel the configuration chain (top, ``u_slice0``, ``u_slice1``,
 ``u_classifier``, ``u_slice2``, ``u_slice3``, top); only one access is in the
-chain at a time.
+chain at a time. The top performs an access to region 0 itself, and refuses
+every access while the core domain is initializing, without the chain, and
+such an access is finished in the core domain once the top has answered it.
 
 Partition ports
 ---------------
@@ -596,7 +601,7 @@ Slice (regions 1 to 4, offset ``addr[6:0]``)
    * - 0x00
      - ``SLICE_ID``
      - RO
-     - 0x00080051 + 0x100 x ``slice_index``
+     - 0x51 + 0x100 x ``slice_index`` + 0x10000 x ``LOOKBACK_DEPTH``
      - [7:0] 0x51, [9:8] ``slice_index``, [20:16] ``LOOKBACK_DEPTH``
    * - 0x01
      - ``DET_CTRL``
@@ -698,7 +703,8 @@ Slice (regions 1 to 4, offset ``addr[6:0]``)
      - ``QCOUNT``
      - RO
      - 0
-     - [5:0] unexpired entries of slot ``s``, [12:8] its write pointer
+     - [5:0] unexpired entries of slot ``s``, [12:8] the entry that the slot's
+       next event is written to
 
 ``BIN_BASE`` and ``BIN_SHIFT`` are meant to be written while no event is
 being binned (no pulse traffic, or while a readout holds binning). An event
@@ -895,7 +901,8 @@ The floor update is ``F = F + ((p - F) >>> floor_shift)`` on the 25-bit signed
 difference, arithmetic shift. The frequency estimate of a sample is
 ``f = clamp(c >>> max(e - 3, 0), -16, 15)`` with ``c = q*i' - i*q'`` against the
 lane's previous valid sample ``(i', q')`` (blanked and ignored samples count as
-previous samples too; after reset ``(i', q') = (0, 0)``), and ``e`` the leading
+previous samples too; after reset ``(i', q') = (0, 0)``, and samples at the
+pins before cycle 3 after the reset do not count), and ``e`` the leading
 one position of ``p`` (0 for ``p`` = 0). The first and last samples of the pulse
 give ``f_first`` and ``f_last`` (equal for width 1).
 
@@ -996,7 +1003,9 @@ report and histogram count. Registers return to their reset values.
 After release, every histogram bank is written to zero (256 cycles) and so is
 the statistics SRAM (128 cycles). All of this ends at most ``INIT_CYCLES`` =
 300 cycles after the first rising ``core_clk`` edge with ``core_rst_n`` high.
-Counting that edge as cycle 0, the ports start as follows.
+Counting that edge as cycle 0, the ports start as follows. Cycle 0 is the
+clock period that begins with that edge, so an input at the pins in cycle ``c``
+is taken by the edge that ends cycle ``c``.
 
 .. list-table::
    :header-rows: 1
@@ -1098,8 +1107,9 @@ timestamp. A detection report is sent when the decayed value is below
 ``CONF_THRESHOLD`` and the new one is not. Detection reports of a dwell are
 sent in the order of processing.
 
-After a core reset the statistics SRAM is zeroed. The dwell plan SRAM is not:
-software writes it before setting ``sched_enable``.
+After a core reset the statistics SRAM is zeroed. The dwell plan SRAM is not
+zeroed and keeps its entries through a core reset. Software writes it before
+setting ``sched_enable``.
 
 Resources shared by two requesters
 ----------------------------------
