@@ -571,7 +571,12 @@ record *Release 1.1* in runs/ gives the figures of each.
        release 1.2's release run (runs 103 to 108, 40 characters, another
        environment) built all 60 stage databases equal to the renewal's
        (runs 97 to 102, 18 characters) and passed ``record`` on all six.
-       The difference between machines stays open
+       On the machine that replaced the one of runs 97 to 108 (Intel
+       Xeon, kernel 7.3.0) the classifier, whose inputs release 1.3 leaves unchanged, built all 19
+       of its stage databases, ECO revision included, equal to
+       ``runs/fingerprints.csv`` (record *Release 1.3*). The kernel 6.18.44
+       machine has not been tried with pinned builds, so the difference
+       between machines stays open
    * - DR-44
      - high
      - In a rebuild of release 1.1 on another machine, the top's split leaf

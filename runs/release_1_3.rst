@@ -1,0 +1,126 @@
+Release 1.3
+===========
+
+Release 1.3 changes the RTL of the slice and of the top and lays both out
+again, with both revisions of every level built and signed off in one build
+folder (runs 109 to 114). The classifier's RTL and scripts are unchanged.
+
+A ``HIST_DATA`` read that waited on binning
+-------------------------------------------
+
+A register read of a histogram bin took its bank only when the bank was
+idle, while the bank kept taking increments from the dispatch. With both
+lanes of slice 0 closing a width-1 pulse every 8 cycles, every interval in
+bank 0 (``BIN_SHIFT`` 1) and the read issued after 3,000 cycles of this, the
+bench's new case in ``test=binning`` on the previous RTL printed::
+
+   ERROR at 530305.370 ns, core cycle 562957: no response to the  read of 091
+   HIST_DATA read of bin 4: 11 ring cycles idle, 4001 with binning traffic
+
+and at depth 24 (a pulse every 64 cycles on both lanes, ``BIN_SHIFT`` 3)::
+
+   HIST_DATA read of bin 8: 11 ring cycles idle, 4001 with binning traffic
+
+The register node serves one access at a time, so every other access was
+refused meanwhile (DR-47). Fix (``slice_hist_bank``): a read that waits for
+its bank holds ``inc_ready`` low, so the bank drains within 4 cycles and the
+read starts. With the fix the read takes 13 ring cycles with the traffic
+against 11 idle at depths 8, 16 and 24, and the binning figures are
+unchanged (latency 3 cycles, accept interval 4, 8 and 12 cycles, readout
+64 cycles).
+
+Report merge readies in reset
+-----------------------------
+
+Each ``evt_ready`` and ``det_ready`` was a register reset to 1, so it was
+high in every cycle of a reset, and the partitions take reset one cycle
+after the merge. A beat offered then completed a transfer at the partition
+pins and was dropped by the merge (DR-27). The readies are now the merge's
+open flags gated with its reset input; the flags keep their reset value of
+1, so no source asks for arbitration after the reset. A port assertion in
+the merge, armed once the first reset has ended, checks that no transfer
+completes while the merge is in reset. The bench's ``test=reset_core``
+gained a core reset with the report port stalled and every slice holding a
+report, followed by a check that no report comes after it. On the previous
+merge with only the assertion added it fired::
+
+   [9135000] %Error: dfs_report_merge.sv:118: Assertion failed in dfs_top_tb.dut.u_report_merge: report merge took a transfer while in reset
+
+Queue intake assertion
+----------------------
+
+The event queue's intake assertion (no new event while the staged lane 1
+event is written) had been removed after it fired at time zero from a
+random start state. It is back, armed by the first reset. ``make -f
+tests/bench.mk bench-bad``, one step of ``make signoff``, builds a copy of
+the RTL in which the staged event never leaves and one with the merge's
+readies taken straight from the flags, and passes only when each assertion
+fires on its copy (the queue's in ``test=workload`` at 2,841 ns).
+
+Mutants
+-------
+
+The sign-off command's function checks on the new RTL (``--only
+lock,design,bench,mutants,coverage``) passed on every level, with the
+survivors listed in the design review and no new one: slice 1, 24, 93 and
+100; top 8, 11, 20, 29 and 90; classifier 12, 20 and 105.
+
+Runs 109 to 114
+---------------
+
+Both revisions of every level were built in one build folder on a machine
+that replaced the one of runs 97 to 108 (Intel Xeon, kernel 7.3.0), and
+``signoff`` ran on each with ``--record``, renewing ``runs/signoff.csv``.
+These were the steps of ``make signoff`` started one by one, with the same
+targets and thread counts, not one ``make signoff`` command::
+
+   SIGNOFF PASS dfs_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dfs_classifier: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dfs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS dfs_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dfs_classifier_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dfs_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - release 1.2, runs 97 to 102
+     - release 1.3, runs 109 to 114
+   * - setup at SS, slice / classifier / top (ps)
+     - +12.2 / +61.5 / +18.9
+     - +15.7 / +61.5 / +21.2
+   * - hold, slice / classifier / top (ps)
+     - +6.0 / +9.6 / +6.1
+     - +6.4 / +9.6 / +5.6
+   * - ECO setup, slice / classifier / top (ps)
+     - +11.2 / +61.6 / +18.6
+     - +15.7 / +61.6 / +16.8
+   * - ECO hold at 10 ps uncertainty (ps)
+     - +4.7 / +4.6 / +2.9
+     - +5.2 / +4.6 / +5.9
+   * - ECO cells added or resized, slice / classifier / top
+     - 0.081% / 0.327% / 2.850%
+     - 0.113% / 0.327% / 2.851%
+   * - top cells moved by the ECO
+     - 0.041%
+     - 0.034%
+
+The classifier's inputs are unchanged, and all 19 of its stage databases,
+ECO revision included, equal ``runs/fingerprints.csv`` in their
+fingerprints on this machine, so its figures and rows in
+``runs/signoff.csv`` are unchanged. The flow's own report of the base top
+shows -71.8 ps of setup on ``scan_en`` paths, which the flow SDC leaves
+free and sign-off holds by case analysis; sign-off reads +21.2 ps.
+
+The project's own checks that ran and passed: ``reset-x``,
+``reset-x-bad``, ``bench-bad``, ``scan-shift`` of both partitions and
+their ECO revisions, ``scan-shift-bad``, ``layout-figures`` of both
+partitions and their ECO revisions, ``eco-counts`` of both partitions,
+``eco-counts-same``, ``eco-counts-bad``, ``eco-trial`` of both partitions
+and ``eco-trial-bad``. Not run in this session, because the sign-off runs
+ended too late: the top's ``scan-shift`` (both revisions),
+``layout-figures``, ``layout-check`` and its bad case, the top's
+``eco-trial``, ``flat-timing`` and its two bad cases, and the new build's
+fingerprint list, which therefore is not yet committed. A release run from
+a fresh clone has not been made.
