@@ -10,13 +10,30 @@ dwell position. The block is built in ASAP7 at 1.0625 GHz (941 ps) with
 OpenROAD-flow-scripts, as a top level with four copies of one hardened slice
 and one hardened classifier-scheduler, 22 SRAMs in all.
 
-![dfs_top routed, run 99](runs/dfs_top_final.png)
+![dfs_top routed, run 111](runs/dfs_top_final.png)
 
 The specification is in [doc/](doc/index.rst): the design plan with its
 floorplan and clocking, the interfaces and registers, the slice units, the
 design review and the integration notes.
 
 ## Status
+
+Release 1.3 (build inputs of commit 63a43c3, figures from commit 6546475's
+record) changes the RTL of the slice and the top: a `HIST_DATA` read holds
+off its bank's increments and no longer waits on binning (DR-47), the report
+merge's readies are low while it is in reset (DR-27, fixed), and the event
+queue's intake assertion is back. Both revisions of every level were built
+again and `signoff` gave SIGNOFF PASS on all six configurations with
+`--record`, renewing `runs/signoff.csv` (runs 109 to 114, record *Release
+1.3* in [runs/](runs/index.rst)): setup at SS +15.7, +61.5 and +21.2 ps,
+hold +6.4, +9.6 and +5.6 ps (slice, classifier, top); ECO +15.7, +61.6 and
++16.8 ps, hold +5.2, +4.6 and +5.9 ps. These were `make signoff`'s steps
+started one by one, not one `make signoff`. Open for release 1.3: the top's
+scan shift, layout figures, trial ECO and flat timing on both revisions did
+not run, `runs/fingerprints.csv` is still release 1.2's (its slice and top
+rows no longer apply), and no release run from a fresh clone has been made.
+No ECO script or patch was made for these RTL changes, so none is kept.
+The tables below are of releases 1.0 to 1.2.
 
 Release 1.0 is commit ed5f4a0 (tag `release-1.0`). `make signoff` from a
 fresh clone of it (runs 62 to 67, record *Release 1.0* in
@@ -203,9 +220,9 @@ Open:
   now run on the adjacent M4 tracks (17.3 fF of coupling against 9.1 fF),
   and the other south net took M2 to M4 where it had M6 (DR-46). A
   spacing rule and a lowest layer for those nets are not in release 1.2.
-- The interface reading found five places where the frozen RTL departs from
-  the requirements or the plan (DR-27 to DR-31 in the design review). DR-27
-  and DR-29 are planned as an ECO on the release 1.1 databases.
+- The interface reading found five places where the RTL departs from the
+  requirements or the plan (DR-27 to DR-31 in the design review). DR-27 is
+  fixed in release 1.3; DR-28 to DR-31 stay open.
 - The SDC sets no clock-path transition limit; the clock-pin slew is
   judged only by `signoff` (`clocks`, `electrical`), and the flow's own
   report of it (every stage report and ECO round) is a build figure, not a
@@ -236,6 +253,7 @@ project's sign-off and the only judge of a pass.
 | `make eco-trial eco-trial-check LEVEL=... ODB=... SPEF=...`, `eco-trial-bad` | the ECO stage's repair on a final database without the route, its counts against 4% and 2% and its worst slew against 90 ps |
 | `make flat-timing`, `flat-timing-bad` | setup and hold across the hierarchy, every level's netlist and SPEF linked and every driver annotated, and its failure on a SPEF without one net |
 | `make -f tests/bench.mk bench` | every testbench run locally, in Verilator |
+| `make -f tests/bench.mk bench-bad` | the event queue's intake assertion and the report merge's port assertion, each seen to fire on a copy of the RTL that breaks what it guards; a step of `make signoff` |
 | `python3 -m pytest model/tests` | the reference model's own tests |
 
 Every stage writes its database under `build/<level>/` and reruns only when
