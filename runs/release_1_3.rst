@@ -121,6 +121,8 @@ partitions and their ECO revisions, ``eco-counts`` of both partitions,
 and ``eco-trial-bad``. Not run in this session, because the sign-off runs
 ended too late: the top's ``scan-shift`` (both revisions),
 ``layout-figures``, ``layout-check`` and its bad case, the top's
-``eco-trial``, ``flat-timing`` and its two bad cases, and the new build's
-fingerprint list, which therefore is not yet committed. A release run from
-a fresh clone has not been made.
+``eco-trial``, and ``flat-timing`` with its two bad cases. The top's
+``eco-counts`` ran and passed. ``runs/fingerprints.csv`` is renewed from
+this build's 60 stage databases (``flow/scripts/fingerprints.py write``),
+and its classifier rows are unchanged. A release run from a fresh clone has
+not been made.
