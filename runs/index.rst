@@ -1212,6 +1212,72 @@ the top.
      - - / 12,424
      - 380 x 190
      - *Release 1.2*
+   * - 109
+     - ``dfs_slice``, release 1.3's RTL, ``signoff --record`` in one build folder on a replaced machine (record *Release 1.3*); SIGNOFF PASS
+     - final
+     - +15.7 (sign-off)
+     - 0
+     - +6.4 at FF (sign-off)
+     - 0
+     - 0
+     - 30,350 / 36,146
+     - 72.576 x 166
+     - *Release 1.3*
+   * - 110
+     - ``dfs_classifier``, same build, every stage database equal to run 98's; SIGNOFF PASS
+     - final
+     - +61.5 (sign-off)
+     - 0
+     - +9.6 at FF (sign-off)
+     - 0
+     - 0
+     - 25,394 / 29,022
+     - 47.52 x 166
+     - *Release 1.3*
+   * - 111
+     - ``dfs_top``, same build, on runs 109 and 110; SIGNOFF PASS
+     - final
+     - +21.2 (sign-off)
+     - 0
+     - +5.6 at FF (sign-off)
+     - 0
+     - 0
+     - 5,279 / 11,407
+     - 380 x 190
+     - *Release 1.3*
+   * - 112
+     - ``dfs_slice_eco``, same build (41 added); SIGNOFF PASS
+     - ECO
+     - +15.7 (sign-off)
+     - 0
+     - +5.2 at FF, 10 ps (sign-off)
+     - 0
+     - 0
+     - - / 36,187
+     - 72.576 x 166
+     - *Release 1.3*
+   * - 113
+     - ``dfs_classifier_eco``, same build, equal to run 101's; SIGNOFF PASS
+     - ECO
+     - +61.6 (sign-off)
+     - 0
+     - +4.6 at FF, 10 ps (sign-off)
+     - 0
+     - 0
+     - -
+     - 47.52 x 166
+     - *Release 1.3*
+   * - 114
+     - ``dfs_top_eco``, same build; SIGNOFF PASS
+     - ECO
+     - +16.8 (sign-off)
+     - 0
+     - +5.9 at FF, 10 ps (sign-off)
+     - 0
+     - 0
+     - - / 11,750
+     - 380 x 190
+     - *Release 1.3*
 
 At the top the flow SDC leaves ``scan_en`` free, so that shift paths get hold
 repair, and times it against a full period; sign-off holds it by case
