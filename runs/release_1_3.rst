@@ -119,9 +119,11 @@ their ECO revisions, ``scan-shift-bad``, ``layout-figures`` of both
 partitions and their ECO revisions, ``eco-counts`` of both partitions,
 ``eco-counts-same``, ``eco-counts-bad``, ``eco-trial`` of both partitions
 and ``eco-trial-bad``. Not run in this session, because the sign-off runs
-ended too late: the top's ``layout-figures``, ``layout-check`` and its bad case, the top's
-``eco-trial``, and ``flat-timing`` with its two bad cases. The top's
-``eco-counts`` and ``scan-shift`` of both revisions ran afterwards and
+ended too late: the top's ``eco-trial``, the flat timing's two bad cases,
+and the ECO revision's ``layout-figures``, ``layout-check`` and flat
+timing. The top's ``eco-counts``, ``scan-shift`` of both revisions,
+``layout-figures``, ``layout-check`` and ``flat-timing`` (base: func SS
+setup +15.7 ps, FF hold +6.4 ps between registers) ran afterwards and
 passed. ``runs/fingerprints.csv`` is renewed from
 this build's 60 stage databases (``flow/scripts/fingerprints.py write``),
 and its classifier rows are unchanged. A release run from a fresh clone has

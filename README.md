@@ -29,8 +29,10 @@ again and `signoff` gave SIGNOFF PASS on all six configurations with
 hold +6.4, +9.6 and +5.6 ps (slice, classifier, top); ECO +15.7, +61.6 and
 +16.8 ps, hold +5.2, +4.6 and +5.9 ps. These were `make signoff`'s steps
 started one by one, not one `make signoff`. Open for release 1.3: the top's
-layout figures, trial ECO and flat timing did not run (its `eco-counts`
-and scan shift on both revisions passed), `runs/fingerprints.csv` is renewed from
+trial ECO, the flat timing's bad cases and the ECO revision's layout
+figures, layout check and flat timing did not run (base flat timing passed
+at +15.7 ps setup and +6.4 ps hold, as did the layout check and the top's
+scan shift on both revisions), `runs/fingerprints.csv` is renewed from
 this build, and no release run from a fresh clone has been made.
 No ECO script or patch was made for these RTL changes, so none is kept.
 The tables below are of releases 1.0 to 1.2.
