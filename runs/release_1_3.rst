@@ -113,18 +113,32 @@ fingerprints on this machine, so its figures and rows in
 shows -71.8 ps of setup on ``scan_en`` paths, which the flow SDC leaves
 free and sign-off holds by case analysis; sign-off reads +21.2 ps.
 
-The project's own checks that ran and passed: ``reset-x``,
-``reset-x-bad``, ``bench-bad``, ``scan-shift`` of both partitions and
-their ECO revisions, ``scan-shift-bad``, ``layout-figures`` of both
-partitions and their ECO revisions, ``eco-counts`` of both partitions,
-``eco-counts-same``, ``eco-counts-bad``, ``eco-trial`` of both partitions
-and ``eco-trial-bad``. Not run in this session, because the sign-off runs
-ended too late: the top's ``eco-trial``, the flat timing's two bad cases,
-and the ECO revision's ``layout-figures``, ``layout-check`` and flat
-timing. The top's ``eco-counts``, ``scan-shift`` of both revisions,
-``layout-figures``, ``layout-check`` and ``flat-timing`` (base: func SS
-setup +15.7 ps, FF hold +6.4 ps between registers) ran afterwards and
-passed. ``runs/fingerprints.csv`` is renewed from
+The project's own checks, each a step of ``make signoff`` started on its
+own in the same build folder, all passed: ``reset-x``, ``reset-x-bad``,
+``bench-bad``, ``scan-shift`` of every level and of its ECO revision,
+``scan-shift-bad``, ``layout-figures`` of every level and of its ECO
+revision, ``layout-check``, ``layout-check-bad``, ``layout-check-eco``,
+``eco-counts`` of every level, ``eco-counts-same``, ``eco-counts-bad``,
+``eco-trial`` of every level, ``eco-trial-bad``, ``flat-timing``,
+``flat-timing-bad``, ``flat-timing-period-bad`` and ``flat-timing-eco``.
+The top's checks ran after the sign-off runs, the last seven of them some
+hours later on the same databases. Their figures::
+
+   flat-timing      PASS func SS setup reg-to-reg: WNS +15.7 ps (at least +10)
+                    PASS func FF hold reg-to-reg: WNS +6.4 ps (at least +3)
+   flat-timing-eco  PASS func SS setup reg-to-reg: WNS +15.7 ps (at least +10)
+                    PASS func FF hold reg-to-reg: WNS +5.1 ps (at least +3)
+   flat-timing-period-bad (850 ps, must fail)
+                    FAIL func SS setup reg-to-reg: WNS -75.3 ps (at least +10)
+   eco-trial dfs_top
+                    PASS added and resized 303 + 15 of 11750 cells = 2.706% (limit 4%)
+                    PASS moved 4 of 11750 cells = 0.034% (limit 2%)
+                    PASS hold violations left after repair: 0
+                    PASS worst data slew after repair 81.0 ps (limit 90 ps)
+   layout-check-eco PASS dfs_top hold buffers: 6.57% of the cell area, 1351 buffers (limit 8%, aim 6%)
+
+``runs/fingerprints.csv`` is renewed from
 this build's 60 stage databases (``flow/scripts/fingerprints.py write``),
 and its classifier rows are unchanged. A release run from a fresh clone has
-not been made.
+not been made: on this machine a build of every level from empty takes
+longer than the time that was left.

@@ -18,8 +18,8 @@ design review and the integration notes.
 
 ## Status
 
-Release 1.3 (build inputs of commit 63a43c3, figures from commit 6546475's
-record) changes the RTL of the slice and the top: a `HIST_DATA` read holds
+Release 1.3 (build inputs of commit 63a43c3; every figure below is of
+that build, runs 109 to 114) changes the RTL of the slice and the top: a `HIST_DATA` read holds
 off its bank's increments and no longer waits on binning (DR-47), the report
 merge's readies are low while it is in reset (DR-27, fixed), and the event
 queue's intake assertion is back. Both revisions of every level were built
@@ -28,12 +28,13 @@ again and `signoff` gave SIGNOFF PASS on all six configurations with
 1.3* in [runs/](runs/index.rst)): setup at SS +15.7, +61.5 and +21.2 ps,
 hold +6.4, +9.6 and +5.6 ps (slice, classifier, top); ECO +15.7, +61.6 and
 +16.8 ps, hold +5.2, +4.6 and +5.9 ps. These were `make signoff`'s steps
-started one by one, not one `make signoff`. Open for release 1.3: the top's
-trial ECO, the flat timing's bad cases and the ECO revision's layout
-figures, layout check and flat timing did not run (base flat timing passed
-at +15.7 ps setup and +6.4 ps hold, as did the layout check and the top's
-scan shift on both revisions), `runs/fingerprints.csv` is renewed from
-this build, and no release run from a fresh clone has been made.
+started one by one, not one `make signoff`. The project's own checks all
+passed on this build, the top's among them: its trial ECO (2.706% of
+cells added or resized, 0.034% moved), the flat timing of both revisions
+(func SS setup +15.7 and +15.7 ps, FF hold +6.4 and +5.1 ps) and its two
+bad cases, and the ECO revision's layout figures and layout check.
+`runs/fingerprints.csv` is renewed from this build. Open for release 1.3:
+no release run from a fresh clone has been made.
 No ECO script or patch was made for these RTL changes, so none is kept.
 The tables below are of releases 1.0 to 1.2.
 
