@@ -1278,6 +1278,72 @@ the top.
      - - / 11,750
      - 380 x 190
      - *Release 1.3*
+   * - 115
+     - ``dfs_slice``, ``make signoff`` as one command at b0f8012 on run 109's databases, comparing with ``runs/signoff.csv``; SIGNOFF PASS
+     - final
+     - +15.7 (sign-off)
+     - 0
+     - +6.4 at FF (sign-off)
+     - 0
+     - 0
+     - 30,350 / 36,146
+     - 72.576 x 166
+     - *Release 1.3*
+   * - 116
+     - ``dfs_classifier``, same ``make signoff``, on run 110's databases; SIGNOFF PASS
+     - final
+     - +61.5 (sign-off)
+     - 0
+     - +9.6 at FF (sign-off)
+     - 0
+     - 0
+     - 25,394 / 29,022
+     - 47.52 x 166
+     - *Release 1.3*
+   * - 117
+     - ``dfs_top``, same ``make signoff``, on run 111's databases; SIGNOFF PASS
+     - final
+     - +21.2 (sign-off)
+     - 0
+     - +5.6 at FF (sign-off)
+     - 0
+     - 0
+     - 5,279 / 11,407
+     - 380 x 190
+     - *Release 1.3*
+   * - 118
+     - ``dfs_slice_eco``, same ``make signoff``, on run 112's databases; SIGNOFF PASS
+     - ECO
+     - +15.7 (sign-off)
+     - 0
+     - +5.2 at FF, 10 ps (sign-off)
+     - 0
+     - 0
+     - - / 36,187
+     - 72.576 x 166
+     - *Release 1.3*
+   * - 119
+     - ``dfs_classifier_eco``, same ``make signoff``, on run 113's databases; SIGNOFF PASS
+     - ECO
+     - +61.6 (sign-off)
+     - 0
+     - +4.6 at FF, 10 ps (sign-off)
+     - 0
+     - 0
+     - -
+     - 47.52 x 166
+     - *Release 1.3*
+   * - 120
+     - ``dfs_top_eco``, same ``make signoff``, on run 114's databases; SIGNOFF PASS
+     - ECO
+     - +16.8 (sign-off)
+     - 0
+     - +5.9 at FF, 10 ps (sign-off)
+     - 0
+     - 0
+     - - / 11,750
+     - 380 x 190
+     - *Release 1.3*
 
 At the top the flow SDC leaves ``scan_en`` free, so that shift paths get hold
 repair, and times it against a full period; sign-off holds it by case

@@ -142,3 +142,42 @@ this build's 60 stage databases (``flow/scripts/fingerprints.py write``),
 and its classifier rows are unchanged. A release run from a fresh clone has
 not been made: on this machine a build of every level from empty takes
 longer than the time that was left.
+
+Runs 115 to 120: ``make signoff`` as one command
+-----------------------------------------------
+
+``make signoff`` then ran as one command at commit b0f8012 (build inputs of
+63a43c3) in the same build folder, comparing with the renewed
+``runs/signoff.csv``. Every build step found its stage databases current
+and rebuilt nothing, so runs 115 to 120 are sign-off runs on the databases
+of runs 109 to 114 (slice, classifier, top, then their ECO revisions in the
+same order). It ran 3 h 40 min, passed all 44 steps and ended with status
+0, and ``record`` passed on all six::
+
+   SIGNOFF PASS dfs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfs_classifier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dfs_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfs_classifier_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfs_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   fingerprints: all 60 stage databases equal the recorded list
+
+Its figures equal those of runs 109 to 114 and of the checks above. Other
+sign-off figures of these runs: worst data transition 94.3, 106.4 and
+100.0 ps (base, limit 120 ps) and 85.5, 86.0 and 81.5 ps (ECO, limit
+90 ps); port registers around their mean 20.5, 16.7 and 24.9 ps (limit
+47.05 ps); static drop on the worst rail 0.98%, 0.55% and 1.55% (limits
+1%, 1% and 2%).
+
+The slice's drop is the closest of these to its limit (0.64% in release
+1.2, on the same grid)::
+
+   drop/VDD  0.97643 % (at most 1), 6.83 mV at clkbuf_leaf_43_core_clk_regs (59.508, 116.91)
+
+Read from the database: the row at y = 116.9 um ends at x = 60.9 um, 2 um
+short of SRAM ``u_bank3`` (x 63.1 to 71.4 um), and the nearest M5 strap
+with its stack down to the rails is at x = 50.1 um. The last 10.8 um of
+that rail are fed from the west only, and the tree placed a leaf buffer at
+its end. The five cells (fill and taps aside) with more than 0.8% of drop
+all lie on that row, between x = 58.5 and 59.8 um. A strap along the SRAMs' west edge would feed
+those row ends; release 1.3 does not have one.

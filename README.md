@@ -33,10 +33,16 @@ passed on this build, the top's among them: its trial ECO (2.706% of
 cells added or resized, 0.034% moved), the flat timing of both revisions
 (func SS setup +15.7 and +15.7 ps, FF hold +6.4 and +5.1 ps) and its two
 bad cases, and the ECO revision's layout figures and layout check.
-`runs/fingerprints.csv` is renewed from this build. Open for release 1.3:
-no release run from a fresh clone has been made.
+`runs/fingerprints.csv` is renewed from this build. `make signoff` then
+ran as one command at commit b0f8012 on the same build folder (runs 115
+to 120): it rebuilt nothing, gave SIGNOFF PASS on all six with `record`
+applied against the renewed `runs/signoff.csv`, passed all 44 steps in
+3 h 40 min, ended with status 0 and found all 60 stage databases equal to
+the fingerprint list. Open for release 1.3: no release run from a fresh
+clone has been made, and the slice's static drop is close to its limit
+(0.98% against 1%, see Open below).
 No ECO script or patch was made for these RTL changes, so none is kept.
-The tables below are of releases 1.0 to 1.2.
+The tables below are of releases 1.0 to 1.3.
 
 Release 1.0 is commit ed5f4a0 (tag `release-1.0`). `make signoff` from a
 fresh clone of it (runs 62 to 67, record *Release 1.0* in
@@ -124,33 +130,34 @@ on five configurations and were stopped at 14:04, 3 h 47 min in, before
 `dfs_top_eco`'s verdict and flat timing had ended. The three builds of
 runs 80 to 96 are equal in their DEFs, netlists and parasitics.
 
-| configuration | release 1.0 (ed5f4a0), runs 62 to 67 | release run on the replaced machine, runs 80 to 85 (45970a0) | runs 86 to 90 (498eb94), stopped | release 1.1 (498eb94), runs 91 to 96 | release 1.1 rebuilt on another machine | release 1.2 renewal (aa37a2b), runs 97 to 102 | release 1.2 (7082eac), runs 103 to 108 |
-|---|---|---|---|---|---|---|---|
-| `dfs_slice` | SIGNOFF PASS (62) | SIGNOFF PASS (80) | SIGNOFF PASS (86) | SIGNOFF PASS (91) | SIGNOFF PASS | SIGNOFF PASS (97), renewing | SIGNOFF PASS (103) |
-| `dfs_classifier` | SIGNOFF PASS (63) | SIGNOFF PASS (81) | SIGNOFF PASS (87) | SIGNOFF PASS (92) | SIGNOFF PASS | SIGNOFF PASS (98), renewing | SIGNOFF PASS (104) |
-| `dfs_top` | SIGNOFF PASS (66) | SIGNOFF PASS (82) | SIGNOFF PASS (88) | SIGNOFF PASS (93) | SIGNOFF PASS | SIGNOFF PASS (99), renewing | SIGNOFF PASS (105) |
-| `dfs_slice_eco` | SIGNOFF PASS (64) | SIGNOFF FAIL, `record` (83) | SIGNOFF PASS (89) | SIGNOFF PASS (94) | SIGNOFF FAIL, `record` | SIGNOFF PASS (100), renewing | SIGNOFF PASS (106) |
-| `dfs_classifier_eco` | SIGNOFF PASS (65) | SIGNOFF FAIL, `record` (84) | SIGNOFF PASS (90) | SIGNOFF PASS (95) | SIGNOFF FAIL, `record` | SIGNOFF PASS (101), renewing | SIGNOFF PASS (107) |
-| `dfs_top_eco` | SIGNOFF PASS (67) | SIGNOFF FAIL, `levels`, `record` (85) | built, stopped before its verdict | SIGNOFF PASS (96) | SIGNOFF FAIL, `electrical`, `levels`, `record` | SIGNOFF PASS (102), renewing | SIGNOFF PASS (108) |
+| configuration | release 1.0 (ed5f4a0), runs 62 to 67 | release run on the replaced machine, runs 80 to 85 (45970a0) | runs 86 to 90 (498eb94), stopped | release 1.1 (498eb94), runs 91 to 96 | release 1.1 rebuilt on another machine | release 1.2 renewal (aa37a2b), runs 97 to 102 | release 1.2 (7082eac), runs 103 to 108 | release 1.3 (build of 63a43c3), runs 109 to 114, renewing / runs 115 to 120 |
+|---|---|---|---|---|---|---|---|---|
+| `dfs_slice` | SIGNOFF PASS (62) | SIGNOFF PASS (80) | SIGNOFF PASS (86) | SIGNOFF PASS (91) | SIGNOFF PASS | SIGNOFF PASS (97), renewing | SIGNOFF PASS (103) | SIGNOFF PASS (109 / 115) |
+| `dfs_classifier` | SIGNOFF PASS (63) | SIGNOFF PASS (81) | SIGNOFF PASS (87) | SIGNOFF PASS (92) | SIGNOFF PASS | SIGNOFF PASS (98), renewing | SIGNOFF PASS (104) | SIGNOFF PASS (110 / 116) |
+| `dfs_top` | SIGNOFF PASS (66) | SIGNOFF PASS (82) | SIGNOFF PASS (88) | SIGNOFF PASS (93) | SIGNOFF PASS | SIGNOFF PASS (99), renewing | SIGNOFF PASS (105) | SIGNOFF PASS (111 / 117) |
+| `dfs_slice_eco` | SIGNOFF PASS (64) | SIGNOFF FAIL, `record` (83) | SIGNOFF PASS (89) | SIGNOFF PASS (94) | SIGNOFF FAIL, `record` | SIGNOFF PASS (100), renewing | SIGNOFF PASS (106) | SIGNOFF PASS (112 / 118) |
+| `dfs_classifier_eco` | SIGNOFF PASS (65) | SIGNOFF FAIL, `record` (84) | SIGNOFF PASS (90) | SIGNOFF PASS (95) | SIGNOFF FAIL, `record` | SIGNOFF PASS (101), renewing | SIGNOFF PASS (107) | SIGNOFF PASS (113 / 119) |
+| `dfs_top_eco` | SIGNOFF PASS (67) | SIGNOFF FAIL, `levels`, `record` (85) | built, stopped before its verdict | SIGNOFF PASS (96) | SIGNOFF FAIL, `electrical`, `levels`, `record` | SIGNOFF PASS (102), renewing | SIGNOFF PASS (108) | SIGNOFF PASS (114 / 120) |
 
 Release 1.0's sign-off runs applied no `record` (`make signoff` then ran
 them with `--record`); every run of release 1.1's and release 1.2's
-columns applied it.
+columns applied it, and of release 1.3's, runs 109 to 114 wrote the record
+and runs 115 to 120 applied it.
 
-| target | specification | release 1.0, base / ECO (runs 62 to 67) | runs 74 to 79, base / ECO | release 1.1, runs 91 to 96, base / ECO (runs 80 to 85 and 86 to 90 read the same) | release 1.2, runs 97 to 102 and 103 to 108 (equal builds), base / ECO |
-|---|---|---|---|---|---|
-| setup at SS, func, 5% OCV, 28 ps uncertainty (slice, classifier, top) | 941 ps | +15.1, +48.6, +8.5 / +14.8, +49.3, +10.9 ps | +15.9, +67.6, +13.3 / +16.1, +67.5, +12.2 ps | +15.4, +68.7, +22.4 / +14.9, +68.7, +16.2 ps | +12.2, +61.5, +18.9 / +11.2, +61.6, +18.6 ps |
-| hold at FF, 5 ps (base) and 10 ps (ECO) uncertainty | met | +6.4, +8.2, +1.7 / +3.7, +3.2, +1.4 ps | +6.1, +7.8, +6.3 / +4.6, +5.2, +7.8 ps | +6.1, +5.4, +6.3 / +4.8, +4.9, +6.3 ps | +6.0, +9.6, +6.1 / +4.7, +4.6, +2.9 ps |
-| west inputs of the top, hold at FF / setup at SS | met (the project aims at +3 / +10 ps) | +1.7 / +41.8 ps (base), +1.4 / +20.6 ps (ECO) | +6.3 / +22.4 ps (base), +7.8 / +15.1 ps (ECO) | +6.3 / +23.8 ps (base), +6.3 / +16.2 ps (ECO) | not read in this session |
-| flat timing, paths between registers, setup at SS / hold at FF | met (the project aims at +10 / +3 ps) | +1.2 / +6.4 ps, +11.6 / +3.2 ps | +15.2 / +6.1 ps, +14.6 / +4.6 ps | +15.3 / +5.4 ps, +14.9 / +4.8 ps | +12.1 / +6.0 ps, +11.1 / +4.7 ps |
-| data transition | 120 ps (base), 90 ps (ECO) | 94.1, 102.9, 102.9 / 85.3, 85.4, 82.1 ps | 89.7, 104.5, 93.1 / 85.3, 88.3, 85.2 ps | 102.9, 107.3, 99.5 / 85.3, 85.5, 81.6 ps | 87.5, 106.4, 101.8 / 85.3, 86.0, 82.4 ps |
-| ECO cells added or resized, moved | at most 4%, 2% | 0.077%, 0.351%, 2.155%; top moved 0.041% | 0.086%, 0.408%, 2.501%; top moved 0.025% | 0.070%, 0.443%, 2.289%; top moved 0.049% | 0.081%, 0.327%, 2.850%; top moved 0.041% |
-| port registers around their mean, worst corner | 47.05 ps | 18.3, 16.8, 22.1 ps | 18.5, 36.6, 17.3 ps | 17.7, 35.8, 19.1 ps | 18.9, 16.7, 23.2 ps |
-| static IR drop, worst rail | 1% per partition, 2% at the top | 0.64%, 0.55%, 1.55% | 0.64%, 0.55%, 1.55% | 0.65%, 0.55%, 1.55% | 0.64%, 0.55%, 1.55% |
-| die area (goals at RTL freeze) | 12,048 / 7,889 / 72,200 um2 | 12,047.6 / 7,888.3 / 72,200 um2 | same outlines | same outlines | same outlines |
-| mutants caught (general) | 26 of 30 | 26, 27, 26 | 28, 28, 26 | 28, 28, 26 | 28, 28, 26 |
-| line and branch coverage | 90% | 99.9% / 99.5%, 99.1% / 98.6%, 99.6% / 99.1% | same | same | same |
-| `LOOKBACK_DEPTH`, AGC latency, binning latency, accept interval, readout | 8 to 24, 10, 8, 4, 64 cycles | 8, 6, 3, 4, 64 (testbench `workload`) | same | same | same |
+| target | specification | release 1.0, base / ECO (runs 62 to 67) | runs 74 to 79, base / ECO | release 1.1, runs 91 to 96, base / ECO (runs 80 to 85 and 86 to 90 read the same) | release 1.2, runs 97 to 102 and 103 to 108 (equal builds), base / ECO | release 1.3, runs 109 to 114 and 115 to 120 (the same databases), base / ECO |
+|---|---|---|---|---|---|---|
+| setup at SS, func, 5% OCV, 28 ps uncertainty (slice, classifier, top) | 941 ps | +15.1, +48.6, +8.5 / +14.8, +49.3, +10.9 ps | +15.9, +67.6, +13.3 / +16.1, +67.5, +12.2 ps | +15.4, +68.7, +22.4 / +14.9, +68.7, +16.2 ps | +12.2, +61.5, +18.9 / +11.2, +61.6, +18.6 ps | +15.7, +61.5, +21.2 / +15.7, +61.6, +16.8 ps |
+| hold at FF, 5 ps (base) and 10 ps (ECO) uncertainty | met | +6.4, +8.2, +1.7 / +3.7, +3.2, +1.4 ps | +6.1, +7.8, +6.3 / +4.6, +5.2, +7.8 ps | +6.1, +5.4, +6.3 / +4.8, +4.9, +6.3 ps | +6.0, +9.6, +6.1 / +4.7, +4.6, +2.9 ps | +6.4, +9.6, +5.6 / +5.2, +4.6, +5.9 ps |
+| west inputs of the top, hold at FF / setup at SS | met (the project aims at +3 / +10 ps) | +1.7 / +41.8 ps (base), +1.4 / +20.6 ps (ECO) | +6.3 / +22.4 ps (base), +7.8 / +15.1 ps (ECO) | +6.3 / +23.8 ps (base), +6.3 / +16.2 ps (ECO) | not read in this session | not read |
+| flat timing, paths between registers, setup at SS / hold at FF | met (the project aims at +10 / +3 ps) | +1.2 / +6.4 ps, +11.6 / +3.2 ps | +15.2 / +6.1 ps, +14.6 / +4.6 ps | +15.3 / +5.4 ps, +14.9 / +4.8 ps | +12.1 / +6.0 ps, +11.1 / +4.7 ps | +15.7 / +6.4 ps, +15.7 / +5.1 ps |
+| data transition | 120 ps (base), 90 ps (ECO) | 94.1, 102.9, 102.9 / 85.3, 85.4, 82.1 ps | 89.7, 104.5, 93.1 / 85.3, 88.3, 85.2 ps | 102.9, 107.3, 99.5 / 85.3, 85.5, 81.6 ps | 87.5, 106.4, 101.8 / 85.3, 86.0, 82.4 ps | 94.3, 106.4, 100.0 / 85.5, 86.0, 81.5 ps |
+| ECO cells added or resized, moved | at most 4%, 2% | 0.077%, 0.351%, 2.155%; top moved 0.041% | 0.086%, 0.408%, 2.501%; top moved 0.025% | 0.070%, 0.443%, 2.289%; top moved 0.049% | 0.081%, 0.327%, 2.850%; top moved 0.041% | 0.113%, 0.327%, 2.851%; top moved 0.034% |
+| port registers around their mean, worst corner | 47.05 ps | 18.3, 16.8, 22.1 ps | 18.5, 36.6, 17.3 ps | 17.7, 35.8, 19.1 ps | 18.9, 16.7, 23.2 ps | 20.5, 16.7, 24.9 ps |
+| static IR drop, worst rail | 1% per partition, 2% at the top | 0.64%, 0.55%, 1.55% | 0.64%, 0.55%, 1.55% | 0.65%, 0.55%, 1.55% | 0.64%, 0.55%, 1.55% | 0.98%, 0.55%, 1.55% |
+| die area (goals at RTL freeze) | 12,048 / 7,889 / 72,200 um2 | 12,047.6 / 7,888.3 / 72,200 um2 | same outlines | same outlines | same outlines | same outlines |
+| mutants caught (general) | 26 of 30 | 26, 27, 26 | 28, 28, 26 | 28, 28, 26 | 28, 28, 26 | 28, 28, 26 |
+| line and branch coverage | 90% | 99.9% / 99.5%, 99.1% / 98.6%, 99.6% / 99.1% | same | same | same | same |
+| `LOOKBACK_DEPTH`, AGC latency, binning latency, accept interval, readout | 8 to 24, 10, 8, 4, 64 cycles | 8, 6, 3, 4, 64 (testbench `workload`) | same | same | same | same |
 
 Runs 68 to 73 (`make signoff SIGNOFF_RECORD=--record` at dc7d616) are in
 the same record: four of six passed, `dfs_classifier_eco` failed on its
@@ -159,6 +166,9 @@ clock root's transition (92.6 ps against 90 ps) and `dfs_top_eco` on
 
 Closed:
 
+- Release 1.3 in its own build folder: `make signoff` as one command
+  passes all 44 steps with `record` applied (runs 115 to 120), DR-27 and
+  DR-47 are fixed, and every project check passed on this build.
 - The top's split clock leaves: a part is fed from the nearest node of its
   level, through a repeater past 40 um (DR-44); the worst clock pin of
   `dfs_top_eco` reads 72.6 ps at SS in run 102, against 93.8 ps in the
@@ -226,6 +236,13 @@ Open:
 - The interface reading found five places where the RTL departs from the
   requirements or the plan (DR-27 to DR-31 in the design review). DR-27 is
   fixed in release 1.3; DR-28 to DR-31 stay open.
+- The slice's static drop on VDD reads 0.98% against its 1% (runs 109,
+  112, 115 and 118), at a clock leaf buffer (59.5, 116.9 um) at the east
+  end of a row that stops 2 um short of SRAM `u_bank3`. The nearest M5
+  strap is 10.8 um to the west (x = 50.1 um), so that stretch of rail is
+  fed from one side only. Release 1.2's slice, on the same grid, read
+  0.64%. A strap along the SRAMs' west edge would feed those row ends; it
+  is not in release 1.3.
 - The SDC sets no clock-path transition limit; the clock-pin slew is
   judged only by `signoff` (`clocks`, `electrical`), and the flow's own
   report of it (every stage report and ECO round) is a build figure, not a
