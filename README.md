@@ -18,9 +18,9 @@ design review and the integration notes.
 
 ## Status
 
-Release 1.3 (build inputs of commit 63a43c3; every figure below is of
-that build, runs 109 to 114) changes the RTL of the slice and the top: a `HIST_DATA` read holds
-off its bank's increments and no longer waits on binning (DR-47), the report
+Release 1.3 (build inputs of commit 63a43c3; every release 1.3 figure is
+of that build, runs 109 to 120) changes the RTL of the slice and the top:
+a `HIST_DATA` read holds off its bank's increments and no longer waits on binning (DR-47), the report
 merge's readies are low while it is in reset (DR-27, fixed), and the event
 queue's intake assertion is back. Both revisions of every level were built
 again and `signoff` gave SIGNOFF PASS on all six configurations with
