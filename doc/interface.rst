@@ -975,7 +975,9 @@ Cycle figures
    * - ``accept_interval_cycles``
      - ``LOOKBACK_DEPTH / 2``
      - between events taken into binning while a backlog waits, intervals
-       spread evenly over the banks
+       spread evenly over the banks. A ``HIST_DATA`` read of the slice that
+       meets a backlog can lengthen one interval by up to 4 cycles, and
+       ``PERF_ACCEPT`` shows it.
    * - ``readout_cycles``
      - 64
      - first beat to last
