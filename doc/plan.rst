@@ -383,7 +383,7 @@ Cycle budgets
    * - ``accept_interval_cycles``, intervals spread evenly over the banks
      - D / 2
      - 2 x ceil(D/4), equal to D / 2 for the allowed D
-     - 1
+     - 4
    * - ``readout_cycles``
      - 64
      - 64
@@ -397,7 +397,8 @@ Cycle budgets
      - 2 per increment to a new word in the busiest bank, up to about 4D
      - 9
 
-The last column is the testbench's workload run at the built depth.
+The last column is the testbench's workload run at the built depth, as
+recorded by the sign-off runs 109 to 120 of release 1.3.
 
 **AGC hold.** The hold crosses six registers from pin to pin: lane capture,
 the slice input register, the products, the pulse state, the slice output
@@ -423,11 +424,12 @@ bound D/2 only when D is a multiple of 4. At D = 10 the banks would receive
 3, 3, 2 and 2 increments and the interval would be 6 against 5, which is why
 D takes only the values 8, 12, 16, 20 and 24.
 
-The binning unit bench drives a backlog of evenly spread events into the
-slice's binning units and measures 4, 8 and 12 cycles at D = 8, 16 and 24,
-equal to D/2. The top-level workload reads 1, because the two lanes of a slice
-cannot build a sustained backlog there. That figure does not exercise the
-bound.
+The top-level testbench's ``workload`` builds a backlog of such events
+behind a scheduled readout, with every interval in a word of its own, and
+fails unless ``PERF_ACCEPT`` then reads exactly D/2. It reads 4 at D = 8 in
+the sign-off runs 109 to 120, and 8 and 12 on the copies of the RTL built at
+D = 16 and 24 by ``make -f tests/bench.mk bench-depths``, run at commit
+280ecef, whose RTL and testbench are those of release 1.3.
 
 A fixed PRI can send all intervals of an event to one bank. The event is
 still binned in 3 cycles, and only its drain grows, to 2D cycles alone and
