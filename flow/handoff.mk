@@ -33,7 +33,10 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_OUT)/$(HANDOFF_LEVEL),.gds .lef .v \
 	$(foreach c,$(HANDOFF_CORNERS),_$(c).lib _$(c).spef $(foreach m,$(HANDOFF_MODES),_$(m)_$(c).sdc))) \
 	$(HANDOFF_OUT)/signoff/report.json
 
-HANDOFF_ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Through flow/scripts/pinned.sh like every other tool run, so that the
+# views do not depend on the checkout's path or the caller's environment;
+# every setting is on the command line.
+HANDOFF_ORFS = $(PINNED) env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/$(HANDOFF_LEVEL)/config.mk) WORK_HOME=$(abspath $(HANDOFF_WORK)) \
 	DFS_BUILD=$(abspath $(HANDOFF_WORK)) DFS_VIEWS=$(abspath $(HANDOFF_WORK))/views NUM_CORES=$(HANDOFF_CORES) \
 	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF))

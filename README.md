@@ -166,6 +166,10 @@ clock root's transition (92.6 ps against 90 ps) and `dfs_top_eco` on
 
 Closed:
 
+- `make handoff` runs its tools through `flow/scripts/pinned.sh`, as every
+  stage does. On release 1.3's databases its 96 files (both revisions of
+  every level) are byte-equal to those of the same target run unpinned
+  (`PINNED=`), at commit 9007aa8 with the change applied.
 - Release 1.3 in its own build folder: `make signoff` as one command
   passes all 44 steps with `record` applied (runs 115 to 120), DR-27 and
   DR-47 are fixed, and every project check passed on this build.
@@ -225,8 +229,6 @@ Open:
   on another machine has not been tried, so `runs/signoff.csv` can be met
   exactly only where the build equals runs 97 to 108 (DR-43). A rebuild
   elsewhere prints the first stage that leaves `runs/fingerprints.csv`.
-- `make handoff` writes its views through tool runs that are not pinned;
-  it writes views only, no database that a later stage reads.
 - The top's partition clock pins read 78.0 ps at SS in run 99 (59.3 ps at
   the same pin in release 1.1), 2 ps under the plan's 80 ps tree target.
   The nets that drive them carry no spacing rule: two configuration nets
