@@ -431,6 +431,16 @@ the sign-off runs 109 to 120, and 8 and 12 on the copies of the RTL built at
 D = 16 and 24 by ``make -f tests/bench.mk bench-depths``, run at commit
 280ecef, whose RTL and testbench are those of release 1.3.
 
+A ``HIST_DATA`` read holds off its bank's increments until the increments
+that the bank already holds are written, which takes at most 4 cycles, and
+then uses the port for one cycle. The increment held back is taken 4 cycles late, the next
+one 3 and the rest 2, so one accept interval grows by up to 4 cycles and the
+later ones keep D/2. ``make -f tests/bench.mk bench-accept-read`` sweeps the
+read's offset from a ``MANUAL`` readout in 1,566 rounds at each of D = 8
+and 24; on the commit that added it, the read slice's ``PERF_ACCEPT`` read
+4 to 8 and 12 to 16, every other reading was D/2, and the largest
+lengthening was 4 at both depths.
+
 A fixed PRI can send all intervals of an event to one bank. The event is
 still binned in 3 cycles, and only its drain grows, to 2D cycles alone and
 up to about 4D when both buffers hold intervals for the same bank.

@@ -157,6 +157,8 @@ module dfs_top_tb;
   int fig_readout_start;
   int depth;
   bit print_accept;
+  // +show_reads prints the value of every script read, for sweeps that judge the values themselves
+  bit show_reads;
   real steady_start_ns;
   real steady_end_ns;
 
@@ -1226,6 +1228,8 @@ module dfs_top_tb;
         end
         OP_READ: begin
           ring_access(1'b0, arg[9:0], '0, value, error);
+          if (show_reads)
+            $display("READ %03h %08h error %0d", arg[9:0], value, error);
           if (error != arg[16])
             fail($sformatf("read of %03h: error %0d, expected %0d", arg[9:0], error, arg[16]));
           else if (!error && (value & data[63:32]) !== (data[31:0] & data[63:32]))
@@ -2079,6 +2083,7 @@ module dfs_top_tb;
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
     watchdog_cycles = 500_000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    show_reads = $test$plusargs("show_reads");
 
     start_up();
     read_depth();

@@ -109,3 +109,31 @@ bench-bad: $(BENCH_ICG)
 	  grep -m1 "Assertion failed.*$$message" $$folder/run.log || { echo "FAIL the $$case copy did not fire its assertion"; tail -5 $$folder/run.log; exit 1; }; \
 	  echo "PASS the $$case assertion fired on its copy"; \
 	done
+
+# The accept interval when a HIST_DATA read meets a backlog, at depths 8 and 24: tests/accept_read.py
+# sweeps the read's offset and asks for D/2 without a read and at most D/2 + 4 with one, with 4
+# reached. The same sweep, cut short, must fail when told that the limit is 3.
+ACCEPT_READ_DEPTHS = 8 24
+ACCEPT_READ_BUILD = $(BENCH_BUILD)/accept_read
+
+.PHONY: bench-accept-read
+
+bench-accept-read: $(BENCH_ICG)
+	@set -e; for depth in $(ACCEPT_READ_DEPTHS); do \
+	  folder=$(ACCEPT_READ_BUILD)/depth$$depth; rm -rf $$folder; mkdir -p $$folder/rtl; \
+	  cp $(BENCH_RTL) $$folder/rtl/; \
+	  sed -i -E "s/(parameter[^;]*LOOKBACK_DEPTH[[:space:]]*=[[:space:]]*)[0-9]+/\1$$depth/" $$folder/rtl/dfs_slice.sv; \
+	  grep -Eq "LOOKBACK_DEPTH[[:space:]]*=[[:space:]]*$$depth\b" $$folder/rtl/dfs_slice.sv || \
+	    { echo "LOOKBACK_DEPTH default not found in dfs_slice.sv"; exit 1; }; \
+	  $(VERILATOR_BENCH) -Mdir $$folder/obj $$(realpath $$folder/rtl/*.sv) $(abspath $(BENCH_MACROS) \
+	    $(BENCH_ICG) $(BENCH_TB)) > $$folder/build.log 2>&1 || { tail -20 $$folder/build.log; exit 1; }; \
+	done
+	python3 tests/accept_read.py --out $(ACCEPT_READ_BUILD)/sweep --jobs $(BENCH_JOBS) \
+	  $(foreach depth,$(ACCEPT_READ_DEPTHS),--bench $(depth)=$(ACCEPT_READ_BUILD)/depth$(depth)/obj/bench)
+	@if python3 tests/accept_read.py --out $(ACCEPT_READ_BUILD)/bad --jobs $(BENCH_JOBS) --limit 3 \
+	    --offsets 150:200 --phases 0 --bench 8=$(ACCEPT_READ_BUILD)/depth8/obj/bench > $(ACCEPT_READ_BUILD)/bad.txt 2>&1; then \
+	  cat $(ACCEPT_READ_BUILD)/bad.txt; echo "FAIL the sweep passed with a limit of 3"; exit 1; \
+	fi; \
+	grep -q '^FAIL depth 8: .*outside 4 to 7' $(ACCEPT_READ_BUILD)/bad.txt || \
+	  { cat $(ACCEPT_READ_BUILD)/bad.txt; echo "FAIL the sweep with a limit of 3 failed for another reason"; exit 1; }; \
+	grep '^depth\|accept_read:' $(ACCEPT_READ_BUILD)/bad.txt; echo "PASS the sweep fails with a limit of 3"

@@ -277,6 +277,7 @@ project's sign-off and the only judge of a pass.
 | `make flat-timing`, `flat-timing-bad` | setup and hold across the hierarchy, every level's netlist and SPEF linked and every driver annotated, and its failure on a SPEF without one net |
 | `make -f tests/bench.mk bench` | every testbench run locally, in Verilator |
 | `make -f tests/bench.mk bench-bad` | the event queue's intake assertion and the report merge's port assertion, each seen to fire on a copy of the RTL that breaks what it guards; a step of `make signoff` |
+| `make -f tests/bench.mk bench-accept-read` | the accept interval when a `HIST_DATA` read meets a backlog, swept over the read's offset at depths 8 and 24 (at most D/2 + 4, with 4 reached), and its failure when told the limit is 3; about 15 minutes, in neither CI nor `make signoff` |
 | `python3 -m pytest model/tests` | the reference model's own tests |
 
 Every stage writes its database under `build/<level>/` and reruns only when
