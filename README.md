@@ -215,9 +215,9 @@ Closed:
 - Four more mutant survivors are caught; the other twelve can change no
   output that the specification fixes (design review, DR-40).
 - The test command (`bash .ci/run`, with an empty home folder) passes in
-  a fresh clone of the commit that runs the function and layout checks of
-  the three levels side by side (the one after 49faabb), in 884 s on this
-  machine against 1466 s for 49faabb's serial order.
+  a fresh clone of dbe47ae, which runs the function and layout checks of
+  the three levels side by side, in 884 s on this machine, against 1466 s
+  for 49faabb's serial order.
 
 Open:
 
